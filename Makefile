@@ -82,10 +82,10 @@ $(STAMPS)/place.hash: $(DETAIL_DB) FORCE
 	@scripts/stage_hash.sh $@ $(STAMPS)/detail.hash flow/place_repair.tcl flow/place_report.tcl scripts/slack_by_unit.tcl scripts/cell_report.tcl
 
 $(STAMPS)/cts.hash: $(PLACE_DB) FORCE
-	@scripts/stage_hash.sh $@ $(STAMPS)/place.hash flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/scan_trace.tcl scripts/clock_report.tcl
+	@scripts/stage_hash.sh $@ $(STAMPS)/place.hash flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/scan_trace.tcl scripts/clock_report.tcl
 
 $(STAMPS)/grt.hash: $(CTS_DB) FORCE
-	@scripts/stage_hash.sh $@ $(STAMPS)/cts.hash
+	@scripts/stage_hash.sh $@ $(STAMPS)/cts.hash flow/route.mk
 
 $(STAMPS)/route.hash: $(GRT_DB) FORCE
 	@scripts/stage_hash.sh $@ $(STAMPS)/grt.hash
@@ -187,7 +187,7 @@ early: $(EARLY_DB)
 
 # Every stage to GDS, then the sign-off command and the project's own checks
 signoff: $(FINAL_DB)
-	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
+	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) scripts/signoff.sh
 
 check: $(PLACE_DB)
 	scripts/check_floorplan $(PLACE_DB)

@@ -257,10 +257,47 @@ bench still finds passes later than edge 5 in 25 of its 34 runs (worst edge
 Credits and input FIFO
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A credit goes round a loop of 8 cycles: 5 through ingress, one in the FIFO
-before the walker pops the descriptor, one in the ``be_credit`` register and
-one in the counter behind the ``rx_ready`` flop. To accept one beat a cycle,
-``CREDITS`` is 8.
+A credit goes round a loop of 8 cycles. Edges are counted from the
+acceptance of the beat that takes the credit, for a beat that needs one pass
+and finds placement's FIFO empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - credit
+   * - 0
+     - beat accepted into the stream input register
+   * - 1 to 3
+     - parser stages
+   * - 4
+     - descriptor pushed (``ig_valid``), and popped into the walker's T
+       register in the same cycle
+   * - 5
+     - returned or held back by placement, from the T register
+   * - 6
+     - ``be_credit``, which ``ddp_rx_in`` adds to its counter in the same
+       cycle
+   * - 7
+     - ``rx_ready`` raised on it
+   * - 8
+     - next beat accepted on it
+
+To accept one beat a cycle, ``CREDITS`` is 8. A beat that waits in ingress or
+in the FIFO keeps its credit for longer, and the stream then loses the same
+number of cycles.
+
+The credit goes back before the walker has finished with the beat, because C
+and P still read it. Returning it when P finishes would add two cycles to the
+loop and put P's done decision on the credit path. The beat store therefore
+has 3 slots more than ``CREDITS``, 11 in all. At most three beats hold slots
+after their credits went back: the beats in T, C and P, or a slot that P has
+released and the FIFO does not offer again until two cycles later in place of
+one of them. With 2 spare slots the walker unit bench finds a pass that takes
+a slot while none is free. When placement decides whether to hold a credit
+back, it still counts the beats in T, C and P as out on credit, and up to
+``CREDITS`` plus 3 beats can fit the work target.
 
 After reset ``ddp_rx_in`` hands out only the 8 credits that the loop needs
 and holds any further credits of ``CREDITS`` back. It releases one held-back
@@ -272,8 +309,9 @@ A beat can carry two passes, the end of one PDU's data and the start of the
 next. It cannot carry data of three PDUs, because each new PDU needs its
 24-byte header and at least one data byte (1 + 25 + 25 bytes is more than 32).
 The input FIFO holds ``CREDITS`` plus 8 descriptors, 16 in all, which is two
-for each credit, so it cannot overflow. Each descriptor carries its beat, so
-the same FIFO is the payload FIFO ahead of the rotator.
+for each credit, so it cannot overflow. A descriptor keeps its credit until it
+leaves the FIFO. Each descriptor carries its beat's slot, so the FIFO and the
+beat store together are the payload FIFO ahead of the rotator.
 
 A queue setup takes a credit in the same way as a beat, because a setup on a
 queue with a PDU in progress pushes an abort descriptor. ``ddp_rx_in`` opens

@@ -63,7 +63,8 @@ module ddp_sge_walker #(
 );
 
   localparam int DEPTH = CREDITS + 8;
-  localparam int SLOT_BITS = $clog2(CREDITS);
+  localparam int SLOTS = CREDITS + 3;
+  localparam int SLOT_BITS = $clog2(SLOTS);
 
   localparam logic [2:0] KIND_SETUP = 3'd1;
   localparam logic [2:0] KIND_TEARDOWN = 3'd2;
@@ -129,7 +130,8 @@ module ddp_sge_walker #(
   logic [DEPTH-1:0]       entry_abort;
 
   ddp_walker_fifo #(
-    .CREDITS (CREDITS)
+    .CREDITS (CREDITS),
+    .SLOTS   (SLOTS)
   ) u_fifo (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -1345,6 +1347,7 @@ module ddp_sge_walker #(
   // Report events and counts
 
   localparam int HELD_BITS = $clog2(CREDITS + 1);
+  localparam int OUT_BITS = $clog2(CREDITS + 4);
   localparam int HOLD_MAX = (CREDITS > MIN_CREDITS) ? CREDITS - MIN_CREDITS : 0;
   localparam int IDLE_RELEASE = 64;
 
@@ -1353,15 +1356,17 @@ module ddp_sge_walker #(
   logic [31:0]          recent_costs;
   logic [6:0]           cost_sum;
   logic [HELD_BITS-1:0] credits_held;
-  logic [HELD_BITS-1:0] credits_out;
+  logic [OUT_BITS-1:0]  credits_out;
+  logic                 t_popped;
   logic                 credit_due;
+  logic                 beat_done;
   logic                 credit_hold;
   logic                 credit_send;
   logic                 credit_release;
   logic [6:0]           waiting;
   logic                 idle;
-  logic [HELD_BITS-1:0] fit;
-  logic [HELD_BITS-1:0] credits_fit;
+  logic [OUT_BITS-1:0]  fit;
+  logic [OUT_BITS-1:0]  credits_fit;
   logic                 quiet;
   logic                 quiet_release;
   logic [5:0]           quiet_cycles;
@@ -1395,9 +1400,26 @@ module ddp_sge_walker #(
   // the credits its predecessors earned. After IDLE_RELEASE quiet cycles release
   // one held credit anyway, because ingress may keep a beat on its credit until
   // the queue's next beat and could otherwise wait for ever.
+  //
+  // Return or hold a credit in the cycle after its pass pops into T, from
+  // registers alone. Waiting for P to finish the beat would add two cycles to
+  // the credit loop and put P's done decision on the credit path. The FIFO
+  // keeps spare beat slots for the beats still in T, C and P, and those beats
+  // still count as out on credit here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t_popped <= 1'b0;
+    end else begin
+      t_popped <= head_move;
+    end
+  end
+
   assign cost = busy_cycles + 4'd1;
-  assign credits_out = HELD_BITS'(CREDITS) - credits_held;
-  assign credit_due = p_valid && p_done && p_credit;
+  assign credits_out = OUT_BITS'(CREDITS) - OUT_BITS'(credits_held)
+                     + OUT_BITS'(t_valid && !t_popped && t_descriptor[0])
+                     + OUT_BITS'(c_valid && c_credit) + OUT_BITS'(p_valid && p_credit);
+  assign credit_due = t_popped && t_descriptor[0];
+  assign beat_done = p_valid && p_done && p_credit;
   assign waiting = 7'(fifo_count);
   assign idle = !head_valid && !t_valid && !c_valid && !p_valid;
   assign credit_hold = credit_due && (credits_out > credits_fit || waiting > 7'd1) && credits_held < HELD_BITS'(HOLD_MAX);
@@ -1408,10 +1430,10 @@ module ddp_sge_walker #(
 
   // Find how many beats of the mean work fit the target
   always_comb begin
-    fit = HELD_BITS'(1);
-    for (int beats = 2; beats <= CREDITS; beats++) begin
+    fit = OUT_BITS'(1);
+    for (int beats = 2; beats <= CREDITS + 3; beats++) begin
       if (12'(beats) * 12'(cost_sum) <= 12'(8 * WORK_TARGET)) begin
-        fit = HELD_BITS'(beats);
+        fit = OUT_BITS'(beats);
       end
     end
   end
@@ -1423,7 +1445,7 @@ module ddp_sge_walker #(
       busy_cycles <= '0;
       recent_costs <= {8{4'd1}};
       cost_sum <= 7'd8;
-      credits_fit <= HELD_BITS'(CREDITS);
+      credits_fit <= OUT_BITS'(CREDITS + 3);
       quiet_cycles <= '0;
     end else begin
       be_credit <= credit_send || credit_release;
@@ -1431,14 +1453,14 @@ module ddp_sge_walker #(
       credits_fit <= fit;
 
       // Count the P cycles of the beat
-      if (credit_due) begin
+      if (beat_done) begin
         busy_cycles <= '0;
       end else if (p_valid && busy_cycles != 4'd14) begin
         busy_cycles <= busy_cycles + 4'd1;
       end
 
       // Average over the last eight beats
-      if (credit_due) begin
+      if (beat_done) begin
         recent_costs <= {recent_costs[27:0], cost};
         cost_sum <= cost_sum + 7'(cost) - 7'(recent_costs[31:28]);
       end

@@ -3,7 +3,8 @@
 module ddp_walker_fifo #(
   parameter int CREDITS = 12,
   parameter int DEPTH = CREDITS + 8,
-  parameter int SLOT_BITS = $clog2(CREDITS),
+  parameter int SLOTS = CREDITS + 3,
+  parameter int SLOT_BITS = $clog2(SLOTS),
   parameter int COUNT_BITS = $clog2(DEPTH + 1)
 ) (
   input  logic                    clk,
@@ -37,19 +38,19 @@ module ddp_walker_fifo #(
   logic [91:0]             descriptor [DEPTH];
   logic [SLOT_BITS-1:0]    data_slot [DEPTH];
   logic [DEPTH-1:0]        slot_used;
-  logic [255:0]            beat [CREDITS];
+  logic [255:0]            beat [SLOTS];
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [DEPTH-1:0]        write_select;
-  logic [CREDITS-1:0]      beat_free;
+  logic [SLOTS-1:0]        beat_free;
   logic [31:0]             beat_open;
   logic [SLOT_BITS-1:0]    open_slot [32];
   logic [4:0]              push_queue;
   logic                    push_last;
   logic                    push_bytes;
   logic                    push_slot_used;
-  logic [CREDITS-1:0]      free_select;
-  logic [CREDITS-1:0]      free_next;
+  logic [SLOTS-1:0]        free_select;
+  logic [SLOTS-1:0]        free_next;
   logic [SLOT_BITS-1:0]    free_slot;
   logic                    allocate;
   logic [SLOT_BITS-1:0]    push_slot;
@@ -73,10 +74,10 @@ module ddp_walker_fifo #(
 
   // Choose the next free slot a cycle ahead, one-hot, so that the beat
   // store's clock gates are enabled from flops. A released slot is offered
-  // two cycles later, well before a beat on its returned credit can arrive.
+  // two cycles after its release.
   always_comb begin
     free_next = '0;
-    for (int slot = CREDITS - 1; slot >= 0; slot--) begin
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       if (beat_free[slot] && !(allocate && free_select[slot])) begin
         free_next = '0;
         free_next[slot] = 1'b1;
@@ -86,7 +87,7 @@ module ddp_walker_fifo #(
 
   always_comb begin
     free_slot = '0;
-    for (int slot = 0; slot < CREDITS; slot++) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
       if (free_select[slot]) begin
         free_slot = free_slot | SLOT_BITS'(slot);
       end
@@ -97,10 +98,10 @@ module ddp_walker_fifo #(
     if (!rst_n) begin
       beat_free <= '1;
       beat_open <= '0;
-      free_select <= CREDITS'(1);
+      free_select <= SLOTS'(1);
     end else begin
       free_select <= free_next;
-      for (int slot = 0; slot < CREDITS; slot++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         if (allocate && free_select[slot]) begin
           beat_free[slot] <= 1'b0;
         end else if (release_beat && release_slot == SLOT_BITS'(slot)) begin
@@ -191,10 +192,15 @@ module ddp_walker_fifo #(
     assign entry_abort[entry] = descriptor[entry][1];
   end
 
-  // Store one beat per credit, written by its first pass. A later pass writes
-  // the free slot as well, which is harmless and keeps the open-beat lookup
-  // out of the clock gate.
-  for (genvar slot = 0; slot < CREDITS; slot++) begin : g_beat
+  // Store the beats, each written by its first pass. A later pass writes the
+  // free slot as well, which is harmless and keeps the open-beat lookup out
+  // of the clock gate.
+  //
+  // The walker returns a beat's credit from T, but P reads the beat until it
+  // is done with it. At most three beats hold slots after their credits went
+  // back (in T, C and P, or released and not yet offered), so three slots
+  // more than credits always leave one offered.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_beat
     logic beat_clock;
 
     ddp_clock_gate u_gate (

@@ -57,7 +57,7 @@ module sikkim_ddp #(
 );
 
   // Credits between the stream input and placement's descriptor FIFO
-  localparam int CREDITS = 16;
+  localparam int CREDITS = 8;
 
   // Synchronize the resets
 

@@ -4,8 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores=${NUM_CORES:-8}
-results=build/flow/results/asap7/sikkim_ddp/base
-reports=build/flow/reports/asap7/sikkim_ddp/base
+variant=${FLOW_VARIANT:-base}
+results=build/flow/results/asap7/sikkim_ddp/$variant
+reports=build/flow/reports/asap7/sikkim_ddp/$variant
 passed=0
 failed=0
 
@@ -36,7 +37,7 @@ mkdir -p build/tests
 
 # The sign-off command on the final database
 step command verdict build/tests/signoff_full.log \
-  signoff run signoff/sikkim_ddp.toml --out build/signoff/full -j "$cores"
+  signoff run signoff/sikkim_ddp.toml -D results=$results --out build/signoff/full -j "$cores"
 
 # The project's own checks on the final database and netlist
 step floorplan scripts/check_floorplan $results/6_final.odb

@@ -56,7 +56,7 @@ sources.VDD = [
   ["M9", 42.580, 225.000], ["M9", 47.980, 225.000], ["M9", 53.380, 225.000], ["M9", 58.780, 225.000],
   ["M9", 42.580, 325.000], ["M9", 47.980, 325.000], ["M9", 53.380, 325.000], ["M9", 58.780, 325.000],
   ["M9", 42.580, 425.000], ["M9", 47.980, 425.000], ["M9", 53.380, 425.000], ["M9", 58.780, 425.000],
-  ["M9", 42.580, 518.189], ["M9", 47.980, 518.189], ["M9", 53.380, 518.189], ["M9", 58.780, 518.189],
+  ["M9", 42.580, 519.490], ["M9", 47.980, 519.490], ["M9", 53.380, 519.490], ["M9", 58.780, 519.490],
   ["M9", 91.180, 75.000], ["M9", 96.580, 75.000], ["M9", 101.980, 75.000], ["M9", 107.380, 75.000],
   ["M9", 91.180, 175.000], ["M9", 96.580, 175.000], ["M9", 101.980, 175.000], ["M9", 107.380, 175.000],
   ["M9", 91.180, 275.000], ["M9", 96.580, 275.000], ["M9", 101.980, 275.000], ["M9", 107.380, 275.000],
@@ -72,6 +72,6 @@ sources.VSS = [
   ["M9", 99.280, 125.000], ["M9", 104.680, 125.000], ["M9", 110.080, 125.000], ["M9", 93.880, 225.000],
   ["M9", 99.280, 225.000], ["M9", 104.680, 225.000], ["M9", 110.080, 225.000], ["M9", 93.880, 325.000],
   ["M9", 99.280, 325.000], ["M9", 104.680, 325.000], ["M9", 110.080, 325.000], ["M9", 93.880, 425.000],
-  ["M9", 99.280, 425.000], ["M9", 104.680, 425.000], ["M9", 110.080, 425.000], ["M9", 93.880, 518.189],
-  ["M9", 99.280, 518.189], ["M9", 104.680, 518.189], ["M9", 110.080, 518.189],
+  ["M9", 99.280, 425.000], ["M9", 104.680, 425.000], ["M9", 110.080, 425.000], ["M9", 93.880, 519.269],
+  ["M9", 99.280, 519.269], ["M9", 104.680, 519.269], ["M9", 110.080, 519.269],
 ]

@@ -4,7 +4,7 @@
 
 module walker_tb;
 
-  localparam int CREDITS = 12;
+  localparam int CREDITS = 8;
   localparam int LATENCY_LIMIT = 12;
 
   typedef struct {
@@ -441,13 +441,15 @@ module walker_tb;
     source.push_back(pass);
   endtask
 
-  // Check that each occupied beat slot has a credit of its own. The sum is
+  // Check that each occupied beat slot has a credit of its own, except the
+  // slots of beats in T, C and P whose credits have gone back. The sum is
   // taken at the edge, before the bench moves any credit.
   task automatic check_credits();
     bit counted [int];
     int waiting;
     int kept;
     int occupied;
+    int returned;
     waiting = 0;
     foreach (pipe[entry]) begin
       if (!beat_pushed.exists(pipe[entry].beat) && !counted.exists(pipe[entry].beat)) begin
@@ -463,15 +465,18 @@ module walker_tb;
       kept += kept_beats[queue];
     end
     occupied = $countones(~dut.u_fifo.beat_free);
+    returned = int'(dut.t_valid && !dut.t_popped && dut.t_descriptor[0] && dut.t_slot_used)
+             + int'(dut.c_valid && dut.c_credit && dut.c_slot_used)
+             + int'(dut.p_valid && dut.p_credit && dut.p_slot_used);
     if (dut.u_fifo.store && !dut.u_fifo.take && dut.u_fifo.count == CREDITS + 8) begin
       fail("descriptor FIFO overflows");
     end
     if (dut.u_fifo.allocate && dut.u_fifo.free_select == '0) begin
       fail($sformatf("a pass of queue %0d takes a beat slot while none is free", ig_queue));
     end
-    if (occupied + int'(dut.credits_held) + int'(be_credit) + credits + kept + waiting > CREDITS) begin
-      fail($sformatf("%0d beat slots occupied, %0d credits held, %0d returning, %0d in the bench, %0d kept and %0d beats in ingress exceed %0d credits",
-                     occupied, dut.credits_held, be_credit, credits, kept, waiting, CREDITS));
+    if (occupied - returned + int'(dut.credits_held) + int'(be_credit) + credits + kept + waiting > CREDITS) begin
+      fail($sformatf("%0d beat slots occupied (%0d off credit), %0d credits held, %0d returning, %0d in the bench, %0d kept and %0d beats in ingress exceed %0d credits",
+                     occupied, returned, dut.credits_held, be_credit, credits, kept, waiting, CREDITS));
     end
   endtask
 
@@ -489,10 +494,6 @@ module walker_tb;
       beat_pushed[pushing_beat] = 1'b1;
       pushing_beat = -1;
     end
-    if (be_credit) begin
-      credits = credits + 1;
-    end
-
     // Accept a beat or queue setup on a credit
     if (rst_n && rx_enable && credits > 0 && source.size() > 0 && (rx_gap == 0 || cycle % (rx_gap + 1) == 0)) begin
       credits = credits - 1;
@@ -526,6 +527,12 @@ module walker_tb;
         pass.release_cycle = later;
         pipe.push_back(pass);
       end
+    end
+
+    // Count a returned credit from the next edge on, as ddp_rx_in raises
+    // rx_ready a cycle after be_credit
+    if (be_credit) begin
+      credits = credits + 1;
     end
 
     // Push the first due pass whose queue has nothing older waiting
