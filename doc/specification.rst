@@ -241,14 +241,16 @@ cycles, so a burst after a pause finds only the credits that the last beats
 earned. Ingress may keep a beat on its credit until the next beat of its
 queue, so after 64 cycles with nothing in ingress or placement one held
 credit is released even when the mean is against it. Credits that are
-already out cannot be taken back. A heavy burst that follows light traffic
-therefore still fills the FIFO, and in the walker unit bench the first round
-of ``peak_split_every_beat`` has its first piece 15 cycles after acceptance,
-against 12.
+already out cannot be taken back, so a heavy burst that follows light
+traffic still fills the FIFO. The beats in T, C and P count as out on credit
+in this decision, although their credits have gone back. In the walker unit
+bench the first round of ``peak_split_every_beat`` has its first piece 12
+cycles after acceptance.
 
-The target is missed. At commit ``3bd43ac`` the worst latency over all bench
-runs is 22 cycles, reached in ``+test=peak``, ``+test=interleave`` and
-``+test=walks``, while ``+test=sustained`` gives 13. Ingress misses its own
+The target is missed. With ``CREDITS`` at 8 and the credit returned from T,
+the worst latency over all bench runs is 23 cycles, reached in
+``+test=interleave`` and ``+test=walks``, with 21 in ``+test=peak`` and 13 in
+``+test=sustained``. Ingress misses its own
 budget as well. Beats that need two passes or a two-cycle wait cost more
 than the spare edge, and the delay adds up behind them, so the ingress unit
 bench still finds passes later than edge 5 in 25 of its 34 runs (worst edge

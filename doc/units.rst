@@ -81,7 +81,7 @@ digests, queues out of sync or disabled) push no descriptor.
      - the queue lost position; its PDU in progress is abandoned (no data)
    * - ``ig_credit``
      - 1
-     - the last pass of its beat; placement returns a credit when it pops it
+     - the last pass of its beat; placement returns its credit from T, a cycle after it pops it
    * - ``ig_ahead_valid``, ``ig_ahead_queue``
      - 6, 30
      - beats accepted but not yet pushed, one per ingress stage, for burst
