@@ -216,6 +216,17 @@ is named.
        from a tree net one level above the leaves.
      - run 4: skew at SS 88.8 ps, worst slack before repair -534 ps
        against -1,005 ps
+   * - R21
+     - medium
+     - The credit went back when P finished the beat, two stages after the
+       pop that the specification counts, so the loop took 10 cycles. At
+       ``CREDITS`` 8 the stream then took 63 beats in 81 cycles, and the
+       top level ran at ``CREDITS`` 16 with twice the FIFO storage instead.
+     - The credit goes back from the T register, a cycle after the pop, and
+       the beat store keeps 3 slots more than ``CREDITS`` for the beats
+       that T, C and P still read.
+     - walker unit bench ``sustained_rate`` (400 pieces in 400 cycles) and
+       its slot check, which fails with 2 spare slots, at ``29d4cc2``
 
 The review also recomputed these and found them sound: the macro area
 (14,929 um\ :sup:`2`) and the fit of the north row of macros in the outline's

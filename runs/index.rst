@@ -62,3 +62,12 @@ derated by 10%, so figures through the memories are estimates.
      - not run
      - not run
      - 25,492
+   * - `7 <007-walker-entry-register.rst>`_
+     - 2e45284 with a trial walker, not taken
+     - placement with repair
+     - -224.3
+     - -198.9
+     - not run
+     - not run
+     - not run
+     - not recorded
