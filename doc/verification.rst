@@ -134,7 +134,7 @@ Sign-off checks
 ``signoff run signoff/sikkim_ddp.toml`` runs the testbench and the checks
 built on it. CI runs ``--only lock,design,bench,mutants,coverage`` on every
 landing. The results below are from the CI script's run at commit
-``8366942``, in which lock, design, bench, mutants and coverage passed.
+``29d4cc2``, in which design, bench, mutants and coverage passed.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ landing. The results below are from the CI script's run at commit
 
    * - check
      - bar
-     - result at ``8366942``
+     - result at ``29d4cc2``
    * - bench, on RTL
      - every run passes
      - all ten runs pass
@@ -152,47 +152,63 @@ landing. The results below are from the CI script's run at commit
      - not run yet
    * - coverage
      - 90% of lines and of branches over all runs
-     - 99.6% of lines (2,266 of 2,276), 99.1% of branches (879 of 887)
+     - 99.5% of lines (2,269 of 2,281), 99.1% of branches (881 of 889)
    * - mutants
      - 26 of 30 caught over all modules, 14 of 20 in control logic
-     - 27 of 30 over all modules, 16 of 20 in control logic, with
-       survivors 2, 3, 24, 96, 99, 101 and 103
+     - 27 of 30 over all modules, 15 of 20 in control logic, with
+       survivors 2, 3, 24, 96, 97, 101, 103 and 106
    * - ``bench_stream_gbps``
      - at least 200
-     - 226.8
+     - 229.1
    * - ``bench_max_header_latency_cycles``
      - at most 14
      - 23, a miss (13 in ``+test=sustained``)
 
-The worst header latency is 23 cycles in ``+test=walks`` and 22 in
-``+test=peak`` and ``+test=interleave``. It misses the target of 14 cycles
+The worst header latency is 23 cycles in ``+test=interleave`` and
+``+test=walks`` and 21 in ``+test=peak``. It misses the target of 14 cycles
 and is open.
 
-Of the eight mutants that survived at ``3bd43ac``, four are now caught by
-new bench steps: a hunt past a header of another PDU type at byte 4
+Of the eight mutants that survived at ``3bd43ac``, four are caught by
+bench steps added since: a hunt past a header of another PDU type at byte 4
 (``+test=resync``), a first burst that ends on a word end before a sequence
 gap and a response queue held full at a second wrap position
 (``+test=errors``), and a setup repeated while its PDU is looked up
-(``+test=teardown``). The survivor in the parser's PDO check, which came
-with a later ingress change, is caught by a header whose PDO belongs to the
-other digest setting while its PLEN and header digest agree
-(``+test=errors``). Three (a FIFO entry counted as more data of its queue,
-or never counted) change nothing that Interface specifies, because the
-stages ahead of the FIFO already report the continuation. With either of
-the first two, every AW and W transfer of the ten runs is unchanged. With
-the third, the same bursts are issued one or two cycles earlier, which
-only the latency figure sees. One (the burst-wait time-out) changes only
-where bursts split, which no specified figure measures.
+(``+test=teardown``). A later survivor in the parser's PDO check is caught
+by a header whose PDO belongs to the other digest setting while its PLEN
+and header digest agree (``+test=errors``).
 
-Seven mutants survive at ``8366942``. The burst-wait time-out and the FIFO
-entry counted as more data are the known ones above. The other five were
-each run by hand against the ten bench runs, and every AW, W, B, command
+Eight mutants survive at ``29d4cc2``. Each was applied by hand to a copy of
+the RTL and run against the ten bench runs, and every AW, W, B, command
 response and resync request transfer was compared with those of the
-unchanged RTL. None of them changed a behaviour that Interface specifies,
-though for the parse count below this is not proven. A FIFO entry whose data
-count is never seen is the third kind above: every transfer is unchanged,
-but in ``+test=interleave`` 67 of 3,285 bursts are issued one or two cycles
-earlier, and 42 W beats differ only in bytes whose strobe is low.
+unchanged RTL. Every run passes with each of them. Note that the stimulus
+follows the engine's ready outputs, so once a mutant moves a transfer by a
+cycle the rest of that run's traffic differs, and from there only the
+bench's own checks apply. None of the eight was seen to change a behaviour
+that Interface specifies, though for the parse count below this is not
+proven.
+
+Three survive in the walker's search for more data of the queue behind the
+beat in P, which decides whether a burst may wait for the queue's next
+piece. The first counts one FIFO entry of the queue as more data even when
+it holds none. Behind a piece that ends inside a PDU and inside an SGE, the
+entries of the queue without data are queue setups, confirmations and abort
+passes, as far as the RTL shows. An abort cancels the wait anyway, and after
+the others the queue's next data starts a new PDU, which opens its own
+burst. The wrongly held burst therefore only issues its AW later, at most
+at the 32-cycle time-out. With this mutant every transfer of the ten runs
+is the same, cycle for cycle. The other two never see the data of one FIFO
+entry, or forget what the entries before the last one found when the last
+one belongs to the queue. The writer then stops waiting a cycle early.
+Every transfer is the same except in ``+test=interleave``, where 3 bursts
+(2 with the single entry) are issued one cycle earlier and one W beat
+differs only in bytes whose strobe is low. Interface, Writes, does not
+state to the cycle where a burst ends, so the bench does not check it, and
+neither kind can fail a run.
+
+The burst-wait time-out with bit 1 of its count stuck at 1 fires after 16
+cycles instead of 32. It changes only when a waiting burst gives up, which
+no specified figure measures. The first difference is an AW issued 16
+cycles earlier in ``+test=sustained`` and ``+test=core_reset``.
 
 The writer's carry into address bit 18, stuck at 0, can never act, because
 the walker ends every piece at a 4 KiB page end, so the writer's word
@@ -203,36 +219,38 @@ the ten runs is the same, cycle for cycle.
 The parser flag that a DATAL read at the start of a beat keeps its PDU past
 that beat, with DATAL bit 10 ignored, only makes the queue's next beat wait
 a cycle. Headers at byte 16 with a DATAL of 1,024 to 1,055
-(``+test=interleave``) reach it, and the twelve PDUs then take 13 cycles
-longer and are placed as before. The flag errs only towards waiting, so no
-stimulus can make it place a byte wrongly.
+(``+test=interleave``) reach it, and so do PDUs of ``+test=errors`` and
+``+test=teardown``. In each, the first difference is a beat accepted one
+cycle later. The flag errs only towards waiting, so no stimulus can make it
+place a byte wrongly.
 
 The parse count used for a header whose DATAL the pass ahead has not merged
-yet lets beats go a cycle early in ``+test=interleave``, ``+test=walks``
+yet lets a beat go a cycle early in ``+test=interleave``, ``+test=walks``
 and ``+test=errors``, and every PDU is still placed and checked correctly.
 Short PDUs whose headers cross into the next beat after their DATAL
 (``+test=interleave``) do not make it fail either. It is not shown that an
 unmerged count can never call a PDU long when it ends in the beat, so this
 survivor stays open.
 
-The core reset synchronizer's first stage without a reset keeps its one
-after the first release. After a later core reset the core therefore leaves
-reset one cycle early, and RESET_DONE is offered one cycle sooner after
-``rst_n`` rises. Interface bounds this time only from below (2,048 cycles
-for the command table), so the bench cannot fail it, and every transfer
-still passes the bench checks. At power-up the stage is unknown
-while ``rst_n`` is low, so the synchronized reset is unknown for one cycle
-after release. Verilator starts the stage at 0 and cannot show this. Only
-the four-state reset check on a netlist can, and it has not been run with
-this mutant.
+The core reset synchronizer's first stage without a reset loads its one at
+every edge, reset or not. From the first edge in reset on, the core leaves
+reset one cycle after release instead of two, at power-up as after a later
+core reset, so RESET_DONE is offered one cycle sooner in every run.
+Interface bounds this time only from below (2,048 cycles for the command
+table) and gives no length for the core reset's synchronizer, so the bench
+cannot fail it. Because ``rst_n`` is held for at least two cycles, the stage
+is known at every release. The mutant leaves the release sampled by a single
+flop, a metastability hazard that simulation cannot show.
 
 Coverage runs in CI. The bench at ``3f6897b`` reached 97.6% of lines
 (2,174 of 2,228) and 96.2% of branches (830 of 863). With the steps added
-since, it reaches 99.6% of lines and 99.1% of branches at ``8366942``.
+since, it reaches 99.5% of lines and 99.1% of branches at ``29d4cc2``.
 What is left is a remainder of a split pass that meets another
 remainder in the parser, a ring access that waits for the core's
 acknowledge of an earlier one, and walker branches that depend on how two
-table writes and an SGE read line up in one cycle. Two branches of the
+table writes and an SGE read line up in one cycle. The release of held-back
+credits in ``ddp_rx_in`` cannot be reached with 8 credits, because all of
+them are given at reset and none is held back. Two branches of the
 idle-cycle walk cannot be reached: its default state, and a cycle in which
 it still waits for read data, because the data always arrives one cycle
 after the read is granted.
