@@ -563,8 +563,9 @@ With about 9,000 um\ :sup:`2` of standard cells, the core is (9,000 +
 of 49,850 / 3.5, which is 119.3 um, and its height 417.7 um. The die adds a
 margin of 1.08 um (four rows) on each side, so it is about 121.4 x 419.8 um.
 The outline is taken again from the synthesized netlist, with each flop
-counted at the area of the scan flop that replaces it, and is fixed at RTL
-freeze.
+counted at the area of the scan flop that replaces it. It was fixed at RTL
+freeze, at commit ``29d4cc2`` (run 8), as a die of 149.094 x 516.240 um
+around a core of 146.934 x 514.080 um.
 
 The first synthesis (run 1) gave 132,196 cells against the planned 50,000,
 which misses the plan by a factor of 2.6. Most of the excess is storage kept
@@ -579,21 +580,27 @@ and grew with it.
    * - figure
      - planned
      - run 1
+     - RTL freeze (run 8)
    * - synthesized cells
      - about 50,000
      - 132,196
+     - 126,182
    * - synthesized cell area
      - about 9,000 um\ :sup:`2`
      - 19,191 um\ :sup:`2`
+     - 21,321 um\ :sup:`2` with scan flops
    * - die
      - about 121.4 x 419.8 um
      - 150.28 x 520.56 um
+     - 149.094 x 516.240 um
    * - starting utilization
      - 48%
+     - 47.99%
      - 47.99%
    * - outline
      - fixed at RTL freeze
      - not fixed yet
+     - fixed
 
 .. list-table::
    :header-rows: 1
@@ -635,21 +642,27 @@ VDD and VSS alternately. The block sits under two columns of it. With die
 width ``W``, the columns are at x = ``W``/2 - 25 um and ``W``/2 + 25 um and
 the rows at y = 25 + 50k um, with VDD at the south-west bump. Each bump lands
 on a 20 um pad, an assumption that chip integration must confirm. For the
-die of run 1 (150.28 x 520.56 um) the bumps are these, and the pads of the
+frozen die (149.094 x 516.240 um) the bumps are these, and the pads of the
 top row overhang the north edge:
 
 .. list-table::
    :header-rows: 1
 
    * - y (um)
-     - x = 50.1 um
-     - x = 100.1 um
+     - x = 49.5 um
+     - x = 99.5 um
    * - 25, 125, 225, 325, 425, 525
      - VDD
      - VSS
    * - 75, 175, 275, 375, 475
      - VSS
      - VDD
+
+Every M9 strap of a bump's net under its pad is a feed point, at the
+strap's centre line and the bump's y, or at the strap's end where the pad
+overhangs the die. ``scripts/bump_sources.tcl`` prints them from the
+floorplan for the sign-off configuration's ``[power]`` table. The frozen die
+has 44 VDD and 38 VSS feed points, which the sign-off configuration lists.
 
 Rails run on M1 and M2, and straps on M5 and M6 carry them up to M7. M8 and
 M9 carry power only, as wide, dense meshes. M7 straps stay sparse over the

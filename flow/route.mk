@@ -7,8 +7,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 
 # Detailed routing
-# Stop after 20 iterations and allow one antenna round, because each pass over about 165,000 cells takes most of an
-# hour. What is left goes to the ECO stage.
+# Stop after 20 iterations and allow one antenna round, to bound the stage's time at about 170,000 cells. What is
+# left goes to the ECO stage.
 export DETAILED_ROUTE_END_ITERATION = 20
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 

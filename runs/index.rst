@@ -62,6 +62,15 @@ derated by 10%, so figures through the memories are estimates.
      - not run
      - not run
      - 25,492
+   * - `6 <006-routing-run-5.rst>`_
+     - 99a357b, routing settings of 349a255
+     - global route, no overflow; detailed route stopped at 10% of its first iteration
+     - -512.8 at global route
+     - -484.8 at global route
+     - -70.7 at global route
+     - 0
+     - not run
+     - not recorded
    * - `7 <007-walker-entry-register.rst>`_
      - 2e45284 with a trial walker, not taken
      - placement with repair
@@ -71,3 +80,12 @@ derated by 10%, so figures through the memories are estimates.
      - not run
      - not run
      - not recorded
+   * - `8 <008-rtl-freeze.rst>`_
+     - 29d4cc2, RTL freeze
+     - placement with repair
+     - -267.9
+     - -236.9
+     - not run
+     - not run
+     - not run
+     - 22,401

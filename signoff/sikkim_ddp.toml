@@ -46,8 +46,8 @@ reason = "scan flops are swapped in after synthesis and the chains are stitched 
 
 # Feed points under the package bumps, which stand in two columns at x = W/2 +- 25 um and rows at
 # y = 25 + 50k um, alternate with VDD at the south-west one and land on 20 um pads. Each point lies on
-# an M9 strap under a pad, as scripts/bump_sources.tcl prints it from the floorplan. Rerun the script
-# whenever the outline changes.
+# an M9 strap under a pad, as scripts/bump_sources.tcl prints it from the floorplan of the outline frozen
+# at 29d4cc2 (149.094 x 516.240 um).
 [power]
 workload = "test=peak"
 sources.VDD = [
@@ -56,7 +56,7 @@ sources.VDD = [
   ["M9", 42.580, 225.000], ["M9", 47.980, 225.000], ["M9", 53.380, 225.000], ["M9", 58.780, 225.000],
   ["M9", 42.580, 325.000], ["M9", 47.980, 325.000], ["M9", 53.380, 325.000], ["M9", 58.780, 325.000],
   ["M9", 42.580, 425.000], ["M9", 47.980, 425.000], ["M9", 53.380, 425.000], ["M9", 58.780, 425.000],
-  ["M9", 42.580, 519.490], ["M9", 47.980, 519.490], ["M9", 53.380, 519.490], ["M9", 58.780, 519.490],
+  ["M9", 42.580, 515.084], ["M9", 47.980, 515.084], ["M9", 53.380, 515.084], ["M9", 58.780, 515.084],
   ["M9", 91.180, 75.000], ["M9", 96.580, 75.000], ["M9", 101.980, 75.000], ["M9", 107.380, 75.000],
   ["M9", 91.180, 175.000], ["M9", 96.580, 175.000], ["M9", 101.980, 175.000], ["M9", 107.380, 175.000],
   ["M9", 91.180, 275.000], ["M9", 96.580, 275.000], ["M9", 101.980, 275.000], ["M9", 107.380, 275.000],
@@ -64,14 +64,14 @@ sources.VDD = [
   ["M9", 91.180, 475.000], ["M9", 96.580, 475.000], ["M9", 101.980, 475.000], ["M9", 107.380, 475.000],
 ]
 sources.VSS = [
-  ["M9", 45.280, 75.000], ["M9", 50.680, 75.000], ["M9", 56.080, 75.000], ["M9", 45.280, 175.000],
-  ["M9", 50.680, 175.000], ["M9", 56.080, 175.000], ["M9", 45.280, 275.000], ["M9", 50.680, 275.000],
-  ["M9", 56.080, 275.000], ["M9", 45.280, 375.000], ["M9", 50.680, 375.000], ["M9", 56.080, 375.000],
-  ["M9", 45.280, 475.000], ["M9", 50.680, 475.000], ["M9", 56.080, 475.000], ["M9", 93.880, 25.000],
-  ["M9", 99.280, 25.000], ["M9", 104.680, 25.000], ["M9", 110.080, 25.000], ["M9", 93.880, 125.000],
-  ["M9", 99.280, 125.000], ["M9", 104.680, 125.000], ["M9", 110.080, 125.000], ["M9", 93.880, 225.000],
-  ["M9", 99.280, 225.000], ["M9", 104.680, 225.000], ["M9", 110.080, 225.000], ["M9", 93.880, 325.000],
-  ["M9", 99.280, 325.000], ["M9", 104.680, 325.000], ["M9", 110.080, 325.000], ["M9", 93.880, 425.000],
-  ["M9", 99.280, 425.000], ["M9", 104.680, 425.000], ["M9", 110.080, 425.000], ["M9", 93.880, 519.269],
-  ["M9", 99.280, 519.269], ["M9", 104.680, 519.269], ["M9", 110.080, 519.269],
+  ["M9", 39.880, 75.000], ["M9", 45.280, 75.000], ["M9", 50.680, 75.000], ["M9", 56.080, 75.000],
+  ["M9", 39.880, 175.000], ["M9", 45.280, 175.000], ["M9", 50.680, 175.000], ["M9", 56.080, 175.000],
+  ["M9", 39.880, 275.000], ["M9", 45.280, 275.000], ["M9", 50.680, 275.000], ["M9", 56.080, 275.000],
+  ["M9", 39.880, 375.000], ["M9", 45.280, 375.000], ["M9", 50.680, 375.000], ["M9", 56.080, 375.000],
+  ["M9", 39.880, 475.000], ["M9", 45.280, 475.000], ["M9", 50.680, 475.000], ["M9", 56.080, 475.000],
+  ["M9", 93.880, 25.000], ["M9", 99.280, 25.000], ["M9", 104.680, 25.000], ["M9", 93.880, 125.000],
+  ["M9", 99.280, 125.000], ["M9", 104.680, 125.000], ["M9", 93.880, 225.000], ["M9", 99.280, 225.000],
+  ["M9", 104.680, 225.000], ["M9", 93.880, 325.000], ["M9", 99.280, 325.000], ["M9", 104.680, 325.000],
+  ["M9", 93.880, 425.000], ["M9", 99.280, 425.000], ["M9", 104.680, 425.000], ["M9", 93.880, 515.440],
+  ["M9", 99.280, 515.440], ["M9", 104.680, 515.440],
 ]
