@@ -8,11 +8,12 @@ stamp=$1
 shift
 mkdir -p "$(dirname "$stamp")"
 
-# Hash every file by name and content, then every word as given
+# Hash every file by its name within the checkout and its content, then every word as given
+# Names drop the checkout's own path, so that another clone of the same commit finds its stages up to date.
 hash=$(
   while [[ $# -gt 0 && $1 != -- ]]; do
     [[ -f $1 ]] || { echo "stage_hash: missing input $1" >&2; exit 1; }
-    printf 'file %s ' "$1"
+    printf 'file %s ' "${1#"$PWD"/}"
     sha256sum < "$1"
     shift
   done
