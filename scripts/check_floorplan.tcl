@@ -480,7 +480,7 @@ verdict scan $problems "$scan scan flops, $synchronizers synchronizer stages kep
 puts "check_floorplan: chains"
 set problems {}
 
-# Follow a net back through buffers and inverters to the flop or input port behind it
+# Follow a net back through buffers, inverters and the scan-out gate to the flop or input port behind it
 proc chain_source {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -493,7 +493,13 @@ proc chain_source {net} {
       break
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match AND2* $master]} {
+      set enable [[$inst findITerm B] getNet]
+      if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
+        return [list inst $inst]
+      }
+    } elseif {![regexp {^(BUF|INV|HB)} $master]} {
       return [list inst $inst]
     }
     set net [[$inst findITerm A] getNet]

@@ -1,0 +1,32 @@
+# Scan output gates
+
+# Gate each scan output with scan_en, so that it stays low in functional operation as the RTL drives it. The last
+# flop of a chain has no reset, and its state would otherwise reach the port as an unknown after reset.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set enable_net [[$block findBTerm scan_en] getNet]
+set index 0
+while {[set output [$block findBTerm "scan_out\[$index\]"]] ne "NULL"} {
+  set port_net [$output getNet]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  set chain_net [odb::dbNet_create $block "scan_chain_end_$index"]
+
+  # Move the chain's last driver onto a net of its own, and drive the port from the gate
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $port_net
+
+  # Place it at the port, for the legalizer to move onto a row
+  set box [lindex [[lindex [$output getBPins] 0] getBoxes] 0]
+  $gate setLocation [$box xMin] [$box yMax]
+  $gate setPlacementStatus PLACED
+  incr index
+}
+global_connect
+detailed_placement
+check_placement
+puts "scan_out_gate: $index scan outputs gated with scan_en"
