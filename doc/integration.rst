@@ -90,7 +90,8 @@ The 16 chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the south
 edge, each within one clock domain. Shift at 100 MHz with ``scan_en`` high
 and both ``clk`` and ``ring_clk`` pulsed. Hold ``scan_en`` and ``scan_mode``
 low in functional operation. The chains are stitched by the flow, so the
-RTL drives ``scan_out`` low.
+RTL drives ``scan_out`` low. In the layout each ``scan_out`` leaves through
+an AND gate with ``scan_en``, so it stays low whenever ``scan_en`` is low.
 
 Chain 15 holds the ring domain's flops and chains 0 to 14 the core's. The
 ring chain is more than ten times shorter than the others, so pad its

@@ -478,10 +478,15 @@ chains:
   which feeds the first SI directly, to ``scan_out[i]``, which the last
   flop's QN drives in place of the tie cell.
 
-The trial placement has 34,759 scan flops, 174 of them on the ring chain and
-2,305 or 2,306 on each core chain. ASAP7's scan flop has only the inverted
-output QN, so a chain of odd length delivers the complement of what was
-shifted in.
+Before global routing the flow puts an AND gate with ``scan_en`` between
+each chain's last driver and its ``scan_out`` port. The last flop of a chain
+has no reset, so without the gate the port would show an unknown value after
+reset, where the RTL drives it low.
+
+After the clock tree the frozen RTL (run 8) has 32,754 scan flops, 174 of
+them on the ring chain and 2,172 on each core chain. ASAP7's scan flop has
+only the inverted output QN, so a chain of odd length delivers the
+complement of what was shifted in.
 
 Clock trees
 ~~~~~~~~~~~
@@ -510,26 +515,31 @@ against 27,486 in run 4).
 The insertion delay and skew of each clock are measured at every register
 clock pin by ``scripts/clock_report.tcl``, which writes ``4_cts_clock.txt``
 in the flow's reports, with placement parasitics before the tree's repair.
-Run 4 gives these figures.
+Run 8 (the frozen RTL) gives these figures.
 
 .. list-table::
    :header-rows: 1
 
    * - clock, corner
+     - register pins
      - insertion, mean (ps)
      - skew (ps)
    * - ``clk``, SS
-     - 506.3
-     - 88.8
+     - 32,584
+     - 491.3
+     - 101.2
    * - ``clk``, FF
-     - 303.6
-     - 59.8
+     - 32,584
+     - 294.1
+     - 51.0
    * - ``ring_clk``, SS
-     - 178.6
-     - 13.8
+     - 180
+     - 180.6
+     - 10.3
    * - ``ring_clk``, FF
-     - 98.7
-     - 8.6
+     - 180
+     - 100.0
+     - 6.3
 
 Floorplan
 ---------

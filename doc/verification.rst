@@ -269,21 +269,23 @@ Project scripts
      - on the final netlist in mode ``shift``, a pattern shifted through each
        of the 16 chains at 10 ns appears at its ``scan_out`` after exactly
        the chain's length
-     - passes on the netlist of run 4 after the clock tree, regrouping and
-       hold repair (34,759 flops, 3,323 cycles); not run on a final netlist
+     - passes on the netlist of run 8 after the clock tree, regrouping and
+       hold repair (32,754 flops, 3,136 cycles); not run on a final netlist
        yet
    * - four-state reset
      - Icarus on the final netlist, from unknown flops and memories: after
-       both resets and the clear of the command table, no ready or valid
-       output is unknown
-     - passes on the synthesized netlist of run 5 (26 outputs, 2,332
-       cycles); not run on a final netlist yet
+       both resets and the clear of the command table, no ready, valid or
+       scan output is unknown
+     - passes on the netlist of run 8 after global routing (26 outputs,
+       2,332 cycles); failed after the clock tree, before the scan outputs
+       were gated, with 13 ``scan_out`` ports unknown; not run on a final
+       netlist yet
    * - cell count
      - synthesized cells against 50,000
-     - 133,355 in run 5, a miss
+     - 126,182 in run 8, a miss
    * - SLVT share
      - at most 35% of cells
-     - 6.9% of placed cells in run 5
+     - 7.0% of placed cells in run 8
    * - floorplan
      - utilization, keep-outs, pin sides, macro orientation, chains and
        routing layers of the placed design against the specification

@@ -1,5 +1,5 @@
-Run 8: RTL freeze at 29d4cc2
-============================
+Run 8: RTL freeze at 29d4cc2, through global routing
+====================================================
 
 The RTL is frozen at commit ``29d4cc2``, whose credit loop is the specified
 8 cycles with ``CREDITS`` at 8. Later RTL changes need a reason from a
@@ -54,6 +54,65 @@ setup goes to the ECO stage on the routed database. The die is 2.4 um
 narrower and 8.4 um shorter than run 5's, because ``CREDITS`` 8 takes about
 7,200 cells out of the walker's FIFO.
 
+The same database then went through the clock tree (``make cts``, 8
+threads). The memories' clock buffers, the regrouping of the chains and the
+repair after the tree behaved as in run 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 5
+     - run 8
+   * - skew at register pins, ``clk``, SS / FF
+     - 132.7 / 78.0 ps
+     - 101.2 / 51.0 ps (insertion 491.3 / 294.1 ps)
+   * - leaf changes along the chains, before / after regrouping
+     - not recorded
+     - 28,146 / 6,741
+   * - WNS before repair, SS
+     - -416.1 ps
+     - -397.4 ps
+   * - WNS / TNS after the tree and repair, SS
+     - -402.5 ps / -393.0 ns
+     - -374.6 ps / -419.7 ns
+   * - worst hold slack after repair
+     - +5.8 ps
+     - +9.6 ps
+   * - hold endpoints, buffers
+     - 7,018, 9,890
+     - 6,468, 9,757
+
+The project's scan shift (``scripts/scan_shift.sh``) passes on the netlist
+written from the tree's database: every one of the 16 chains (2,172 flops
+on each core chain, 174 on the ring chain, 32,754 in all) returns its
+pattern after 3,136 shift cycles. The four-state reset check
+(``scripts/reset_xcheck.sh``) fails on the same netlist. Every ready and
+valid output is known after reset, but 13 of the 16 ``scan_out`` ports are
+not, because each shows the last flop of its chain, and data flops have no
+reset. The flow therefore now gates each ``scan_out`` with ``scan_en``
+before global routing (``flow/scan_out_gate.tcl``), so that the port is low
+in functional operation as the RTL drives it.
+
+Global routing followed (``make grt``, 8 threads, with the scan-output
+gates), in 27.5 minutes and 5.0 GB. It left no overflow and found no
+antenna violation::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1507968        509087           33.76%             0 /  0 /  0
+    M3             2143320       1193014           55.66%             0 /  0 /  0
+    M4             1639577        267443           16.31%             0 /  0 /  0
+    M5             1740779        594829           34.17%             0 /  0 /  0
+    M6             1243994         59934            4.82%             0 /  0 /  0
+    M7             1303024        117592            9.02%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1865716 um
+
+With global-route parasitics the worst setup slack is -489.7 ps (TNS
+-593.2 ns, 3,129 endpoints) and the worst hold slack -51.7 ps (318
+endpoints), both left to the ECO stage. On the netlist written after global
+routing the four-state reset check passes: none of the 26 ready, valid and
+scan outputs is unknown in the 2,332 cycles after reset.
+
 The cell count, the setup slack and the header latency (23 cycles against
-14) are open at freeze and stand in ``signoff/pending``. Nothing of this run
-went past placement.
+14) are open at freeze and stand in ``signoff/pending``. Detailed routing of
+this database was not run to its end in this session.

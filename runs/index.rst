@@ -82,10 +82,10 @@ derated by 10%, so figures through the memories are estimates.
      - not recorded
    * - `8 <008-rtl-freeze.rst>`_
      - 29d4cc2, RTL freeze
-     - placement with repair
-     - -267.9
-     - -236.9
+     - global route, no overflow (placement -267.9 ps, -236.9 ns)
+     - -489.7 at global route
+     - -593.2 at global route
+     - -51.7 at global route
+     - 0
      - not run
-     - not run
-     - not run
-     - 22,401
+     - 22,401 placed
