@@ -269,9 +269,9 @@ Project scripts
      - on the final netlist in mode ``shift``, a pattern shifted through each
        of the 16 chains at 10 ns appears at its ``scan_out`` after exactly
        the chain's length
-     - passes on the netlist of run 8 after the clock tree, regrouping and
-       hold repair (32,754 flops, 3,136 cycles); not run on a final netlist
-       yet
+     - passes on the netlists of run 8 after the clock tree and after
+       global routing, through the scan-output gates (32,754 flops, 3,136
+       cycles); not run on a final netlist yet
    * - four-state reset
      - Icarus on the final netlist, from unknown flops and memories: after
        both resets and the clear of the command table, no ready, valid or

@@ -111,7 +111,8 @@ With global-route parasitics the worst setup slack is -489.7 ps (TNS
 -593.2 ns, 3,129 endpoints) and the worst hold slack -51.7 ps (318
 endpoints), both left to the ECO stage. On the netlist written after global
 routing the four-state reset check passes: none of the 26 ready, valid and
-scan outputs is unknown in the 2,332 cycles after reset.
+scan outputs is unknown in the 2,332 cycles after reset. The scan shift
+passes on that netlist as well, through the new gates.
 
 The cell count, the setup slack and the header latency (23 cycles against
 14) are open at freeze and stand in ``signoff/pending``. Detailed routing of
