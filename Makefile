@@ -88,7 +88,7 @@ $(STAMPS)/grt.hash: $(CTS_DB) FORCE
 	@scripts/stage_hash.sh $@ $(STAMPS)/cts.hash flow/route.mk flow/scan_out_gate.tcl
 
 $(STAMPS)/route.hash: $(GRT_DB) FORCE
-	@scripts/stage_hash.sh $@ $(STAMPS)/grt.hash
+	@scripts/stage_hash.sh $@ $(STAMPS)/grt.hash flow/finish.mk
 
 $(STAMPS)/final.hash: $(ROUTE_DB) FORCE
 	@scripts/stage_hash.sh $@ $(STAMPS)/route.hash
