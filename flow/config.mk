@@ -49,4 +49,3 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 # Clock tree, routing and finishing
 include $(FLOW_DIR)/cts.mk
 include $(FLOW_DIR)/route.mk
-include $(FLOW_DIR)/finish.mk

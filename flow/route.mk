@@ -5,3 +5,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scan_out_gate.tcl
 # after the tree. Setup and hold are repaired after the tree, and what global route adds is left to the ECO stage.
 export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+
+# Detailed routing and finishing, which only the later stages hash
+include $(FLOW_DIR)/finish.mk
