@@ -114,6 +114,32 @@ routing the four-state reset check passes: none of the 26 ready, valid and
 scan outputs is unknown in the 2,332 cycles after reset. The scan shift
 passes on that netlist as well, through the new gates.
 
+A trial of detailed routing on this database (``detailed_route
+-no_pin_access`` at 8 threads, in a separate session of ``openroad``) took
+the access points that global routing's pin access had stored, and so
+started routing at once instead of after 19 minutes or more. It was stopped
+at 30% of the first iteration, with figures close to run 4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first iteration
+     - run 4 (own pin access, CI beside it)
+     - run 8 trial
+   * - 10%
+     - 6:45, 22.0 GB
+     - 6:35, 20.6 GB
+   * - 20%
+     - 16:30, 39.2 GB
+     - 14:25, 37.6 GB
+   * - 30%
+     - 24:23, 13,525 violations, 40.4 GB
+     - 20:22, 12,709 violations, 38.8 GB
+
+The flow's detailed routing now runs the same way (``flow/finish.mk``).
+Global routing was run again after that change, because its settings file
+changed, and the figures above are from the first of the two runs.
+
 The cell count, the setup slack and the header latency (23 cycles against
 14) are open at freeze and stand in ``signoff/pending``. Detailed routing of
-this database was not run to its end in this session.
+this database has not been run to its end.
