@@ -48,11 +48,12 @@ PLACE_DB = $(RESULTS)/3_place.odb
 CTS_DB = $(RESULTS)/4_cts.odb
 GRT_DB = $(RESULTS)/5_1_grt.odb
 ROUTE_DB = $(RESULTS)/5_route.odb
+ECO_DB = $(RESULTS)/5_4_eco.odb
 FINAL_DB = $(RESULTS)/6_final.odb
 GDS = $(RESULTS)/6_final.gds
 PICTURE = $(REPORTS)/layout_small.png
 
-.PHONY: synth floorplan global place cts grt route final gds handoff picture ci-flow ci-checks early signoff check check-selftest test clean-flow FORCE model
+.PHONY: synth floorplan global place cts grt route eco final gds handoff picture ci-flow ci-checks early signoff check check-selftest test clean-flow FORCE model
 
 synth: $(SYNTH_DB)
 floorplan: $(FLOORPLAN_DB)
@@ -61,6 +62,7 @@ place: $(PLACE_DB)
 cts: $(CTS_DB)
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB)
 gds: $(GDS)
 picture: $(PICTURE)
@@ -90,8 +92,11 @@ $(STAMPS)/grt.hash: $(CTS_DB) FORCE
 $(STAMPS)/route.hash: $(GRT_DB) FORCE
 	@scripts/stage_hash.sh $@ $(STAMPS)/grt.hash flow/finish.mk
 
-$(STAMPS)/final.hash: $(ROUTE_DB) FORCE
-	@scripts/stage_hash.sh $@ $(STAMPS)/route.hash
+$(STAMPS)/eco.hash: $(ROUTE_DB) FORCE
+	@scripts/stage_hash.sh $@ $(STAMPS)/route.hash flow/eco_extract.tcl flow/eco.tcl
+
+$(STAMPS)/final.hash: $(ECO_DB) FORCE
+	@scripts/stage_hash.sh $@ $(STAMPS)/eco.hash
 
 # Synthesis at the slow corner
 $(SYNTH_DB): $(STAMPS)/synth.hash
@@ -139,9 +144,18 @@ $(GRT_DB): $(STAMPS)/grt.hash
 $(ROUTE_DB): $(STAMPS)/route.hash
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Metal fill, final report, netlist and GDS
+# Hold repair on extracted wires, with incremental placement and routing
+$(ECO_DB): $(STAMPS)/eco.hash
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@grep "^eco:" $(LOGS)/5_4_eco.log
+
+# Final report, netlist and GDS, from the ECO's database
+# The kit has no metal fill rules, so the fill step would only copy its input.
 $(FINAL_DB): $(STAMPS)/final.hash
-	$(ORFS) do-finish
+	cp $(ECO_DB) $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 
 $(GDS): $(FINAL_DB)

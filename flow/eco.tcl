@@ -1,0 +1,152 @@
+# Hold ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Time on the wires that flow/eco_extract.tcl extracted from this database
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+puts "eco: routed, before repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+set hold_paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+puts "eco: [llength $hold_paths] hold endpoints below zero"
+
+# Global-route guides of every signal net, by name
+proc eco_guides {block} {
+  set guides [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set guides [$net getName] [lsort $boxes]
+  }
+  return $guides
+}
+
+# Pins of every signal net, by name
+proc eco_pin_sets {block} {
+  set sets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set sets [$net getName] [lsort $pins]
+  }
+  return $sets
+}
+
+# Record cells, pins and guides before the change
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [eco_pin_sets $block]
+set guides_before [eco_guides $block]
+
+# Repair hold only
+# Setup misses by hundreds of picoseconds at thousands of endpoints after routing, which no ECO can close. The
+# margin covers the difference between this extraction and sign-off's.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15}]
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Legalize with every old cell of unchanged size locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set legal [expr {![catch {detailed_placement} message]}]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Free the neighbours where a new cell finds no room
+# Their nets are routed again with the rest below.
+if {!$legal} {
+  puts "eco: legalizing with every cell free, since with the old cells locked it failed: $message"
+  detailed_placement
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Collect the nets of new, resized and moved cells
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: $changed cells new, resized or moved, on [dict size $touched] nets"
+
+# Add the nets whose pins or guides changed
+# A wire left outside its net's new guides breaks in detailed routing.
+dict for {name pins} [eco_pin_sets $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+  }
+}
+dict for {name boxes} [eco_guides $block] {
+  if {[dict exists $guides_before $name] && [dict get $guides_before $name] ne $boxes} {
+    dict set touched $name [$block findNet $name]
+  }
+}
+
+# Destroy their wires
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $touched] nets to route again, $destroyed of them still wired"
+
+# Route in detail with a fresh pin access
+# The new cells have no access points from global routing's pin access.
+set route_args [string map {-no_pin_access ""} $::env(DETAILED_ROUTE_ARGS)]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$route_args
+
+# Repair antennas once, as the route stage does
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill and save
+# The final report times the result on wires extracted again.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
