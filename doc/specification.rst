@@ -67,8 +67,8 @@ increasing DATAO order to stay within the inline walk.
 
 Configuration and counters are reached over the register ring on
 ``ring_clk``. The ring node passes other nodes' packets through. It carries
-the accesses addressed to it to ``ddp_regs`` in the core domain by a toggle
-handshake.
+the accesses addressed to it to ``ddp_regs`` in the core domain by a
+four-phase request and acknowledge handshake.
 
 Teardown, errors and resync
 ---------------------------

@@ -258,5 +258,6 @@ Control
 SGE writes, sequences teardowns (``td_valid``, then waits for ``td_done``),
 and merges events into the 16-entry response queue, with ``cnt_event_dropped``
 to ``ddp_regs``. ``ddp_regs`` holds the configuration and counters in the core
-domain and answers ring accesses carried by a toggle handshake from
-``ddp_ring_stop``. ``ingress`` and ``placement`` receive ``cfg_*`` from it.
+domain and answers ring accesses carried by a four-phase request and
+acknowledge handshake from ``ddp_ring_stop``. ``ingress`` and ``placement``
+receive ``cfg_*`` from it.

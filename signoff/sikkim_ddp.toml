@@ -44,6 +44,74 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched at placement"
 
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "a burst holds at most 16 beats, so AWLEN runs from 0 to 15 and its upper four bits are tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["cmd_rsp_data[3]", "cmd_rsp_data[29]", "cmd_rsp_data[30]", "cmd_rsp_data[31]"]
+reason = "response kinds run from 1 to 6 and the largest reason is 8, so bit 3 of the kind and the top three bits of the reason are always zero"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "rsy_req_data[37]", "rsy_req_data[38]", "rsy_req_data[39]", "rsy_req_data[40]", "rsy_req_data[41]", "rsy_req_data[42]", "rsy_req_data[43]", "rsy_req_data[44]",
+  "rsy_req_data[45]", "rsy_req_data[46]", "rsy_req_data[47]", "rsy_req_data[48]", "rsy_req_data[49]", "rsy_req_data[50]", "rsy_req_data[51]", "rsy_req_data[52]",
+  "rsy_req_data[53]", "rsy_req_data[54]", "rsy_req_data[55]", "rsy_req_data[56]", "rsy_req_data[57]", "rsy_req_data[58]", "rsy_req_data[59]", "rsy_req_data[60]",
+  "rsy_req_data[61]", "rsy_req_data[62]", "rsy_req_data[63]",
+]
+reason = "bits 63:37 of a resync request are zero, since the request carries only a sequence number and a queue"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["rsy_cfm_data[38]", "rsy_cfm_data[39]"]
+reason = "bits 39:38 of a resync confirmation are zero, and the engine reads only the sequence number, queue and reject bit"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the scan port is declared for integration and held low in functional operation, but no logic uses it, because shift is controlled by scan_en alone"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through the two stages of ddp_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "the ring reset asserts asynchronously and is released through the two stages of ddp_reset_sync"
+
+# Ring access handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_stop.access_request"]
+reason = "the ring node's request is taken into the core through ddp_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.access_acknowledge", "u_regs.core_ready"]
+reason = "the core's acknowledge and ready are taken into the ring node through ddp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.access_address", "u_ring_stop.access_write", "u_ring_stop.access_data"]
+to = ["u_regs.address", "u_regs.write", "u_regs.data"]
+reason = "the request words are loaded before the request rises and held until the acknowledge is seen, and the core copies them through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_answer"]
+to = ["u_ring_stop.response_data"]
+reason = "the answer is loaded with the acknowledge and held until the request falls, and the ring node selects it by the synchronized acknowledge"
+
 # Feed points under the package bumps, which stand in two columns at x = W/2 +- 25 um and rows at
 # y = 25 + 50k um, alternate with VDD at the south-west one and land on 20 um pads. Each point lies on
 # an M9 strap under a pad, as scripts/bump_sources.tcl prints it from the floorplan of the outline frozen
