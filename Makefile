@@ -90,10 +90,10 @@ $(STAMPS)/grt.hash: $(CTS_DB) FORCE
 	@scripts/stage_hash.sh $@ $(STAMPS)/cts.hash flow/route.mk flow/scan_out_gate.tcl
 
 $(STAMPS)/route.hash: $(GRT_DB) FORCE
-	@scripts/stage_hash.sh $@ $(STAMPS)/grt.hash flow/finish.mk
+	@scripts/stage_hash.sh $@ $(STAMPS)/grt.hash flow/finish.mk -- "$(DRAFT_ROUTE)"
 
 $(STAMPS)/eco.hash: $(ROUTE_DB) FORCE
-	@scripts/stage_hash.sh $@ $(STAMPS)/route.hash flow/eco_extract.tcl flow/eco.tcl
+	@scripts/stage_hash.sh $@ $(STAMPS)/route.hash flow/eco_extract.tcl flow/eco.tcl -- "$(DRAFT_ROUTE)"
 
 $(STAMPS)/final.hash: $(ECO_DB) FORCE
 	@scripts/stage_hash.sh $@ $(STAMPS)/eco.hash
@@ -145,10 +145,16 @@ $(ROUTE_DB): $(STAMPS)/route.hash
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Hold repair on extracted wires, with incremental placement and routing
+# A draft route goes on unchanged, because the ECO's detailed routing would start its first iteration again.
 $(ECO_DB): $(STAMPS)/eco.hash
+ifeq ($(DRAFT_ROUTE),1)
+	cp $(ROUTE_DB) $@
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.sdc
+else
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@grep "^eco:" $(LOGS)/5_4_eco.log
+endif
 
 # Final report, netlist and GDS, from the ECO's database
 # The kit has no metal fill rules, so the fill step would only copy its input.

@@ -36,8 +36,9 @@ verdict() {
 mkdir -p build/tests
 
 # The sign-off command on the final database
+# RECORD=1 renews runs/signoff.csv from this run's figures.
 step command verdict build/tests/signoff_full.log \
-  signoff run signoff/sikkim_ddp.toml -D results=$results --out build/signoff/full -j "$cores"
+  signoff run signoff/sikkim_ddp.toml -D results=$results --out build/signoff/full -j "$cores" ${RECORD:+--record}
 
 # The project's own checks on the final database and netlist
 step floorplan scripts/check_floorplan $results/6_final.odb
