@@ -4,17 +4,18 @@
 # Stop after 20 iterations, to bound the stage's time at about 170,000 cells, and take the access points that
 # global routing's pin access stored instead of computing them again (19 minutes at 8 threads in run 4). Run 8's
 # trial with them had 12,709 violations at 30% of the first iteration, against 13,525 in run 4 with its own.
-ROUTE_ITERATIONS = 20
+# The router counts iterations from 0 and also runs the one that -droute_end_iter names.
+LAST_ROUTE_ITERATION = 19
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # Stop a draft route after the first iteration, and repair no antennas after it
 # A draft takes a routed database to GDS and sign-off in one session, however dirty. Run 8's first iteration took
-# 1 h 56 min at 12 threads and left 40,413 violations, and the stock flow's antenna repair would start it again.
+# 1 h 56 min at 12 threads and left 57,442 violations, and the stock flow's antenna repair would start it again.
 ifeq ($(DRAFT_ROUTE),1)
-ROUTE_ITERATIONS = 1
+LAST_ROUTE_ITERATION = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 endif
-export DETAILED_ROUTE_ARGS = -droute_end_iter $(ROUTE_ITERATIONS) -verbose 1 -drc_report_iter_step 5 -no_pin_access
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(LAST_ROUTE_ITERATION) -verbose 1 -drc_report_iter_step 5 -no_pin_access
 
 # Finishing
 # The register file has no layout in the kit, so its cell stays empty in the GDS, as the fakerams' do.

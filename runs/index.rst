@@ -89,3 +89,12 @@ derated by 10%, so figures through the memories are estimates.
      - 0
      - not run
      - 22,401 placed
+   * - `9 <009-detailed-routing.rst>`_
+     - 29d4cc2 (RTL), e2efdeb (flow)
+     - detailed route, first of 20 iterations, stopped; the draft stopped in its second
+     - not measured
+     - not measured
+     - not measured
+     - 0 at global route
+     - 57,442 router violations after the first iteration
+     - 22,401 placed
