@@ -227,6 +227,21 @@ is named.
        that T, C and P still read.
      - walker unit bench ``sustained_rate`` (400 pieces in 400 cycles) and
        its slot check, which fails with 2 spare slots, at ``29d4cc2``
+   * - R22
+     - high
+     - A burst of the command with CID 0x00B0 on queue 0 (CID[5:0] 0x30,
+       generation 2) gets an SLVERR response. The tracker kept only the
+       slot, so the WRITE_ERROR event carries CID 0x0030. The queue manager
+       then charges the error to another command of the slot, or to none,
+       and the command can complete over a buffer that was not written.
+     - The walker passes the command's generation with each piece
+       (``pc_generation``), each tracker entry keeps it beside the slot and
+       address, and the event carries CID[9:6] as the interface
+       specifies.
+     - ``+test=errors``, whose commands set every bit of CID[9:6] between
+       them. It fails on the frozen RTL at ``29d4cc2`` and passes with the
+       fix. The writer unit bench checks the generation in every
+       WRITE_ERROR event of its ``errors`` case.
 
 The review also recomputed these and found them sound: the macro area
 (14,929 um\ :sup:`2`) and the fit of the north row of macros in the outline's

@@ -214,6 +214,9 @@ low.
    * - ``pc_queue``, ``pc_slot``
      - 5, 11
      - queue and command slot
+   * - ``pc_generation``
+     - 4
+     - generation of the piece's command (CID[9:6])
    * - ``pc_addr``
      - 64
      - host address of the piece's first byte
@@ -245,7 +248,9 @@ The writer ends a burst at a 512-byte boundary, after ``cfg_burst_max + 1``
 beats, after ``pc_stop``, on a queue change, on an address that does not
 continue the burst, and when ``pc_more`` is low. The walker raises
 ``cnt_pdu_placed`` and the writer raises ``cnt_bytes_placed`` and the
-WRITE_ERROR event.
+WRITE_ERROR event. Each tracker entry holds its burst's slot, generation and
+address bits 31:0 until the B response, so that the event reports the
+command's full CID.
 
 Latency budget inside placement: the walker has the PDU's first piece valid
 at most 7 edges after ``ig_valid`` with 3 walk steps (4 with none), and the

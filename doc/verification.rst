@@ -94,8 +94,9 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        REJECTED 2)
      - R5, R13, R14
    * - ``+test=errors``
-     - flipped data bytes and data digests, SLVERR and DECERR responses,
-       header digest and HLEN errors, a PDO of the other digest setting with
+     - flipped data bytes and data digests, SLVERR and DECERR responses on
+       commands whose generations set every bit of CID[9:6], header digest
+       and HLEN errors, a PDO of the other digest setting with
        a matching PLEN and header digest, REJECTED 1 and 3 (an SGE_WRITE of
        length 0 among them), the response queue held full
      - R6

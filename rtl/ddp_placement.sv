@@ -70,6 +70,7 @@ module ddp_placement #(
   logic          pc_ready;
   logic [4:0]    pc_queue;
   logic [10:0]   pc_slot;
+  logic [3:0]    pc_generation;
   logic [63:0]   pc_addr;
   logic [255:0]  pc_data;
   logic [4:0]    pc_lane;
@@ -126,6 +127,7 @@ module ddp_placement #(
     .pc_ready           (pc_ready),
     .pc_queue           (pc_queue),
     .pc_slot            (pc_slot),
+    .pc_generation      (pc_generation),
     .pc_addr            (pc_addr),
     .pc_data            (pc_data),
     .pc_lane            (pc_lane),
@@ -150,6 +152,7 @@ module ddp_placement #(
     .pc_ready         (pc_ready),
     .pc_queue         (pc_queue),
     .pc_slot          (pc_slot),
+    .pc_generation    (pc_generation),
     .pc_addr          (pc_addr),
     .pc_data          (pc_data),
     .pc_lane          (pc_lane),

@@ -50,6 +50,7 @@ module ddp_sge_walker #(
   input  logic          pc_ready,
   output logic [4:0]    pc_queue,
   output logic [10:0]   pc_slot,
+  output logic [3:0]    pc_generation,
   output logic [63:0]   pc_addr,
   output logic [255:0]  pc_data,
   output logic [4:0]    pc_lane,
@@ -512,7 +513,7 @@ module ddp_sge_walker #(
   logic        emit_first;
   logic        emit_stop;
   logic        emit_continues;
-  logic [5:0]  emit_cid;
+  logic [9:0]  emit_cid;
 
   // Declare the requests and results
   logic        p_loop;
@@ -556,7 +557,7 @@ module ddp_sge_walker #(
     emit_first = s_first;
     emit_stop = 1'b0;
     emit_continues = 1'b0;
-    emit_cid = s_cid;
+    emit_cid = {s_tgen, s_cid};
     p_loop = 1'b0;
     p_read = 1'b0;
     p_read_link = 1'b0;
@@ -694,7 +695,7 @@ module ddp_sge_walker #(
                 emit_first = 1'b1;
                 emit_stop = e_entry_end || (p_pdu_end && e_all);
                 emit_continues = !e_all;
-                emit_cid = p_cid[5:0];
+                emit_cid = p_cid[9:0];
                 sn_first = 1'b0;
                 sn_left = ent_left[23:0] - {18'd0, e_piece};
                 sn_noff = p_datao[23:0] + {18'd0, e_piece};
@@ -1334,7 +1335,8 @@ module ddp_sge_walker #(
 
   always_ff @(posedge piece_clock) begin
     pc_queue <= p_queue;
-    pc_slot <= {p_queue, emit_cid};
+    pc_slot <= {p_queue, emit_cid[5:0]};
+    pc_generation <= emit_cid[9:6];
     pc_addr <= emit_addr;
     pc_data <= beat_data;
     pc_lane <= p_lane;

@@ -10,6 +10,7 @@ module ddp_tracker #(
 
   input  logic        alloc,
   input  logic [10:0] alloc_slot,
+  input  logic [3:0]  alloc_generation,
   input  logic [31:0] alloc_addr,
   output logic [6:0]  alloc_id,
   output logic [7:0]  free_count,
@@ -43,11 +44,13 @@ module ddp_tracker #(
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_sent;
   logic [10:0]        entry_slot [ENTRIES];
+  logic [3:0]         entry_generation [ENTRIES];
   logic [31:0]        entry_addr [ENTRIES];
 
   logic               write_pending;
   logic [ENTRIES-1:0] write_select;
   logic [10:0]        write_slot;
+  logic [3:0]         write_generation;
   logic [31:0]        write_addr;
   logic [7:0]         free_total;
 
@@ -76,6 +79,7 @@ module ddp_tracker #(
   logic [ENTRIES-1:0] response_hit;
   logic               response_known;
   logic [10:0]        response_slot;
+  logic [3:0]         response_generation;
   logic [31:0]        response_addr;
   logic               event_clk;
 
@@ -156,12 +160,14 @@ module ddp_tracker #(
   always_ff @(posedge clk) begin
     write_select <= offer_select;
     write_slot <= alloc_slot;
+    write_generation <= alloc_generation;
     write_addr <= alloc_addr;
   end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic        entry_clk;
     logic [10:0] slot;
+    logic [3:0]  generation;
     logic [31:0] addr;
 
     ddp_clock_gate u_gate (
@@ -173,10 +179,12 @@ module ddp_tracker #(
 
     always_ff @(posedge entry_clk) begin
       slot <= write_slot;
+      generation <= write_generation;
       addr <= write_addr;
     end
 
     assign entry_slot[e] = slot;
+    assign entry_generation[e] = generation;
     assign entry_addr[e] = addr;
 
     always_ff @(posedge clk) begin
@@ -225,10 +233,12 @@ module ddp_tracker #(
   // An ID counts only after its address handshake, so a stray response is ignored
   always_comb begin
     response_slot = '0;
+    response_generation = '0;
     response_addr = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       response_select[i] = response_id == 7'(i);
       response_slot = response_slot | (response_select[i] ? entry_slot[i] : 11'd0);
+      response_generation = response_generation | (response_select[i] ? entry_generation[i] : 4'd0);
       response_addr = response_addr | (response_select[i] ? entry_addr[i] : 32'd0);
     end
     response_hit = {ENTRIES{response_valid}} & response_select & entry_valid & entry_sent;
@@ -245,7 +255,8 @@ module ddp_tracker #(
   );
 
   always_ff @(posedge event_clk) begin
-    ev_write_data <= {response_addr, 5'd0, response_code, 10'd0, response_slot[5:0], response_slot[10:6], 4'd4};
+    ev_write_data <= {response_addr, 5'd0, response_code, 6'd0, response_generation, response_slot[5:0],
+                      response_slot[10:6], 4'd4};
   end
 
   always_ff @(posedge clk) begin

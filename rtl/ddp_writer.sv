@@ -13,6 +13,7 @@ module ddp_writer #(
   output logic         pc_ready,
   input  logic [4:0]   pc_queue,
   input  logic [10:0]  pc_slot,
+  input  logic [3:0]   pc_generation,
   input  logic [63:0]  pc_addr,
   input  logic [255:0] pc_data,
   input  logic [4:0]   pc_lane,
@@ -67,6 +68,7 @@ module ddp_writer #(
   logic         s1_half;
   logic [4:0]   s1_queue;
   logic [10:0]  s1_slot;
+  logic [3:0]   s1_generation;
   logic [63:0]  s1_addr;
   logic [255:0] s1_data;
   logic [4:0]   s1_lane;
@@ -192,6 +194,7 @@ module ddp_writer #(
   always_ff @(posedge piece_clk) begin
     s1_queue <= pc_queue;
     s1_slot <= pc_slot;
+    s1_generation <= pc_generation;
     s1_addr <= pc_addr;
     s1_data <= pc_data;
     s1_lane <= pc_lane;
@@ -451,6 +454,7 @@ module ddp_writer #(
     .init_done       (init_done),
     .alloc           (opens),
     .alloc_slot      (s1_slot),
+    .alloc_generation (s1_generation),
     .alloc_addr      (piece_addr[31:0]),
     .alloc_id        (alloc_id),
     .free_count      (free_count),

@@ -1062,6 +1062,7 @@ module sikkim_ddp_tb;
   endtask
 
   task automatic test_errors();
+    int cids[8];
     note("errors: corrupted data and digests, SLVERR and DECERR responses");
     interleave = INTERLEAVE_SEGMENTS;
     b_delay_min = 10;
@@ -1069,10 +1070,14 @@ module sikkim_ddp_tb;
     error_percent = 6;
     for (int q = 0; q < 8; q++)
       setup_queue(q, q % 2, 1, $urandom);
+
+    // Spread the generations so that write errors carry every CID bit. They
+    // are computed rather than drawn, to keep the run's random sequence.
     for (int q = 0; q < 8; q++) begin
-      void'(setup_uniform(q, 12'h030 + q, 1024, 8, 30));
+      cids[q] = (((7 * q + 2) % 16) << 6) | (12'h030 + q);
+      void'(setup_uniform(q, cids[q], 1024, 8, 30));
       for (int k = 0; k < 8; k++)
-        streams[q].add_c2h(12'h030 + q, 1024 * k, 1024, (k + q) % 3 == 1 ? (k % 2 ? DAMAGE_DATA : DAMAGE_DATA_DIGEST) :
+        streams[q].add_c2h(cids[q], 1024 * k, 1024, (k + q) % 3 == 1 ? (k % 2 ? DAMAGE_DATA : DAMAGE_DATA_DIGEST) :
                            DAMAGE_NONE);
     end
     drain_commands();
@@ -1080,11 +1085,11 @@ module sikkim_ddp_tb;
       streams[q].flush(8, 32, 16, 30);
     streams[6].add_other(8'h05, 24, DAMAGE_HLEN);
     streams[6].flush(8, 32);
-    streams[6].add_c2h(12'h036, 0, 100);
+    streams[6].add_c2h(cids[6], 0, 100);
     streams[6].flush(8, 32);
-    streams[7].add_c2h(12'h037, 0, 100, DAMAGE_HEADER_DIGEST);
+    streams[7].add_c2h(cids[7], 0, 100, DAMAGE_HEADER_DIGEST);
     streams[7].flush(32, 32);
-    streams[7].add_c2h(12'h037, 100, 100);
+    streams[7].add_c2h(cids[7], 100, 100);
     streams[7].flush(8, 32);
     wait_streams();
     wait_quiet();

@@ -27,6 +27,7 @@ module walker_tb;
   typedef struct {
     logic [4:0]   queue;
     logic [10:0]  slot;
+    logic [3:0]   generation;
     logic [63:0]  addr;
     logic [4:0]   lane;
     logic [5:0]   count;
@@ -90,6 +91,7 @@ module walker_tb;
   logic          pc_ready;
   logic [4:0]    pc_queue;
   logic [10:0]   pc_slot;
+  logic [3:0]    pc_generation;
   logic [63:0]   pc_addr;
   logic [255:0]  pc_data;
   logic [4:0]    pc_lane;
@@ -148,6 +150,7 @@ module walker_tb;
     .pc_ready           (pc_ready),
     .pc_queue           (pc_queue),
     .pc_slot            (pc_slot),
+    .pc_generation      (pc_generation),
     .pc_addr            (pc_addr),
     .pc_data            (pc_data),
     .pc_lane            (pc_lane),
@@ -218,6 +221,7 @@ module walker_tb;
   bit          model_first [32];
   bit          model_whole [32];
   logic [5:0]  model_cid [32];
+  logic [3:0]  model_generation [32];
   logic [10:0] model_entry [32];
   logic [23:0] model_noff [32];
   bit          model_enable = 1'b1;
@@ -248,6 +252,7 @@ module walker_tb;
       model_first[queue] = 1'b0;
       model_whole[queue] = 1'b0;
       model_cid[queue] = 6'h3f;
+      model_generation[queue] = '0;
       more_pending[queue] = 1'b0;
     end
   endtask
@@ -301,6 +306,7 @@ module walker_tb;
       end
       piece.queue = pass.queue;
       piece.slot = {pass.queue, model_cid[queue]};
+      piece.generation = model_generation[queue];
       piece.addr = address;
       piece.lane = 5'(lane);
       piece.count = 6'(size);
@@ -404,6 +410,7 @@ module walker_tb;
     end
     model_own[queue] = 1'b1;
     model_cid[queue] = pass.cid[5:0];
+    model_generation[queue] = pass.cid[9:6];
     model_entry[queue] = index;
     model_noff[queue] = pass.datao[23:0];
     model_in_pdu[queue] = 1'b1;
@@ -650,10 +657,10 @@ module walker_tb;
         fail($sformatf("unexpected piece queue %0d addr %h count %0d", pc_queue, pc_addr, pc_count));
       end else begin
         want = expected.pop_front();
-        if (pc_queue != want.queue || pc_slot != want.slot || pc_addr != want.addr || pc_lane != want.lane || pc_count != want.count || pc_first != want.first || pc_stop != want.stop || pc_data != want.data) begin
-          fail($sformatf("piece queue %0d slot %h addr %h lane %0d count %0d first %0d stop %0d, expected queue %0d slot %h addr %h lane %0d count %0d first %0d stop %0d%s",
-                         pc_queue, pc_slot, pc_addr, pc_lane, pc_count, pc_first, pc_stop,
-                         want.queue, want.slot, want.addr, want.lane, want.count, want.first, want.stop,
+        if (pc_queue != want.queue || pc_slot != want.slot || pc_generation != want.generation || pc_addr != want.addr || pc_lane != want.lane || pc_count != want.count || pc_first != want.first || pc_stop != want.stop || pc_data != want.data) begin
+          fail($sformatf("piece queue %0d slot %h generation %0d addr %h lane %0d count %0d first %0d stop %0d, expected queue %0d slot %h generation %0d addr %h lane %0d count %0d first %0d stop %0d%s",
+                         pc_queue, pc_slot, pc_generation, pc_addr, pc_lane, pc_count, pc_first, pc_stop,
+                         want.queue, want.slot, want.generation, want.addr, want.lane, want.count, want.first, want.stop,
                          (pc_data != want.data) ? " (data differs)" : ""));
         end
         if (pc_first && accept_cycle.exists(want.beat)) begin
@@ -1723,6 +1730,35 @@ module walker_tb;
     finish_test();
   endtask
 
+  // Reuse a slot at the offset where its last command stopped. The new
+  // command must start from its own list, with its own generation.
+  task automatic test_slot_reuse();
+    int          lengths [$];
+    logic [63:0] addresses [$];
+    int          answer;
+    start_test("slot_reuse_at_cursor");
+    lengths = '{1000};
+    addresses = '{64'h1_5000_0000};
+    sge_list(2040, lengths, addresses);
+    addresses = '{64'h1_6000_0000};
+    sge_list(2041, lengths, addresses);
+    addresses = '{64'h1_7000_0000};
+    sge_list(2042, lengths, addresses);
+    command_setup(30, 16'h0015, 2040, 1000);
+    send_pdu(30, 16'h0015, 0, 200, 8);
+
+    // Replace the command by a setup alone
+    command_setup(30, 16'h0055, 2041, 1000);
+    send_pdu(30, 16'h0055, 200, 100, 8);
+
+    // Replace it again after a teardown
+    teardown(30, 16'h0055, answer);
+    torn_slot = -1;
+    command_setup(30, 16'h0095, 2042, 1000);
+    send_pdu(30, 16'h0095, 300, 100, 8);
+    finish_test();
+  endtask
+
   // Run the sequence
 
   initial begin
@@ -1764,6 +1800,7 @@ module walker_tb;
     // a credit, or the FIFO overflows.
     if (only == "" || only == "setup_overflow") test_setups_while_full("setups_overflow_fifo", 15);
     if (only == "" || only == "reset") test_reset();
+    if (only == "" || only == "reuse") test_slot_reuse();
     $display("paths seen: snoop in C %0d, snoop in P %0d, recheck %0d, write-back %0d, link fast %0d, norm %0d, loop reads %0d, writer stalls %0d, spare reads %0d",
              seen_snoop_c, seen_snoop_p, seen_recheck, seen_writeback, seen_link_fast, seen_norm, seen_walk_steps, seen_stall, seen_claim_spare);
     if (errors == 0) begin

@@ -11,6 +11,7 @@ module placement_writer_tb;
   typedef struct packed {
     logic [4:0]   queue;
     logic [10:0]  slot;
+    logic [3:0]   generation;
     logic [63:0]  addr;
     logic [255:0] data;
     logic [4:0]   lane;
@@ -49,6 +50,7 @@ module placement_writer_tb;
   logic         pc_ready;
   logic [4:0]   pc_queue;
   logic [10:0]  pc_slot;
+  logic [3:0]   pc_generation;
   logic [63:0]  pc_addr;
   logic [255:0] pc_data;
   logic [4:0]   pc_lane;
@@ -90,6 +92,7 @@ module placement_writer_tb;
     .pc_ready         (pc_ready),
     .pc_queue         (pc_queue),
     .pc_slot          (pc_slot),
+    .pc_generation    (pc_generation),
     .pc_addr          (pc_addr),
     .pc_data          (pc_data),
     .pc_lane          (pc_lane),
@@ -165,6 +168,7 @@ module placement_writer_tb;
   response_t         b_pending [$];
   int                burst_id [$];
   int                burst_slot [$];
+  int                burst_generation [$];
   longint unsigned   burst_addr [$];
   int                burst_bytes [$];
   int                burst_resp [$];
@@ -177,6 +181,7 @@ module placement_writer_tb;
   int                pair_beat;
   int                pair_bytes;
   int                pair_slot;
+  int                pair_generation;
   longint unsigned   pair_last;
   int                serial_count;
   int                stray_sent;
@@ -363,6 +368,7 @@ module placement_writer_tb;
   task automatic make_pdu(input int queue, input int phase);
     int              cid;
     logic [10:0]     slot;
+    logic [3:0]      generation;
     int              length;
     int              remaining;
     longint unsigned entry_addr [$];
@@ -383,6 +389,9 @@ module placement_writer_tb;
 
     cid = pick(0, 63);
     slot = {5'(queue), 6'(cid)};
+
+    // Vary the generation without a draw, so that each seed keeps its traffic
+    generation = 4'(beat_counter);
     if (chance(small_pct)) begin
       length = pick(1, 96);
     end else if (chance(large_pct * 100 / (100 - small_pct + 1))) begin
@@ -435,6 +444,7 @@ module placement_writer_tb;
       end
       piece.queue = 5'(queue);
       piece.slot = slot;
+      piece.generation = generation;
       piece.addr = addr;
       piece.data = beat_data;
       piece.lane = 5'(lane);
@@ -616,8 +626,11 @@ module placement_writer_tb;
         end
         if (pair_slot < 0) begin
           pair_slot = int'(pieces[piece].slot);
+          pair_generation = int'(pieces[piece].generation);
         end else if (pair_slot != int'(pieces[piece].slot)) begin
           fail($sformatf("burst at %h mixes slots %h and %h", address.addr, pair_slot, pieces[piece].slot));
+        end else if (pair_generation != int'(pieces[piece].generation)) begin
+          fail($sformatf("burst at %h mixes generations %0d and %0d", address.addr, pair_generation, pieces[piece].generation));
         end
         if (byte_addr == td_last_byte) begin
           if (td_state == 3) begin
@@ -681,6 +694,7 @@ module placement_writer_tb;
         end
         burst_id.push_back(int'(address.id));
         burst_slot.push_back(pair_slot);
+        burst_generation.push_back(pair_generation);
         burst_addr.push_back(address.addr);
         burst_bytes.push_back(pair_bytes);
         burst_resp.push_back(chance(error_pct) ? pick(2, 3) : 0);
@@ -818,8 +832,9 @@ module placement_writer_tb;
             inflight[burst_slot[serial]] -= burst_bytes[serial];
             burst_bytes[serial] = -1;
             if (burst_resp[serial] != 0) begin
-              event_expect.push_back({burst_addr[serial][31:0], 5'd0, 2'(burst_resp[serial]), 10'd0,
-                                      6'(burst_slot[serial]), 5'(burst_slot[serial] >> 6), 4'd4});
+              event_expect.push_back({burst_addr[serial][31:0], 5'd0, 2'(burst_resp[serial]), 6'd0,
+                                      4'(burst_generation[serial]), 6'(burst_slot[serial]),
+                                      5'(burst_slot[serial] >> 6), 4'd4});
             end
           end
         end
@@ -957,6 +972,7 @@ module placement_writer_tb;
             pc_valid <= 1'b1;
             pc_queue <= pieces[piece_index].queue;
             pc_slot <= pieces[piece_index].slot;
+            pc_generation <= pieces[piece_index].generation;
             pc_addr <= pieces[piece_index].addr;
             pc_data <= pieces[piece_index].data;
             pc_lane <= pieces[piece_index].lane;
@@ -1130,6 +1146,7 @@ module placement_writer_tb;
     pair_beat = 0;
     pair_bytes = 0;
     pair_slot = -1;
+    pair_generation = 0;
     serial_count = 0;
     stray_sent = 0;
     b_stray = 1'b0;
