@@ -134,8 +134,10 @@ Sign-off checks
 
 ``signoff run signoff/sikkim_ddp.toml`` runs the testbench and the checks
 built on it. CI runs ``--only lock,design,bench,mutants,coverage`` on every
-landing. The results below are from the CI script's run at commit
-``29d4cc2``, in which design, bench, mutants and coverage passed.
+landing. The results below are from a run of
+``signoff run --only lock,design,bench,mutants,coverage`` at commit
+``88d385b``, which carries the CID fix of review row R22, and in which
+design, bench, mutants and coverage passed.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +145,7 @@ landing. The results below are from the CI script's run at commit
 
    * - check
      - bar
-     - result at ``29d4cc2``
+     - result at ``88d385b``
    * - bench, on RTL
      - every run passes
      - all ten runs pass
@@ -153,11 +155,11 @@ landing. The results below are from the CI script's run at commit
      - not run yet
    * - coverage
      - 90% of lines and of branches over all runs
-     - 99.5% of lines (2,269 of 2,281), 99.1% of branches (881 of 889)
+     - 99.5% of lines (2,276 of 2,288), 99.1% of branches (881 of 889)
    * - mutants
      - 26 of 30 caught over all modules, 14 of 20 in control logic
-     - 27 of 30 over all modules, 15 of 20 in control logic, with
-       survivors 2, 3, 24, 96, 97, 101, 103 and 106
+     - 26 of 30 over all modules, 15 of 20 in control logic, with
+       survivors 2, 3, 24, 30, 96, 97, 101, 103 and 106
    * - ``bench_stream_gbps``
      - at least 200
      - 229.1
@@ -177,6 +179,15 @@ gap and a response queue held full at a second wrap position
 (``+test=teardown``). A later survivor in the parser's PDO check is caught
 by a header whose PDO belongs to the other digest setting while its PLEN
 and header digest agree (``+test=errors``).
+
+The draw at ``88d385b`` adds survivor 30, which inverts bit 0 of the
+generation kept by tracker entry 58. It changes the CID of a WRITE_ERROR
+event only for an error response to a burst held in that entry, and no
+error response of ``+test=errors`` falls on entry 58. A run that gives an
+error response through every tracker entry would catch it, and it stays
+open. The walker unit bench's case ``slot_reuse_at_cursor`` also passes on
+RTL whose setup no longer drops the queue's cursor, so it does not yet show
+the hazard that it was written for.
 
 Eight mutants survive at ``29d4cc2``. Each was applied by hand to a copy of
 the RTL and run against the ten bench runs, and every AW, W, B, command
