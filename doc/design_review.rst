@@ -242,6 +242,21 @@ is named.
        them. It fails on the frozen RTL at ``29d4cc2`` and passes with the
        fix. The writer unit bench checks the generation in every
        WRITE_ERROR event of its ``errors`` case.
+   * - R23
+     - low
+     - At power-up the ring node's flops hold random values. In the ring
+       reset the node still completes a response that was being sent
+       (``ring_out_valid <= response_sending``), so a random
+       ``response_sending`` puts one word on ``ring_out_data`` at the first
+       ``ring_clk`` edge of the reset, although no header has left.
+       Interface allows only the data word of a response whose header has
+       left.
+     - Open. Either the node sends that word only after a header it sent
+       itself since the last reset, or Interface allows one word at the
+       first edge of the ring reset after power-up.
+     - gate-level simulation of run 8's netlists, from random starts and
+       from all ones, fails in every run with ``ring_out_valid high during
+       ring reset``, while the same runs pass on the RTL
 
 The review also recomputed these and found them sound: the macro area
 (14,929 um\ :sup:`2`) and the fit of the north row of macros in the outline's
