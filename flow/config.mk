@@ -12,6 +12,8 @@ include $(FLOW_DIR)/synth.mk
 # Floorplan
 export TARGET_UTILIZATION = 48
 export TARGET_ASPECT_RATIO = 3.5
+# Core fixed at the RTL freeze of 29d4cc2, whose synthesis gave it at 48% utilization
+export FROZEN_CORE_UM = 146.934 514.080
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl

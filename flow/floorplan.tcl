@@ -34,6 +34,12 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {$core_area / $core_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
+# Keep the core that the RTL freeze fixed
+# Later RTL changes must not move the outline, its macros or the feed points that joined the limits at the freeze.
+if {[info exists ::env(FROZEN_CORE_UM)]} {
+  lassign $::env(FROZEN_CORE_UM) core_width core_height
+}
+
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
