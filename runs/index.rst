@@ -98,3 +98,12 @@ derated by 10%, so figures through the memories are estimates.
      - 0 at global route
      - 57,442 router violations after the first iteration
      - 22,401 placed
+   * - `10 <010-global-route-layers.rst>`_
+     - 29d4cc2 (RTL), layer adjustments of flow/route_pre.tcl
+     - global route, no overflow
+     - -357.3 at global route
+     - -454.9 at global route
+     - -41.5 at global route
+     - 0
+     - not run
+     - 22,401 placed
