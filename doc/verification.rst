@@ -95,10 +95,12 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
      - R5, R13, R14
    * - ``+test=errors``
      - flipped data bytes and data digests, SLVERR and DECERR responses on
-       commands whose generations set every bit of CID[9:6], header digest
-       and HLEN errors, a PDO of the other digest setting with
-       a matching PLEN and header digest, REJECTED 1 and 3 (an SGE_WRITE of
-       length 0 among them), the response queue held full
+       commands whose generations set every bit of CID[9:6], error
+       responses through all 64 tracker entries with B responses held for
+       1,200 cycles, header digest and HLEN errors, a PDO of the other
+       digest setting with a matching PLEN and header digest, REJECTED 1
+       and 3 (an SGE_WRITE of length 0 among them), the response queue held
+       full
      - R6
    * - ``+test=host``
      - ``axi_awready`` held until WLAST and until WVALID, random ready
@@ -186,11 +188,41 @@ and header digest agree (``+test=errors``).
 The draw at ``88d385b`` adds survivor 30, which inverts bit 0 of the
 generation kept by tracker entry 58. It changes the CID of a WRITE_ERROR
 event only for an error response to a burst held in that entry, and no
-error response of ``+test=errors`` falls on entry 58. A run that gives an
-error response through every tracker entry would catch it, and it stays
-open. The walker unit bench's case ``slot_reuse_at_cursor`` also passes on
-RTL whose setup no longer drops the queue's cursor, so it does not yet show
-the hazard that it was written for.
+error response of ``+test=errors`` fell on entry 58. The last step of
+``+test=errors`` now holds every B response for 1,200 cycles, so the tracker
+fills, and answers every burst with SLVERR or DECERR. Its commands on queues
+20 to 27 have generations 1 to 8, and the reference model checks the CID of
+each WRITE_ERROR event. The step fails the run unless error responses reach
+all 64 tracker entries. With a B delay of 100 cycles this check was seen to
+fail with ``error responses reached 19 of the 64 tracker entries``. With
+survivor 30 applied by hand to a copy of the RTL, the run fails with
+``unexpected event kind 4 queue 24 CID 0x012a reason 3 info 0x340cdb58``,
+and it passes on the unchanged RTL. The mutants check of sign-off has not
+been rerun with this step.
+
+The walker unit bench's case ``slot_reuse_at_cursor`` passed also on RTL
+whose setup no longer drops the queue's ownership of the slot, because the
+teardown that followed the setup overtook the new command's PDU, which was
+then not placed. The case now waits for that PDU to be placed before the
+teardown, and sends a PDU of the torn-down slot afterwards, which is not
+placed (reason 1). On a copy of the RTL without the drop at a setup
+(``KIND_SETUP`` taken out of ``drop_write`` in ``ddp_sge_walker``), the new
+command continues in the old command's list with the old generation, and the
+case fails with ``piece queue 30 slot 795 generation 0 addr 00000001500000c8
+lane 8 count 24 first 1 stop 0, expected queue 30 slot 795 generation 1 addr
+00000001600000c8 lane 8 count 24 first 1 stop 0``. It passes on the
+unchanged RTL.
+
+The walker also drops the ownership while the queue's state is in flight: in
+P, in the save register and at the load into P. A copy of the RTL without
+any one of these three passed the earlier walker bench and all ten bench runs.
+The new walker case ``slot_reuse_racing_pdu`` sets the slot up again 0 to 15
+cycles after the first piece of its PDU, once with beats back to back and
+once with two idle cycles between beats, and then sends the new command's
+PDU at the old cursor. It fails on each of the three copies (for the load
+into P with ``piece queue 29 slot 756 generation 10 addr 000000019a001f78``
+where generation 11 at ``000000019b001f78`` is expected) and passes on the
+unchanged RTL.
 
 Eight mutants survive at ``29d4cc2``. Each was applied by hand to a copy of
 the RTL and run against the ten bench runs, and every AW, W, B, command

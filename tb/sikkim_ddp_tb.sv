@@ -268,6 +268,14 @@ module sikkim_ddp_tb;
     held_rst_n = rst_n;
   end
 
+  // IDs answered with an error response
+  localparam int TRACKER_ENTRIES = 64;
+  bit [127:0] error_ids;
+
+  always @(posedge clk)
+    if (rst_n && axi_bvalid && axi_bready && axi_bresp != 2'd0)
+      error_ids[axi_bid] = 1;
+
   // Waits
 
   task automatic wait_cycles(int count);
@@ -1183,6 +1191,32 @@ module sikkim_ddp_tb;
       wait_streams();
       wait_quiet(3000);
     end
+
+    // Hold every B response until the tracker has filled, and make each one an
+    // error, so that the generation kept by every entry reaches an event's CID
+    note("errors: SLVERR and DECERR through every tracker entry");
+    b_delay_min = 1200;
+    b_delay_max = 1200;
+    error_percent = 100;
+    for (int q = 0; q < 8; q++) begin
+      setup_queue(20 + q, 0, 0, $urandom);
+      cids[q] = ((q + 1) << 6) | 12'h02A;
+      void'(setup_uniform(20 + q, cids[q], 4096, 2));
+      for (int k = 0; k < 8; k++)
+        streams[20 + q].add_c2h(cids[q], 1024 * k, 1024);
+    end
+    drain_commands();
+    error_ids = '0;
+    for (int q = 0; q < 8; q++)
+      streams[20 + q].flush(32, 32);
+    wait_streams();
+    wait_quiet();
+    error_percent = 0;
+    if ($countones(error_ids) != TRACKER_ENTRIES)
+      fail($sformatf("error responses reached %0d of the %0d tracker entries", $countones(error_ids),
+                     TRACKER_ENTRIES));
+    else
+      note($sformatf("error responses reached all %0d tracker entries", TRACKER_ENTRIES));
   endtask
 
   task automatic test_host();

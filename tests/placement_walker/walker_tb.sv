@@ -1751,11 +1751,73 @@ module walker_tb;
     command_setup(30, 16'h0055, 2041, 1000);
     send_pdu(30, 16'h0055, 200, 100, 8);
 
-    // Replace it again after a teardown
+    // Replace it again after a teardown. Wait for the PDU above first, because
+    // a teardown sent at once overtakes it and the setup alone then never
+    // meets the cursor.
+    drain();
     teardown(30, 16'h0055, answer);
+
+    // Send a PDU of the torn-down slot, which is not placed
+    send_pdu(30, 16'h0055, 300, 100, 8);
+    drain();
     torn_slot = -1;
     command_setup(30, 16'h0095, 2042, 1000);
     send_pdu(30, 16'h0095, 300, 100, 8);
+    finish_test();
+  endtask
+
+  // Set the slot up again 0 to 15 cycles after the first piece of its PDU,
+  // so the setup lands while the queue's state is in P, in the save
+  // register, in the load from the store or back in the store. The second
+  // round spaces the beats, so that each one loads the state from the store.
+  task automatic test_slot_reuse_racing();
+    int          lengths [$];
+    logic [63:0] addresses [$];
+    logic [15:0] cid;
+    logic [10:0] slot;
+    int          offset;
+    int          earlier;
+    start_test("slot_reuse_racing_pdu");
+    lengths = '{16384};
+    for (int round = 0; round <= 32; round++) begin
+      addresses = '{64'h1_8000_0000 + 64'h100_0000 * round};
+      sge_list(2000 + round, lengths, addresses);
+    end
+    cid = 16'h0016;
+    slot = {5'd29, cid[5:0]};
+    command_setup(29, cid, 2000, 16384);
+    offset = 0;
+    for (int round = 0; round < 32; round++) begin
+      rx_gap = (round < 16) ? 0 : 2;
+      earlier = pieces_seen;
+      send_pdu(29, cid, offset, 200, 8);
+      while (pieces_seen == earlier) begin
+        @(posedge clk);
+      end
+      repeat (round % 16) @(posedge clk);
+
+      // Replace the command without waiting for the PDU
+      cid = {6'd0, 4'(round + 1), cid[5:0]};
+      model_table[slot] = {11'(2001 + round), 24'd16384, cid[9:6]};
+      model_own[29] = 1'b0;
+      cs_valid <= 1'b1;
+      cs_slot <= slot;
+      cs_head <= 11'(2001 + round);
+      cs_length <= 24'd16384;
+      cs_generation <= cid[9:6];
+      @(posedge clk);
+      while (!cs_ready) begin
+        @(posedge clk);
+      end
+      cs_valid <= 1'b0;
+      drain();
+
+      // Continue at the old command's cursor
+      send_pdu(29, cid, offset + 200, 100, 8);
+      drain();
+      offset = offset + 300;
+    end
+    rx_gap = 0;
     finish_test();
   endtask
 
@@ -1801,6 +1863,7 @@ module walker_tb;
     if (only == "" || only == "setup_overflow") test_setups_while_full("setups_overflow_fifo", 15);
     if (only == "" || only == "reset") test_reset();
     if (only == "" || only == "reuse") test_slot_reuse();
+    if (only == "" || only == "reuse_racing") test_slot_reuse_racing();
     $display("paths seen: snoop in C %0d, snoop in P %0d, recheck %0d, write-back %0d, link fast %0d, norm %0d, loop reads %0d, writer stalls %0d, spare reads %0d",
              seen_snoop_c, seen_snoop_p, seen_recheck, seen_writeback, seen_link_fast, seen_norm, seen_walk_steps, seen_stall, seen_claim_spare);
     if (errors == 0) begin
