@@ -91,6 +91,12 @@ report_worst_slack -min -digits 1
 # Setup repair takes the worst tenth of the violating endpoints and stops at 300 passes, as after placement,
 # because with every endpoint and no pass limit it ran for over half an hour without moving the worst slack.
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 150 -max_iterations 300 -verbose
+
+# Repair slew again
+# Setup repair clones gates next to their far loads (14 at placement in run 8), and in run 11 the enable and
+# scan-enable nets of two cloned slot clock gates spanned 220 um unbuffered, with 0.70 ns of slew at sign-off.
+repair_design -verbose
+
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

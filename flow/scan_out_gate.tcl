@@ -1,4 +1,4 @@
-# Scan output gates
+# Scan output gates and port buffers
 
 # Gate each scan output with scan_en, so that it stays low in functional operation as the RTL drives it. The last
 # flop of a chain has no reset, and its state would otherwise reach the port as an unknown after reset.
@@ -26,7 +26,42 @@ while {[set output [$block findBTerm "scan_out\[$index\]"]] ne "NULL"} {
   $gate setPlacementStatus PLACED
   incr index
 }
+puts "scan_out_gate: $index scan outputs gated with scan_en"
+
+# Buffer the scan ports
+# The chains and the output gates come after the flow buffers its ports, so without this scan_en and scan_in drive
+# flops and scan_out leaves a gate, and the block's ports would meet logic directly at the top (run 11).
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set buffered 0
+foreach port [$block getBTerms] {
+  set port_net [$port getNet]
+  if {![string match scan_* [$port getName]] || $port_net eq "NULL" || [llength [$port_net getITerms]] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_port_buffer_$buffered"]
+  set inner_net [odb::dbNet_create $block "scan_port_net_$buffered"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  if {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  $buffer setLocation [$box xMin] [$box yMax]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+
+# Repair the slew behind the new buffers and legalize
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design -verbose
 global_connect
 detailed_placement
 check_placement
-puts "scan_out_gate: $index scan outputs gated with scan_en"
+puts "scan_out_gate: $buffered scan ports buffered"
