@@ -43,3 +43,17 @@ set_input_delay {*}$ring_outside -max 2500 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 2500 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Resets
+# Drop hold on the reset inputs, because the synchronizers take them at any time, as in functional mode.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Clock domain crossings
+# Bound clk to ring_clk paths to one shift period, because every crossing goes through a ddp_sync pair or is held data behind a synchronized toggle, and no chain crosses.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Bound ring_clk to clk paths to one shift period, for the same reason.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Drop hold between the two clocks, because a capture pulses clk and ring_clk in separate cycles.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Drop hold from ring_clk to clk, for the same reason.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

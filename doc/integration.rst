@@ -100,6 +100,13 @@ them from the flow's ``scan_chains.txt`` report of the layout that you
 integrate. Every scan flop inverts, so a chain of odd length returns the
 complement of what you shift in.
 
+In a capture cycle, pulse only one of ``clk`` and ``ring_clk``. The paths
+between the two domains are timed only as crossings (within one shift
+period, with no hold check), so a capture that pulses both clocks together
+can take a wrong value from the other domain. Shift itself stays within one
+domain in each chain, so both clocks may pulse together while ``scan_en`` is
+high.
+
 Supplies
 --------
 

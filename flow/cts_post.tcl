@@ -79,6 +79,10 @@ source $::env(FLOW_DIR)/scan_reorder.tcl
 # Port budgets count from the mean clock arrival at the port registers, which exists only now.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/flow.sdc
+
+# Time hold from scan_in again, so that hold repair covers the first scan flop of each chain, which shift mode
+# times from the port (15 chains missed by up to 76 ps in run 11). Setup from scan_in keeps its one-period bound.
+unset_path_exceptions -hold -from [get_ports scan_in*]
 estimate_parasitics -placement
 source $::env(PROJECT_DIR)/scripts/clock_report.tcl
 report_clock_arrivals $::env(REPORTS_DIR)/4_cts_clock.txt
