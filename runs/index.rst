@@ -107,3 +107,12 @@ derated by 10%, so figures through the memories are estimates.
      - 0
      - not run
      - 22,401 placed
+   * - `11 <011-first-signoff-run.rst>`_
+     - 29d4cc2 (RTL), flow of 74f1be9
+     - draft route, GDS and a full sign-off run
+     - -372.8 at sign-off
+     - -445.5 at sign-off
+     - -35.3 at sign-off (FF)
+     - 0
+     - 16 rules in 156 windows, 2,015 shorts
+     - 24,093 final
