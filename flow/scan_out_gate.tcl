@@ -1,5 +1,18 @@
 # Scan output gates and port buffers
 
+proc move_pins {from_net to_net} {
+  foreach iterm [$from_net getITerms] {
+    $iterm disconnect
+    $iterm connect $to_net
+  }
+}
+
+proc place_at_port {inst port} {
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  $inst setLocation [$box xMin] [$box yMax]
+  $inst setPlacementStatus PLACED
+}
+
 # Gate each scan output with scan_en, so that it stays low in functional operation as the RTL drives it. The last
 # flop of a chain has no reset, and its state would otherwise reach the port as an unknown after reset.
 set block [ord::get_db_block]
@@ -12,18 +25,13 @@ while {[set output [$block findBTerm "scan_out\[$index\]"]] ne "NULL"} {
   set chain_net [odb::dbNet_create $block "scan_chain_end_$index"]
 
   # Move the chain's last driver onto a net of its own, and drive the port from the gate
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $chain_net
-  }
+  move_pins $port_net $chain_net
   [$gate findITerm A] connect $chain_net
   [$gate findITerm B] connect $enable_net
   [$gate findITerm Y] connect $port_net
 
   # Place it at the port, for the legalizer to move onto a row
-  set box [lindex [[lindex [$output getBPins] 0] getBoxes] 0]
-  $gate setLocation [$box xMin] [$box yMax]
-  $gate setPlacementStatus PLACED
+  place_at_port $gate $output
   incr index
 }
 puts "scan_out_gate: $index scan outputs gated with scan_en"
@@ -40,10 +48,7 @@ foreach port [$block getBTerms] {
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_port_buffer_$buffered"]
   set inner_net [odb::dbNet_create $block "scan_port_net_$buffered"]
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner_net
-  }
+  move_pins $port_net $inner_net
   if {[$port getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $inner_net
@@ -51,9 +56,7 @@ foreach port [$block getBTerms] {
     [$buffer findITerm A] connect $inner_net
     [$buffer findITerm Y] connect $port_net
   }
-  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-  $buffer setLocation [$box xMin] [$box yMax]
-  $buffer setPlacementStatus PLACED
+  place_at_port $buffer $port
   incr buffered
 }
 
