@@ -44,9 +44,9 @@ Sign-off
 --------
 
 The command ran at 12 jobs with ``patience = 3``. Every check ran on the
-layout. The verdict is FAIL, partly because seven rows of
+layout. The verdict is FAIL, partly because nine rows of
 ``signoff/pending`` (antenna, placement, grid, macros, parasitics, corners,
-power) had nothing left under them, and the command fails a row that covers
+power, constrained, sdc) had nothing left under them, and the command fails a row that covers
 no miss. Those rows are now removed.
 
 .. list-table::
@@ -58,7 +58,8 @@ no miss. Those rows are now removed.
    * - lock, size, structure, design, bench, equiv, coverage, crossings, mutants
      - pass
      -
-   * - antenna, placement, grid, macros, parasitics, corners, power
+   * - antenna, placement, grid, macros, parasitics, corners, power,
+       constrained, sdc
      - pass apart from the stale pending rows
      -
    * - slack
@@ -73,6 +74,15 @@ no miss. Those rows are now removed.
        gates (35 pins at SS); 32 scan ports meet logic with no buffer
      - setup repair cloned the gates 220 um from their enables, and the
        chains are stitched after the flow buffers its ports
+   * - clocks
+     - clock slew at TT 78.1 ps against 60 at 136 of 32,764 clock pins
+     - a leaf buffer of the command port's gated stage clock 110 um from
+       its flops
+   * - exceptions
+     - 2 of 11 exceptions match no path: the bound and the hold false path
+       to ``scan_out`` in the functional constraints
+     - the scan outputs leave through gates that ``scan_en`` holds low in
+       that mode
    * - ir
      - 3.03% on VDD and 3.01% on VSS against 2.4%, at the register file of
        context slice 1 (18.1, 257.5 um)
