@@ -84,9 +84,11 @@ no miss. Those rows are now removed.
      - the scan outputs leave through gates that ``scan_en`` holds low in
        that mode
    * - ir
-     - 3.03% on VDD and 3.01% on VSS against 2.4%, at the register file of
-       context slice 1 (18.1, 257.5 um)
-     - the west edge lies far from both columns of feed points
+     - 3.03% on VDD and 3.01% on VSS against 2.4%, only at the three
+       register files of the context store (worst slice 1 at 18.1, 258.3
+       um); the worst standard cell drops 2.1%
+     - each register file draws its fixed power at one supply node, on the
+       west edge far from both columns of feed points
    * - drc
      - 16 rules broken in the 156 windows checked (of 780), such as M4.S.2
        (169), M4.AUX.3 (148) and M4.S.1 (128)
