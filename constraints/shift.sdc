@@ -45,6 +45,8 @@ set_output_delay {*}$ring_outside -max 2500 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Resets
+# Bound the reset inputs to one shift period, because they assert asynchronously and release through ddp_reset_sync.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Drop hold on the reset inputs, because the synchronizers take them at any time, as in functional mode.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

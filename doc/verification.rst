@@ -162,8 +162,9 @@ design, bench, mutants and coverage passed.
      - 99.5% of lines (2,276 of 2,288), 99.1% of branches (881 of 889)
    * - mutants
      - 26 of 30 caught over all modules, 14 of 20 in control logic
-     - 26 of 30 over all modules, 15 of 20 in control logic, with
-       survivors 2, 3, 24, 30, 96, 97, 101, 103 and 106
+     - 27 of 30 over all modules, 15 of 20 in control logic, with
+       survivors 2, 3, 24, 96, 97, 101, 103 and 106 (CI at ``799f27e``,
+       whose errors run catches survivor 30)
    * - ``bench_stream_gbps``
      - at least 200
      - 229.1
@@ -196,8 +197,8 @@ all 64 tracker entries. With a B delay of 100 cycles this check was seen to
 fail with ``error responses reached 19 of the 64 tracker entries``. With
 survivor 30 applied by hand to a copy of the RTL, the run fails with
 ``unexpected event kind 4 queue 24 CID 0x012a reason 3 info 0x340cdb58``,
-and it passes on the unchanged RTL. The mutants check of sign-off has not
-been rerun with this step.
+and it passes on the unchanged RTL. The mutants check of sign-off in CI at
+``799f27e`` no longer lists survivor 30.
 
 The walker unit bench's case ``slot_reuse_at_cursor`` passed also on RTL
 whose setup no longer drops the queue's ownership of the slot, because the
