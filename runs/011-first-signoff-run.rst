@@ -105,13 +105,22 @@ no miss. Those rows are now removed.
        ``ring_out_valid high during ring reset``
      - review row R23
 
+The project's own checks, which ``make signoff`` runs after the command,
+were run by hand on the same layout while the command's routing check was
+still going: the floorplan and chain check (11 of 11), the cell report
+(149,257 cells without fill, tap and decap, 7.3% SLVT, 51.7% utilization),
+the scan shift on the final netlist (16 chains, 32,754 flops) and the
+four-state reset check (none of 26 control outputs unknown) all passed. The
+cell count is 3.0 times the planned 50,000, a miss that the cell report
+states but does not fail on.
+
 Fixes
 -----
 
 Four causes were fixed for the next run. The constraints for ``shift`` now
 treat the two clocks as in functional mode, with crossings bounded to one
-shift period and no hold check between them, and drop hold on the reset
-inputs. Integration says that a capture pulses one clock at a time. Timed
+shift period and no hold check between them, and bound the reset inputs to
+one shift period with no hold check. Integration says that a capture pulses one clock at a time. Timed
 again on this layout (``signoff run --only slack`` with those constraints),
 ``shift`` misses hold only at 15 scan inputs (up to -76 ps at SS) and at the
 functional paths that miss in ``func``. The flow now times hold from
