@@ -43,10 +43,12 @@ the first iteration. The final report took 14 minutes and the GDS 33 seconds.
 Sign-off
 --------
 
-The command ran at 12 jobs with ``patience = 3``. Every check ran on the
-layout. The verdict is FAIL, partly because nine rows of
-``signoff/pending`` (antenna, placement, grid, macros, parasitics, corners,
-power, constrained, sdc) had nothing left under them, and the command fails a row that covers
+The command ran at 12 jobs with ``patience = 3``. Every check but routing,
+levels, goals, faults and record reported, and the run was stopped while
+the routing check was running (see below), so it gave no verdict line. It
+fails in any case, partly because nine rows of ``signoff/pending``
+(antenna, placement, grid, macros, parasitics, corners, power, constrained,
+sdc) had nothing left under them, and the command fails a row that covers
 no miss. Those rows are now removed.
 
 .. list-table::
@@ -139,7 +141,8 @@ free the machine for the sign-off run, and it predates the fixes above.
 Not checked
 -----------
 
-The timing audit of exceptions had not ended when this record was written,
-so the checks sdc, clocks, exceptions, constrained and routing are not
-reported here. Figures through the memories rest on their typical-only
-views and are estimates.
+The routing check, which repeats the router's DRC strip by strip, had not
+finished after more than two hours on this layout, and the run was stopped
+with it, so the command gave no verdict line and ``runs/signoff.csv`` was
+not renewed. The results above are its per-check lines. Figures through the
+memories rest on their typical-only views and are estimates.
