@@ -43,13 +43,12 @@ the first iteration. The final report took 14 minutes and the GDS 33 seconds.
 Sign-off
 --------
 
-The command ran at 12 jobs with ``patience = 3``. Every check but routing,
-levels, goals, faults and record reported, and the run was stopped while
-the routing check was running (see below), so it gave no verdict line. It
-fails in any case, partly because nine rows of ``signoff/pending``
-(antenna, placement, grid, macros, parasitics, corners, power, constrained,
-sdc) had nothing left under them, and the command fails a row that covers
-no miss. Those rows are now removed.
+The command ran at 12 jobs with ``patience = 3`` and took 2 h 29 min. Its verdict is FAIL, partly because ten rows of
+``signoff/pending`` (antenna, placement, grid, macros, parasitics, corners,
+power, constrained, sdc, record) had nothing left under them, and the
+command fails a row that covers no miss. Those rows are now removed. The
+figures it recorded are in ``runs/signoff.csv``, which ``make signoff
+RECORD=1`` has the command write.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +90,10 @@ no miss. Those rows are now removed.
        um); the worst standard cell drops 2.1%
      - each register file draws its fixed power at one supply node, on the
        west edge far from both columns of feed points
+   * - routing
+     - no open net of 148,006, but 4,168 shorts and 24,978 rule
+       violations, 8,835 of them end-of-line keep-outs on M2
+     - one routing iteration
    * - drc
      - 16 rules broken in the 156 windows checked (of 780), such as M4.S.2
        (169), M4.AUX.3 (148) and M4.S.1 (128)
@@ -102,6 +105,9 @@ no miss. Those rows are now removed.
      - ``axi_bready``, 5,938 registers and 5 macro address bits differ; 195
        RTL registers and 67 netlist registers have no partner
      - the flip-flops that synthesis merged are not partnered, as in run 8
+   * - goals
+     - header latency 23 cycles against 14
+     - ingress waits and second passes, and the placement backlog
    * - gatesim
      - every run fails from the random starts and from all ones with
        ``ring_out_valid high during ring reset``
@@ -109,7 +115,7 @@ no miss. Those rows are now removed.
 
 The project's own checks, which ``make signoff`` runs after the command,
 were run by hand on the same layout while the command's routing check was
-still going: the floorplan and chain check (11 of 11), the cell report
+running: the floorplan and chain check (11 of 11), the cell report
 (149,257 cells without fill, tap and decap, 7.3% SLVT, 51.7% utilization),
 the scan shift on the final netlist (16 chains, 32,754 flops) and the
 four-state reset check (none of 26 control outputs unknown) all passed. The
@@ -136,13 +142,14 @@ to 1, a clock net, with WNS and hold unchanged.
 Run 12 is the current RTL (``88d385b``) from a clean checkout of ``f258ae3``, which reached
 global routing with no overflow (placed WNS -191.0 ps, 126,572 cells
 synthesized). Its draft route was stopped at 30% of the first iteration to
-free the machine for the sign-off run, and it predates the fixes above.
+free the machine for the sign-off run. It was then run again from the clock
+tree with the fixes above: hold repair inserted 11,274 buffers (9,757 in
+run 8) and ended at -7.7 ps of hold and -363.8 ps of setup with placement
+parasitics. Its global routing had not ended when this record was written.
 
 Not checked
 -----------
 
-The routing check, which repeats the router's DRC strip by strip, had not
-finished after more than two hours on this layout, and the run was stopped
-with it, so the command gave no verdict line and ``runs/signoff.csv`` was
-not renewed. The results above are its per-check lines. Figures through the
-memories rest on their typical-only views and are estimates.
+The project's own checks after the command were stopped by hand, once they
+had been run as above. Figures through the memories rest on their
+typical-only views and are estimates.
