@@ -147,8 +147,8 @@ tree with the fixes above: hold repair inserted 11,274 buffers (9,757 in
 run 8) and ended at -7.7 ps of hold and -363.8 ps of setup with placement
 parasitics. Global routing then ended with no overflow (M3 fullest at
 60.1%). With global-route parasitics, setup is -378.6 ps (TNS -450.2 ns,
-3,004 endpoints), hold -44.4 ps at 285 endpoints of the tracker's scan
-paths, every path from ``scan_in`` meets hold (17.8 ps at the least), and
+3,004 endpoints), hold -44.4 ps (285 endpoints, the worst on the
+tracker's scan paths), every path from ``scan_in`` meets hold (17.8 ps at the least), and
 11 pins break the slew limit, none at a clock gate's enable (worst 410 ps at
 a tracker flop's scan input). Run 10 had -357.3 ps, -454.9 ns and -41.5 ps
 at the same stage on the frozen RTL.
