@@ -494,13 +494,26 @@ Clock trees
 The flow builds one tree for each clock and repairs timing after it with
 the constraints read again, so that the port budgets count from the mean
 clock arrival of the built tree. The memories' clock pins are taken off
-the clock net before the tree is built. Each then gets a buffer of its own
-beside the macro, fed from the nearest tree net one level above the
-register leaves, so that a macro is clocked about when the flops around it
-are. Left to the tree builder, the macros get a tree of their own that
-arrives earlier. Hung on the nearest register leaf instead, a distant pool
-bank got 550 ps of leaf wire in run 4, since the walker's flops near the
-pool sit behind clock gates.
+the clock net before the tree is built. Each is then clocked at the
+arrival of the register leaf nearest to its clock pin: a chain of clock
+buffers, one each 60 um, runs from a tree net to the pin, starting at the
+net one level above that leaf and moving one level up the tree while the
+pin still arrives more than 10 ps after the leaf's flops. Left to the tree
+builder, the macros get a tree of their own that arrives earlier. Hung on
+the nearest register leaf instead, a distant pool bank got 550 ps of leaf
+wire in run 4. A single buffer beside each macro, fed from the net above
+the nearest leaf, clocked the SGE pool 180 ps after the walker's flops in
+run 11, because the pool's clock pins lie on the macros' far edges, up to
+170 um from the nearest flop, and the read paths from the pool lost that
+time. With the chains (run 13), every memory pin arrives within 21 ps of
+its leaf at placement parasitics, through 1 to 6 buffers, and setup after
+global routing improved from -378.6 to -248.8 ps.
+
+A leaf whose sinks span more than 45 um (half the perimeter of their box)
+is cut in two at the median of its longer side, each half driven by a
+buffer of the leaf's kind at the centre of its sinks. In run 11 the routed
+leaves of the command port's stage clock, 65 to 110 um across, reached
+78 ps of clock slew at TT against the limit of 60.
 
 The tree builder clocks each clock gate early, by the delay of the gate
 and of its gated subtree, so that the gated flops line up with the rest.
@@ -676,7 +689,11 @@ has 44 VDD and 38 VSS feed points, which the sign-off configuration lists.
 
 Rails run on M1 and M2, and straps on M5 and M6 carry them up to M7. M8 and
 M9 carry power only, as wide, dense meshes. M7 straps stay sparse over the
-payload band, where signals need the tracks. The 60 mW of the SRAMs sits
+payload band, where signals need the tracks, except for the pair over the
+context register files. Those files are 6 um wide and draw 2 mW each, so
+they get M5 straps of their own every 1.08 um. With one M5 strap of a net
+across each file and the nearest M7 strap 10 um away, they dropped 3.0% in
+run 11, the worst of the block. The 60 mW of the SRAMs sits
 mostly in the north region, under the top three rows of bumps.
 
 The statement of work allows 3% static drop on each rail at 1.25 times the

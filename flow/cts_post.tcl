@@ -1,9 +1,9 @@
 # Memory clocks and timing repair after the tree
 
-# Find the nets of a tree that drive leaf buffers, walking down through its buffers
-# A leaf is a net that drives flops. The nets one level above the leaves arrive a buffer earlier than the flops.
-proc leaf_parents {root} {
-  set parents {}
+# The nets of a tree below its root, walking down through its buffers
+# Each entry gives the net, the net above it and the number of flops it clocks. A net that clocks flops is a leaf.
+proc tree_nets {root} {
+  set tree [dict create]
   set nets [list [list $root ""]]
   while {[llength $nets] > 0} {
     lassign [lindex $nets 0] net parent
@@ -17,57 +17,251 @@ proc leaf_parents {root} {
       if {[string match BUF* $master]} {
         set output [[[$iterm getInst] findITerm Y] getNet]
         if {$output ne "NULL"} {
-          lappend nets [list $output $net]
+          lappend nets [list $output [$net getName]]
         }
       } elseif {[string match {SDF*} $master] || [string match {DFF*} $master]} {
         incr flops
       }
     }
-    if {$flops > 0 && $parent ne "" && [$parent getFirstOutput] ne "NULL"} {
-      dict set parents [$parent getName] $parent
-    }
+    dict set tree [$net getName] [list $net $parent $flops]
   }
-  return [dict values $parents]
+  return $tree
 }
 
-# Give each memory clock pin a buffer of its own beside it, fed from the nearest net one level above the leaves
-# The buffer stands in for a leaf buffer, so the macro gets about the flops' insertion delay. A long leaf wire to
-# the macro, loaded by its clock pin, would add hundreds of picoseconds.
-set block [ord::get_db_block]
-set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set parents_of {}
-set count 0
-foreach entry $::memory_clock_pins {
-  lassign $entry inst_name pin_name net_name
-  if {![dict exists $parents_of $net_name]} {
-    dict set parents_of $net_name [leaf_parents [$block findNet $net_name]]
-  }
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+# The leaf of a tree whose driver is nearest to a point
+proc nearest_leaf {tree x y} {
   set best ""
   set best_distance 0
-  foreach parent [dict get $parents_of $net_name] {
-    lassign [[$parent getFirstOutput] getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  dict for {name entry} $tree {
+    lassign $entry net parent flops
+    if {$flops == 0 || $parent eq "" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $parent
+      set best $net
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    error "cts_post: no tree net above a leaf of $net_name for $inst_name/$pin_name"
+  return $best
+}
+
+# The mean late arrival at the flops of a leaf, in ps
+proc leaf_arrival {net} {
+  set times {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match {SDF*} $master] || [string match {DFF*} $master])} {
+      lappend times [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+    }
   }
-  set name "clkbuf_memory_$count"
-  incr count
-  set buffer [odb::dbInst_create $block $clock_buffer $name]
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  set leaf [odb::dbNet_create $block "${name}_net"]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $leaf
-  $iterm connect $leaf
-  puts [format "cts_post: %s/%s buffered from %s, %.1f um away" $inst_name $pin_name [$best getName] [expr {$best_distance / 1000.0}]]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Move a point out of every memory, with a margin of 1 um, to the nearest side
+proc outside_memories {x y} {
+  set margin 1000
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set low_x [expr {[$box xMin] - $margin}]
+    set high_x [expr {[$box xMax] + $margin}]
+    set low_y [expr {[$box yMin] - $margin}]
+    set high_y [expr {[$box yMax] + $margin}]
+    if {$x <= $low_x || $x >= $high_x || $y <= $low_y || $y >= $high_y} {
+      continue
+    }
+    set moves [list [list [expr {$x - $low_x}] $low_x $y] [list [expr {$high_x - $x}] $high_x $y] \
+      [list [expr {$y - $low_y}] $x $low_y] [list [expr {$high_y - $y}] $x $high_y]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+# Drive a memory clock pin from a tree net through a chain of clock buffers
+# The first buffer stands beside the net's driver and the rest follow the line to the pin, one each 60 um, so
+# that no wire of the chain is longer than a leaf's.
+proc memory_chain {name tap iterm} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  lassign [[$tap getFirstOutput] getAvgXY] found start_x start_y
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set distance [expr {abs($pin_x - $start_x) + abs($pin_y - $start_y)}]
+  set count [expr {max(1, int(ceil($distance / 60000.0)))}]
+  set input $tap
+  set chain {}
+  for {set k 0} {$k < $count} {incr k} {
+    set share [expr {double($k) / $count}]
+    lassign [outside_memories [expr {int($start_x + ($pin_x - $start_x) * $share)}] \
+      [expr {int($start_y + ($pin_y - $start_y) * $share)}]] x y
+    set buffer [odb::dbInst_create $block $master "${name}_$k"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_${k}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    lappend chain $buffer
+    set input $output
+  }
+  $iterm connect $input
+  return $chain
+}
+
+# Take a chain away again
+proc remove_chain {chain iterm} {
+  $iterm disconnect
+  foreach buffer $chain {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+# Split the clock leaves whose flops spread widest
+# In run 11 the routed leaves of the command port's stage clock, whose flops spanned 65 to 110 um, reached 78 ps of
+# slew at the typical corner against a limit of 60. A leaf whose sinks span more than 45 um (half the perimeter of
+# their box) is cut in two at the median of its longer side. Each half is driven by a buffer of the leaf's kind at
+# the centre of its sinks, both fed from the net above.
+proc split_leaf {net name} {
+  set driver [[$net getFirstOutput] getInst]
+  set parent [[$driver findITerm A] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set moved [lrange $sinks $half end]
+  set kept [lrange $sinks 0 [expr {$half - 1}]]
+  set buffer [odb::dbInst_create [ord::get_db_block] [$driver getMaster] $name]
+  set output [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  foreach sink $moved {
+    [lindex $sink 0] connect $output
+  }
+  foreach {inst group} [list $buffer $moved $driver $kept] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set split 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]] || [[$driver findITerm A] getNet] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match {SDF*} $master] || [string match {DFF*} $master]} {
+      incr flops
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$flops < 2} {
+    continue
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > 45000} {
+    split_leaf $net "clkbuf_split_$split"
+    incr split
+  }
+}
+puts "cts_post: $split clock leaves split in two"
+
+# Clock each memory at the arrival of the flops nearest to its clock pin
+# The pins lie at the memories' far edges, up to 170 um from the nearest flop. A buffer at the pin fed from the
+# net above the nearest leaf clocked the SGE pool 180 ps after its flops in run 11, which the read paths lost. Each
+# pin now starts from the net above its nearest leaf, and moves one level up the tree while its chain still
+# arrives more than 10 ps after that leaf's flops. A pin that ends more than 10 ps early goes back one level if
+# that was nearer.
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set trees {}
+set pending {}
+foreach entry $::memory_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  if {![dict exists $trees $net_name]} {
+    dict set trees $net_name [tree_nets [$block findNet $net_name]]
+  }
+  set tree [dict get $trees $net_name]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set leaf [nearest_leaf $tree $pin_x $pin_y]
+  if {$leaf eq ""} {
+    error "cts_post: no leaf of $net_name for $inst_name/$pin_name"
+  }
+  set tap [$block findNet [lindex [dict get $tree [$leaf getName]] 1]]
+  lappend pending [dict create name "clkbuf_memory_[llength $pending]" iterm $iterm tree $tree leaf $leaf tap $tap \
+    last "" last_arrival 0 final 0]
+}
+for {set round 1} {[llength $pending] > 0} {incr round} {
+  set chains {}
+  foreach memory $pending {
+    lappend chains [memory_chain [dict get $memory name] [dict get $memory tap] [dict get $memory iterm]]
+  }
+  estimate_parasitics -placement
+  set next {}
+  foreach memory $pending chain $chains {
+    set iterm [dict get $memory iterm]
+    set tap [dict get $memory tap]
+    set target [leaf_arrival [dict get $memory leaf]]
+    set arrival [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+    set parent [lindex [dict get [dict get $memory tree] [$tap getName]] 1]
+    set last_arrival [dict get $memory last_arrival]
+    if {[dict get $memory final]} {
+      set move none
+    } elseif {$arrival - $target > 10.0 && $parent ne "" && [[$block findNet $parent] getFirstOutput] ne "NULL"} {
+      set move up
+    } elseif {$target - $arrival > 10.0 && [dict get $memory last] ne "" && abs($last_arrival - $target) < $target - $arrival} {
+      set move back
+    } else {
+      set move none
+    }
+    if {$move eq "up"} {
+      remove_chain $chain $iterm
+      dict set memory last $tap
+      dict set memory last_arrival $arrival
+      dict set memory tap [$block findNet $parent]
+      lappend next $memory
+    } elseif {$move eq "back"} {
+      remove_chain $chain $iterm
+      dict set memory tap [dict get $memory last]
+      dict set memory final 1
+      lappend next $memory
+    } else {
+      puts [format "cts_post: %s from %s in %d buffers, %.1f ps against its leaf's %.1f ps (round %d)" \
+        [$iterm getName] [$tap getName] [llength $chain] $arrival $target $round]
+    }
+  }
+  set pending $next
 }
 global_connect
 detailed_placement
