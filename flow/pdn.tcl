@@ -34,5 +34,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the memories' M4 supply stripes
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_2048x39 fakeram_256x128 fakeregfile_32x46} -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_2048x39 fakeram_256x128} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# Strap the register files on M5 every 1.08 um
+# A register file is 6 um wide, so the core grid crosses each of its M4 supply rails with one M5 strap of a net, and
+# the file's 2 mW reached the grid through a single via on each rail.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_32x46} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}

@@ -7,6 +7,24 @@ set band_top [expr {[$core yMax] - [ord::microns_to_dbu $::env(NORTH_BAND_UM)]}]
 set removed_straps 0
 set removed_vias 0
 
+# Keep the straps over the context register files
+# Each register file draws its 2 mW from a 6 um wide macro in the band. With the pair over them cut, the nearest M7
+# strap of each net stood 10 um away along M6, and the files dropped 3.0% in run 11, the worst of the block.
+set ::register_files {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+    lappend ::register_files [$inst getBBox]
+  }
+}
+proc over_register_file {strap} {
+  foreach box $::register_files {
+    if {[$strap xMax] > [$box xMin] && [$strap xMin] < [$box xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach net_name {VDD VSS} {
   set swire [lindex [[$block findNet $net_name] getSWires] 0]
 
@@ -21,7 +39,7 @@ foreach net_name {VDD VSS} {
   set cut {}
   set index 0
   foreach entry [lsort -integer -index 0 $straps] {
-    if {$index % 2} {
+    if {$index % 2 && ![over_register_file [lindex $entry 1]]} {
       set strap [lindex $entry 1]
       dict set cut $strap [list $band_bottom $band_top]
     }
