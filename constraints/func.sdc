@@ -77,12 +77,15 @@ set_input_delay {*}$outside 0 [get_ports $core_scan_in]
 set_input_delay {*}$ring_outside 0 [get_ports {scan_in[15]}]
 # Bound scan_in to one core period, because it carries no data in this mode and shift timing has its own file.
 set_max_delay 853 -ignore_clock_latency -from [get_ports scan_in*]
-# Bound scan_out to one core period, for the same reason.
-set_max_delay 853 -ignore_clock_latency -to [get_ports scan_out*]
 # Drop hold from scan_in, because nothing is captured from it in this mode.
 set_false_path -hold -from [get_ports scan_in*]
-# Drop hold to scan_out, because nothing outside captures it in this mode.
-set_false_path -hold -to [get_ports scan_out*]
+# Give scan_out its chain's clock and a budget of 100 ps. In this mode the flow's scan_en gate holds it low, so no
+# path reaches it on the routed block, and before the gates go in at global routing it is timed as any output.
+set core_scan_out [lmap port $core_scan_in {string map {scan_in scan_out} $port}]
+set_output_delay {*}$outside -max 100 [get_ports $core_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
+set_output_delay {*}$ring_outside -max 100 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 
 # Clock domain crossings
 # Bound clk to ring_clk paths to one core period, because every crossing goes through a ddp_sync pair or is held data behind a synchronized toggle.

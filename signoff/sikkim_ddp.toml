@@ -44,6 +44,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched at placement"
 
+# Scan outputs in the functional mode
+# The functional constraints give scan_out its chain's clock and 100 ps outside, because scan_en gates it low in
+# that mode, and before the gates go in at global routing it is timed from its chain's last flop as any output.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
 # Constant outputs
 [[allow]]
 what = "constant_output"
@@ -80,14 +88,14 @@ reason = "the scan port is declared for integration and held low in functional o
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "the core reset asserts asynchronously and is released through the two stages of ddp_reset_sync"
+modes = ["func", "shift"]
+reason = "the core reset asserts asynchronously and is released through the two stages of ddp_reset_sync, in shift as in functional mode, since no scan path bypasses the synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-modes = ["func"]
-reason = "the ring reset asserts asynchronously and is released through the two stages of ddp_reset_sync"
+modes = ["func", "shift"]
+reason = "the ring reset asserts asynchronously and is released through the two stages of ddp_reset_sync, in shift as in functional mode, since no scan path bypasses the synchronizer"
 
 # Ring access handshake
 [[crossing]]
