@@ -116,3 +116,12 @@ derated by 10%, so figures through the memories are estimates.
      - 0
      - 16 rules in 156 windows, 2,015 shorts
      - 24,093 final
+   * - `13 <013-memory-clock-chains.rst>`_
+     - 88d385b (RTL), flow of a6830e2 from run 12's placement
+     - global route, no overflow
+     - -248.8 at global route
+     - -334.7 at global route
+     - -35.1 at global route
+     - 0
+     - not run
+     - not recorded
