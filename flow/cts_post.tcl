@@ -293,7 +293,9 @@ repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 150 -max_iterati
 # Repair slew again
 # Setup repair clones gates next to their far loads (14 at placement in run 8), and in run 11 the enable and
 # scan-enable nets of two cloned slot clock gates spanned 220 um unbuffered, with 0.70 ns of slew at sign-off.
-repair_design -verbose
+# Keep a fifth of the limit in hand, because routed wires add slew that placement parasitics do not show: run 12
+# met the limit here and broke it at 27 pins after its route (worst 0.391 ns at a clock gate's enable).
+repair_design -slew_margin 20 -verbose
 
 repair_timing_helper -hold
 detailed_placement

@@ -60,10 +60,10 @@ foreach port [$block getBTerms] {
   incr buffered
 }
 
-# Repair the slew behind the new buffers and legalize
+# Repair the slew behind the new buffers and legalize, with a fifth of the limit in hand as after the clock tree
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_design -verbose
+repair_design -slew_margin 20 -verbose
 global_connect
 detailed_placement
 check_placement
