@@ -116,6 +116,15 @@ derated by 10%, so figures through the memories are estimates.
      - 0
      - 16 rules in 156 windows, 2,015 shorts
      - 24,093 final
+   * - `12 <012-clean-checkout-signoff.rst>`_
+     - 88d385b (RTL), flow of 6a43d17, clean checkout
+     - draft route, GDS, sign-off stopped in its routing check
+     - -381.2 at sign-off
+     - -410.5 at sign-off
+     - -32.8 at sign-off (FF)
+     - 0
+     - 17 rule groups in 156 windows, 2,114 LVS shorts
+     - not recorded
    * - `13 <013-memory-clock-chains.rst>`_
      - 88d385b (RTL), flow of a6830e2 from run 12's placement
      - global route, no overflow
