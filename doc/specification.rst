@@ -515,6 +515,15 @@ buffer of the leaf's kind at the centre of its sinks. In run 11 the routed
 leaves of the command port's stage clock, 65 to 110 um across, reached
 78 ps of clock slew at TT against the limit of 60.
 
+Registers at ports must arrive within 5% of the period of their clock's
+mean arrival, from which the port budgets count. In run 12 the command
+port's slot registers, behind the slot clock gates and their clones, came
+57.4 ps early at SS after routing. After the tree, each leaf's port
+registers (those that an input port reaches, or that reach an output,
+scan and reset ports aside) that arrive more than 15 ps before their
+clock's mean at the slow corner move behind a new clock buffer fed from
+that leaf, which delays them by one buffer stage.
+
 The tree builder clocks each clock gate early, by the delay of the gate
 and of its gated subtree, so that the gated flops line up with the rest.
 An enable into a clock gate therefore has about 240 ps less than a path

@@ -263,6 +263,107 @@ for {set round 1} {[llength $pending] > 0} {incr round} {
   }
   set pending $next
 }
+
+# Delay the port registers that the tree clocks early
+# Port budgets count from the mean clock arrival at the registers, and sign-off holds each register at a port to
+# within 5% of the period of that mean. In run 12 the command port's slot registers, behind the slot clock gates and
+# their clones, came 57.4 ps early at SS after routing, where global routing had estimated 7 to 37 ps. Each leaf's
+# port registers that arrive more than 15 ps before their clock's mean at the slow corner move behind a new clock
+# buffer fed from that leaf, which delays them by one buffer stage.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {![string match {scan_*} $name] && ![string match {*rst_n} $name] && $name ni {clk ring_clk}} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match {scan_*} [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set registers {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+      [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL"} {
+      dict set registers [$inst getName] 1
+    }
+  }
+  return $registers
+}
+
+# The late arrival of each port register's clock pin before its clock's mean at the slow corner, in ps, as a dict
+# {clock {iterm ps}}
+proc port_register_offsets {registers} {
+  set offsets {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} {
+        error "cts_post: no slow-corner arrival at [get_full_name $pin]"
+      }
+      lappend times [dict get $corners slow]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[dict exists $registers [$inst getName]]} {
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        dict set offsets $clock $iterm [expr {($mean - [dict get $corners slow]) * 1e12}]
+      }
+    }
+  }
+  return $offsets
+}
+
+proc report_port_registers {offsets when} {
+  dict for {clock entries} $offsets {
+    set values [dict values $entries]
+    puts [format "cts_post: %s, %d port registers of %s, from %.1f ps early to %.1f ps late against the mean" $when \
+      [llength $values] $clock [tcl::mathfunc::max {*}$values] [expr {-[tcl::mathfunc::min {*}$values]}]]
+  }
+}
+
+estimate_parasitics -placement
+set registers [port_registers]
+set offsets [port_register_offsets $registers]
+report_port_registers $offsets "before"
+set groups {}
+dict for {clock entries} $offsets {
+  dict for {iterm early} $entries {
+    if {$early > 15.0} {
+      dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+  }
+}
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delayed 0
+set buffers 0
+dict for {net_name iterms} $groups {
+  set name "clkbuf_port_$buffers"
+  incr buffers
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm Y] connect $output
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    $iterm connect $output
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $buffer setPlacementStatus PLACED
+  incr delayed [llength $iterms]
+}
+estimate_parasitics -placement
+report_port_registers [port_register_offsets $registers] "after delaying $delayed behind [dict size $groups] buffers"
 global_connect
 detailed_placement
 
