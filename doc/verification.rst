@@ -154,9 +154,11 @@ design, bench, mutants and coverage passed.
    * - gate-level simulation
      - every run passes on the synthesized and the final netlist, from three
        random starts and from all ones
-     - on run 11's synthesized and final netlists (RTL ``29d4cc2``, one
-       iteration of detailed routing), every run passes from the first start
-       and fails from the others only at the ring reset of review row R23
+     - on run 12's netlists (RTL ``88d385b``, one iteration of detailed
+       routing), the synthesized netlist fails only from all ones and the
+       final netlist from the three random starts and from all ones, each
+       only at the ring reset of review row R23; on run 11's, every run
+       passed from the first start
    * - coverage
      - 90% of lines and of branches over all runs
      - 99.5% of lines (2,276 of 2,288), 99.1% of branches (881 of 889)
