@@ -327,6 +327,7 @@ proc report_port_registers {offsets when} {
   }
 }
 
+source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 set registers [port_registers]
 set offsets [port_register_offsets $registers]
