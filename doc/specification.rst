@@ -518,9 +518,10 @@ leaves of the command port's stage clock, 65 to 110 um across, reached
 Registers at ports must arrive within 5% of the period of their clock's
 mean arrival, from which the port budgets count. In run 12 the command
 port's slot registers, behind the slot clock gates and their clones, came
-57.4 ps early at SS after routing. After the tree, each leaf's port
+57.4 ps early at SS after routing, although placement parasitics after
+the tree showed at most 17.6 ps. After the tree, each leaf's port
 registers (those that an input port reaches, or that reach an output,
-scan and reset ports aside) that arrive more than 15 ps before their
+scan and reset ports aside) that arrive more than 5 ps before their
 clock's mean at the slow corner move behind a new clock buffer fed from
 that leaf, which delays them by one buffer stage.
 

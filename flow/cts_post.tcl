@@ -267,9 +267,9 @@ for {set round 1} {[llength $pending] > 0} {incr round} {
 # Delay the port registers that the tree clocks early
 # Port budgets count from the mean clock arrival at the registers, and sign-off holds each register at a port to
 # within 5% of the period of that mean. In run 12 the command port's slot registers, behind the slot clock gates and
-# their clones, came 57.4 ps early at SS after routing, where global routing had estimated 7 to 37 ps. Each leaf's
-# port registers that arrive more than 15 ps before their clock's mean at the slow corner move behind a new clock
-# buffer fed from that leaf, which delays them by one buffer stage.
+# their clones, came 57.4 ps early at SS after routing, where global routing had estimated 7 to 37 ps and placement
+# parasitics here show at most 17.6 ps. Each leaf's port registers that arrive more than 5 ps before their clock's
+# mean at the slow corner move behind a new clock buffer fed from that leaf, which delays them by one buffer stage.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs] {
@@ -335,7 +335,7 @@ report_port_registers $offsets "before"
 set groups {}
 dict for {clock entries} $offsets {
   dict for {iterm early} $entries {
-    if {$early > 15.0} {
+    if {$early > 5.0} {
       dict lappend groups [[$iterm getNet] getName] $iterm
     }
   }
@@ -364,7 +364,20 @@ dict for {net_name iterms} $groups {
   incr delayed [llength $iterms]
 }
 estimate_parasitics -placement
-report_port_registers [port_register_offsets $registers] "after delaying $delayed behind [dict size $groups] buffers"
+set offsets [port_register_offsets $registers]
+report_port_registers $offsets "after delaying $delayed behind [dict size $groups] buffers"
+set moved {}
+dict for {clock entries} $offsets {
+  dict for {iterm early} $entries {
+    if {[string match clkbuf_port_* [[[$iterm getNet] getFirstOutput] getInst] getName]]} {
+      lappend moved $early
+    }
+  }
+}
+if {[llength $moved] > 0} {
+  puts [format "cts_post: the delayed registers now from %.1f ps early to %.1f ps late" [tcl::mathfunc::max {*}$moved] \
+    [expr {-[tcl::mathfunc::min {*}$moved]}]]
+}
 global_connect
 detailed_placement
 

@@ -10,8 +10,11 @@ set unrepaired_wns [sta::worst_slack -max]
 set unrepaired_tns [sta::total_negative_slack -max]
 puts [format "place_repair: before repair, worst setup slack %.1f ps, total %.1f ps" $unrepaired_wns $unrepaired_tns]
 
-# Repair slew, capacitance and fanout
-repair_design -verbose
+# Repair slew, capacitance, fanout and wire length
+# The SGE pool's read data leaves each bank on its far edge, and without a length limit a bank pin drove up to
+# 323 um of unbuffered wire into the bank mux (run 14, -338.7 ps after repair). Wires over 100 um are buffered:
+# on that placement this gave -261.7 ps after repair, where the resizer's own optimum of 151 um gave -330.6.
+repair_design -max_wire_length 100 -verbose
 
 # Repair setup to 20 ps over zero, which the clock tree's skew will take back
 # Stop after the worst tenth of the violating endpoints, 150 passes an endpoint or 300 passes in all, because a pass
