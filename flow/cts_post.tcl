@@ -369,7 +369,8 @@ report_port_registers $offsets "after delaying $delayed behind [dict size $group
 set moved {}
 dict for {clock entries} $offsets {
   dict for {iterm early} $entries {
-    if {[string match clkbuf_port_* [[[$iterm getNet] getFirstOutput] getInst] getName]]} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_port_* [[$driver getInst] getName]]} {
       lappend moved $early
     }
   }
