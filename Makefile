@@ -69,7 +69,7 @@ picture: $(PICTURE)
 
 # Stage inputs, hashed by content
 $(STAMPS)/synth.hash: FORCE
-	@scripts/stage_hash.sh $@ $(RTL_FILES) flow/synth.mk flow/flow.sdc constraints/func.sdc scripts/macro_libs.sh -- "$(TOOLS)" "$(FLOW_HOME)" "$(DONT_USE_CELLS)"
+	@scripts/stage_hash.sh $@ $(RTL_FILES) flow/synth.mk flow/synth_keep.tcl flow/flow.sdc constraints/func.sdc scripts/macro_libs.sh -- "$(TOOLS)" "$(FLOW_HOME)" "$(DONT_USE_CELLS)"
 
 $(STAMPS)/floorplan.hash: $(SYNTH_DB) FORCE
 	@scripts/stage_hash.sh $@ $(RESULTS)/1_2_yosys.v flow/config.mk flow/wire_rc.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_payload.tcl -- "$(SCAN_EXCLUDE)"

@@ -17,6 +17,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 853
 # Allow register arrays up to 16 kbit, because the payload FIFO and the tracker are flops by design.
