@@ -112,6 +112,16 @@ switch -- $::env(CHECK_FAULT) {
     [$core_flop findITerm SI] connect $ring_net
     [$ring_flop findITerm SI] connect $core_net
   }
+  gate_enable {
+    # Only a database after the scan ports are gated has this gate
+    set gate [$block findInst scan_out_gate_0]
+    if {$gate eq "NULL"} {
+      utl::error FLW 911 "no scan_out_gate_0 in this database"
+    }
+    set data [[$gate findITerm A] getNet]
+    [$gate findITerm B] disconnect
+    [$gate findITerm B] connect $data
+  }
   default {
     utl::error FLW 910 "unknown fault $::env(CHECK_FAULT)"
   }
@@ -481,6 +491,7 @@ puts "check_floorplan: chains"
 set problems {}
 
 # Follow a net back through buffers, inverters and the scan-out gate to the flop or input port behind it
+# The gate's enable counts only where it traces back to scan_en, which the flow buffers before global routing.
 proc chain_source {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -495,8 +506,8 @@ proc chain_source {net} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match AND2* $master]} {
-      set enable [[$inst findITerm B] getNet]
-      if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
+      lassign [chain_source [[$inst findITerm B] getNet]] kind source
+      if {$kind ne "port" || $source ne "scan_en"} {
         return [list inst $inst]
       }
     } elseif {![regexp {^(BUF|INV|HB)} $master]} {
