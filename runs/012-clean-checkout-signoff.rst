@@ -46,8 +46,7 @@ The command ran at 12 jobs. The machine stopped while the command was in
 its routing check, after about two hours, and its build folder was lost
 with it: there is no verdict line, no ``report.json`` and no
 ``runs/signoff.csv`` from this run, and the layout picture that the final
-stage drew was lost too, so ``runs/layout.png`` is still run 11's. The
-results below are those that the command had printed before it stopped.
+stage drew was lost too. The results below are those that the command had printed before it stopped.
 The routing, goals and record checks and the project's own checks after the
 command (floorplan and chains, cell report, clock report, scan shift,
 four-state reset) did not run.

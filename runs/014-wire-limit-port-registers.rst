@@ -112,6 +112,69 @@ the tree, with placement parasitics, the same chain was 13 ps late.
                208.2   91.5  577.8 ^ u_placement.u_walker.u_pool.g_bank[2].u_macro/clk (fakeram_256x128)
      1   26.9   18.6  239.8  817.6 v u_placement.u_walker.u_pool.g_bank[2].u_macro/rd_out[25] (fakeram_256x128)
 
+Detailed routing and sign-off
+-----------------------------
+
+The draft route took 1 h 04 min at 14 threads (2 h 00 min at 12 in run
+12), with a peak of 47.8 GB, and left 48,680 violations (run 12: 47,109),
+most of them on M2 (recheck 9,319, end-of-line keep-out 9,105, shorts
+2,168). Wirelength is 1,568,994 um with 1,738,856 vias. The final report
+and GDS followed in 22 minutes.
+
+The whole sign-off command does not fit beside the route in one working
+session, so these groups ran on the final layout, each with its own output
+folder: ``signoff run --only timing,ir,crossings`` and ``--only
+routing,drc,lvs``, at 6 jobs each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 12
+     - run 14
+   * - crossings
+     - fail, reset synchronizers not listed for ``shift``
+     - pass, 10 of 10
+   * - ir
+     - 3.02% on VDD, 3.00% on VSS, at the register files
+     - pass, 2.02% on VDD and 2.32% on VSS; only the stale pending row
+       fails
+   * - slack, setup at SS / TT / FF
+     - -381.2 / -144.2 / -30.8 ps
+     - -318.9 / -110.2 / -0.4 ps (2,814, 161 and 2 endpoints; TNS at SS
+       -259 ns)
+   * - slack, hold at SS / TT / FF
+     - -11.2 / -21.9 / -32.8 ps
+     - -16.9 / -24.4 / -34.5 ps (78, 186 and 408 endpoints), scan paths of
+       the walker's FIFO and the tracker
+   * - electrical
+     - slew at 27 pins at SS, worst 0.391 ns
+     - slew at 101 pins at SS, worst 0.379 ns at the pool's bank-mux
+       inputs
+   * - lvs
+     - 2,114 shorts
+     - 2,149 shorts
+   * - parasitics, corners
+     - pass
+     - pass
+
+The worst slew is on one net of the pool's bank mux (``net38370``), 42 fF
+of routed wire driven by a buffer that the length limit added at
+placement, with ten loads. Slew is repaired with placement parasitics
+only, and nothing repairs it after global routing, so the margin of 20%
+did not cover the routed wire here.
+
+The project's own checks ran on the same layout. The scan shift carries
+its pattern through all 16 chains (33,030 flops), the four-state reset
+check finds none of 26 control outputs unknown, and the cell report gives
+153,698 cells without fill, tap and decap (3.1 times the planned 50,000)
+and 7.6% SLVT. The floorplan and chain check failed all 16 chains at the
+scan-out gates, because the flow now buffers ``scan_en`` and the check
+took the gate's enable only from the net named ``scan_en``. With the
+enable traced back through buffers to the port (``e8db6a6``) it passes 11
+of 11 on this layout, and a planted fault that cuts one gate from
+``scan_en`` fails it.
+
 Not checked
 -----------
 

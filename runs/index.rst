@@ -134,3 +134,13 @@ derated by 10%, so figures through the memories are estimates.
      - 0
      - not run
      - not recorded
+   * - `14 <014-wire-limit-port-registers.rst>`_
+     - 88d385b (RTL), flow of eb7bddc, clean checkout
+     - draft route, GDS, sign-off groups timing, ir, crossings, routing,
+       drc and lvs
+     - -318.9 at sign-off (placement -255.5)
+     - -259 at sign-off
+     - -34.5 at sign-off (FF)
+     - 0
+     - 48,680 router violations, 2,149 LVS shorts
+     - 22,679 placed
