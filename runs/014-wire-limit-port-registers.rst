@@ -123,8 +123,10 @@ and GDS followed in 22 minutes.
 
 The whole sign-off command does not fit beside the route in one working
 session, so these groups ran on the final layout, each with its own output
-folder: ``signoff run --only timing,ir,crossings`` and ``--only
-routing,drc,lvs``, at 6 jobs each.
+folder: ``signoff run --only timing,ir,crossings`` (55 minutes) and
+``--only routing,drc,lvs``, at 6 jobs each. The first ends in SIGNOFF
+FAIL only because the pending rows for IR drop and exceptions have nothing
+left under them. Both rows are now removed.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +156,18 @@ routing,drc,lvs``, at 6 jobs each.
    * - lvs
      - 2,114 shorts
      - 2,149 shorts
-   * - parasitics, corners
+   * - clocks
+     - clock slew at TT 67.0 ps at 18 pins; port skew 57.4 ps against
+       42.65 at 72 registers
+     - clock slew at TT 63.9 ps at 3 of 33,040 pins; port skew passes
+   * - exceptions
+     - 2 of 17 match no path
+     - pass; only the stale pending row fails
+   * - drc
+     - 17 of 20 rule groups broken in 156 of 780 windows
+     - 19 of 22 items fail in 156 of 780 windows, among them M4.S.2 (272),
+       M4.AUX.3 (210), M4.S.1 (159) and M5.S.2 (68)
+   * - parasitics, corners, constrained, sdc
      - pass
      - pass
 
