@@ -124,7 +124,7 @@ and GDS followed in 22 minutes.
 The whole sign-off command does not fit beside the route in one working
 session, so these groups ran on the final layout, each with its own output
 folder: ``signoff run --only timing,ir,crossings`` (55 minutes) and
-``--only routing,drc,lvs``, at 6 jobs each. The first ends in SIGNOFF
+``--only routing,drc,lvs`` (60 minutes), at 6 jobs each. The first ends in SIGNOFF
 FAIL only because the pending rows for IR drop and exceptions have nothing
 left under them. Both rows are now removed.
 
@@ -165,8 +165,13 @@ left under them. Both rows are now removed.
      - pass; only the stale pending row fails
    * - drc
      - 17 of 20 rule groups broken in 156 of 780 windows
-     - 19 of 22 items fail in 156 of 780 windows, among them M4.S.2 (272),
-       M4.AUX.3 (210), M4.S.1 (159) and M5.S.2 (68)
+     - 19 rules broken with 1,265 markers in 156 of 780 windows, among them
+       V4.S.1-2-3 (447), M4.S.2 (272), M4.AUX.3 (210) and M4.S.1 (159)
+   * - routing
+     - did not finish (run 11: no open net, 4,168 shorts, 24,978 rule
+       violations)
+     - no open net of 152,450, 4,559 shorts, 26,613 rule violations (8,940
+       end-of-line keep-outs on M2)
    * - parasitics, corners, constrained, sdc
      - pass
      - pass
@@ -191,7 +196,11 @@ of 11 on this layout, and a planted fault that cuts one gate from
 Not checked
 -----------
 
-The figures at global routing come from a timing session of the flow on
+The other checks of the command (lock, size, structure, design, bench,
+coverage, mutants, gatesim, equiv, rtl, placement, macros, grid, antenna,
+power, goals and record) did not run on this layout, and ``make signoff``
+was not run as a whole. The keep fix for the rtl check (``73c6d56``) came
+after this run's synthesis. The figures at global routing come from a timing session of the flow on
 the database after global routing (``estimate_parasitics
 -global_routing``, the slow corner). Figures through the memories rest on
 their typical-only views and are estimates.

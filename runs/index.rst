@@ -142,5 +142,5 @@ derated by 10%, so figures through the memories are estimates.
      - -259 at sign-off
      - -34.5 at sign-off (FF)
      - 0
-     - 48,680 router violations, 2,149 LVS shorts
+     - 19 rules in 156 windows, 4,559 shorts, 2,149 LVS shorts
      - 22,679 placed
