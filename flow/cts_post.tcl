@@ -82,19 +82,24 @@ proc outside_memories {x y} {
 }
 
 # Drive a memory clock pin from a tree net through a chain of clock buffers
-# The first buffer stands beside the net's driver and the rest follow the line to the pin, one each 60 um, so
-# that no wire of the chain is longer than a leaf's.
+# The first buffer stands beside the net's driver and the last beside the pin, with the rest between them at most
+# 60 um apart, so that no wire of the chain is longer than a leaf's. In run 14 the last buffer stood part way
+# along and was pushed to the far side of a memory, so that it drove 84 um of wire to pool bank 2's pin, with
+# 208 ps of slew at global routing where placement parasitics had shown a 13 ps late arrival.
 proc memory_chain {name tap iterm} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   lassign [[$tap getFirstOutput] getAvgXY] found start_x start_y
   lassign [$iterm getAvgXY] found pin_x pin_y
   set distance [expr {abs($pin_x - $start_x) + abs($pin_y - $start_y)}]
-  set count [expr {max(1, int(ceil($distance / 60000.0)))}]
+  set count 1
+  if {$distance > 20000} {
+    set count [expr {int(ceil($distance / 60000.0)) + 1}]
+  }
   set input $tap
   set chain {}
   for {set k 0} {$k < $count} {incr k} {
-    set share [expr {double($k) / $count}]
+    set share [expr {$count == 1 ? 0.0 : double($k) / ($count - 1)}]
     lassign [outside_memories [expr {int($start_x + ($pin_x - $start_x) * $share)}] \
       [expr {int($start_y + ($pin_y - $start_y) * $share)}]] x y
     set buffer [odb::dbInst_create $block $master "${name}_$k"]
