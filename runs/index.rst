@@ -144,3 +144,30 @@ derated by 10%, so figures through the memories are estimates.
      - 0
      - 19 rules in 156 windows, 4,559 shorts, 2,149 LVS shorts
      - 22,679 placed
+   * - `15 <015-memory-chain-end.rst>`_
+     - 88d385b (RTL), flow of 7537dc1 from run 14's placement
+     - global route, no overflow
+     - -296.6 at global route
+     - -269.2 at global route
+     - -29.5 at global route
+     - 0
+     - not run
+     - not recorded
+   * - `16 <016-placement-every-flop-kept.rst>`_
+     - 88d385b (RTL), flow of a5b8013
+     - placement with repair
+     - -210.4
+     - -145.7
+     - not run
+     - not run
+     - not run
+     - 22,528 placed
+   * - `17 <017-abc-area-script.rst>`_
+     - 88d385b (RTL), flow of a5b8013 with ABC_AREA = 1
+     - placement with repair, rejected
+     - -205.9
+     - -182.4
+     - not run
+     - not run
+     - not run
+     - 22,885 placed
