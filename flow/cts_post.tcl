@@ -167,6 +167,7 @@ proc split_leaf {net name} {
 }
 
 set split 0
+set centred 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
     continue
@@ -194,12 +195,22 @@ foreach net [[ord::get_db_block] getNets] {
     continue
   }
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
   if {$span > 45000} {
     split_leaf $net "clkbuf_split_$split"
     incr split
+  } elseif {abs($center_x - $driver_x) + abs($center_y - $driver_y) > 15000} {
+    # Move a leaf buffer that stands apart to the centre of its sinks
+    # In run 15 the buffer of a leaf of rx_in's gated setup clock stood 37 um from the centre of its 12 flops, which
+    # saw 68.8 ps of slew at SS with global-route parasitics, against the sign-off limit of 60 ps at TT.
+    $driver setLocation [expr {int($center_x)}] [expr {int($center_y)}]
+    $driver setPlacementStatus PLACED
+    incr centred
   }
 }
-puts "cts_post: $split clock leaves split in two"
+puts "cts_post: $split clock leaves split in two, $centred leaf buffers moved to the centre of their sinks"
 
 # Clock each memory at the arrival of the flops nearest to its clock pin
 # The pins lie at the memories' far edges, up to 170 um from the nearest flop. A buffer at the pin fed from the
