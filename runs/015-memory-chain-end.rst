@@ -62,3 +62,13 @@ data into the walker's bytes-left register (``ent_left[24]``), which only an
 RTL change can shorten. Nothing went through detailed routing or sign-off.
 Figures through the memories rest on their typical-only views and are
 estimates.
+
+Clock leaves. The worst register clock pin after global routing,
+``u_rx_in.setup_pass[32]`` at 68.8 ps, sits on a leaf whose buffer stood
+37 um from the centre of its 12 flops. A second pass of the same kind
+(flow of ``f6f06d2``) moves each leaf buffer that stands more than 15 um from the
+centre of its sinks to that centre, which moved 104 buffers. After global
+routing the worst register clock pin then has 59.9 ps of slew at SS (20
+pins above 55 ps, against 42), setup is -287.2 ps (TNS -271.6 ns) and hold
+-29.6 ps, with no overflow. The sign-off limit of 60 ps applies at TT, where
+slews are lower than at SS.

@@ -145,7 +145,7 @@ derated by 10%, so figures through the memories are estimates.
      - 19 rules in 156 windows, 4,559 shorts, 2,149 LVS shorts
      - 22,679 placed
    * - `15 <015-memory-chain-end.rst>`_
-     - 88d385b (RTL), flow of 7537dc1 from run 14's placement
+     - 88d385b (RTL), flows of 7537dc1 and f6f06d2 from run 14's placement
      - global route, no overflow
      - -296.6 at global route
      - -269.2 at global route
