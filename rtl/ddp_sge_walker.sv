@@ -64,7 +64,7 @@ module ddp_sge_walker #(
 );
 
   localparam int DEPTH = CREDITS + 8;
-  localparam int SLOTS = CREDITS + 3;
+  localparam int SLOTS = CREDITS + 5;
   localparam int SLOT_BITS = $clog2(SLOTS);
 
   localparam logic [2:0] KIND_SETUP = 3'd1;
@@ -80,19 +80,23 @@ module ddp_sge_walker #(
     MODE_NORM
   } mode_t;
 
-  // Size a piece by pass, entry and page
-  function automatic logic [5:0] piece_size(input logic [5:0] count, input logic [25:0] room, input logic [11:0] address);
-    logic [5:0] size;
+  // Cut a piece at the end of its page
+  function automatic logic [5:0] page_size(input logic [5:0] size, input logic [11:0] address);
     logic [6:0] page_room;
-    size = count;
     page_room = 7'd32 - {2'b00, address[4:0]};
-    if (room[25:6] == '0 && room[5:0] < size) begin
-      size = room[5:0];
-    end
     if (address[11:5] == 7'h7f && page_room < {1'b0, size}) begin
-      size = page_room[5:0];
+      return page_room[5:0];
     end
     return size;
+  endfunction
+
+  // Size a piece by pass, entry and page, with the entry's room given as a
+  // flag for under 64 bytes and its low bits
+  function automatic logic [5:0] piece_size(input logic [5:0] count, input logic room_short, input logic [5:0] room, input logic [11:0] address);
+    if (room_short && room < count) begin
+      return page_size(room, address);
+    end
+    return page_size(count, address);
   endfunction
 
   // Check a table word
@@ -114,6 +118,50 @@ module ddp_sge_walker #(
     return reason;
   endfunction
 
+  // Add three numbers in one carry-save row and one carry-propagate adder
+  function automatic logic [25:0] add3(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c, input logic carry_in);
+    logic [25:0] sum;
+    logic [25:0] carry;
+    sum = a ^ b ^ c;
+    carry = {(a[24:0] & b[24:0]) | (a[24:0] & c[24:0]) | (b[24:0] & c[24:0]), carry_in};
+    return sum + carry;
+  endfunction
+
+  // Reduce three numbers to a sum and a carry vector, {sum, carry}
+  function automatic logic [51:0] carry_save(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c, input logic carry_in);
+    return {a ^ b ^ c, (a[24:0] & b[24:0]) | (a[24:0] & c[24:0]) | (b[24:0] & c[24:0]), carry_in};
+  endfunction
+
+  // Join neighbouring generate and propagate pairs of the low count
+  // elements, {propagate, generate}
+  function automatic logic [31:0] carry_join(input logic [31:0] generate_in, input logic [31:0] propagate_in, input int count);
+    logic [15:0] generate_out;
+    logic [15:0] propagate_out;
+    for (int pair = 0; pair < 16; pair++) begin
+      if (2 * pair + 1 < count) begin
+        generate_out[pair] = generate_in[2 * pair + 1] | (propagate_in[2 * pair + 1] & generate_in[2 * pair]);
+        propagate_out[pair] = propagate_in[2 * pair + 1] & propagate_in[2 * pair];
+      end else if (2 * pair < count) begin
+        generate_out[pair] = generate_in[2 * pair];
+        propagate_out[pair] = propagate_in[2 * pair];
+      end else begin
+        generate_out[pair] = 1'b0;
+        propagate_out[pair] = 1'b1;
+      end
+    end
+    return {propagate_out, generate_out};
+  endfunction
+
+  // Spread a one to every higher bit, one level of a prefix OR
+  function automatic logic [17:0] spread_level(input logic [17:0] bits, input int span);
+    logic [17:0] spread;
+    spread = bits;
+    for (int bit_index = span; bit_index < 18; bit_index++) begin
+      spread[bit_index] = bits[bit_index] | bits[bit_index - span];
+    end
+    return spread;
+  endfunction
+
   // Queue the descriptors
 
   logic                   head_valid;
@@ -124,6 +172,7 @@ module ddp_sge_walker #(
   logic                   head_move;
   logic [SLOT_BITS-1:0]   beat_slot;
   logic                   beat_release;
+  logic [SLOT_BITS-1:0]   release_slot;
   logic [255:0]           beat_data;
   logic [DEPTH-1:0]       entry_valid;
   logic [DEPTH*5-1:0]     entry_queue;
@@ -149,7 +198,7 @@ module ddp_sge_walker #(
     .read_slot       (beat_slot),
     .read_data       (beat_data),
     .release_beat    (beat_release),
-    .release_slot    (beat_slot),
+    .release_slot    (release_slot),
     .entry_valid     (entry_valid),
     .entry_queue     (entry_queue),
     .entry_data      (entry_data),
@@ -185,14 +234,35 @@ module ddp_sge_walker #(
   logic                  c_have;
   logic                  c_fresh;
 
-  // Keep the cursor entry for C
-  logic [63:0]           held_address;
-  logic [10:0]           held_link;
-  logic                  held_last;
+  // Keep the cursor entry for C, as read
+  logic [125:0]          held_sge;
   logic [10:0]           held_index;
-  logic [24:0]           held_delta;
-  logic [25:0]           held_left;
-  logic [24:0]           held_reach;
+  logic [51:0]           held_inside;
+  logic [51:0]           held_over;
+
+  // K holds a descriptor that left C while P was busy
+  logic                  k_valid;
+  logic [4:0]            k_queue;
+  logic [4:0]            k_lane;
+  logic [5:0]            k_count;
+  logic                  k_hdr;
+  logic [15:0]           k_cid;
+  logic [31:0]           k_datao;
+  logic                  k_pdu_end;
+  logic                  k_abort;
+  logic                  k_credit;
+  logic [SLOT_BITS-1:0]  k_data_slot;
+  logic                  k_slot_used;
+  logic [38:0]           k_word;
+  logic [3:0]            k_reason;
+  logic [32:0]           k_end;
+  logic [24:0]           k_pass_end;
+  logic                  k_stale;
+  logic                  k_have;
+  logic [125:0]          k_sge;
+  logic [10:0]           k_index;
+  logic [51:0]           k_inside;
+  logic [51:0]           k_over;
 
   // P walks and cuts pieces
   logic                  p_valid;
@@ -215,15 +285,12 @@ module ddp_sge_walker #(
   logic [1:0]            p_steps;
   logic [5:0]            p_pending;
 
-  // Hold the entry under test
+  // Hold the entry under test, as read
   logic                  ent_valid;
-  logic [63:0]           ent_address;
-  logic [10:0]           ent_link;
-  logic                  ent_last;
+  logic [125:0]          ent_sge;
   logic [10:0]           ent_index;
-  logic [24:0]           ent_delta;
-  logic [25:0]           ent_left;
-  logic [24:0]           ent_reach;
+  logic [51:0]           ent_inside;
+  logic [51:0]           ent_over;
 
   // Copy the queue state
   logic                  s_in_pdu;
@@ -376,36 +443,28 @@ module ddp_sge_walker #(
   assign q_long = entry_word[124];
   assign q_page_end = entry_word[125];
 
-  // Place the header's offset in the entry
-  logic [23:0] walk_datao;
-  logic [24:0] walk_pass_end;
-  logic [24:0] q_delta;
-  logic [25:0] q_left;
-  logic [24:0] q_reach;
-  logic [25:0] left_minus;
-  logic [25:0] left_sum;
-  logic [25:0] left_carry;
+  // Start the entry tests as the entry arrives, with one carry-save row each
+  // against the offsets of the header that will test it, so that only the
+  // carry trees are left for P. Inside is start + length - DATAO - 1, and
+  // over is the pass end - start - length - 1.
+  logic [23:0] arrive_datao;
+  logic [24:0] arrive_pass_end;
+  logic [51:0] arrive_inside;
+  logic [51:0] arrive_over;
 
-  assign walk_datao = c_fresh ? c_datao[23:0] : p_datao[23:0];
-  assign walk_pass_end = c_fresh ? c_pass_end : p_pass_end;
-  assign q_delta = {1'b0, walk_datao} - {1'b0, q_start};
-  assign q_reach = walk_pass_end - {1'b0, q_start};
-
-  // Add start, length and minus the offset in one carry-save row and one
-  // carry-propagate adder, because the bank data arrives late. The carry row
-  // has its low bit free and takes the +1 of the negation.
-  assign left_minus = ~{2'b00, walk_datao};
-  assign left_sum = {2'b00, q_start} ^ {2'b00, q_length} ^ left_minus;
-  assign left_carry = {({1'b0, q_start} & {1'b0, q_length})
-                       | ({1'b0, q_start} & left_minus[24:0])
-                       | ({1'b0, q_length} & left_minus[24:0]), 1'b1};
-  assign q_left = left_sum + left_carry;
+  assign arrive_datao = c_fresh ? c_datao[23:0] : p_datao[23:0];
+  assign arrive_pass_end = c_fresh ? c_pass_end : p_pass_end;
+  assign arrive_inside = carry_save({2'b00, q_start}, {2'b00, q_length}, ~{2'b00, arrive_datao}, 1'b0);
+  assign arrive_over = carry_save({1'b0, arrive_pass_end}, ~{2'b00, q_start}, ~{2'b00, q_length}, 1'b1);
 
   // Watch the table writes
 
   logic snoop_c;
   logic snoop_c_cursor;
   logic snoop_c_command;
+  logic snoop_k;
+  logic snoop_k_cursor;
+  logic snoop_k_command;
   logic snoop_p;
   logic drop_write;
   logic drop_teardown;
@@ -414,21 +473,28 @@ module ddp_sge_walker #(
   assign snoop_c = write_valid && c_valid && c_hdr && write_slot == {c_queue, c_cid[5:0]};
   assign snoop_c_cursor = snoop_c && write_kind == KIND_WRITEBACK;
   assign snoop_c_command = snoop_c && write_kind != KIND_WRITEBACK;
+  assign snoop_k = write_valid && k_valid && k_hdr && write_slot == {k_queue, k_cid[5:0]};
+  assign snoop_k_cursor = snoop_k && write_kind == KIND_WRITEBACK;
+  assign snoop_k_command = snoop_k && write_kind != KIND_WRITEBACK;
   assign snoop_p = write_valid && p_valid && p_hdr && write_slot == {p_queue, p_cid[5:0]} && (p_mode == MODE_HEAD || p_mode == MODE_WALK || p_mode == MODE_RECHECK);
   assign drop_write = write_valid && (write_kind == KIND_SETUP || write_kind == KIND_TEARDOWN);
   assign drop_teardown = (write_kind == KIND_TEARDOWN);
   assign drop_p = drop_write && p_valid && write_slot == {p_queue, s_cid};
 
-  // Move the stages
+  // Move the stages. C moves on when K is empty, into P if P takes a
+  // descriptor in this cycle and into K otherwise, so that no stage before P
+  // waits for P's decision.
 
   logic pc_free;
   logic p_done;
-  logic p_free;
+  (* keep *) logic p_free;
   logic c_wants;
   logic c_needs;
   logic c_entry;
+  logic c_ready;
   logic c_move;
   logic c_free;
+  logic k_needs;
   logic t_move;
   logic t_free;
 
@@ -437,8 +503,10 @@ module ddp_sge_walker #(
   assign c_wants = c_valid && c_hdr && c_reason == 4'd0 && !c_stale;
   assign c_needs = c_wants && !snoop_c_command;
   assign c_entry = (c_have || c_fresh) && !snoop_c_cursor;
-  assign c_move = c_valid && (!c_needs || c_entry) && p_free;
+  assign c_ready = c_valid && (!c_needs || c_entry);
+  assign c_move = c_ready && !k_valid;
   assign c_free = !c_valid || c_move;
+  assign k_needs = k_hdr && k_reason == 4'd0 && !k_stale && !snoop_k_command;
   assign t_move = t_valid && (!t_hdr || stage_ready) && c_free;
   assign t_free = !t_valid || t_move;
   assign head_move = head_valid && t_free;
@@ -450,29 +518,112 @@ module ddp_sge_walker #(
   logic        a_all;
   logic        a_entry_end;
   logic [63:0] a_addr_next;
+  logic [63:0] ent_address;
+  logic [23:0] ent_length;
+  logic [23:0] ent_start;
+  logic [10:0] ent_link;
+  logic        ent_last;
+  logic [24:0] e_delta;
+  logic [25:0] e_left;
+  logic [24:0] e_reach;
+  logic        e_ahead;
+  logic        e_inside;
+  logic [5:0]  e_room;
+  logic [11:0] e_page;
   logic [63:0] e_addr;
   logic [5:0]  e_piece;
   logic        e_all;
   logic        e_entry_end;
   logic        e_found;
   logic        e_before;
-  logic        q_fits;
+  (* keep *) logic q_fits;
 
   assign own_match = s_own && s_cid == p_cid[5:0];
 
   // Size a piece from the queue state
-  assign a_piece = piece_size(p_count, {2'b00, s_left}, s_addr[11:0]);
+  assign a_piece = piece_size(p_count, s_left[23:6] == '0, s_left[5:0], s_addr[11:0]);
   assign a_all = (a_piece == p_count);
   assign a_entry_end = (s_left == {18'd0, a_piece});
   assign a_addr_next = a_all ? s_addr + {58'd0, p_count} : {s_addr[63:12] + 52'd1, 12'd0};
 
+  // Unpack the walked entry
+  assign ent_address = ent_sge[123:60];
+  assign ent_length = ent_sge[59:36];
+  assign ent_start = ent_sge[35:12];
+  assign ent_link = ent_sge[11:1];
+  assign ent_last = ent_sge[0];
+
+  // Place the header's offset in the walked entry. Each test is the sign of
+  // a sum of two vectors, found by a carry tree whose levels are kept nets,
+  // so that synthesis keeps it shallow. Test 0 is DATAO - start, test 1 the
+  // entry's inside and test 2 the pass over its end.
+  logic [25:0] test_sum [3];
+  logic [25:0] test_carry [3];
+  logic        test_generate [3];
+  logic        test_propagate [3];
+
+  assign test_sum[0] = {2'b00, p_datao[23:0]};
+  assign test_carry[0] = ~{2'b00, ent_start};
+  assign {test_sum[1], test_carry[1]} = ent_inside;
+  assign {test_sum[2], test_carry[2]} = ent_over;
+
+  for (genvar test = 0; test < 3; test++) begin : g_test
+    logic [31:0]            level_1;
+    logic [31:0]            level_2;
+    logic [31:0]            level_3;
+    logic [31:0]            level_4;
+    logic [31:0]            level_5;
+    (* keep *) logic [12:0] generate_1;
+    (* keep *) logic [12:0] propagate_1;
+    (* keep *) logic [6:0]  generate_2;
+    (* keep *) logic [6:0]  propagate_2;
+    (* keep *) logic [3:0]  generate_3;
+    (* keep *) logic [3:0]  propagate_3;
+    (* keep *) logic [1:0]  generate_4;
+    (* keep *) logic [1:0]  propagate_4;
+
+    assign level_1 = carry_join({7'd0, test_sum[test][24:0] & test_carry[test][24:0]},
+                                {7'h7f, test_sum[test][24:0] | test_carry[test][24:0]}, 25);
+    assign generate_1 = level_1[12:0];
+    assign propagate_1 = level_1[28:16];
+    assign level_2 = carry_join({19'd0, generate_1}, {19'h7ffff, propagate_1}, 13);
+    assign generate_2 = level_2[6:0];
+    assign propagate_2 = level_2[22:16];
+    assign level_3 = carry_join({25'd0, generate_2}, {25'h1ffffff, propagate_2}, 7);
+    assign generate_3 = level_3[3:0];
+    assign propagate_3 = level_3[19:16];
+    assign level_4 = carry_join({28'd0, generate_3}, {28'hfffffff, propagate_3}, 4);
+    assign generate_4 = level_4[1:0];
+    assign propagate_4 = level_4[17:16];
+    assign level_5 = carry_join({30'd0, generate_4}, {30'h3fffffff, propagate_4}, 2);
+    assign test_generate[test] = level_5[0];
+    assign test_propagate[test] = level_5[16];
+  end
+
+  // Test with the carry into the sign bit, one in for test 0, none for test
+  // 1, and both for test 2, whose sum with one in is the pass end - end
+  logic e_over;
+  logic e_reach_end;
+
+  assign e_ahead = test_sum[0][25] ^ test_carry[0][25] ^ (test_generate[0] | test_propagate[0]);
+  assign e_inside = !(test_sum[1][25] ^ test_carry[1][25] ^ test_generate[1]);
+  assign e_over = !(test_sum[2][25] ^ test_carry[2][25] ^ test_generate[2]);
+  assign e_reach_end = !(test_sum[2][25] ^ test_carry[2][25] ^ (test_generate[2] | test_propagate[2]));
+
+  // Find the bytes left and the host address for the data
+  assign e_delta = {1'b0, p_datao[23:0]} - {1'b0, ent_start};
+  assign e_left = test_sum[1] + test_carry[1] + 26'd1;
+  assign e_reach = p_pass_end - {1'b0, ent_start};
+  assign e_room = e_left[5:0];
+  assign e_page = add3({14'd0, ent_address[11:0]}, {14'd0, p_datao[11:0]}, {14'd0, ~ent_start[11:0]}, 1'b1)[11:0];
+
   // Size a piece from the walked entry
-  assign e_addr = ent_address + {40'd0, ent_delta[23:0]};
-  assign e_piece = piece_size(p_count, ent_left, e_addr[11:0]);
+  assign e_addr = ent_address + {40'd0, e_delta[23:0]};
+  assign e_piece = page_size(e_over ? e_room : p_count, e_page);
   assign e_all = (e_piece == p_count);
-  assign e_entry_end = (ent_left == {20'd0, e_piece});
-  assign e_found = !ent_delta[24] && !ent_left[25] && ent_left != '0;
-  assign e_before = (p_steps == 2'd0) && ent_delta[24];
+  assign e_entry_end = e_reach_end && e_room == e_piece;
+  assign e_found = !e_ahead && e_inside;
+  assign e_before = (p_steps == 2'd0) && e_ahead;
 
   // Test the rest of the pass against the next entry with stored flags and a
   // 5-bit compare, because this result reaches the enables of every stage.
@@ -481,8 +632,7 @@ module ddp_sge_walker #(
 
   // Declare the next values
   mode_t       pn_mode;
-  logic        pn_done;
-  logic        pn_link_done;
+  (* keep *) logic pn_done;
   logic [4:0]  pn_lane;
   logic [5:0]  pn_count;
   logic [38:0] pn_word;
@@ -491,28 +641,28 @@ module ddp_sge_walker #(
   logic [5:0]  pn_pending;
   logic        pn_ent_valid;
   logic        pn_ent_load;
-  logic        sn_in_pdu;
+  (* keep *) logic sn_in_pdu;
   logic        sn_own;
-  logic        sn_first;
+  (* keep *) logic sn_first;
   logic        sn_whole;
   logic [5:0]  sn_cid;
   logic [23:0] sn_tlen;
   logic [3:0]  sn_tgen;
   logic [10:0] sn_index;
-  logic [63:0] sn_addr;
-  logic [23:0] sn_left;
-  logic [23:0] sn_noff;
+  (* keep *) logic [63:0] sn_addr;
+  (* keep *) logic [23:0] sn_left;
+  (* keep *) logic [23:0] sn_noff;
   logic [10:0] sn_link;
   logic        sn_last;
   logic        s_replaced;
 
   // Declare the piece out
-  logic        emit;
-  logic [63:0] emit_addr;
-  logic [5:0]  emit_count;
-  logic        emit_first;
-  logic        emit_stop;
-  logic        emit_continues;
+  (* keep *) logic        emit;
+  (* keep *) logic [63:0] emit_addr;
+  (* keep *) logic [5:0]  emit_count;
+  (* keep *) logic        emit_first;
+  (* keep *) logic        emit_stop;
+  (* keep *) logic        emit_continues;
   logic [9:0]  emit_cid;
 
   // Declare the requests and results
@@ -521,14 +671,13 @@ module ddp_sge_walker #(
   logic        p_read_link;
   logic        not_placed;
   logic [3:0]  not_placed_reason;
-  logic        placed_full;
+  (* keep *) logic placed_full;
   logic        idle_start;
   logic        idle_active;
 
   always_comb begin
     pn_mode = p_mode;
     pn_done = 1'b0;
-    pn_link_done = 1'b0;
     pn_lane = p_lane;
     pn_count = p_count;
     pn_word = p_word;
@@ -682,7 +831,7 @@ module ddp_sge_walker #(
               sn_link = ent_link;
               sn_last = ent_last;
               sn_addr = e_addr;
-              sn_left = ent_left[23:0];
+              sn_left = e_left[23:0];
               sn_noff = p_datao[23:0];
               writeback_valid = s_own && s_cid != p_cid[5:0] && !drop_p;
               pn_mode = MODE_DATA;
@@ -697,12 +846,12 @@ module ddp_sge_walker #(
                 emit_continues = !e_all;
                 emit_cid = p_cid[9:0];
                 sn_first = 1'b0;
-                sn_left = ent_left[23:0] - {18'd0, e_piece};
+                sn_left = e_left[23:0] - {18'd0, e_piece};
                 sn_noff = p_datao[23:0] + {18'd0, e_piece};
                 pn_lane = p_lane + e_piece[4:0];
                 pn_count = p_count - e_piece;
                 if (e_all) begin
-                  sn_addr = ent_address + {39'd0, ent_reach};
+                  sn_addr = ent_address + {39'd0, e_reach};
                   pn_done = 1'b1;
                   if (p_pdu_end) begin
                     sn_in_pdu = 1'b0;
@@ -759,31 +908,11 @@ module ddp_sge_walker #(
           pn_mode = MODE_DATA;
         end
 
+        // Take the next entry as read. The rest of the pass goes into it
+        // below, after this case, when it fits.
         MODE_LINK: begin
           if (!s_in_pdu) begin
             pn_done = 1'b1;
-          end else if (pc_free && q_fits) begin
-            emit = 1'b1;
-            emit_addr = q_address;
-            emit_count = p_count;
-            emit_first = s_first;
-            emit_stop = (q_length == {18'd0, p_count}) || p_pdu_end;
-            sn_first = 1'b0;
-            sn_index = read_index;
-            sn_link = q_link;
-            sn_last = q_last;
-            // Add in the low 12 bits only, because an entry that fits starts
-            // before the last 32 bytes of its page
-            sn_addr = {q_address[63:12], q_address[11:0] + {6'd0, p_count}};
-            sn_left = q_length - {18'd0, p_count};
-            sn_noff = s_noff + {18'd0, p_count};
-            pn_lane = p_lane + p_count[4:0];
-            pn_count = '0;
-            pn_link_done = 1'b1;
-            if (p_pdu_end) begin
-              sn_in_pdu = 1'b0;
-              placed_full = s_whole;
-            end
           end else begin
             sn_index = read_index;
             sn_link = q_link;
@@ -864,9 +993,71 @@ module ddp_sge_walker #(
     end
   end
 
-  // Keep the link step's finish apart, so that its late fit test enters the
-  // stage enables last
-  assign p_done = pn_done || pn_link_done;
+  // Finish a link step whose pass fits the next entry. Its fit test comes
+  // from the bank data, so it selects between finished values, and the kept
+  // nets stop synthesis from moving it back into the logic before them.
+  logic                   link_ready;
+  (* keep *) logic        link_fit;
+  logic [63:0]            next_addr;
+  logic [23:0]            next_left;
+  logic [23:0]            next_noff;
+  logic                   next_first;
+  logic                   next_in_pdu;
+  logic                   piece_valid;
+  logic [63:0]            piece_addr;
+  logic [5:0]             piece_count;
+  logic                   piece_first;
+  logic                   piece_stop;
+  logic                   piece_continues;
+  logic                   piece_placed;
+
+  assign link_ready = p_valid && p_mode == MODE_LINK && s_in_pdu && pc_free;
+  assign link_fit = link_ready && q_fits;
+
+  // Take the pass from the entry's length in two parts, the low six bits and
+  // a decrement of the rest on their borrow. The decrement flips the bits up
+  // to the lowest one, found by a prefix OR of kept levels.
+  logic [6:0]             link_low;
+  logic [17:0]            link_high;
+  (* keep *) logic [17:0] link_ones_1;
+  (* keep *) logic [17:0] link_ones_2;
+  (* keep *) logic [17:0] link_ones_4;
+  (* keep *) logic [17:0] link_ones_8;
+  (* keep *) logic [17:0] link_ones_16;
+  logic [23:0]            link_left;
+
+  assign link_low = {1'b0, q_length[5:0]} - {1'b0, p_count};
+  assign link_high = q_length[23:6];
+  assign link_ones_1 = spread_level(link_high, 1);
+  assign link_ones_2 = spread_level(link_ones_1, 2);
+  assign link_ones_4 = spread_level(link_ones_2, 4);
+  assign link_ones_8 = spread_level(link_ones_4, 8);
+  assign link_ones_16 = spread_level(link_ones_8, 16);
+  assign link_left = {link_low[6] ? link_high ^ ~{link_ones_16[16:0], 1'b0} : link_high, link_low[5:0]};
+
+  // Add in the low 12 bits only, because an entry that fits starts before
+  // the last 32 bytes of its page
+  logic [6:0]  link_address_low;
+  logic [11:0] link_address;
+
+  assign link_address_low = {1'b0, q_address[5:0]} + {1'b0, p_count};
+  assign link_address = {q_address[11:6] + {5'd0, link_address_low[6]}, link_address_low[5:0]};
+
+  assign next_addr = link_fit ? {q_address[63:12], link_address} : sn_addr;
+  assign next_left = link_fit ? link_left : sn_left;
+  assign next_noff = link_fit ? s_noff + {18'd0, p_count} : sn_noff;
+  assign next_first = sn_first && !link_fit;
+  assign next_in_pdu = sn_in_pdu && !(link_fit && p_pdu_end);
+
+  assign piece_valid = emit || link_fit;
+  assign piece_addr = link_fit ? q_address : emit_addr;
+  assign piece_count = link_fit ? p_count : emit_count;
+  assign piece_first = link_fit ? s_first : emit_first;
+  assign piece_stop = link_fit ? q_length == {18'd0, p_count} || p_pdu_end : emit_stop;
+  assign piece_continues = emit_continues && !link_fit;
+  assign piece_placed = placed_full || (link_fit && p_pdu_end && s_whole);
+
+  assign p_done = pn_done || link_fit;
   assign writeback_slot = {p_queue, s_cid};
   assign writeback_word = {s_index, s_tlen, s_tgen};
 
@@ -916,8 +1107,9 @@ module ddp_sge_walker #(
   logic [10:0]   port_index;
 
   // Claim the port for P from its registers alone, because the exact read
-  // decision waits for the piece size and the writer's ready. A claim covers
-  // every read P makes, with its index, and at times reads an entry for nothing.
+  // decision waits for the entry tests, the piece size and the writer's ready.
+  // A claim covers every read P makes, with its index, and at times reads an
+  // entry for nothing.
   logic        p_continues;
   logic        claim_state;
   logic        claim_entry;
@@ -929,8 +1121,7 @@ module ddp_sge_walker #(
   assign claim_state = p_valid && (p_mode == MODE_DATA ? !p_abort && s_in_pdu : p_continues)
                        && !s_last && p_count != '0 && s_left[23:6] == '0 && s_left[5:0] < p_count;
   assign claim_entry = p_valid && (p_mode == MODE_WALK || (p_mode == MODE_HEAD && !own_match)) && ent_valid && !ent_last
-                       && (e_found ? p_count != '0 && ent_left[25:6] == '0 && ent_left[5:0] < p_count
-                                   : !e_before && p_steps != 2'd3 && !p_walk_arrive);
+                       && (e_found ? e_over : !e_before && p_steps != 2'd3 && !p_walk_arrive);
   assign claim_cursor = p_valid && p_mode == MODE_HEAD && p_reason == 4'd0 && (own_match || !ent_valid)
                         && !(own_match && p_datao[23:0] == s_noff);
   assign p_claim = claim_state || claim_entry || claim_cursor;
@@ -954,7 +1145,12 @@ module ddp_sge_walker #(
   assign c_spec = c_fresh && c_wants && !p_claim && !t_cursor;
   assign idle_read_grant = idle_read_request && !p_loop && !p_claim && !c_spec && !c_reread && !t_cursor && !sge_write_valid;
   assign sge_loop = p_loop || c_spec;
-  assign sge_read = sge_loop || p_claim || c_reread || t_cursor || idle_read_grant;
+
+  // Take the port's use from the requests before their priority, because P's
+  // claim comes late and must reach the bank enables in few gates
+  assign sge_read = p_loop || p_claim || (c_wants && !c_have && !c_fresh)
+                  || (t_valid && t_hdr && stage_ready) || (c_fresh && c_wants)
+                  || (idle_read_request && !sge_write_valid);
   assign sge_store = sge_write_valid && !sge_read;
 
   always_comb begin
@@ -1014,7 +1210,7 @@ module ddp_sge_walker #(
       idle_arrive <= 1'b0;
     end else begin
       c_fresh <= (t_cursor && t_move) || (c_reread && !c_move && !snoop_c);
-      p_walk_arrive <= p_loop || (p_read && !p_read_link) || (c_spec && c_move && c_needs);
+      p_walk_arrive <= p_loop || (p_read && !p_read_link) || (c_spec && c_move && c_needs && p_free);
       idle_arrive <= idle_read_grant;
     end
   end
@@ -1037,13 +1233,18 @@ module ddp_sge_walker #(
   logic         forward_save;
   logic [3:0]   load_control;
   logic [168:0] load_data;
-  logic         drop_c;
+  logic         drop_in;
+
+  // Name the descriptor that P takes next, from K before C
+  logic [4:0]   in_queue;
+
+  assign in_queue = k_valid ? k_queue : c_queue;
 
   ddp_walker_queues u_queues (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .read_queue    (c_queue),
+    .read_queue    (in_queue),
     .read_control  (queue_control),
     .read_data     (queue_data),
     .write_enable  (save_valid),
@@ -1072,19 +1273,19 @@ module ddp_sge_walker #(
   always_ff @(posedge clk) begin
     if (p_valid) begin
       save_queue <= p_queue;
-      save_control <= {sn_in_pdu, sn_own, sn_first, sn_whole};
-      save_data <= {sn_cid, sn_tlen, sn_tgen, sn_index, sn_addr, sn_left, sn_noff, sn_link, sn_last};
+      save_control <= {next_in_pdu, sn_own, next_first, sn_whole};
+      save_data <= {sn_cid, sn_tlen, sn_tgen, sn_index, next_addr, next_left, next_noff, sn_link, sn_last};
     end
   end
 
   // Forward the state of the queue in P, or the one being saved
-  assign forward = p_valid && p_queue == c_queue;
-  assign forward_save = save_valid && save_queue == c_queue;
+  assign forward = p_valid && p_queue == in_queue;
+  assign forward_save = save_valid && save_queue == in_queue;
 
   always_comb begin
     if (forward) begin
-      load_control = {sn_in_pdu, sn_own, sn_first, sn_whole};
-      load_data = {sn_cid, sn_tlen, sn_tgen, sn_index, sn_addr, sn_left, sn_noff, sn_link, sn_last};
+      load_control = {next_in_pdu, sn_own, next_first, sn_whole};
+      load_data = {sn_cid, sn_tlen, sn_tgen, sn_index, next_addr, next_left, next_noff, sn_link, sn_last};
     end else if (forward_save) begin
       load_control = save_control;
       load_data = save_data;
@@ -1094,7 +1295,7 @@ module ddp_sge_walker #(
     end
   end
 
-  assign drop_c = drop_write && write_slot == {c_queue, load_data[168:163]};
+  assign drop_in = drop_write && write_slot == {in_queue, load_data[168:163]};
 
   // Update the stages
 
@@ -1154,25 +1355,76 @@ module ddp_sge_walker #(
       c_word <= write_word;
     end
     if (c_fresh) begin
-      held_address <= q_address;
-      held_link <= q_link;
-      held_last <= q_last;
+      held_sge <= entry_word;
+      held_inside <= arrive_inside;
+      held_over <= arrive_over;
       held_index <= read_index;
-      held_delta <= q_delta;
-      held_left <= q_left;
-      held_reach <= q_reach;
     end
   end
 
-  // Load P control
+  // Load K from C whenever K is empty, so that only its valid flag waits for
+  // P's decision
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      k_valid <= 1'b0;
+    end else if (k_valid) begin
+      k_valid <= !p_free;
+    end else begin
+      k_valid <= c_move && !p_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!k_valid) begin
+      k_queue <= c_queue;
+      k_lane <= c_lane;
+      k_count <= c_count;
+      k_hdr <= c_hdr;
+      k_cid <= c_cid;
+      k_datao <= c_datao;
+      k_pdu_end <= c_pdu_end;
+      k_abort <= c_abort;
+      k_credit <= c_credit;
+      k_data_slot <= c_data_slot;
+      k_slot_used <= c_slot_used;
+      k_word <= snoop_c ? write_word : c_word;
+      k_reason <= c_reason;
+      k_end <= c_end;
+      k_pass_end <= c_pass_end;
+      k_stale <= c_stale || snoop_c_command;
+      k_have <= c_entry;
+      k_sge <= c_fresh ? entry_word : held_sge;
+      k_inside <= c_fresh ? arrive_inside : held_inside;
+      k_over <= c_fresh ? arrive_over : held_over;
+      k_index <= c_fresh ? read_index : held_index;
+    end else begin
+      if (snoop_k) begin
+        k_word <= write_word;
+      end
+      k_stale <= k_stale || snoop_k_command;
+      k_have <= k_have && !snoop_k_cursor;
+    end
+  end
+
+  // Load P control. A descriptor whose cursor entry a write-back spoiled in K
+  // comes without its entry, and P then walks from the cursor itself.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p_valid <= 1'b0;
       p_mode <= MODE_DATA;
       ent_valid <= 1'b0;
     end else if (p_free) begin
-      p_valid <= c_move;
-      if (c_move) begin
+      p_valid <= k_valid || c_ready;
+      if (k_valid) begin
+        if (k_hdr && (k_stale || snoop_k_command)) begin
+          p_mode <= MODE_RECHECK;
+        end else if (k_hdr) begin
+          p_mode <= MODE_HEAD;
+        end else begin
+          p_mode <= MODE_DATA;
+        end
+        ent_valid <= k_needs && k_have && !snoop_k_cursor;
+      end else begin
         if (c_hdr && (c_stale || snoop_c_command)) begin
           p_mode <= MODE_RECHECK;
         end else if (c_hdr) begin
@@ -1188,24 +1440,44 @@ module ddp_sge_walker #(
     end
   end
 
-  // Load P data
+  // Load P data in every cycle that P is free, even with nothing to take,
+  // because the fields are unused while P is empty and the enable then
+  // leaves out K and C
   always_ff @(posedge clk) begin
-    if (p_free && c_move) begin
-      p_queue <= c_queue;
-      p_lane <= c_lane;
-      p_count <= c_count;
-      p_hdr <= c_hdr;
-      p_cid <= c_cid;
-      p_datao <= c_datao;
-      p_pdu_end <= c_pdu_end;
-      p_abort <= c_abort;
-      p_credit <= c_credit;
-      p_data_slot <= c_data_slot;
-      p_slot_used <= c_slot_used;
-      p_word <= snoop_c ? write_word : c_word;
-      p_reason <= c_reason;
-      p_end <= c_end;
-      p_pass_end <= c_pass_end;
+    if (p_free) begin
+      if (k_valid) begin
+        p_queue <= k_queue;
+        p_lane <= k_lane;
+        p_count <= k_count;
+        p_hdr <= k_hdr;
+        p_cid <= k_cid;
+        p_datao <= k_datao;
+        p_pdu_end <= k_pdu_end;
+        p_abort <= k_abort;
+        p_credit <= k_credit;
+        p_data_slot <= k_data_slot;
+        p_slot_used <= k_slot_used;
+        p_word <= snoop_k ? write_word : k_word;
+        p_reason <= k_reason;
+        p_end <= k_end;
+        p_pass_end <= k_pass_end;
+      end else begin
+        p_queue <= c_queue;
+        p_lane <= c_lane;
+        p_count <= c_count;
+        p_hdr <= c_hdr;
+        p_cid <= c_cid;
+        p_datao <= c_datao;
+        p_pdu_end <= c_pdu_end;
+        p_abort <= c_abort;
+        p_credit <= c_credit;
+        p_data_slot <= c_data_slot;
+        p_slot_used <= c_slot_used;
+        p_word <= snoop_c ? write_word : c_word;
+        p_reason <= c_reason;
+        p_end <= c_end;
+        p_pass_end <= c_pass_end;
+      end
       p_steps <= '0;
       p_pending <= '0;
     end else begin
@@ -1220,56 +1492,58 @@ module ddp_sge_walker #(
 
   // Load the entry under test
   always_ff @(posedge clk) begin
-    if (p_free && c_move) begin
-      ent_address <= c_fresh ? q_address : held_address;
-      ent_link <= c_fresh ? q_link : held_link;
-      ent_last <= c_fresh ? q_last : held_last;
-      ent_index <= c_fresh ? read_index : held_index;
-      ent_delta <= c_fresh ? q_delta : held_delta;
-      ent_left <= c_fresh ? q_left : held_left;
-      ent_reach <= c_fresh ? q_reach : held_reach;
+    if (p_free) begin
+      if (k_valid) begin
+        ent_sge <= k_sge;
+        ent_inside <= k_inside;
+        ent_over <= k_over;
+        ent_index <= k_index;
+      end else begin
+        ent_sge <= c_fresh ? entry_word : held_sge;
+        ent_inside <= c_fresh ? arrive_inside : held_inside;
+        ent_over <= c_fresh ? arrive_over : held_over;
+        ent_index <= c_fresh ? read_index : held_index;
+      end
     end else if (pn_ent_load) begin
-      ent_address <= q_address;
-      ent_link <= q_link;
-      ent_last <= q_last;
+      ent_sge <= entry_word;
       ent_index <= read_index;
-      ent_delta <= q_delta;
-      ent_left <= q_left;
-      ent_reach <= q_reach;
+      ent_inside <= arrive_inside;
+      ent_over <= arrive_over;
     end
   end
 
-  // Load the queue state copy
+  // Load the queue state copy. The state forwarded from P is P's own next
+  // state, so it takes the same path as P's update.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_in_pdu <= 1'b0;
       s_own <= 1'b0;
       s_first <= 1'b0;
       s_whole <= 1'b0;
-    end else if (p_free && c_move) begin
-      s_in_pdu <= load_control[3] && !(drop_c && drop_teardown);
-      s_own <= load_control[2] && !drop_c;
+    end else if (p_free) begin
+      s_in_pdu <= load_control[3] && !(drop_in && drop_teardown);
+      s_own <= load_control[2] && !drop_in;
       s_first <= load_control[1];
       s_whole <= load_control[0];
     end else if (p_valid) begin
-      s_in_pdu <= sn_in_pdu;
+      s_in_pdu <= next_in_pdu;
       s_own <= sn_own;
-      s_first <= sn_first;
+      s_first <= next_first;
       s_whole <= sn_whole;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (p_free && c_move) begin
+    if (p_free && !forward) begin
       {s_cid, s_tlen, s_tgen, s_index, s_addr, s_left, s_noff, s_link, s_last} <= load_data;
     end else if (p_valid) begin
       s_cid <= sn_cid;
       s_tlen <= sn_tlen;
       s_tgen <= sn_tgen;
       s_index <= sn_index;
-      s_addr <= sn_addr;
-      s_left <= sn_left;
-      s_noff <= sn_noff;
+      s_addr <= next_addr;
+      s_left <= next_left;
+      s_noff <= next_noff;
       s_link <= sn_link;
       s_last <= sn_last;
     end
@@ -1300,6 +1574,10 @@ module ddp_sge_walker #(
       later_data = later_data || (!c_hdr && !c_abort && c_count != '0);
       later_abort = later_abort || c_abort;
     end
+    if (k_valid && k_queue == p_queue) begin
+      later_data = later_data || (!k_hdr && !k_abort && k_count != '0);
+      later_abort = later_abort || k_abort;
+    end
     if (ig_valid && ig_queue == p_queue) begin
       later_data = later_data || (!ig_hdr && !ig_abort && ig_count != '0);
       later_abort = later_abort || ig_abort;
@@ -1312,13 +1590,26 @@ module ddp_sge_walker #(
   end
 
   assign beat_slot = p_data_slot;
-  assign beat_release = p_valid && p_done && p_credit && p_slot_used;
+
+  // Release a finished beat's slot a cycle late, to keep P's decision off
+  // the FIFO's slot flags. The FIFO has a spare slot for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_release <= 1'b0;
+    end else begin
+      beat_release <= p_valid && p_done && p_credit && p_slot_used;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_slot <= p_data_slot;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pc_valid <= 1'b0;
     end else if (pc_free) begin
-      pc_valid <= emit;
+      pc_valid <= piece_valid;
     end
   end
 
@@ -1337,19 +1628,19 @@ module ddp_sge_walker #(
     pc_queue <= p_queue;
     pc_slot <= {p_queue, emit_cid[5:0]};
     pc_generation <= emit_cid[9:6];
-    pc_addr <= emit_addr;
+    pc_addr <= piece_addr;
     pc_data <= beat_data;
     pc_lane <= p_lane;
-    pc_count <= emit_count;
-    pc_first <= emit_first;
-    pc_stop <= emit_stop;
-    pc_more <= !emit_stop && (emit_continues || ((later_data || ahead) && !later_abort));
+    pc_count <= piece_count;
+    pc_first <= piece_first;
+    pc_stop <= piece_stop;
+    pc_more <= !piece_stop && (piece_continues || ((later_data || ahead) && !later_abort));
   end
 
   // Report events and counts
 
   localparam int HELD_BITS = $clog2(CREDITS + 1);
-  localparam int OUT_BITS = $clog2(CREDITS + 4);
+  localparam int OUT_BITS = $clog2(CREDITS + 5);
   localparam int HOLD_MAX = (CREDITS > MIN_CREDITS) ? CREDITS - MIN_CREDITS : 0;
   localparam int IDLE_RELEASE = 64;
 
@@ -1362,9 +1653,13 @@ module ddp_sge_walker #(
   logic                 t_popped;
   logic                 credit_due;
   logic                 beat_done;
+  logic                 p_busy;
   logic                 credit_hold;
   logic                 credit_send;
   logic                 credit_release;
+  logic                 credit_defer;
+  logic                 credit_deferred;
+  logic                 deferred_send;
   logic [6:0]           waiting;
   logic                 idle;
   logic [OUT_BITS-1:0]  fit;
@@ -1381,7 +1676,7 @@ module ddp_sge_walker #(
     end else begin
       ev_lookup_valid <= p_valid && not_placed;
       cnt_pdu_not_placed <= p_valid && not_placed;
-      cnt_pdu_placed <= p_valid && placed_full;
+      cnt_pdu_placed <= p_valid && piece_placed;
     end
   end
 
@@ -1406,34 +1701,44 @@ module ddp_sge_walker #(
   // Return or hold a credit in the cycle after its pass pops into T, from
   // registers alone. Waiting for P to finish the beat would add two cycles to
   // the credit loop and put P's done decision on the credit path. The FIFO
-  // keeps spare beat slots for the beats still in T, C and P, and those beats
-  // still count as out on credit here.
+  // keeps spare beat slots for the beats still in T, C, K and P, and those
+  // beats still count as out on credit here. P's cycles are counted a cycle
+  // late, for the same reason.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t_popped <= 1'b0;
+      beat_done <= 1'b0;
+      p_busy <= 1'b0;
     end else begin
       t_popped <= head_move;
+      beat_done <= p_valid && p_done && p_credit;
+      p_busy <= p_valid;
     end
   end
 
   assign cost = busy_cycles + 4'd1;
-  assign credits_out = OUT_BITS'(CREDITS) - OUT_BITS'(credits_held)
+  assign credits_out = OUT_BITS'(CREDITS) - OUT_BITS'(credits_held) - OUT_BITS'(credit_deferred)
                      + OUT_BITS'(t_valid && !t_popped && t_descriptor[0])
-                     + OUT_BITS'(c_valid && c_credit) + OUT_BITS'(p_valid && p_credit);
+                     + OUT_BITS'(c_valid && c_credit) + OUT_BITS'(k_valid && k_credit)
+                     + OUT_BITS'(p_valid && p_credit);
   assign credit_due = t_popped && t_descriptor[0];
-  assign beat_done = p_valid && p_done && p_credit;
   assign waiting = 7'(fifo_count);
-  assign idle = !head_valid && !t_valid && !c_valid && !p_valid;
+  assign idle = !head_valid && !t_valid && !c_valid && !k_valid && !p_valid;
   assign credit_hold = credit_due && (credits_out > credits_fit || waiting > 7'd1) && credits_held < HELD_BITS'(HOLD_MAX);
-  assign credit_send = credit_due && !credit_hold;
-  assign credit_release = !credit_send && credits_held != '0 && waiting == '0 && (credits_out < credits_fit || quiet_release);
+  assign credit_send = credit_due && !credit_hold && !credit_defer;
+  assign credit_release = !credit_send && !deferred_send && credits_held != '0 && waiting == '0 && (credits_out < credits_fit || quiet_release);
+
+  // Defer a credit due while K holds a beat until K is empty, so that no
+  // more beats wait past the FIFO on returned credits than without K
+  assign credit_defer = credit_due && !credit_hold && k_valid && !credit_deferred;
+  assign deferred_send = credit_deferred && !k_valid && !credit_send;
   assign quiet = idle && !ig_valid && ig_ahead_valid == '0;
   assign quiet_release = quiet && quiet_cycles == 6'(IDLE_RELEASE - 1);
 
   // Find how many beats of the mean work fit the target
   always_comb begin
     fit = OUT_BITS'(1);
-    for (int beats = 2; beats <= CREDITS + 3; beats++) begin
+    for (int beats = 2; beats <= CREDITS + 4; beats++) begin
       if (12'(beats) * 12'(cost_sum) <= 12'(8 * WORK_TARGET)) begin
         fit = OUT_BITS'(beats);
       end
@@ -1444,20 +1749,22 @@ module ddp_sge_walker #(
     if (!rst_n) begin
       be_credit <= 1'b0;
       credits_held <= '0;
+      credit_deferred <= 1'b0;
       busy_cycles <= '0;
       recent_costs <= {8{4'd1}};
       cost_sum <= 7'd8;
-      credits_fit <= OUT_BITS'(CREDITS + 3);
+      credits_fit <= OUT_BITS'(CREDITS + 4);
       quiet_cycles <= '0;
     end else begin
-      be_credit <= credit_send || credit_release;
+      be_credit <= credit_send || deferred_send || credit_release;
+      credit_deferred <= credit_deferred ? !deferred_send : credit_defer;
       credits_held <= credits_held + HELD_BITS'(credit_hold) - HELD_BITS'(credit_release);
       credits_fit <= fit;
 
       // Count the P cycles of the beat
       if (beat_done) begin
         busy_cycles <= '0;
-      end else if (p_valid && busy_cycles != 4'd14) begin
+      end else if (p_busy && busy_cycles != 4'd14) begin
         busy_cycles <= busy_cycles + 4'd1;
       end
 

@@ -449,8 +449,9 @@ module walker_tb;
   endtask
 
   // Check that each occupied beat slot has a credit of its own, except the
-  // slots of beats in T, C and P whose credits have gone back. The sum is
-  // taken at the edge, before the bench moves any credit.
+  // slots of beats in T, C, K and P whose credits have gone back and of a
+  // finished beat whose slot is being released. The sum is taken at the edge,
+  // before the bench moves any credit.
   task automatic check_credits();
     bit counted [int];
     int waiting;
@@ -474,16 +475,18 @@ module walker_tb;
     occupied = $countones(~dut.u_fifo.beat_free);
     returned = int'(dut.t_valid && !dut.t_popped && dut.t_descriptor[0] && dut.t_slot_used)
              + int'(dut.c_valid && dut.c_credit && dut.c_slot_used)
-             + int'(dut.p_valid && dut.p_credit && dut.p_slot_used);
+             + int'(dut.k_valid && dut.k_credit && dut.k_slot_used)
+             + int'(dut.p_valid && dut.p_credit && dut.p_slot_used)
+             + int'(dut.beat_release);
     if (dut.u_fifo.store && !dut.u_fifo.take && dut.u_fifo.count == CREDITS + 8) begin
       fail("descriptor FIFO overflows");
     end
     if (dut.u_fifo.allocate && dut.u_fifo.free_select == '0) begin
       fail($sformatf("a pass of queue %0d takes a beat slot while none is free", ig_queue));
     end
-    if (occupied - returned + int'(dut.credits_held) + int'(be_credit) + credits + kept + waiting > CREDITS) begin
-      fail($sformatf("%0d beat slots occupied (%0d off credit), %0d credits held, %0d returning, %0d in the bench, %0d kept and %0d beats in ingress exceed %0d credits",
-                     occupied, returned, dut.credits_held, be_credit, credits, kept, waiting, CREDITS));
+    if (occupied - returned + int'(dut.credits_held) + int'(dut.credit_deferred) + int'(be_credit) + credits + kept + waiting > CREDITS) begin
+      fail($sformatf("%0d beat slots occupied (%0d off credit), %0d credits held, %0d deferred, %0d returning, %0d in the bench, %0d kept and %0d beats in ingress exceed %0d credits",
+                     occupied, returned, dut.credits_held, dut.credit_deferred, be_credit, credits, kept, waiting, CREDITS));
     end
   endtask
 
@@ -627,7 +630,7 @@ module walker_tb;
       seen_snoop_p += int'(dut.snoop_p);
       seen_recheck += int'(dut.p_valid && dut.p_mode == 3'd2);
       seen_writeback += int'(dut.writeback_valid);
-      seen_link_fast += int'(dut.p_valid && dut.p_mode == 3'd4 && dut.emit);
+      seen_link_fast += int'(dut.p_valid && dut.p_mode == 3'd4 && dut.piece_valid);
       seen_norm += int'(dut.p_valid && dut.p_mode == 3'd5);
       seen_walk_steps += int'(dut.p_loop);
       seen_stall += int'(pc_valid && !pc_ready);
