@@ -152,6 +152,20 @@ module ddp_sge_walker #(
     return {propagate_out, generate_out};
   endfunction
 
+  // Carry generate and propagate over a span, one level of a 12-bit prefix
+  // adder, {propagate, generate}
+  function automatic logic [23:0] prefix_level(input logic [11:0] generate_in, input logic [11:0] propagate_in, input int span);
+    logic [11:0] generate_out;
+    logic [11:0] propagate_out;
+    generate_out = generate_in;
+    propagate_out = propagate_in;
+    for (int bit_index = span; bit_index < 12; bit_index++) begin
+      generate_out[bit_index] = generate_in[bit_index] | (propagate_in[bit_index] & generate_in[bit_index - span]);
+      propagate_out[bit_index] = propagate_in[bit_index] & propagate_in[bit_index - span];
+    end
+    return {propagate_out, generate_out};
+  endfunction
+
   // Spread a one to every higher bit, one level of a prefix OR
   function automatic logic [17:0] spread_level(input logic [17:0] bits, input int span);
     logic [17:0] spread;
@@ -666,7 +680,7 @@ module ddp_sge_walker #(
   logic [9:0]  emit_cid;
 
   // Declare the requests and results
-  logic        p_loop;
+  (* keep *) logic p_loop;
   logic        p_read;
   logic        p_read_link;
   logic        not_placed;
@@ -1036,12 +1050,34 @@ module ddp_sge_walker #(
   assign link_left = {link_low[6] ? link_high ^ ~{link_ones_16[16:0], 1'b0} : link_high, link_low[5:0]};
 
   // Add in the low 12 bits only, because an entry that fits starts before
-  // the last 32 bytes of its page
-  logic [6:0]  link_address_low;
-  logic [11:0] link_address;
+  // the last 32 bytes of its page. The carries come from a prefix tree of
+  // kept levels.
+  logic [11:0]            link_generate;
+  logic [11:0]            link_propagate;
+  logic [23:0]            link_carry_1;
+  (* keep *) logic [11:0] link_generate_1;
+  (* keep *) logic [11:0] link_propagate_1;
+  logic [23:0]            link_carry_2;
+  (* keep *) logic [11:0] link_generate_2;
+  (* keep *) logic [11:0] link_propagate_2;
+  logic [23:0]            link_carry_4;
+  (* keep *) logic [11:0] link_generate_4;
+  (* keep *) logic [11:0] link_propagate_4;
+  logic [23:0]            link_carry_8;
+  (* keep *) logic [11:0] link_generate_8;
+  logic [11:0]            link_address;
 
-  assign link_address_low = {1'b0, q_address[5:0]} + {1'b0, p_count};
-  assign link_address = {q_address[11:6] + {5'd0, link_address_low[6]}, link_address_low[5:0]};
+  assign link_generate = q_address[11:0] & {6'd0, p_count};
+  assign link_propagate = q_address[11:0] ^ {6'd0, p_count};
+  assign link_carry_1 = prefix_level(link_generate, link_propagate, 1);
+  assign {link_propagate_1, link_generate_1} = link_carry_1;
+  assign link_carry_2 = prefix_level(link_generate_1, link_propagate_1, 2);
+  assign {link_propagate_2, link_generate_2} = link_carry_2;
+  assign link_carry_4 = prefix_level(link_generate_2, link_propagate_2, 4);
+  assign {link_propagate_4, link_generate_4} = link_carry_4;
+  assign link_carry_8 = prefix_level(link_generate_4, link_propagate_4, 8);
+  assign link_generate_8 = link_carry_8[11:0];
+  assign link_address = link_propagate ^ {link_generate_8[10:0], 1'b0};
 
   assign next_addr = link_fit ? {q_address[63:12], link_address} : sn_addr;
   assign next_left = link_fit ? link_left : sn_left;
@@ -1101,9 +1137,7 @@ module ddp_sge_walker #(
   logic          c_reread;
   logic          t_cursor;
   logic          sge_read;
-  logic          sge_loop;
   logic          sge_store;
-  logic [10:0]   other_index;
   logic [10:0]   port_index;
 
   // Claim the port for P from its registers alone, because the exact read
@@ -1114,7 +1148,7 @@ module ddp_sge_walker #(
   logic        claim_state;
   logic        claim_entry;
   logic        claim_cursor;
-  logic        p_claim;
+  (* keep *) logic p_claim;
   logic [10:0] p_claim_index;
 
   assign p_continues = p_mode == MODE_HEAD && own_match && p_datao[23:0] == s_noff && p_reason == 4'd0;
@@ -1126,10 +1160,11 @@ module ddp_sge_walker #(
                         && !(own_match && p_datao[23:0] == s_noff);
   assign p_claim = claim_state || claim_entry || claim_cursor;
 
+  // Pick the claim's index by mode, which needs none of the claim's tests
   always_comb begin
-    if (claim_state) begin
+    if (p_mode == MODE_DATA || (p_mode == MODE_HEAD && own_match && p_datao[23:0] == s_noff)) begin
       p_claim_index = s_link;
-    end else if (claim_entry) begin
+    end else if (p_mode == MODE_WALK || (p_mode == MODE_HEAD && !own_match && ent_valid)) begin
       p_claim_index = ent_link;
     end else if (own_match) begin
       p_claim_index = s_index;
@@ -1144,7 +1179,6 @@ module ddp_sge_walker #(
   assign t_cursor = t_valid && t_hdr && stage_ready && !p_loop && !p_claim && !c_reread;
   assign c_spec = c_fresh && c_wants && !p_claim && !t_cursor;
   assign idle_read_grant = idle_read_request && !p_loop && !p_claim && !c_spec && !c_reread && !t_cursor && !sge_write_valid;
-  assign sge_loop = p_loop || c_spec;
 
   // Take the port's use from the requests before their priority, because P's
   // claim comes late and must reach the bank enables in few gates
@@ -1153,23 +1187,28 @@ module ddp_sge_walker #(
                   || (idle_read_request && !sge_write_valid);
   assign sge_store = sge_write_valid && !sge_read;
 
+  // Order the other reads and the write without P's claim and loop, which
+  // never come together, so that those two select last
+  (* keep *) logic        loop_select;
+  (* keep *) logic [10:0] rest_index;
+
+  assign loop_select = p_loop || (c_fresh && c_wants && !(t_valid && t_hdr && stage_ready));
+
   always_comb begin
-    if (p_claim) begin
-      other_index = p_claim_index;
-    end else if (c_reread) begin
-      other_index = c_word[38:28];
-    end else if (t_cursor) begin
-      other_index = stage_word[38:28];
-    end else if (sge_write_valid && !idle_read_grant) begin
-      other_index = sge_write_index;
+    if (c_wants && !c_have && !c_fresh) begin
+      rest_index = c_word[38:28];
+    end else if (t_valid && t_hdr && stage_ready) begin
+      rest_index = stage_word[38:28];
+    end else if (sge_write_valid) begin
+      rest_index = sge_write_index;
     end else begin
-      other_index = idle_read_index;
+      rest_index = idle_read_index;
     end
   end
 
   // Close the walk loop in one cycle: bank data, bank mux, link, then the
   // address of every bank. Keep other logic out of this path.
-  assign port_index = sge_loop ? q_link : other_index;
+  assign port_index = p_claim ? p_claim_index : loop_select ? q_link : rest_index;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_port
     assign sge_address[8*bank +: 8] = port_index[10:3];
