@@ -645,30 +645,29 @@ module ddp_sge_walker #(
   assign q_fits = !q_page_end && (q_long || (!p_count[5] && q_length[4:0] >= p_count[4:0]));
 
   // Declare the next values
-  mode_t       pn_mode;
+  (* keep *) mode_t       pn_mode;
   (* keep *) logic pn_done;
-  logic [4:0]  pn_lane;
-  logic [5:0]  pn_count;
+  (* keep *) logic [4:0]  pn_lane;
+  (* keep *) logic [5:0]  pn_count;
   logic [38:0] pn_word;
   logic [3:0]  pn_reason;
   logic [1:0]  pn_steps;
-  logic [5:0]  pn_pending;
+  (* keep *) logic [5:0]  pn_pending;
   logic        pn_ent_valid;
   logic        pn_ent_load;
   (* keep *) logic sn_in_pdu;
-  logic        sn_own;
+  (* keep *) logic        sn_own;
   (* keep *) logic sn_first;
-  logic        sn_whole;
-  logic [5:0]  sn_cid;
-  logic [23:0] sn_tlen;
-  logic [3:0]  sn_tgen;
-  logic [10:0] sn_index;
+  (* keep *) logic        sn_whole;
+  (* keep *) logic [5:0]  sn_cid;
+  (* keep *) logic [23:0] sn_tlen;
+  (* keep *) logic [3:0]  sn_tgen;
+  (* keep *) logic [10:0] sn_index;
   (* keep *) logic [63:0] sn_addr;
   (* keep *) logic [23:0] sn_left;
   (* keep *) logic [23:0] sn_noff;
-  logic [10:0] sn_link;
-  logic        sn_last;
-  logic        s_replaced;
+  (* keep *) logic [10:0] sn_link;
+  (* keep *) logic        sn_last;
 
   // Declare the piece out
   (* keep *) logic        emit;
@@ -677,12 +676,14 @@ module ddp_sge_walker #(
   (* keep *) logic        emit_first;
   (* keep *) logic        emit_stop;
   (* keep *) logic        emit_continues;
-  logic [9:0]  emit_cid;
+  (* keep *) logic [9:0] emit_cid;
 
   // Declare the requests and results
   (* keep *) logic p_loop;
   logic        p_read;
   logic        p_read_link;
+  (* keep *) logic case_read;
+  (* keep *) logic case_read_link;
   logic        not_placed;
   logic [3:0]  not_placed_reason;
   (* keep *) logic placed_full;
@@ -713,7 +714,6 @@ module ddp_sge_walker #(
     sn_noff = s_noff;
     sn_link = s_link;
     sn_last = s_last;
-    s_replaced = 1'b0;
     emit = 1'b0;
     emit_addr = s_addr;
     emit_count = a_piece;
@@ -722,13 +722,12 @@ module ddp_sge_walker #(
     emit_continues = 1'b0;
     emit_cid = {s_tgen, s_cid};
     p_loop = 1'b0;
-    p_read = 1'b0;
-    p_read_link = 1'b0;
+    case_read = 1'b0;
+    case_read_link = 1'b0;
     not_placed = 1'b0;
     not_placed_reason = p_reason;
     placed_full = 1'b0;
     idle_start = 1'b0;
-    writeback_valid = 1'b0;
 
     if (p_valid) begin
       case (p_mode)
@@ -774,8 +773,8 @@ module ddp_sge_walker #(
               sn_in_pdu = 1'b1;
               sn_first = 1'b1;
               sn_whole = 1'b1;
-              p_read = 1'b1;
-              p_read_link = 1'b1;
+              case_read = 1'b1;
+              case_read_link = 1'b1;
               pn_mode = MODE_LINK;
             end else if (pc_free) begin
               emit = 1'b1;
@@ -807,15 +806,15 @@ module ddp_sge_walker #(
                     sn_in_pdu = 1'b0;
                   end
                 end else begin
-                  p_read = 1'b1;
-                  p_read_link = 1'b1;
+                  case_read = 1'b1;
+                  case_read_link = 1'b1;
                   pn_mode = MODE_LINK;
                 end
               end
             end
           end else if (p_mode == MODE_HEAD && (own_match || !ent_valid)) begin
             // Restart the walk at the cursor
-            p_read = 1'b1;
+            case_read = 1'b1;
             pn_ent_valid = 1'b0;
             pn_steps = '0;
             pn_mode = MODE_WALK;
@@ -832,63 +831,7 @@ module ddp_sge_walker #(
             sn_in_pdu = 1'b0;
             pn_done = 1'b1;
           end else if (e_found) begin
-            if (pc_free || p_count == '0) begin
-              s_replaced = 1'b1;
-              sn_in_pdu = 1'b1;
-              sn_own = 1'b1;
-              sn_whole = 1'b1;
-              sn_first = 1'b1;
-              sn_cid = p_cid[5:0];
-              sn_tlen = p_word[27:4];
-              sn_tgen = p_word[3:0];
-              sn_index = ent_index;
-              sn_link = ent_link;
-              sn_last = ent_last;
-              sn_addr = e_addr;
-              sn_left = e_left[23:0];
-              sn_noff = p_datao[23:0];
-              writeback_valid = s_own && s_cid != p_cid[5:0] && !drop_p;
-              pn_mode = MODE_DATA;
-              if (p_count == '0) begin
-                pn_done = 1'b1;
-              end else begin
-                emit = 1'b1;
-                emit_addr = e_addr;
-                emit_count = e_piece;
-                emit_first = 1'b1;
-                emit_stop = e_entry_end || (p_pdu_end && e_all);
-                emit_continues = !e_all;
-                emit_cid = p_cid[9:0];
-                sn_first = 1'b0;
-                sn_left = e_left[23:0] - {18'd0, e_piece};
-                sn_noff = p_datao[23:0] + {18'd0, e_piece};
-                pn_lane = p_lane + e_piece[4:0];
-                pn_count = p_count - e_piece;
-                if (e_all) begin
-                  sn_addr = ent_address + {39'd0, e_reach};
-                  pn_done = 1'b1;
-                  if (p_pdu_end) begin
-                    sn_in_pdu = 1'b0;
-                    placed_full = 1'b1;
-                  end
-                end else if (e_entry_end) begin
-                  if (ent_last) begin
-                    sn_whole = 1'b0;
-                    pn_done = 1'b1;
-                    if (p_pdu_end) begin
-                      sn_in_pdu = 1'b0;
-                    end
-                  end else begin
-                    p_read = 1'b1;
-                    p_read_link = 1'b1;
-                    pn_mode = MODE_LINK;
-                  end
-                end else begin
-                  pn_pending = e_piece;
-                  pn_mode = MODE_NORM;
-                end
-              end
-            end
+            // Take the entry after this case
           end else if (ent_last) begin
             not_placed = 1'b1;
             not_placed_reason = 4'd6;
@@ -911,7 +854,7 @@ module ddp_sge_walker #(
               pn_ent_load = 1'b1;
               p_loop = 1'b1;
             end else begin
-              p_read = 1'b1;
+              case_read = 1'b1;
               pn_ent_valid = 1'b0;
             end
           end
@@ -956,8 +899,8 @@ module ddp_sge_walker #(
                 sn_in_pdu = 1'b0;
               end
             end else begin
-              p_read = 1'b1;
-              p_read_link = 1'b1;
+              case_read = 1'b1;
+              case_read_link = 1'b1;
               pn_mode = MODE_LINK;
             end
           end else if (pc_free) begin
@@ -987,8 +930,8 @@ module ddp_sge_walker #(
                   sn_in_pdu = 1'b0;
                 end
               end else begin
-                p_read = 1'b1;
-                p_read_link = 1'b1;
+                case_read = 1'b1;
+                case_read_link = 1'b1;
                 pn_mode = MODE_LINK;
               end
             end
@@ -998,7 +941,7 @@ module ddp_sge_walker #(
       endcase
 
       // Drop the slot on setup or teardown
-      if (drop_p && !s_replaced) begin
+      if (drop_p) begin
         sn_own = 1'b0;
         if (drop_teardown) begin
           sn_in_pdu = 1'b0;
@@ -1006,6 +949,107 @@ module ddp_sge_walker #(
       end
     end
   end
+
+  // Take the walked entry that holds the header's offset. Its tests finish
+  // late in the cycle, so the case above leaves this branch empty and the
+  // values are chosen here, through kept nets, after everything else.
+  logic                   walk_test;
+  (* keep *) logic        found_taken;
+  logic                   found_done;
+  logic                   found_read;
+  logic                   found_whole;
+  logic                   found_in_pdu;
+  (* keep *) logic [63:0] found_addr;
+  (* keep *) logic [23:0] found_left;
+  (* keep *) logic [23:0] found_noff;
+  (* keep *) logic [4:0]  found_lane;
+  (* keep *) logic [5:0]  found_count;
+  mode_t                  found_mode;
+  logic [5:0]             found_pending;
+
+  assign walk_test = p_valid && !snoop_p && ent_valid
+                     && (p_mode == MODE_WALK || (p_mode == MODE_HEAD && p_reason == 4'd0 && !own_match));
+  assign found_taken = walk_test && e_found && (pc_free || p_count == '0);
+
+  always_comb begin
+    found_done = 1'b0;
+    found_read = 1'b0;
+    found_whole = 1'b1;
+    found_in_pdu = 1'b1;
+    found_addr = e_addr;
+    found_left = e_left[23:0];
+    found_noff = p_datao[23:0];
+    found_lane = p_lane;
+    found_count = p_count;
+    found_mode = MODE_DATA;
+    found_pending = p_pending;
+    if (p_count == '0) begin
+      found_done = 1'b1;
+    end else begin
+      found_left = e_left[23:0] - {18'd0, e_piece};
+      found_noff = p_datao[23:0] + {18'd0, e_piece};
+      found_lane = p_lane + e_piece[4:0];
+      found_count = p_count - e_piece;
+      if (e_all) begin
+        found_addr = ent_address + {39'd0, e_reach};
+        found_done = 1'b1;
+        found_in_pdu = !p_pdu_end;
+      end else if (e_entry_end) begin
+        if (ent_last) begin
+          found_whole = 1'b0;
+          found_done = 1'b1;
+          found_in_pdu = !p_pdu_end;
+        end else begin
+          found_read = 1'b1;
+          found_mode = MODE_LINK;
+        end
+      end else begin
+        found_pending = e_piece;
+        found_mode = MODE_NORM;
+      end
+    end
+  end
+
+  // Merge the walked entry into the next state
+  logic [4:0]  step_lane;
+  logic [5:0]  step_count;
+  mode_t       step_mode;
+  logic [5:0]  step_pending;
+  logic        next_own;
+  logic        next_whole;
+  logic [5:0]  next_cid;
+  logic [23:0] next_tlen;
+  logic [3:0]  next_tgen;
+  logic [10:0] next_index;
+  logic [10:0] next_link;
+  logic        next_last;
+  logic [63:0] step_addr;
+  logic [23:0] step_left;
+  logic [23:0] step_noff;
+  logic        step_first;
+  logic        step_in_pdu;
+
+  assign step_lane = found_taken ? found_lane : pn_lane;
+  assign step_count = found_taken ? found_count : pn_count;
+  assign step_mode = found_taken ? found_mode : pn_mode;
+  assign step_pending = found_taken ? found_pending : pn_pending;
+  assign next_own = found_taken || sn_own;
+  assign next_whole = found_taken ? found_whole : sn_whole;
+  assign next_cid = found_taken ? p_cid[5:0] : sn_cid;
+  assign next_tlen = found_taken ? p_word[27:4] : sn_tlen;
+  assign next_tgen = found_taken ? p_word[3:0] : sn_tgen;
+  assign next_index = found_taken ? ent_index : sn_index;
+  assign next_link = found_taken ? ent_link : sn_link;
+  assign next_last = found_taken ? ent_last : sn_last;
+  assign step_addr = found_taken ? found_addr : sn_addr;
+  assign step_left = found_taken ? found_left : sn_left;
+  assign step_noff = found_taken ? found_noff : sn_noff;
+  assign step_first = found_taken ? p_count == '0 : sn_first;
+  assign step_in_pdu = found_taken ? found_in_pdu : sn_in_pdu;
+
+  assign p_read = case_read || (found_taken && found_read);
+  assign p_read_link = case_read_link || (found_taken && found_read);
+  assign writeback_valid = found_taken && s_own && s_cid != p_cid[5:0] && !drop_p;
 
   // Finish a link step whose pass fits the next entry. Its fit test comes
   // from the bank data, so it selects between finished values, and the kept
@@ -1017,6 +1061,7 @@ module ddp_sge_walker #(
   logic [23:0]            next_noff;
   logic                   next_first;
   logic                   next_in_pdu;
+  logic [9:0]             piece_cid;
   logic                   piece_valid;
   logic [63:0]            piece_addr;
   logic [5:0]             piece_count;
@@ -1079,21 +1124,47 @@ module ddp_sge_walker #(
   assign link_generate_8 = link_carry_8[11:0];
   assign link_address = link_propagate ^ {link_generate_8[10:0], 1'b0};
 
-  assign next_addr = link_fit ? {q_address[63:12], link_address} : sn_addr;
-  assign next_left = link_fit ? link_left : sn_left;
-  assign next_noff = link_fit ? s_noff + {18'd0, p_count} : sn_noff;
-  assign next_first = sn_first && !link_fit;
-  assign next_in_pdu = sn_in_pdu && !(link_fit && p_pdu_end);
+  // The case above leaves the entry's address in the state of a link step,
+  // so only the low bits wait for the fit test
+  assign next_addr = {step_addr[63:12], link_fit ? link_address : step_addr[11:0]};
+  assign next_left = link_fit ? link_left : step_left;
+  assign next_noff = link_fit ? s_noff + {18'd0, p_count} : step_noff;
+  assign next_first = step_first && !link_fit;
+  assign next_in_pdu = step_in_pdu && !(link_fit && p_pdu_end);
 
-  assign piece_valid = emit || link_fit;
-  assign piece_addr = link_fit ? q_address : emit_addr;
-  assign piece_count = link_fit ? p_count : emit_count;
-  assign piece_first = link_fit ? s_first : emit_first;
-  assign piece_stop = link_fit ? q_length == {18'd0, p_count} || p_pdu_end : emit_stop;
-  assign piece_continues = emit_continues && !link_fit;
-  assign piece_placed = placed_full || (link_fit && p_pdu_end && s_whole);
+  // Take the piece's fields by mode, because they are unused without a piece
+  logic link_mode;
 
-  assign p_done = pn_done || link_fit;
+  assign link_mode = p_mode == MODE_LINK;
+  assign piece_valid = emit || link_fit || (found_taken && p_count != '0);
+  always_comb begin
+    if (link_mode) begin
+      piece_addr = q_address;
+      piece_count = p_count;
+      piece_first = s_first;
+      piece_stop = q_length == {18'd0, p_count} || p_pdu_end;
+      piece_continues = 1'b0;
+      piece_cid = {s_tgen, s_cid};
+    end else if (walk_test) begin
+      piece_addr = e_addr;
+      piece_count = e_piece;
+      piece_first = 1'b1;
+      piece_stop = e_entry_end || (p_pdu_end && e_all);
+      piece_continues = !e_all;
+      piece_cid = p_cid[9:0];
+    end else begin
+      piece_addr = emit_addr;
+      piece_count = emit_count;
+      piece_first = emit_first;
+      piece_stop = emit_stop;
+      piece_continues = emit_continues;
+      piece_cid = emit_cid;
+    end
+  end
+  assign piece_placed = placed_full || (link_fit && p_pdu_end && s_whole)
+                        || (found_taken && p_count != '0 && e_all && p_pdu_end);
+
+  assign p_done = pn_done || (found_taken && found_done) || link_fit;
   assign writeback_slot = {p_queue, s_cid};
   assign writeback_word = {s_index, s_tlen, s_tgen};
 
@@ -1312,8 +1383,8 @@ module ddp_sge_walker #(
   always_ff @(posedge clk) begin
     if (p_valid) begin
       save_queue <= p_queue;
-      save_control <= {next_in_pdu, sn_own, next_first, sn_whole};
-      save_data <= {sn_cid, sn_tlen, sn_tgen, sn_index, next_addr, next_left, next_noff, sn_link, sn_last};
+      save_control <= {next_in_pdu, next_own, next_first, next_whole};
+      save_data <= {next_cid, next_tlen, next_tgen, next_index, next_addr, next_left, next_noff, next_link, next_last};
     end
   end
 
@@ -1323,8 +1394,8 @@ module ddp_sge_walker #(
 
   always_comb begin
     if (forward) begin
-      load_control = {next_in_pdu, sn_own, next_first, sn_whole};
-      load_data = {sn_cid, sn_tlen, sn_tgen, sn_index, next_addr, next_left, next_noff, sn_link, sn_last};
+      load_control = {next_in_pdu, next_own, next_first, next_whole};
+      load_data = {next_cid, next_tlen, next_tgen, next_index, next_addr, next_left, next_noff, next_link, next_last};
     end else if (forward_save) begin
       load_control = save_control;
       load_data = save_data;
@@ -1474,7 +1545,7 @@ module ddp_sge_walker #(
         ent_valid <= c_needs;
       end
     end else begin
-      p_mode <= pn_mode;
+      p_mode <= step_mode;
       ent_valid <= pn_ent_valid;
     end
   end
@@ -1520,12 +1591,12 @@ module ddp_sge_walker #(
       p_steps <= '0;
       p_pending <= '0;
     end else begin
-      p_lane <= pn_lane;
-      p_count <= pn_count;
+      p_lane <= step_lane;
+      p_count <= step_count;
       p_word <= pn_word;
       p_reason <= pn_reason;
       p_steps <= pn_steps;
-      p_pending <= pn_pending;
+      p_pending <= step_pending;
     end
   end
 
@@ -1566,9 +1637,9 @@ module ddp_sge_walker #(
       s_whole <= load_control[0];
     end else if (p_valid) begin
       s_in_pdu <= next_in_pdu;
-      s_own <= sn_own;
+      s_own <= next_own;
       s_first <= next_first;
-      s_whole <= sn_whole;
+      s_whole <= next_whole;
     end
   end
 
@@ -1576,15 +1647,15 @@ module ddp_sge_walker #(
     if (p_free && !forward) begin
       {s_cid, s_tlen, s_tgen, s_index, s_addr, s_left, s_noff, s_link, s_last} <= load_data;
     end else if (p_valid) begin
-      s_cid <= sn_cid;
-      s_tlen <= sn_tlen;
-      s_tgen <= sn_tgen;
-      s_index <= sn_index;
+      s_cid <= next_cid;
+      s_tlen <= next_tlen;
+      s_tgen <= next_tgen;
+      s_index <= next_index;
       s_addr <= next_addr;
       s_left <= next_left;
       s_noff <= next_noff;
-      s_link <= sn_link;
-      s_last <= sn_last;
+      s_link <= next_link;
+      s_last <= next_last;
     end
   end
 
@@ -1665,8 +1736,8 @@ module ddp_sge_walker #(
 
   always_ff @(posedge piece_clock) begin
     pc_queue <= p_queue;
-    pc_slot <= {p_queue, emit_cid[5:0]};
-    pc_generation <= emit_cid[9:6];
+    pc_slot <= {p_queue, piece_cid[5:0]};
+    pc_generation <= piece_cid[9:6];
     pc_addr <= piece_addr;
     pc_data <= beat_data;
     pc_lane <= p_lane;
