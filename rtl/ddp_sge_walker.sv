@@ -127,6 +127,11 @@ module ddp_sge_walker #(
     return sum + carry;
   endfunction
 
+  // Add three host address terms in one carry-save row and one adder
+  function automatic logic [63:0] address_sum(input logic [63:0] a, input logic [63:0] b, input logic [63:0] c, input logic carry_in);
+    return (a ^ b ^ c) + {(a[62:0] & b[62:0]) | (a[62:0] & c[62:0]) | (b[62:0] & c[62:0]), carry_in};
+  endfunction
+
   // Reduce three numbers to a sum and a carry vector, {sum, carry}
   function automatic logic [51:0] carry_save(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c, input logic carry_in);
     return {a ^ b ^ c, (a[24:0] & b[24:0]) | (a[24:0] & c[24:0]) | (b[24:0] & c[24:0]), carry_in};
@@ -298,6 +303,7 @@ module ddp_sge_walker #(
   logic [24:0]           p_pass_end;
   logic [1:0]            p_steps;
   logic [5:0]            p_pending;
+  logic                  p_at_noff;
 
   // Hold the entry under test, as read
   logic                  ent_valid;
@@ -537,9 +543,7 @@ module ddp_sge_walker #(
   logic [23:0] ent_start;
   logic [10:0] ent_link;
   logic        ent_last;
-  logic [24:0] e_delta;
   logic [25:0] e_left;
-  logic [24:0] e_reach;
   logic        e_ahead;
   logic        e_inside;
   logic [5:0]  e_room;
@@ -555,9 +559,18 @@ module ddp_sge_walker #(
   assign own_match = s_own && s_cid == p_cid[5:0];
 
   // Size a piece from the queue state
+  // Find whether the piece takes the whole pass or ends the entry from the
+  // cuts themselves, which is shallower than comparing the piece size
+  logic a_short;
+  logic a_page_end;
+
   assign a_piece = piece_size(p_count, s_left[23:6] == '0, s_left[5:0], s_addr[11:0]);
-  assign a_all = (a_piece == p_count);
-  assign a_entry_end = (s_left == {18'd0, a_piece});
+  assign a_short = s_left[23:6] == '0;
+  assign a_page_end = s_addr[11:5] == 7'h7f;
+  assign a_all = !(a_short && s_left[5:0] < p_count)
+                 && !(a_page_end && {2'b00, s_addr[4:0]} + {1'b0, p_count} > 7'd32);
+  assign a_entry_end = a_short && s_left[5:0] <= p_count
+                       && !(a_page_end && {2'b00, s_addr[4:0]} + {1'b0, s_left[5:0]} > 7'd32);
   assign a_addr_next = a_all ? s_addr + {58'd0, p_count} : {s_addr[63:12] + 52'd1, 12'd0};
 
   // Unpack the walked entry
@@ -625,17 +638,15 @@ module ddp_sge_walker #(
   assign e_reach_end = !(test_sum[2][25] ^ test_carry[2][25] ^ (test_generate[2] | test_propagate[2]));
 
   // Find the bytes left and the host address for the data
-  assign e_delta = {1'b0, p_datao[23:0]} - {1'b0, ent_start};
   assign e_left = test_sum[1] + test_carry[1] + 26'd1;
-  assign e_reach = p_pass_end - {1'b0, ent_start};
   assign e_room = e_left[5:0];
   assign e_page = add3({14'd0, ent_address[11:0]}, {14'd0, p_datao[11:0]}, {14'd0, ~ent_start[11:0]}, 1'b1)[11:0];
 
   // Size a piece from the walked entry
-  assign e_addr = ent_address + {40'd0, e_delta[23:0]};
+  assign e_addr = address_sum(ent_address, {40'd0, p_datao[23:0]}, ~{40'd0, ent_start}, 1'b1);
   assign e_piece = page_size(e_over ? e_room : p_count, e_page);
-  assign e_all = (e_piece == p_count);
-  assign e_entry_end = e_reach_end && e_room == e_piece;
+  assign e_all = !e_over && !(e_page[11:5] == 7'h7f && {2'b00, e_page[4:0]} + {1'b0, p_count} > 7'd32);
+  assign e_entry_end = e_reach_end && !(e_page[11:5] == 7'h7f && {2'b00, e_page[4:0]} + {1'b0, e_room} > 7'd32);
   assign e_found = !e_ahead && e_inside;
   assign e_before = (p_steps == 2'd0) && e_ahead;
 
@@ -757,7 +768,7 @@ module ddp_sge_walker #(
             not_placed = 1'b1;
             sn_in_pdu = 1'b0;
             pn_done = 1'b1;
-          end else if (p_mode == MODE_HEAD && own_match && p_datao[23:0] == s_noff) begin
+          end else if (p_mode == MODE_HEAD && own_match && p_at_noff) begin
             // Continue the queue's own command
             if (s_left == '0 && s_last) begin
               not_placed = 1'b1;
@@ -991,7 +1002,7 @@ module ddp_sge_walker #(
       found_lane = p_lane + e_piece[4:0];
       found_count = p_count - e_piece;
       if (e_all) begin
-        found_addr = ent_address + {39'd0, e_reach};
+        found_addr = address_sum(ent_address, {39'd0, p_pass_end}, ~{40'd0, ent_start}, 1'b1);
         found_done = 1'b1;
         found_in_pdu = !p_pdu_end;
       end else if (e_entry_end) begin
@@ -1222,18 +1233,18 @@ module ddp_sge_walker #(
   (* keep *) logic p_claim;
   logic [10:0] p_claim_index;
 
-  assign p_continues = p_mode == MODE_HEAD && own_match && p_datao[23:0] == s_noff && p_reason == 4'd0;
+  assign p_continues = p_mode == MODE_HEAD && own_match && p_at_noff && p_reason == 4'd0;
   assign claim_state = p_valid && (p_mode == MODE_DATA ? !p_abort && s_in_pdu : p_continues)
                        && !s_last && p_count != '0 && s_left[23:6] == '0 && s_left[5:0] < p_count;
   assign claim_entry = p_valid && (p_mode == MODE_WALK || (p_mode == MODE_HEAD && !own_match)) && ent_valid && !ent_last
                        && (e_found ? e_over : !e_before && p_steps != 2'd3 && !p_walk_arrive);
   assign claim_cursor = p_valid && p_mode == MODE_HEAD && p_reason == 4'd0 && (own_match || !ent_valid)
-                        && !(own_match && p_datao[23:0] == s_noff);
+                        && !(own_match && p_at_noff);
   assign p_claim = claim_state || claim_entry || claim_cursor;
 
   // Pick the claim's index by mode, which needs none of the claim's tests
   always_comb begin
-    if (p_mode == MODE_DATA || (p_mode == MODE_HEAD && own_match && p_datao[23:0] == s_noff)) begin
+    if (p_mode == MODE_DATA || (p_mode == MODE_HEAD && own_match && p_at_noff)) begin
       p_claim_index = s_link;
     end else if (p_mode == MODE_WALK || (p_mode == MODE_HEAD && !own_match && ent_valid)) begin
       p_claim_index = ent_link;
@@ -1281,10 +1292,26 @@ module ddp_sge_walker #(
   // address of every bank. Keep other logic out of this path.
   assign port_index = p_claim ? p_claim_index : loop_select ? q_link : rest_index;
 
+  // Decode the bank of each request apart, so that the claim and the loop
+  // select last here too
+  logic       rest_active;
+  logic [7:0] claim_bank;
+  logic [7:0] loop_bank;
+  logic [7:0] rest_bank;
+  logic [7:0] store_bank;
+
+  assign rest_active = (c_wants && !c_have && !c_fresh) || (t_valid && t_hdr && stage_ready)
+                       || sge_write_valid || idle_read_request;
+  assign claim_bank = 8'd1 << p_claim_index[2:0];
+  assign loop_bank = 8'd1 << q_link[2:0];
+  assign rest_bank = rest_active ? 8'd1 << rest_index[2:0] : 8'd0;
+  assign store_bank = (sge_write_valid && !(c_wants && !c_have && !c_fresh) && !(t_valid && t_hdr && stage_ready))
+                      ? 8'd1 << sge_write_index[2:0] : 8'd0;
+  assign sge_enable = p_claim ? claim_bank : loop_select ? loop_bank : rest_bank;
+  assign sge_write = (p_claim || loop_select) ? 8'd0 : store_bank;
+
   for (genvar bank = 0; bank < 8; bank++) begin : g_port
     assign sge_address[8*bank +: 8] = port_index[10:3];
-    assign sge_enable[bank] = (sge_read || sge_store) && port_index[2:0] == 3'(bank);
-    assign sge_write[bank] = sge_store && port_index[2:0] == 3'(bank);
   end
 
   // Hold an SGE write for a free port
@@ -1406,6 +1433,23 @@ module ddp_sge_walker #(
   end
 
   assign drop_in = drop_write && write_slot == {in_queue, load_data[168:163]};
+
+  // Compare the taken header's DATAO with its queue's next offset as P takes
+  // it, because P's port claim needs the result early. Neither changes while
+  // P can be at the header.
+  logic [23:0] in_datao;
+
+  assign in_datao = k_valid ? k_datao[23:0] : c_datao[23:0];
+
+  always_ff @(posedge clk) begin
+    if (p_free) begin
+      if (forward) begin
+        p_at_noff <= in_datao == next_noff;
+      end else begin
+        p_at_noff <= in_datao == load_data[35:12];
+      end
+    end
+  end
 
   // Update the stages
 
