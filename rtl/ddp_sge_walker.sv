@@ -258,6 +258,7 @@ module ddp_sge_walker #(
   logic [10:0]           held_index;
   logic [51:0]           held_inside;
   logic [51:0]           held_over;
+  logic [23:0]           held_page;
 
   // K holds a descriptor that left C while P was busy
   logic                  k_valid;
@@ -282,6 +283,7 @@ module ddp_sge_walker #(
   logic [10:0]           k_index;
   logic [51:0]           k_inside;
   logic [51:0]           k_over;
+  logic [23:0]           k_page;
 
   // P walks and cuts pieces
   logic                  p_valid;
@@ -311,6 +313,7 @@ module ddp_sge_walker #(
   logic [10:0]           ent_index;
   logic [51:0]           ent_inside;
   logic [51:0]           ent_over;
+  logic [23:0]           ent_page;
 
   // Copy the queue state
   logic                  s_in_pdu;
@@ -471,11 +474,19 @@ module ddp_sge_walker #(
   logic [24:0] arrive_pass_end;
   logic [51:0] arrive_inside;
   logic [51:0] arrive_over;
+  logic [23:0] arrive_page;
 
   assign arrive_datao = c_fresh ? c_datao[23:0] : p_datao[23:0];
   assign arrive_pass_end = c_fresh ? c_pass_end : p_pass_end;
   assign arrive_inside = carry_save({2'b00, q_start}, {2'b00, q_length}, ~{2'b00, arrive_datao}, 1'b0);
   assign arrive_over = carry_save({1'b0, arrive_pass_end}, ~{2'b00, q_start}, ~{2'b00, q_length}, 1'b1);
+
+  // Start the low 12 bits of the host address the same way, for the page
+  // test, as {sum, carry} of address + DATAO - start
+  logic [51:0] arrive_address;
+
+  assign arrive_address = carry_save({14'd0, q_address[11:0]}, {14'd0, arrive_datao[11:0]}, {14'd0, ~q_start[11:0]}, 1'b1);
+  assign arrive_page = {arrive_address[37:26], arrive_address[11:0]};
 
   // Watch the table writes
 
@@ -640,7 +651,33 @@ module ddp_sge_walker #(
   // Find the bytes left and the host address for the data
   assign e_left = test_sum[1] + test_carry[1] + 26'd1;
   assign e_room = e_left[5:0];
-  assign e_page = add3({14'd0, ent_address[11:0]}, {14'd0, p_datao[11:0]}, {14'd0, ~ent_start[11:0]}, 1'b1)[11:0];
+
+  // Finish the low host address bits with a prefix tree of kept levels
+  logic [11:0]            page_generate;
+  logic [11:0]            page_propagate;
+  logic [23:0]            page_carry_1;
+  (* keep *) logic [11:0] page_generate_1;
+  (* keep *) logic [11:0] page_propagate_1;
+  logic [23:0]            page_carry_2;
+  (* keep *) logic [11:0] page_generate_2;
+  (* keep *) logic [11:0] page_propagate_2;
+  logic [23:0]            page_carry_4;
+  (* keep *) logic [11:0] page_generate_4;
+  (* keep *) logic [11:0] page_propagate_4;
+  logic [23:0]            page_carry_8;
+  (* keep *) logic [11:0] page_generate_8;
+
+  assign page_generate = ent_page[23:12] & ent_page[11:0];
+  assign page_propagate = ent_page[23:12] ^ ent_page[11:0];
+  assign page_carry_1 = prefix_level(page_generate, page_propagate, 1);
+  assign {page_propagate_1, page_generate_1} = page_carry_1;
+  assign page_carry_2 = prefix_level(page_generate_1, page_propagate_1, 2);
+  assign {page_propagate_2, page_generate_2} = page_carry_2;
+  assign page_carry_4 = prefix_level(page_generate_2, page_propagate_2, 4);
+  assign {page_propagate_4, page_generate_4} = page_carry_4;
+  assign page_carry_8 = prefix_level(page_generate_4, page_propagate_4, 8);
+  assign page_generate_8 = page_carry_8[11:0];
+  assign e_page = page_propagate ^ {page_generate_8[10:0], 1'b0};
 
   // Size a piece from the walked entry
   assign e_addr = address_sum(ent_address, {40'd0, p_datao[23:0]}, ~{40'd0, ent_start}, 1'b1);
@@ -651,24 +688,41 @@ module ddp_sge_walker #(
   assign e_before = (p_steps == 2'd0) && e_ahead;
 
   // Test the rest of the pass against the next entry with stored flags and a
-  // 5-bit compare, because this result reaches the enables of every stage.
-  // An entry that starts in the last 32 bytes of a page goes through MODE_DATA.
-  assign q_fits = !q_page_end && (q_long || (!p_count[5] && q_length[4:0] >= p_count[4:0]));
+  // 5-bit compare in a carry tree of kept levels, because this result
+  // reaches the enables of P. An entry that starts in the last 32 bytes of a
+  // page goes through MODE_DATA.
+  logic [31:0]           fit_level_1;
+  logic [31:0]           fit_level_2;
+  logic [31:0]           fit_level_3;
+  (* keep *) logic [2:0] fit_generate_1;
+  (* keep *) logic [2:0] fit_propagate_1;
+  (* keep *) logic [1:0] fit_generate_2;
+  (* keep *) logic [1:0] fit_propagate_2;
 
-  // Declare the next values
+  assign fit_level_1 = carry_join({27'd0, q_length[4:0] & ~p_count[4:0]}, {27'h7ffffff, q_length[4:0] | ~p_count[4:0]}, 5);
+  assign fit_generate_1 = fit_level_1[2:0];
+  assign fit_propagate_1 = fit_level_1[18:16];
+  assign fit_level_2 = carry_join({29'd0, fit_generate_1}, {29'h1fffffff, fit_propagate_1}, 3);
+  assign fit_generate_2 = fit_level_2[1:0];
+  assign fit_propagate_2 = fit_level_2[17:16];
+  assign fit_level_3 = carry_join({30'd0, fit_generate_2}, {30'h3fffffff, fit_propagate_2}, 2);
+  assign q_fits = !q_page_end && (q_long || (!p_count[5] && (fit_level_3[0] || fit_level_3[16])));
+
+  // Declare the next values. The kept ones leave the case below as nets of
+  // their own, so that the late entry and link tests can select after them.
   (* keep *) mode_t       pn_mode;
-  (* keep *) logic pn_done;
+  (* keep *) logic        pn_done;
   (* keep *) logic [4:0]  pn_lane;
   (* keep *) logic [5:0]  pn_count;
-  logic [38:0] pn_word;
-  logic [3:0]  pn_reason;
-  logic [1:0]  pn_steps;
+  logic [38:0]            pn_word;
+  logic [3:0]             pn_reason;
+  logic [1:0]             pn_steps;
   (* keep *) logic [5:0]  pn_pending;
-  logic        pn_ent_valid;
-  logic        pn_ent_load;
-  (* keep *) logic sn_in_pdu;
+  logic                   pn_ent_valid;
+  logic                   pn_ent_load;
+  (* keep *) logic        sn_in_pdu;
   (* keep *) logic        sn_own;
-  (* keep *) logic sn_first;
+  (* keep *) logic        sn_first;
   (* keep *) logic        sn_whole;
   (* keep *) logic [5:0]  sn_cid;
   (* keep *) logic [23:0] sn_tlen;
@@ -687,19 +741,19 @@ module ddp_sge_walker #(
   (* keep *) logic        emit_first;
   (* keep *) logic        emit_stop;
   (* keep *) logic        emit_continues;
-  (* keep *) logic [9:0] emit_cid;
+  (* keep *) logic [9:0]  emit_cid;
 
   // Declare the requests and results
-  (* keep *) logic p_loop;
-  logic        p_read;
-  logic        p_read_link;
-  (* keep *) logic case_read;
-  (* keep *) logic case_read_link;
-  logic        not_placed;
-  logic [3:0]  not_placed_reason;
-  (* keep *) logic placed_full;
-  logic        idle_start;
-  logic        idle_active;
+  (* keep *) logic        p_loop;
+  logic                   p_read;
+  logic                   p_read_link;
+  (* keep *) logic        case_read;
+  (* keep *) logic        case_read_link;
+  logic                   not_placed;
+  logic [3:0]             not_placed_reason;
+  (* keep *) logic        placed_full;
+  logic                   idle_start;
+  logic                   idle_active;
 
   always_comb begin
     pn_mode = p_mode;
@@ -1512,6 +1566,7 @@ module ddp_sge_walker #(
       held_sge <= entry_word;
       held_inside <= arrive_inside;
       held_over <= arrive_over;
+      held_page <= arrive_page;
       held_index <= read_index;
     end
   end
@@ -1550,6 +1605,7 @@ module ddp_sge_walker #(
       k_sge <= c_fresh ? entry_word : held_sge;
       k_inside <= c_fresh ? arrive_inside : held_inside;
       k_over <= c_fresh ? arrive_over : held_over;
+      k_page <= c_fresh ? arrive_page : held_page;
       k_index <= c_fresh ? read_index : held_index;
     end else begin
       if (snoop_k) begin
@@ -1651,11 +1707,13 @@ module ddp_sge_walker #(
         ent_sge <= k_sge;
         ent_inside <= k_inside;
         ent_over <= k_over;
+        ent_page <= k_page;
         ent_index <= k_index;
       end else begin
         ent_sge <= c_fresh ? entry_word : held_sge;
         ent_inside <= c_fresh ? arrive_inside : held_inside;
         ent_over <= c_fresh ? arrive_over : held_over;
+        ent_page <= c_fresh ? arrive_page : held_page;
         ent_index <= c_fresh ? read_index : held_index;
       end
     end else if (pn_ent_load) begin
@@ -1663,6 +1721,7 @@ module ddp_sge_walker #(
       ent_index <= read_index;
       ent_inside <= arrive_inside;
       ent_over <= arrive_over;
+      ent_page <= arrive_page;
     end
   end
 
