@@ -786,7 +786,6 @@ module ddp_sge_walker #(
     emit_stop = 1'b0;
     emit_continues = 1'b0;
     emit_cid = {s_tgen, s_cid};
-    p_loop = 1'b0;
     case_read = 1'b0;
     case_read_link = 1'b0;
     not_placed = 1'b0;
@@ -888,7 +887,6 @@ module ddp_sge_walker #(
             if (p_walk_arrive) begin
               pn_ent_load = 1'b1;
               pn_ent_valid = 1'b1;
-              p_loop = 1'b1;
             end
           end else if (e_before) begin
             not_placed = 1'b1;
@@ -917,7 +915,6 @@ module ddp_sge_walker #(
             pn_mode = MODE_WALK;
             if (p_walk_arrive) begin
               pn_ent_load = 1'b1;
-              p_loop = 1'b1;
             end else begin
               case_read = 1'b1;
               pn_ent_valid = 1'b0;
@@ -1113,6 +1110,13 @@ module ddp_sge_walker #(
   assign step_in_pdu = found_taken ? found_in_pdu : sn_in_pdu;
 
   assign p_read = case_read || (found_taken && found_read);
+
+  // Read the next link as an entry arrives during a walk, the first entry of
+  // a restart or one that neither holds DATAO nor starts after it. This is
+  // the case's walk step written out, because it selects the SGE port.
+  assign p_loop = p_valid && !snoop_p && p_walk_arrive
+                  && ((p_mode == MODE_WALK && !ent_valid)
+                      || (walk_test && !ent_last && p_steps != 2'd3 && (e_ahead ? p_steps != 2'd0 : !e_inside)));
   assign p_read_link = case_read_link || (found_taken && found_read);
   assign writeback_valid = found_taken && s_own && s_cid != p_cid[5:0] && !drop_p;
 
@@ -1324,11 +1328,11 @@ module ddp_sge_walker #(
   assign sge_store = sge_write_valid && !sge_read;
 
   // Order the other reads and the write without P's claim and loop, which
-  // never come together, so that those two select last
+  // never come together, so that those two select last, the loop last of all
   (* keep *) logic        loop_select;
   (* keep *) logic [10:0] rest_index;
 
-  assign loop_select = p_loop || (c_fresh && c_wants && !(t_valid && t_hdr && stage_ready));
+  assign loop_select = p_loop || (c_fresh && c_wants && !(t_valid && t_hdr && stage_ready) && !p_claim);
 
   always_comb begin
     if (c_wants && !c_have && !c_fresh) begin
@@ -1344,9 +1348,9 @@ module ddp_sge_walker #(
 
   // Close the walk loop in one cycle: bank data, bank mux, link, then the
   // address of every bank. Keep other logic out of this path.
-  assign port_index = p_claim ? p_claim_index : loop_select ? q_link : rest_index;
+  assign port_index = loop_select ? q_link : p_claim ? p_claim_index : rest_index;
 
-  // Decode the bank of each request apart, so that the claim and the loop
+  // Decode the bank of each request apart, so that the loop and the claim
   // select last here too
   logic       rest_active;
   logic [7:0] claim_bank;
@@ -1361,8 +1365,8 @@ module ddp_sge_walker #(
   assign rest_bank = rest_active ? 8'd1 << rest_index[2:0] : 8'd0;
   assign store_bank = (sge_write_valid && !(c_wants && !c_have && !c_fresh) && !(t_valid && t_hdr && stage_ready))
                       ? 8'd1 << sge_write_index[2:0] : 8'd0;
-  assign sge_enable = p_claim ? claim_bank : loop_select ? loop_bank : rest_bank;
-  assign sge_write = (p_claim || loop_select) ? 8'd0 : store_bank;
+  assign sge_enable = loop_select ? loop_bank : p_claim ? claim_bank : rest_bank;
+  assign sge_write = (loop_select || p_claim) ? 8'd0 : store_bank;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_port
     assign sge_address[8*bank +: 8] = port_index[10:3];
@@ -1426,10 +1430,18 @@ module ddp_sge_walker #(
   logic [168:0] load_data;
   logic         drop_in;
 
-  // Name the descriptor that P takes next, from K before C
+  // Name the queue of the descriptor that P takes next, from K before C. It
+  // is found a cycle ahead from the next values of K and C, because it
+  // selects the store's read across the whole bank of queues.
   logic [4:0]   in_queue;
 
-  assign in_queue = k_valid ? k_queue : c_queue;
+  always_ff @(posedge clk) begin
+    if (k_valid ? !p_free : c_move && !p_free) begin
+      in_queue <= k_valid ? k_queue : c_queue;
+    end else begin
+      in_queue <= t_move ? t_queue : c_queue;
+    end
+  end
 
   ddp_walker_queues u_queues (
     .clk           (clk),
@@ -1495,13 +1507,17 @@ module ddp_sge_walker #(
 
   assign in_datao = k_valid ? k_datao[23:0] : c_datao[23:0];
 
+  logic at_link;
+  logic at_step;
+  logic at_other;
+
+  assign at_link = in_datao == s_noff + {18'd0, p_count};
+  assign at_step = in_datao == step_noff;
+  assign at_other = in_datao == (forward_save ? save_data[35:12] : queue_data[35:12]);
+
   always_ff @(posedge clk) begin
-    if (p_free) begin
-      if (forward) begin
-        p_at_noff <= in_datao == next_noff;
-      end else begin
-        p_at_noff <= in_datao == load_data[35:12];
-      end
+    if (walk_open) begin
+      p_at_noff <= forward ? (link_fit ? at_link : at_step) : at_other;
     end
   end
 
@@ -1616,13 +1632,20 @@ module ddp_sge_walker #(
     end
   end
 
+  // Open the registers that only a header's walk uses whenever P is free or
+  // past its walk, because they are unused after it. The link step's late
+  // finish then leaves them out.
+  logic walk_open;
+
+  assign walk_open = !p_valid || pn_done || (found_taken && found_done)
+                     || (p_mode != MODE_HEAD && p_mode != MODE_WALK && p_mode != MODE_RECHECK);
+
   // Load P control. A descriptor whose cursor entry a write-back spoiled in K
   // comes without its entry, and P then walks from the cursor itself.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p_valid <= 1'b0;
       p_mode <= MODE_DATA;
-      ent_valid <= 1'b0;
     end else if (p_free) begin
       p_valid <= k_valid || c_ready;
       if (k_valid) begin
@@ -1633,7 +1656,6 @@ module ddp_sge_walker #(
         end else begin
           p_mode <= MODE_DATA;
         end
-        ent_valid <= k_needs && k_have && !snoop_k_cursor;
       end else begin
         if (c_hdr && (c_stale || snoop_c_command)) begin
           p_mode <= MODE_RECHECK;
@@ -1642,10 +1664,18 @@ module ddp_sge_walker #(
         end else begin
           p_mode <= MODE_DATA;
         end
-        ent_valid <= c_needs;
       end
     end else begin
       p_mode <= step_mode;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ent_valid <= 1'b0;
+    end else if (walk_open) begin
+      ent_valid <= k_valid ? k_needs && k_have && !snoop_k_cursor : c_needs;
+    end else begin
       ent_valid <= pn_ent_valid;
     end
   end
@@ -1659,30 +1689,41 @@ module ddp_sge_walker #(
         p_queue <= k_queue;
         p_lane <= k_lane;
         p_count <= k_count;
-        p_hdr <= k_hdr;
-        p_cid <= k_cid;
-        p_datao <= k_datao;
         p_pdu_end <= k_pdu_end;
         p_abort <= k_abort;
         p_credit <= k_credit;
         p_data_slot <= k_data_slot;
         p_slot_used <= k_slot_used;
-        p_word <= snoop_k ? write_word : k_word;
-        p_reason <= k_reason;
-        p_end <= k_end;
-        p_pass_end <= k_pass_end;
       end else begin
         p_queue <= c_queue;
         p_lane <= c_lane;
         p_count <= c_count;
-        p_hdr <= c_hdr;
-        p_cid <= c_cid;
-        p_datao <= c_datao;
         p_pdu_end <= c_pdu_end;
         p_abort <= c_abort;
         p_credit <= c_credit;
         p_data_slot <= c_data_slot;
         p_slot_used <= c_slot_used;
+      end
+    end else begin
+      p_lane <= step_lane;
+      p_count <= step_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_open) begin
+      if (k_valid) begin
+        p_hdr <= k_hdr;
+        p_cid <= k_cid;
+        p_datao <= k_datao;
+        p_word <= snoop_k ? write_word : k_word;
+        p_reason <= k_reason;
+        p_end <= k_end;
+        p_pass_end <= k_pass_end;
+      end else begin
+        p_hdr <= c_hdr;
+        p_cid <= c_cid;
+        p_datao <= c_datao;
         p_word <= snoop_c ? write_word : c_word;
         p_reason <= c_reason;
         p_end <= c_end;
@@ -1691,8 +1732,6 @@ module ddp_sge_walker #(
       p_steps <= '0;
       p_pending <= '0;
     end else begin
-      p_lane <= step_lane;
-      p_count <= step_count;
       p_word <= pn_word;
       p_reason <= pn_reason;
       p_steps <= pn_steps;
@@ -1700,9 +1739,9 @@ module ddp_sge_walker #(
     end
   end
 
-  // Load the entry under test
+  // Load the entry under test whenever P is free or past its walk
   always_ff @(posedge clk) begin
-    if (p_free) begin
+    if (walk_open) begin
       if (k_valid) begin
         ent_sge <= k_sge;
         ent_inside <= k_inside;
