@@ -118,15 +118,6 @@ module ddp_sge_walker #(
     return reason;
   endfunction
 
-  // Add three numbers in one carry-save row and one carry-propagate adder
-  function automatic logic [25:0] add3(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c, input logic carry_in);
-    logic [25:0] sum;
-    logic [25:0] carry;
-    sum = a ^ b ^ c;
-    carry = {(a[24:0] & b[24:0]) | (a[24:0] & c[24:0]) | (b[24:0] & c[24:0]), carry_in};
-    return sum + carry;
-  endfunction
-
   // Add three host address terms in one carry-save row and one adder
   function automatic logic [63:0] address_sum(input logic [63:0] a, input logic [63:0] b, input logic [63:0] c, input logic carry_in);
     return (a ^ b ^ c) + {(a[62:0] & b[62:0]) | (a[62:0] & c[62:0]) | (b[62:0] & c[62:0]), carry_in};
