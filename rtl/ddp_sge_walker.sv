@@ -253,6 +253,7 @@ module ddp_sge_walker #(
 
   // K holds a descriptor that left C while P was busy
   logic                  k_valid;
+  logic                  k_full;
   logic [4:0]            k_queue;
   logic [4:0]            k_lane;
   logic [5:0]            k_count;
@@ -1264,6 +1265,7 @@ module ddp_sge_walker #(
   logic          sge_write_valid;
   logic [10:0]   sge_write_index;
   logic [123:0]  sge_write_word;
+  logic [1:0]    sge_write_flags;
   logic          c_spec;
   logic          c_reread;
   logic          t_cursor;
@@ -1367,9 +1369,7 @@ module ddp_sge_walker #(
   assign sg_ready = init_done && !sge_write_valid;
   assign sge_write_pending = sge_write_valid;
 
-  // Flag entries of 32 bytes or more and entries that start in the last 32
-  // bytes of a page, for the link step
-  assign sge_write_data = {2'd0, sge_write_word[71:65] == 7'h7f, sge_write_word[59:41] != '0, sge_write_word};
+  assign sge_write_data = {2'd0, sge_write_flags, sge_write_word};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1385,6 +1385,11 @@ module ddp_sge_walker #(
     if (sg_valid && sg_ready) begin
       sge_write_index <= sg_index;
       sge_write_word <= sg_word;
+
+      // Flag entries that start in the last 32 bytes of a page and entries of
+      // 32 bytes or more, for the link step. The flags are registered, because
+      // the write data runs the length of the pool.
+      sge_write_flags <= {sg_word[71:65] == 7'h7f, sg_word[59:41] != '0};
     end
   end
 
@@ -1579,19 +1584,23 @@ module ddp_sge_walker #(
   end
 
   // Load K from C whenever K is empty, so that only its valid flag waits for
-  // P's decision
+  // P's decision. K's own enable takes a copy of the flag, k_full, which
+  // halves the load on each.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       k_valid <= 1'b0;
+      k_full <= 1'b0;
     end else if (k_valid) begin
       k_valid <= !p_free;
+      k_full <= !p_free;
     end else begin
       k_valid <= c_move && !p_free;
+      k_full <= c_move && !p_free;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!k_valid) begin
+    if (!k_full) begin
       k_queue <= c_queue;
       k_lane <= c_lane;
       k_count <= c_count;
