@@ -100,7 +100,8 @@ package ddp_ingress_pkg;
     logic [6:0]   split_span;
     logic         split;
     logic         needs_check;
-    logic         speculate;
+    logic         reached_exact;
+    logic         long_header;
     logic [1:0]   sync_header;
     logic         header_in;
     logic         header_c2h;
@@ -247,6 +248,18 @@ package ddp_ingress_pkg;
       end
     end
     return result;
+  endfunction
+
+  // Test a + b + carry == k without a carry chain. Bit i of the sum equals
+  // k[i] exactly when the carry into bit i is a[i] ^ b[i] ^ k[i], and with
+  // that carry the carry out of bit i follows from bit i alone.
+  function automatic logic sum_equals(input logic [24:0] a, input logic [24:0] b, input logic carry,
+                                      input logic [24:0] k);
+    logic [24:0] needed;
+    logic [24:0] made;
+    needed = a ^ b ^ k;
+    made   = {(a[23:0] & b[23:0]) | ((a[23:0] | b[23:0]) & ~k[23:0]), carry};
+    return needed == made;
   endfunction
 
   // Rotate by whole bytes, so that byte i of the result is byte i + amount

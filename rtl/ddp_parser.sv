@@ -125,6 +125,9 @@ module ddp_parser
   logic         locate_writes_state;
   logic         locate_writes_context;
   logic [3:0]   state_match;
+  logic [3:0]   match_copy [9];
+  queue_state_t source_state [4];
+  logic [17:0]  source_high_less [4];
   logic [17:0]  count_high_less;
   logic         count_high_zero;
   logic [5:1]   context_match;
@@ -143,6 +146,7 @@ module ddp_parser
   beat_info_t   s2_info;
   queue_state_t s2_state_in;
   locate_t      s2_locate;
+  logic [39:0]  s2_position;
   context_t     s2_context;
   logic [1:0]   s2_inherit;
   logic         s2_pushed_before;
@@ -417,21 +421,39 @@ module ddp_parser
 
   // Select with a one-hot code and gates, and bring the high count bits
   // already decremented and tested for zero, so that the region walk of the
-  // locate stage needs no carry chain after the select
-  assign locate_state = (s2_forward_use & {$bits(queue_state_t){state_match[0]}})
-                      | (s3_rotated.state_forward & {$bits(queue_state_t){state_match[1]}})
-                      | (s4_check.state & {$bits(queue_state_t){state_match[2]}})
-                      | (older_state & {$bits(queue_state_t){state_match[3]}});
+  // locate stage needs no carry chain after the select. Every group of about
+  // eight select gates has its own copy of the match flops, because a single
+  // copy needs a wide buffer tree ahead of the locate logic.
+  assign source_state[0] = s2_forward_use;
+  assign source_state[1] = s3_rotated.state_forward;
+  assign source_state[2] = s4_check.state;
+  assign source_state[3] = older_state;
 
-  assign count_high_less = ((s2_forward_state.count[23:6] - 18'd1) & {18{state_match[0]}})
-                         | ((s3_rotated.state_forward.count[23:6] - 18'd1) & {18{state_match[1]}})
-                         | ((s4_check.state.count[23:6] - 18'd1) & {18{state_match[2]}})
-                         | ((older_state.count[23:6] - 18'd1) & {18{state_match[3]}});
+  for (genvar source = 0; source < 4; source++) begin : g_source
+    assign source_high_less[source] = source_state[source].count[23:6] - 18'd1;
+  end
 
-  assign count_high_zero = ((s2_forward_state.count[23:6] == '0) && state_match[0])
-                         || ((s3_rotated.state_forward.count[23:6] == '0) && state_match[1])
-                         || ((s4_check.state.count[23:6] == '0) && state_match[2])
-                         || ((older_state.count[23:6] == '0) && state_match[3]);
+  always_comb begin
+    locate_state = '0;
+    for (int bit_index = 0; bit_index < $bits(queue_state_t); bit_index++) begin
+      for (int source = 0; source < 4; source++) begin
+        locate_state[bit_index] = locate_state[bit_index]
+                                | (source_state[source][bit_index] & match_copy[bit_index / 8][source]);
+      end
+    end
+  end
+
+  always_comb begin
+    count_high_less = '0;
+    count_high_zero = 1'b0;
+    for (int source = 0; source < 4; source++) begin
+      for (int bit_index = 0; bit_index < 18; bit_index++) begin
+        count_high_less[bit_index] = count_high_less[bit_index]
+                                   | (source_high_less[source][bit_index] & match_copy[6 + bit_index / 9][source]);
+      end
+      count_high_zero = count_high_zero || ((source_state[source].count[23:6] == '0) && match_copy[8][source]);
+    end
+  end
 
   // Compare the sequence number of the waiting pass with the one that each
   // later stage will forward to it, a cycle ahead; only a register-file read
@@ -512,7 +534,7 @@ module ddp_parser
   assign s1_next_valid = head_take ? head_valid : s1_valid;
   assign s1_next_queue = s1_from_head ? head_queue : s1_pass.queue_id;
   assign next_is_beat  = (s1_from_head ? head.kind : s1_pass.kind) == KIND_BEAT;
-  assign rotate_blocks = s2_valid && ((s2_locate.needs_check && !(s2_locate.speculate && !s2_squash && next_is_beat))
+  assign rotate_blocks = s2_valid && ((s2_locate.needs_check && !(rotated.speculate && next_is_beat))
                                       || s2_split_pending);
 
   // The locate results join the take decision last
@@ -582,9 +604,11 @@ module ddp_parser
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_match   <= '0;
+      match_copy    <= '{default: '0};
       context_match <= '0;
     end else begin
       state_match   <= state_match_next;
+      match_copy    <= '{default: state_match_next};
       context_match <= context_match_next;
     end
   end
@@ -612,6 +636,7 @@ module ddp_parser
     s2_info          <= locate_info;
     s2_state_in      <= locate_state;
     s2_locate        <= locate;
+    s2_position      <= {8{locate.header_position}};
     s2_context       <= context_capture;
     s2_inherit       <= locate_inherit;
     s2_pushed_before <= locate_pushed_before;
@@ -668,18 +693,19 @@ module ddp_parser
   assign state_use   = s2_state_match ? s3_rotated.state_open : s2_state_in;
 
   ddp_parser_rotate u_rotate (
-    .pass          (s2_pass),
-    .start_lane    (s2_lane),
-    .candidate     (s2_candidate),
-    .state_in      (state_use),
-    .window_in     (s2_state_in.window),
-    .locate        (s2_locate),
-    .context_in    (context_use),
-    .split_pending (s2_split_pending),
-    .split_served  (s2_split_served),
-    .replay_due    ((s2_inherit == 2'd1) && s3_rotated.replay_due),
-    .squash        (s2_squash),
-    .result        (rotated)
+    .pass            (s2_pass),
+    .start_lane      (s2_lane),
+    .candidate       (s2_candidate),
+    .state_in        (state_use),
+    .window_in       (s2_state_in.window),
+    .locate          (s2_locate),
+    .position_copies (s2_position),
+    .context_in      (context_use),
+    .split_pending   (s2_split_pending),
+    .split_served    (s2_split_served),
+    .replay_due      ((s2_inherit == 2'd1) && s3_rotated.replay_due),
+    .squash          (s2_squash),
+    .result          (rotated)
   );
 
   // Stage 3

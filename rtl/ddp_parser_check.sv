@@ -15,6 +15,7 @@ module ddp_parser_check
   logic [31:0] carried;
   logic [31:0] check_value;
   logic        header_digest;
+  logic [24:0] c2h_length;
   logic        c2h_good;
   logic        other_good;
   logic        fields_ok;
@@ -37,10 +38,10 @@ module ddp_parser_check
 
   // Whole-header checks other than the digest
   assign header_digest = rotated.state_base.header_digest;
+  assign c2h_length    = 25'd24 + (header_digest ? 25'd4 : 25'd0) + (rotated.state_base.data_digest ? 25'd4 : 25'd0);
   assign c2h_good      = rotated.bytes_ok
                        && (rotated.datal != 24'd0)
-                       && ({1'b0, rotated.plen} == {1'b0, rotated.datal} + (header_digest ? 25'd28 : 25'd24)
-                                                 + (rotated.state_base.data_digest ? 25'd4 : 25'd0));
+                       && sum_equals({1'b0, rotated.plen}, ~{1'b0, rotated.datal}, 1'b1, c2h_length);
   assign other_good    = rotated.bytes_ok && (rotated.plen >= {16'd0, rotated.hlen});
   assign fields_ok     = (rotated.c2h ? c2h_good : other_good)
                        && (!rotated.hunt_header || (rotated.c2h && request_room));

@@ -18,7 +18,6 @@ module ddp_parser_hunt
     logic [7:0]  pdo;
     logic [31:0] plen;
     logic [31:0] datal;
-    logic [24:0] difference;
     logic        common_ok;
 
     assign pdu_type = data[8*offset +: 8];
@@ -28,12 +27,11 @@ module ddp_parser_hunt
     assign plen     = data[8*(offset+4) +: 32];
     assign datal    = data[8*(offset+16) +: 32];
 
-    assign difference = {1'b0, plen[23:0]} - {1'b0, datal[23:0]};
-    assign common_ok  = (pdu_type == TYPE_C2H_DATA)
-                      && (hlen == 8'd24)
-                      && (plen[31:24] == 8'd0)
-                      && (datal[31:24] == 8'd0)
-                      && (datal[23:0] != 24'd0);
+    assign common_ok = (pdu_type == TYPE_C2H_DATA)
+                     && (hlen == 8'd24)
+                     && (plen[31:24] == 8'd0)
+                     && (datal[31:24] == 8'd0)
+                     && (datal[23:0] != 24'd0);
 
     assign partial[10*offset + 0] = common_ok;
     assign partial[10*offset + 1] = 7'(offset + 24) <= {1'b0, bytes};
@@ -42,9 +40,9 @@ module ddp_parser_hunt
     assign partial[10*offset + 4] = pdo == 8'd28;
     assign partial[10*offset + 5] = flags[0];
     assign partial[10*offset + 6] = flags[1];
-    assign partial[10*offset + 7] = difference == 25'd24;
-    assign partial[10*offset + 8] = difference == 25'd28;
-    assign partial[10*offset + 9] = difference == 25'd32;
+    assign partial[10*offset + 7] = sum_equals({1'b0, plen[23:0]}, ~{1'b0, datal[23:0]}, 1'b1, 25'd24);
+    assign partial[10*offset + 8] = sum_equals({1'b0, plen[23:0]}, ~{1'b0, datal[23:0]}, 1'b1, 25'd28);
+    assign partial[10*offset + 9] = sum_equals({1'b0, plen[23:0]}, ~{1'b0, datal[23:0]}, 1'b1, 25'd32);
   end
 
 endmodule

@@ -71,7 +71,6 @@ module ddp_parser_locate
   logic [4:0]   count_low;
   logic [6:0]   end_c2h;
   logic         complete;
-  logic         speculate;
 
   queue_state_t state_region;
   queue_state_t state_header;
@@ -275,10 +274,6 @@ module ddp_parser_locate
   assign end_c2h  = header_lane + total_c2h - {2'b00, header_done};
   assign complete = header_in && (header_c2h ? (header_reached >= total_c2h) : (header_reached >= 7'd8));
 
-  // A C2HData header that ends at the end of its pass, or whose PDU runs past
-  // the beat, leaves no remainder. The next pass of the queue may then go
-  // ahead on the state that the header will have if it passes.
-  assign speculate = complete && header_c2h && !hunting && !gap && ((header_reached == total_c2h) || long_header);
 
   always_comb begin
     result.live            = live;
@@ -290,7 +285,8 @@ module ddp_parser_locate
     result.split           = split;
     result.needs_check     = (pass.kind == KIND_CONFIRM)
                            || (live && ((header_in && may_complete) || (first_pass && candidate.any)));
-    result.speculate       = speculate;
+    result.reached_exact   = header_reached == total_c2h;
+    result.long_header     = long_header;
     result.sync_header     = sync_header;
     result.header_in       = header_in;
     result.header_c2h      = header_c2h;

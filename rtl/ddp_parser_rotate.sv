@@ -9,6 +9,7 @@ module ddp_parser_rotate
   input  queue_state_t state_in,
   input  logic [4:0]   window_in,
   input  locate_t      locate,
+  input  logic [39:0]  position_copies,
   input  context_t     context_in,
   input  logic         split_pending,
   input  logic         split_served,
@@ -61,6 +62,7 @@ module ddp_parser_rotate
   logic [5:0]   tail_low;
   logic [5:0]   post_count;
   logic         gap;
+  logic         speculate;
 
   logic         beat_ok;
   logic         header_pass;
@@ -85,6 +87,14 @@ module ddp_parser_rotate
   assign header_digest = state_in.header_digest;
   assign data_digest   = state_in.data_digest;
 
+  // A C2HData header that ends at the end of its pass, or whose PDU runs past
+  // the beat, leaves no remainder. The next pass of the queue may then go
+  // ahead on the state that the header will have if it passes. The terms are
+  // joined here rather than in the locate stage, to keep them off its longest
+  // path.
+  assign speculate = locate.complete && locate.header_c2h && (locate.sync_header != SYNC_HUNT) && !locate.gap
+                   && (locate.reached_exact || locate.long_header) && !squash;
+
   // A pass that went ahead of a header which then failed is handled as after
   // a gap, except that it neither aborts a PDU nor counts as a gap
   assign gap = locate.gap || squash;
@@ -92,7 +102,22 @@ module ddp_parser_rotate
   // Rotate the beat so that header byte p sits at window byte p
   assign beat          = pass.data;
   assign header_select = locate.header_select;
-  assign turned        = rotate_bytes(beat, locate.header_position);
+
+  // Every 32 bits of each shift level take their select from their own copy
+  // of the header position, because one register would need a buffer tree
+  // to drive the 256 muxes of a level.
+  always_comb begin
+    logic [255:0] level_in;
+    level_in = beat;
+    for (int level = 0; level < 5; level++) begin
+      for (int bit_index = 0; bit_index < 256; bit_index++) begin
+        turned[bit_index] = position_copies[5 * (bit_index / 32) + level]
+                          ? level_in[(bit_index + (8 << level)) % 256]
+                          : level_in[bit_index];
+      end
+      level_in = turned;
+    end
+  end
 
   // Pick the lane result for header byte p
   function automatic logic pick(input logic [31:0] lanes, input logic [31:0] start, input int position);
@@ -344,8 +369,8 @@ module ddp_parser_rotate
     result.state_open        = state_open;
     result.state_base        = state_base;
     result.state_post        = state_post;
-    result.state_forward     = (locate.speculate && !squash) ? state_post : state_open;
-    result.speculate         = locate.speculate && !squash;
+    result.state_forward     = speculate ? state_post : state_open;
+    result.speculate         = speculate;
     result.saved_context     = context_out;
     result.header_pass       = header_pass;
     result.complete          = complete;

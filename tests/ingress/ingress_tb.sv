@@ -335,11 +335,11 @@ module ingress_tb;
 
   always @(posedge clk) begin
     if (trace && dut.u_parser.locate_valid) begin
-      $display("TRACE %0d locate seq %0d bytes %0d q%0d lane %0d first %0d phase %0d count %0d hbytes %0d sync %0d c2h %0d split %0d check %0d speculate %0d",
+      $display("TRACE %0d locate seq %0d bytes %0d q%0d lane %0d first %0d phase %0d count %0d hbytes %0d sync %0d c2h %0d split %0d check %0d exact %0d long %0d",
                cycle, dut.u_parser.locate_tag.seq, dut.u_parser.locate_tag.bytes, dut.u_parser.locate_tag.queue_id, dut.u_parser.locate_lane, dut.u_parser.locate_first,
                dut.u_parser.locate_state.phase, dut.u_parser.locate_state.count, dut.u_parser.locate_state.header_bytes,
                dut.u_parser.locate_state.sync, dut.u_parser.locate_state.c2h, dut.u_parser.locate.split,
-               dut.u_parser.locate.needs_check, dut.u_parser.locate.speculate);
+               dut.u_parser.locate.needs_check, dut.u_parser.locate.reached_exact, dut.u_parser.locate.long_header);
     end
     if (trace && dut.u_parser.s1_next_valid && !dut.u_parser.select_s1) begin
       $display("BLOCK %0d s4 %0d rotate %0d split %0d check %0d", cycle, dut.u_parser.select_s4,
