@@ -3,9 +3,8 @@
 module ddp_crc32c
   import ddp_ingress_pkg::*;
 (
-  input  logic [255:0] turned,
-  input  logic [31:0]  current_mask,
-  input  logic [31:0]  next_mask,
+  input  logic [255:0] current_bytes,
+  input  logic [255:0] next_bytes,
   output logic [31:0]  sum_current,
   output logic [31:0]  sum_wrapped,
 
@@ -19,15 +18,6 @@ module ddp_crc32c
   input  logic [4:0]   final_window,
   output logic         final_good
 );
-
-  logic [255:0] current_bytes;
-  logic [255:0] next_bytes;
-
-  // Split the turned range at the end of the window
-  for (genvar lane = 0; lane < 32; lane++) begin : g_lane
-    assign current_bytes[8*lane +: 8] = current_mask[lane] ? turned[8*lane +: 8] : 8'h00;
-    assign next_bytes[8*lane +: 8]    = next_mask[lane] ? turned[8*lane +: 8] : 8'h00;
-  end
 
   // Reduce each part to a window value. For a range that wraps, the current
   // part is advanced here already, which the advance of the partial digest

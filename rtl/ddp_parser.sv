@@ -196,7 +196,11 @@ module ddp_parser
   logic         s4_valid;
   logic [4:0]   s4_queue;
   check_t       s4_check;
-  logic [255:0] s4_turned;
+  logic [255:0] digest_turned;
+  logic [255:0] digest_current;
+  logic [255:0] digest_next;
+  logic [255:0] s4_current;
+  logic [255:0] s4_next;
   logic         s4_writes_state;
   logic         s4_writes_context;
   logic         s4_pushed_before;
@@ -859,11 +863,21 @@ module ddp_parser
   assign request_seq   = check.request_seq;
 
   // Stage 4. The data digest range is turned to its window lanes here, in
-  // parallel with the header check. The beat itself stays in ig_data.
+  // parallel with the header check, and split where the window ends. The
+  // split masks do not depend on the header digest, so they are taken from
+  // the passing result. The beat itself stays in ig_data.
+  assign digest_turned = rotate_bytes(s3_pass.data, s3_rotated.digest_shift);
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_digest_split
+    assign digest_current[8*lane +: 8] = check_pass.digest_current[lane] ? digest_turned[8*lane +: 8] : 8'h00;
+    assign digest_next[8*lane +: 8]    = check_pass.digest_next[lane] ? digest_turned[8*lane +: 8] : 8'h00;
+  end
+
   always_ff @(posedge clk) begin
     s4_queue          <= s3_pass.queue_id;
     s4_check          <= check;
-    s4_turned         <= rotate_bytes(s3_pass.data, s3_rotated.digest_shift);
+    s4_current        <= digest_current;
+    s4_next           <= digest_next;
     s4_writes_state   <= s3_writes_state;
     s4_writes_context <= s3_writes_context;
     s4_pushed_before  <= check_pushed_before;
@@ -915,19 +929,18 @@ module ddp_parser
 
   // Reduce the data digest range to window sums, then combine them
   ddp_crc32c u_data_digest (
-    .turned       (s4_turned),
-    .current_mask (s4_check.digest_current),
-    .next_mask    (s4_check.digest_next),
-    .sum_current  (sum_current),
-    .sum_wrapped  (sum_wrapped),
-    .partial_in   (partial_in),
-    .sums_current (s5_sum_current),
-    .sums_wrapped (s5_sum_wrapped),
-    .combine_wrap (s5_wrap),
-    .partial_out  (partial_out),
-    .final_value  (s6_partial),
-    .final_window (s6_window_end),
-    .final_good   (final_good)
+    .current_bytes (s4_current),
+    .next_bytes    (s4_next),
+    .sum_current   (sum_current),
+    .sum_wrapped   (sum_wrapped),
+    .partial_in    (partial_in),
+    .sums_current  (s5_sum_current),
+    .sums_wrapped  (s5_sum_wrapped),
+    .combine_wrap  (s5_wrap),
+    .partial_out   (partial_out),
+    .final_value   (s6_partial),
+    .final_window  (s6_window_end),
+    .final_good    (final_good)
   );
 
   // Stage 5
