@@ -229,8 +229,9 @@ module ddp_parser
   logic [31:0]  s5_sum_wrapped;
   logic [15:0]  s5_event_cid;
   logic [31:0]  s5_event_datao;
+  logic [2:0]   partial_select_next;
+  logic [2:0]   s5_partial_select;
   logic [31:0]  partial_raw;
-  logic [31:0]  partial_in;
   logic [31:0]  partial_out;
 
   // Stage 6, context write, and the copy of the last write
@@ -929,21 +930,28 @@ module ddp_parser
 
   // Reduce the data digest range to window sums, then combine them
   ddp_crc32c u_data_digest (
-    .current_bytes (s4_current),
-    .next_bytes    (s4_next),
-    .sum_current   (sum_current),
-    .sum_wrapped   (sum_wrapped),
-    .partial_in    (partial_in),
-    .sums_current  (s5_sum_current),
-    .sums_wrapped  (s5_sum_wrapped),
-    .combine_wrap  (s5_wrap),
-    .partial_out   (partial_out),
-    .final_value   (s6_partial),
-    .final_window  (s6_window_end),
-    .final_good    (final_good)
+    .current_bytes  (s4_current),
+    .next_bytes     (s4_next),
+    .sum_current    (sum_current),
+    .sum_wrapped    (sum_wrapped),
+    .partial_new    (s5_digest_new),
+    .partial_select (s5_partial_select),
+    .partial_from   ({s5_crc_in, s7_context.crc, s6_context.crc}),
+    .sums_current   (s5_sum_current),
+    .sums_wrapped   (s5_sum_wrapped),
+    .combine_wrap   (s5_wrap),
+    .partial_out    (partial_out),
+    .final_value    (s6_partial),
+    .final_window   (s6_window_end),
+    .final_good     (final_good)
   );
 
-  // Stage 5
+  // Stage 5. The source of the partial digest is also kept one-hot, and
+  // void for a new digest, for the window combine.
+  assign partial_select_next[0] = s5_valid && s5_writes_context && (s5_queue == s4_queue);
+  assign partial_select_next[1] = s6_valid && s6_writes_context && (s6_queue == s4_queue) && !partial_select_next[0];
+  assign partial_select_next[2] = partial_select_next[1:0] == 2'b00;
+
   always_ff @(posedge clk) begin
     s5_queue          <= s4_queue;
     s5_state          <= s4_check.state;
@@ -962,6 +970,7 @@ module ddp_parser
     s5_event_datao    <= s4_check.event_datao;
     s5_from_s6        <= s5_valid && s5_writes_context && (s5_queue == s4_queue);
     s5_from_s7        <= s6_valid && s6_writes_context && (s6_queue == s4_queue);
+    s5_partial_select <= s4_check.digest_new ? 3'b000 : partial_select_next;
     if (s6_valid && s6_writes_context && (s6_queue == s4_queue)) begin
       s5_crc_in <= s6_context.crc;
     end else if (s7_valid && (s7_queue == s4_queue)) begin
@@ -989,8 +998,6 @@ module ddp_parser
       partial_raw = s5_crc_in;
     end
   end
-
-  assign partial_in = s5_digest_new ? CRC_DATA_START : partial_raw;
 
   // Stage 6
   always_ff @(posedge clk) begin

@@ -92,11 +92,11 @@ module ddp_rx_in
   logic              setup_open;
   logic              confirm_open;
 
-  logic [1:0]           side_extra [SIDE_DEPTH];
-  logic [SIDE_BITS-1:0] side_write;
-  logic [SIDE_BITS-1:0] side_read;
-  logic [SIDE_BITS-1:0] side_read_next;
-  logic [1:0]           side_head;
+  logic [2*SIDE_DEPTH-1:0] side_extra;
+  logic [SIDE_BITS-1:0]    side_write;
+  logic [SIDE_BITS-1:0]    side_read;
+  logic [SIDE_BITS-1:0]    side_read_next;
+  logic [1:0]              side_head;
 
   logic [2:0] head_source;
 
@@ -254,10 +254,14 @@ module ddp_rx_in
     end
   end
 
-  // Remember the extra descriptors of each credited descriptor
+  // Remember the extra descriptors of each credited descriptor. The store is
+  // a plain vector rather than an array, because Yosys would turn side_head
+  // into a read address register and put the read back on the rx_ready path.
   always_ff @(posedge clk) begin
-    if (credit_push) begin
-      side_extra[side_write] <= credit_push_extra;
+    for (int entry = 0; entry < SIDE_DEPTH; entry++) begin
+      if (credit_push && (side_write == SIDE_BITS'(entry))) begin
+        side_extra[2*entry +: 2] <= credit_push_extra;
+      end
     end
   end
 
@@ -281,7 +285,7 @@ module ddp_rx_in
     if (credit_push && (side_write == side_read_next)) begin
       side_head <= credit_push_extra;
     end else begin
-      side_head <= side_extra[side_read_next];
+      side_head <= side_extra[2*side_read_next +: 2];
     end
   end
 
