@@ -142,6 +142,7 @@ package ddp_ingress_pkg;
     logic         digest_needed;
     logic         check_first;
     logic [95:0]  digest_partial;
+    logic [31:0]  digest_received;
     logic         crc_from_data;
     logic         remainder;
     logic [4:0]   remainder_lane;

@@ -146,7 +146,8 @@ module ddp_parser
   beat_info_t   s2_info;
   queue_state_t s2_state_in;
   locate_t      s2_locate;
-  logic [39:0]  s2_position;
+  logic [63:0]  s2_fine_select;
+  logic [63:0]  s2_coarse_select;
   context_t     s2_context;
   logic [1:0]   s2_inherit;
   logic         s2_pushed_before;
@@ -641,7 +642,8 @@ module ddp_parser
     s2_info          <= locate_info;
     s2_state_in      <= locate_state;
     s2_locate        <= locate;
-    s2_position      <= {8{locate.header_position}};
+    s2_fine_select   <= {16{4'(1) << locate.header_position[1:0]}};
+    s2_coarse_select <= {8{8'(1) << locate.header_position[4:2]}};
     s2_context       <= context_capture;
     s2_inherit       <= locate_inherit;
     s2_pushed_before <= locate_pushed_before;
@@ -704,7 +706,8 @@ module ddp_parser
     .state_in        (state_use),
     .window_in       (s2_state_in.window),
     .locate          (s2_locate),
-    .position_copies (s2_position),
+    .fine_select     (s2_fine_select),
+    .coarse_select   (s2_coarse_select),
     .context_in      (context_use),
     .split_pending   (s2_split_pending),
     .split_served    (s2_split_served),

@@ -9,7 +9,8 @@ module ddp_parser_rotate
   input  queue_state_t state_in,
   input  logic [4:0]   window_in,
   input  locate_t      locate,
-  input  logic [39:0]  position_copies,
+  input  logic [63:0]  fine_select,
+  input  logic [63:0]  coarse_select,
   input  context_t     context_in,
   input  logic         split_pending,
   input  logic         split_served,
@@ -22,6 +23,7 @@ module ddp_parser_rotate
   logic         data_digest;
   logic [255:0] beat;
   logic [31:0]  header_select;
+  logic [255:0] fine;
   logic [255:0] turned;
   logic [7:0]   header_byte [28];
   logic [7:0]   length_byte [6];
@@ -103,19 +105,25 @@ module ddp_parser_rotate
   assign beat          = pass.data;
   assign header_select = locate.header_select;
 
-  // Every 32 bits of each shift level take their select from their own copy
-  // of the header position, because one register would need a buffer tree
-  // to drive the 256 muxes of a level.
+  // Rotate in two one-hot steps, by the low two bits of the header position
+  // and then by the high three, so that each step is one AND-OR level rather
+  // than a mux per bit. Every 16 bits of the first step and every 32 bits of
+  // the second take their selects from their own copy, to spare the selects
+  // a buffer tree.
   always_comb begin
-    logic [255:0] level_in;
-    level_in = beat;
-    for (int level = 0; level < 5; level++) begin
-      for (int bit_index = 0; bit_index < 256; bit_index++) begin
-        turned[bit_index] = position_copies[5 * (bit_index / 32) + level]
-                          ? level_in[(bit_index + (8 << level)) % 256]
-                          : level_in[bit_index];
+    for (int bit_index = 0; bit_index < 256; bit_index++) begin
+      fine[bit_index] = 1'b0;
+      for (int step = 0; step < 4; step++) begin
+        fine[bit_index] = fine[bit_index]
+                        | (beat[(bit_index + 8 * step) % 256] & fine_select[4 * (bit_index / 16) + step]);
       end
-      level_in = turned;
+    end
+    for (int bit_index = 0; bit_index < 256; bit_index++) begin
+      turned[bit_index] = 1'b0;
+      for (int step = 0; step < 8; step++) begin
+        turned[bit_index] = turned[bit_index]
+                          | (fine[(bit_index + 32 * step) % 256] & coarse_select[8 * (bit_index / 32) + step]);
+      end
     end
   end
 
@@ -353,9 +361,8 @@ module ddp_parser_rotate
   // Reduce the header bytes to three partial digests here, so that the
   // check stage only adds them before its compare
   ddp_crc32c_header u_header_digest (
-    .header_bytes    (digest_bytes),
-    .digest_received (digest_received),
-    .partial_sums    (digest_partial)
+    .header_bytes (digest_bytes),
+    .partial_sums (digest_partial)
   );
 
   // Data of the open PDU that comes before any header in this pass, and the
@@ -410,6 +417,7 @@ module ddp_parser_rotate
     result.request_seq       = request_seq;
     result.confirm_drop      = (pass.kind == KIND_CONFIRM) && !confirm_match;
     result.digest_partial    = digest_partial;
+    result.digest_received   = digest_received;
     if (post_range) begin
       result.event_cid   = cid;
       result.event_datao = datao;

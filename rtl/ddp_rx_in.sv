@@ -84,10 +84,15 @@ module ddp_rx_in
 
   logic signed [7:0] credits;
   logic signed [7:0] credits_next;
-  logic signed [7:0] credits_after;
   logic [2:0]        returned;
   logic [RESERVE_BITS-1:0] reserve;
+  logic              reserve_left;
   logic              reserve_release;
+  logic [10:0]       credits_above;
+  logic [2:0]        charged;
+  logic [3:0]        hold_index;
+  logic [3:0]        pop_index;
+  logic              credits_ok;
   logic              rx_open;
   logic              setup_open;
   logic              confirm_open;
@@ -220,13 +225,15 @@ module ddp_rx_in
 
   // Release a held-back credit with each credit that placement returns, so
   // that placement's own hold on credits also limits the backlog after reset
-  assign reserve_release = be_credit && (reserve != '0);
+  assign reserve_release = be_credit && reserve_left;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserve <= RESERVE_BITS'(CREDITS - START_CREDITS);
+      reserve      <= RESERVE_BITS'(CREDITS - START_CREDITS);
+      reserve_left <= CREDITS > START_CREDITS;
     end else if (reserve_release) begin
-      reserve <= reserve - 1'b1;
+      reserve      <= reserve - 1'b1;
+      reserve_left <= reserve != RESERVE_BITS'(1);
     end
   end
 
@@ -243,8 +250,20 @@ module ddp_rx_in
     credits_next = credits_next + {5'd0, returned};
   end
 
-  // Count a beat or setup that may be accepted at this edge
-  assign credits_after = credits_next - $signed({7'd0, rx_ready || qs_ready});
+  // Test the credits left once a beat or setup that may be accepted at this
+  // edge is counted. The count is compared with every offset it can take in
+  // this cycle and the offset picks the compare, so that no carry chain sits
+  // on the rx_ready path. Compare k holds credits > k - 6. The credit that
+  // placement returns comes from the far side of the block, so it picks last.
+  for (genvar offset = 0; offset < 11; offset++) begin : g_above
+    assign credits_above[offset] = credits > $signed(8'(offset - 6));
+  end
+
+  assign charged    = {2'b00, ir_valid_raw && ready_previous} + {2'b00, setup_valid_raw && setup_ready_previous}
+                    + {2'b00, credit_extra} + {2'b00, rx_ready || qs_ready};
+  assign hold_index = {1'b0, charged} + 4'd6 - {3'b000, credit_return};
+  assign pop_index  = hold_index - 4'd1 - {2'b00, side_head} - {3'b000, reserve_left};
+  assign credits_ok = be_credit ? credits_above[pop_index] : credits_above[hold_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -298,8 +317,8 @@ module ddp_rx_in
   assign open_allowed = rst_n && init_done;
   assign setup_offer  = qs_valid && !qs_ready && !setup_waiting;
   assign confirm_open = open_allowed && confirm_offer;
-  assign setup_open   = open_allowed && !confirm_offer && setup_offer && (credits_after > 8'sd0);
-  assign rx_open      = open_allowed && !confirm_offer && !setup_offer && (credits_after > 8'sd0);
+  assign setup_open   = open_allowed && !confirm_offer && setup_offer && credits_ok;
+  assign rx_open      = open_allowed && !confirm_offer && !setup_offer && credits_ok;
 
   assign confirm_slot_next = take_next && confirm_open;
   assign qs_ready_next     = take_next && setup_open;
