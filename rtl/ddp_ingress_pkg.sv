@@ -263,6 +263,41 @@ package ddp_ingress_pkg;
     return needed == made;
   endfunction
 
+  // Subtract b from a, with the borrows formed by a prefix tree rather than
+  // the ripple chain that Yosys builds for the operator. Bit 8 is the borrow.
+  function automatic logic [8:0] subtract_fast(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] borrow_made;
+    logic [7:0] borrow_passed;
+    logic [7:0] next_made;
+    logic [7:0] next_passed;
+    borrow_made   = ~a & b;
+    borrow_passed = ~(a ^ b);
+    for (int distance = 1; distance < 8; distance = distance * 2) begin
+      next_made   = borrow_made;
+      next_passed = borrow_passed;
+      for (int index = distance; index < 8; index++) begin
+        next_made[index]   = borrow_made[index] | (borrow_passed[index] & borrow_made[index - distance]);
+        next_passed[index] = borrow_passed[index] & borrow_passed[index - distance];
+      end
+      borrow_made   = next_made;
+      borrow_passed = next_passed;
+    end
+    return {borrow_made[7], a ^ b ^ {borrow_made[6:0], 1'b0}};
+  endfunction
+
+  // Compare byte counts through the prefix tree
+  function automatic logic at_most(input logic [6:0] a, input logic [6:0] b);
+    logic [8:0] difference;
+    difference = subtract_fast({1'b0, b}, {1'b0, a});
+    return !difference[8];
+  endfunction
+
+  function automatic logic less_than(input logic [6:0] a, input logic [6:0] b);
+    logic [8:0] difference;
+    difference = subtract_fast({1'b0, a}, {1'b0, b});
+    return difference[8];
+  endfunction
+
   // Rotate by whole bytes, so that byte i of the result is byte i + amount
   function automatic logic [255:0] rotate_bytes(input logic [255:0] data, input logic [4:0] amount);
     logic [255:0] result;

@@ -81,6 +81,7 @@ module ddp_parser
 
   // Waiting pass
   logic         s1_valid;
+  logic         s1_beat_valid;
   pass_t        s1_pass;
   beat_info_t   s1_info;
   queue_state_t s1_state;
@@ -125,7 +126,11 @@ module ddp_parser
   logic         locate_writes_state;
   logic         locate_writes_context;
   logic [3:0]   state_match;
-  logic [3:0]   match_copy [9];
+  logic [3:0]   match_copy [10];
+  logic [3:0]   source_split;
+  logic [3:0]   source_needs_check;
+  logic         fast_split;
+  logic         fast_needs_check;
   queue_state_t source_state [4];
   logic [17:0]  source_high_less [4];
   logic [17:0]  count_high_less;
@@ -137,6 +142,7 @@ module ddp_parser
 
   // Stage 2, rotate
   logic         s2_valid;
+  logic         s2_beat_valid;
   pass_tag_t    s2_tag;
   logic [255:0] s2_data;
   pass_t        s2_pass;
@@ -148,6 +154,7 @@ module ddp_parser
   locate_t      s2_locate;
   logic [63:0]  s2_fine_select;
   logic [63:0]  s2_coarse_select;
+  logic [95:0]  s2_length_select;
   context_t     s2_context;
   logic [1:0]   s2_inherit;
   logic         s2_pushed_before;
@@ -168,6 +175,7 @@ module ddp_parser
 
   // Stage 3, check
   logic         s3_valid;
+  logic         s3_beat_valid;
   pass_t        s3_pass;
   candidate_t   s3_candidate;
   beat_info_t   s3_info;
@@ -353,9 +361,11 @@ module ddp_parser
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
+      s1_valid      <= 1'b0;
+      s1_beat_valid <= 1'b0;
     end else if (head_take) begin
-      s1_valid <= head_valid;
+      s1_valid      <= head_valid;
+      s1_beat_valid <= head_valid && (head.kind == KIND_BEAT);
     end
   end
 
@@ -528,6 +538,38 @@ module ddp_parser
     .result       (locate)
   );
 
+  // Work out the split and check flags on the state of every source at once
+  // and pick them by the match last, because the take decision waits on
+  // them. Synthesis keeps only the logic of these two flags in the copies.
+  for (genvar source = 0; source < 4; source++) begin : g_fast
+    candidate_t candidate;
+    locate_t    result;
+
+    assign candidate = locate_candidates[{source_state[source].header_digest, source_state[source].data_digest}];
+
+    ddp_parser_locate u_locate (
+      .pass         (locate_tag),
+      .start_lane   (locate_lane),
+      .span         (locate_span),
+      .first_pass   (locate_first),
+      .first_bytes  (locate_tag.bytes),
+      .candidate    (candidate),
+      .info         (locate_info),
+      .state        (source_state[source]),
+      .high_less    (source_high_less[source]),
+      .high_zero    (source_state[source].count[23:6] == '0),
+      .seq_differs  (seq_differs),
+      .count_merged (source != 0),
+      .result       (result)
+    );
+
+    assign source_split[source]       = result.split;
+    assign source_needs_check[source] = result.needs_check;
+  end
+
+  assign fast_split       = |(source_split & match_copy[9]);
+  assign fast_needs_check = |(source_needs_check & match_copy[9]);
+
   // Pick the next locate input. A remainder of an older beat goes first, once
   // its parent has been checked. A pass waits while an older pass of its
   // queue may still complete a header or leave a remainder; a header check
@@ -536,7 +578,7 @@ module ddp_parser
   // Every case that can leave a remainder is covered by registered flags, so
   // the rotate stage is not waited for.
   assign select_s4     = s3_valid && s3_rotated.remainder;
-  assign select_s2     = locate_valid && locate.split && !select_s4;
+  assign select_s2     = locate_valid && fast_split && !select_s4;
   assign s1_next_valid = head_take ? head_valid : s1_valid;
   assign s1_next_queue = s1_from_head ? head_queue : s1_pass.queue_id;
   assign next_is_beat  = (s1_from_head ? head.kind : s1_pass.kind) == KIND_BEAT;
@@ -546,7 +588,7 @@ module ddp_parser
   // The locate results join the take decision last
   assign early_block  = select_s4 || (rotate_blocks && (s2_pass.queue_id == s1_next_queue));
   assign locate_block = locate_valid
-                      && (locate.split || (locate.needs_check && (locate_tag.queue_id == s1_next_queue)));
+                      && (fast_split || (fast_needs_check && (locate_tag.queue_id == s1_next_queue)));
   assign select_s1    = s1_next_valid && !early_block && !locate_block;
   assign take_next    = !s1_next_valid || (!early_block && !locate_block);
 
@@ -644,6 +686,7 @@ module ddp_parser
     s2_locate        <= locate;
     s2_fine_select   <= {16{4'(1) << locate.header_position[1:0]}};
     s2_coarse_select <= {8{8'(1) << locate.header_position[4:2]}};
+    s2_length_select <= {3{locate.header_select}};
     s2_context       <= context_capture;
     s2_inherit       <= locate_inherit;
     s2_pushed_before <= locate_pushed_before;
@@ -686,9 +729,11 @@ module ddp_parser
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_valid <= 1'b0;
+      s2_valid      <= 1'b0;
+      s2_beat_valid <= 1'b0;
     end else begin
-      s2_valid <= locate_valid;
+      s2_valid      <= locate_valid;
+      s2_beat_valid <= locate_valid && (locate_tag.kind == KIND_BEAT);
     end
   end
 
@@ -708,6 +753,7 @@ module ddp_parser
     .locate          (s2_locate),
     .fine_select     (s2_fine_select),
     .coarse_select   (s2_coarse_select),
+    .length_select   (s2_length_select),
     .context_in      (context_use),
     .split_pending   (s2_split_pending),
     .split_served    (s2_split_served),
@@ -758,9 +804,11 @@ module ddp_parser
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s3_valid <= 1'b0;
+      s3_valid      <= 1'b0;
+      s3_beat_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
+      s3_valid      <= s2_valid;
+      s3_beat_valid <= s2_valid && (s2_pass.kind == KIND_BEAT);
     end
   end
 
@@ -1052,7 +1100,9 @@ module ddp_parser
     ev_ig_data <= {s6_event_datao, 7'd0, s6_event_cid, s6_queue, 4'd3};
   end
 
-  assign ahead_valid = {s3_valid && stage3_beat, s2_valid && (s2_pass.kind == KIND_BEAT), s1_valid && (s1_pass.kind == KIND_BEAT)};
+  // The beat flags have registers of their own, as placement decodes them
+  // at the far side of the block
+  assign ahead_valid = {s3_beat_valid, s2_beat_valid, s1_beat_valid};
   assign ahead_queue = {s3_pass.queue_id, s2_pass.queue_id, s1_pass.queue_id};
 
 endmodule

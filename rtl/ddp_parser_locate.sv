@@ -106,7 +106,7 @@ module ddp_parser_locate
 
   for (genvar index = 0; index < 9; index++) begin : g_fits
     assign limit[index] = {1'b0, region_bytes} - FOLLOW[8*index +: 8];
-    assign fits[index]  = !limit[index][7] && ({1'b0, state.count[5:0]} <= limit[index][6:0]);
+    assign fits[index]  = !limit[index][7] && at_most({1'b0, state.count[5:0]}, limit[index][6:0]);
   end
 
   assign fits_distance = digest_ahead ? fits[2] : fits[0];

@@ -11,6 +11,7 @@ module ddp_parser_rotate
   input  locate_t      locate,
   input  logic [63:0]  fine_select,
   input  logic [63:0]  coarse_select,
+  input  logic [95:0]  length_select,
   input  context_t     context_in,
   input  logic         split_pending,
   input  logic         split_served,
@@ -62,6 +63,7 @@ module ddp_parser_rotate
   logic         late_split;
   logic [4:0]   late_lane;
   logic [5:0]   tail_low;
+  logic [8:0]   tail_left;
   logic [5:0]   post_count;
   logic         gap;
   logic         speculate;
@@ -157,14 +159,15 @@ module ddp_parser_rotate
   end
 
   // Read the length bytes with a one-hot select of their own, so that the
-  // region decisions that depend on them need not wait for the rotation
+  // region decisions that depend on them need not wait for the rotation.
+  // Every two bytes take their own copy of the select.
   for (genvar index = 0; index < 6; index++) begin : g_length
     localparam int POSITION = (index < 3) ? (4 + index) : (13 + index);
     always_comb begin
       length_byte[index] = 8'h00;
       for (int lane = 0; lane < 32; lane++) begin
         length_byte[index] = length_byte[index]
-                           | (beat[8*((lane + POSITION) % 32) +: 8] & {8{header_select[lane]}});
+                           | (beat[8*((lane + POSITION) % 32) +: 8] & {8{length_select[32 * (index / 2) + lane]}});
       end
     end
   end
@@ -233,12 +236,12 @@ module ddp_parser_rotate
   assign datal_small = datal[23:6] == '0;
   assign plen_small  = plen[23:7] == '0;
   assign tail_room   = locate.rest_c2h >= (data_digest ? 7'd4 : 7'd0);
-  assign data_ends   = datal_small && ({1'b0, datal[5:0]} <= locate.rest_c2h);
-  assign tail_ends   = tail_room && datal_small && ({1'b0, datal[5:0]} <= locate.tail_limit);
-  assign skip_ends   = plen_small && (plen[6:0] <= locate.skip_limit);
+  assign data_ends   = datal_small && at_most({1'b0, datal[5:0]}, locate.rest_c2h);
+  assign tail_ends   = tail_room && datal_small && at_most({1'b0, datal[5:0]}, locate.tail_limit);
+  assign skip_ends   = plen_small && at_most(plen[6:0], locate.skip_limit);
 
-  assign late_split = complete && (c2h ? (tail_room && datal_small && ({1'b0, datal[5:0]} < locate.tail_limit))
-                                       : (plen_small && (plen[6:0] < locate.skip_limit)));
+  assign late_split = complete && (c2h ? (tail_room && datal_small && less_than({1'b0, datal[5:0]}, locate.tail_limit))
+                                       : (plen_small && less_than(plen[6:0], locate.skip_limit)));
   assign late_lane  = c2h ? (header_end + datal[4:0] + (data_digest ? 5'd4 : 5'd0))
                           : (header_end + plen[4:0] - 5'd8);
 
@@ -246,10 +249,14 @@ module ddp_parser_rotate
   // low subtract and picked by its borrow, to keep a carry chain off the
   // forwarded state.
   function automatic logic [23:0] less_small(input logic [23:0] value, input logic [5:0] amount);
-    logic [6:0] low;
-    low = {1'b0, value[5:0]} - {1'b0, amount};
-    return {low[6] ? (value[23:6] - 18'd1) : value[23:6], low[5:0]};
+    logic [8:0] low;
+    low = subtract_fast({2'b00, value[5:0]}, {2'b00, amount});
+    return {low[8] ? (value[23:6] - 18'd1) : value[23:6], low[5:0]};
   endfunction
+
+  // Digest bytes left after the pass, sign-extended as the full-width
+  // subtract gives them
+  assign tail_left = subtract_fast({2'b00, tail_low}, {1'b0, rest});
 
   // State after a completed header that passes its checks
   assign tail_low   = datal[5:0] + (data_digest ? 6'd4 : 6'd0);
@@ -264,7 +271,7 @@ module ddp_parser_rotate
         state_post.count = less_small(datal, rest[5:0]);
       end else if (!tail_ends) begin
         state_post.phase = PHASE_DIGEST;
-        state_post.count = {18'd0, tail_low} - {17'd0, rest};
+        state_post.count = {{16{tail_left[8]}}, tail_left[7:0]};
       end else begin
         state_post.phase = PHASE_HEADER;
         state_post.count = '0;
