@@ -8,21 +8,23 @@ module ddp_crc32c
   output logic [31:0]  sum_current,
   output logic [31:0]  sum_wrapped,
 
-  input  logic         partial_new,
-  input  logic [2:0]   partial_select,
   input  logic [95:0]  partial_from,
+  input  logic [31:0]  partial_held,
+  input  logic [3:0]   combine_select,
+  input  logic         combine_wrap,
+  input  logic [3:0]   take_plain,
+  input  logic [3:0]   take_wrapped,
+  input  logic [2:0]   take_raw,
+  input  logic         take_held,
   input  logic [31:0]  sums_current,
   input  logic [31:0]  sums_wrapped,
-  input  logic         combine_wrap,
   output logic [31:0]  partial_out,
+  output logic [31:0]  partial_next,
 
   input  logic [31:0]  final_value,
   input  logic [4:0]   final_window,
   output logic         final_good
 );
-
-  logic [31:0] partial_plain;
-  logic [31:0] partial_advanced;
 
   // Reduce each part to a window value. For a range that wraps, the current
   // part is advanced here already, which the advance of the partial digest
@@ -32,20 +34,28 @@ module ddp_crc32c
   assign sum_wrapped = crc_window_advanced(current_bytes) ^ crc_window(next_bytes);
 
   // Only this combine sits in the per-queue loop. Each source of the partial
-  // digest is advanced on its own and the one-hot select comes after, which
-  // the linear advance allows, so that the select and its fanout stay ahead
-  // of the reduction. A new digest starts from the window start value.
+  // digest, and the start value of a new digest, is combined with the sums on
+  // its own, and a flat one-hot select picks the result, which the linear
+  // advance allows. For the context the select also covers a source passed
+  // on unchanged and the value the context holds, so that its next value
+  // needs no select after the combine.
   always_comb begin
-    partial_plain    = partial_new ? CRC_DATA_START : 32'd0;
-    partial_advanced = partial_new ? crc_advance_window(CRC_DATA_START) : 32'd0;
-    for (int source = 0; source < 3; source++) begin
-      partial_plain    = partial_plain | (partial_from[32*source +: 32] & {32{partial_select[source]}});
-      partial_advanced = partial_advanced
-                       | (crc_advance_window(partial_from[32*source +: 32]) & {32{partial_select[source]}});
+    partial_out  = '0;
+    partial_next = take_held ? partial_held : 32'd0;
+    for (int source = 0; source < 4; source++) begin
+      logic [31:0] value;
+      logic [31:0] plain;
+      logic [31:0] wrapped;
+      value        = (source == 3) ? CRC_DATA_START : partial_from[32*source +: 32];
+      plain        = value ^ sums_current;
+      wrapped      = crc_advance_window(value) ^ sums_wrapped;
+      partial_out  = partial_out | ((combine_wrap ? wrapped : plain) & {32{combine_select[source]}});
+      partial_next = partial_next | (plain & {32{take_plain[source]}}) | (wrapped & {32{take_wrapped[source]}});
+      if (source < 3) begin
+        partial_next = partial_next | (value & {32{take_raw[source]}});
+      end
     end
   end
-
-  assign partial_out = combine_wrap ? (partial_advanced ^ sums_wrapped) : (partial_plain ^ sums_current);
 
   assign final_good = final_value == CRC_RESIDUE_TABLE[32*final_window +: 32];
 

@@ -298,6 +298,15 @@ package ddp_ingress_pkg;
     return difference[8];
   endfunction
 
+  // Test the header digest: the partial sums, the received digest and the
+  // value carried in from an earlier pass add up to the good constant
+  function automatic logic header_digest_good(input logic [127:0] sums, input logic check_first,
+                                              input logic [31:0] check_in);
+    logic [31:0] carried;
+    carried = check_first ? 32'd0 : check_in;
+    return (sums[31:0] ^ sums[63:32] ^ sums[95:64] ^ sums[127:96]) == (CRC_HEADER_GOOD ^ carried);
+  endfunction
+
   // Rotate by whole bytes, so that byte i of the result is byte i + amount
   function automatic logic [255:0] rotate_bytes(input logic [255:0] data, input logic [4:0] amount);
     logic [255:0] result;

@@ -191,6 +191,10 @@ module ddp_parser
   logic [31:0]  s3_crc_in_next;
   logic [31:0]  s3_check_in;
   logic         digest_match;
+  logic [127:0] s3_digest_sums;
+  logic [127:0] s3_state_sums;
+  logic         outcome_digest_match;
+  logic         state_digest_match;
   check_t       check_pass;
   check_t       check_fail;
   check_t       check;
@@ -225,12 +229,12 @@ module ddp_parser
   logic         s5_writes_state;
   logic         s5_writes_context;
   context_t     s5_context;
-  logic         s5_crc_from_data;
   logic [31:0]  s5_crc_in;
-  logic         s5_from_s6;
-  logic         s5_from_s7;
+  logic [3:0]   s5_take_plain;
+  logic [3:0]   s5_take_wrapped;
+  logic [2:0]   s5_take_raw;
+  logic         s5_take_held;
   logic         s5_digest_valid;
-  logic         s5_digest_new;
   logic         s5_digest_final;
   logic         s5_wrap;
   logic [4:0]   s5_window_end;
@@ -239,8 +243,9 @@ module ddp_parser
   logic [15:0]  s5_event_cid;
   logic [31:0]  s5_event_datao;
   logic [2:0]   partial_select_next;
-  logic [2:0]   s5_partial_select;
-  logic [31:0]  partial_raw;
+  logic [3:0]   combine_select_next;
+  logic [3:0]   s5_partial_select;
+  logic [31:0]  partial_next;
   logic [31:0]  partial_out;
 
   // Stage 6, context write, and the copy of the last write
@@ -768,6 +773,8 @@ module ddp_parser
     s3_candidate      <= s2_candidate;
     s3_info           <= s2_info;
     s3_rotated        <= rotated;
+    s3_digest_sums    <= {rotated.digest_received, rotated.digest_partial};
+    s3_state_sums     <= {rotated.digest_received, rotated.digest_partial};
     s3_inherit        <= s2_inherit;
     s3_pushed_before  <= s2_pushed_before;
     s3_extras         <= s2_extras;
@@ -811,6 +818,12 @@ module ddp_parser
       s3_beat_valid <= s2_valid && (s2_pass.kind == KIND_BEAT);
     end
   end
+
+  // Compare the header digest twice more, from copies of its sums, for the
+  // descriptor and credit outcome and for the parse state. One compare
+  // cannot drive the selects of every result without a buffer tree.
+  assign outcome_digest_match    = header_digest_good(s3_digest_sums, s3_rotated.check_first, s3_check_in);
+  assign state_digest_match = header_digest_good(s3_state_sums, s3_rotated.check_first, s3_check_in);
 
   // Check the header digest
   ddp_parser_check u_check (
@@ -859,7 +872,7 @@ module ddp_parser
     end
   end
 
-  assign outcome = digest_match ? g_outcome[1].result : g_outcome[0].result;
+  assign outcome = outcome_digest_match ? g_outcome[1].result : g_outcome[0].result;
 
   // Credit changes reach the counter one cycle after the push, to keep the
   // check stage off the rx_ready path. Spare descriptor entries cover the cycle.
@@ -909,10 +922,20 @@ module ddp_parser
     end
   end
 
-  // Send accepted candidates to the request queue
-  assign request_push  = outcome.request;
-  assign request_queue = s3_pass.queue_id;
-  assign request_seq   = check.request_seq;
+  // Send accepted candidates to the request queue a cycle later, from
+  // registers beside the check. The queue counts the held one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_push <= 1'b0;
+    end else begin
+      request_push <= outcome.request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_queue <= s3_pass.queue_id;
+    request_seq   <= check.request_seq;
+  end
 
   // Stage 4. The data digest range is turned to its window lanes here, in
   // parallel with the header check, and split where the window ends. The
@@ -928,6 +951,7 @@ module ddp_parser
   always_ff @(posedge clk) begin
     s4_queue          <= s3_pass.queue_id;
     s4_check          <= check;
+    s4_check.state    <= state_digest_match ? check_pass.state : check_fail.state;
     s4_current        <= digest_current;
     s4_next           <= digest_next;
     s4_writes_state   <= s3_writes_state;
@@ -985,23 +1009,30 @@ module ddp_parser
     .next_bytes     (s4_next),
     .sum_current    (sum_current),
     .sum_wrapped    (sum_wrapped),
-    .partial_new    (s5_digest_new),
-    .partial_select (s5_partial_select),
     .partial_from   ({s5_crc_in, s7_context.crc, s6_context.crc}),
+    .partial_held   (s5_context.crc),
+    .combine_select (s5_partial_select),
+    .combine_wrap   (s5_wrap),
+    .take_plain     (s5_take_plain),
+    .take_wrapped   (s5_take_wrapped),
+    .take_raw       (s5_take_raw),
+    .take_held      (s5_take_held),
     .sums_current   (s5_sum_current),
     .sums_wrapped   (s5_sum_wrapped),
-    .combine_wrap   (s5_wrap),
     .partial_out    (partial_out),
+    .partial_next   (partial_next),
     .final_value    (s6_partial),
     .final_window   (s6_window_end),
     .final_good     (final_good)
   );
 
-  // Stage 5. The source of the partial digest is also kept one-hot, and
-  // void for a new digest, for the window combine.
+  // Stage 5. The source of the partial digest is also kept one-hot for the
+  // window combine, with the start value as a fourth source for a new
+  // digest, and joined with the outcome of the pass for the context value.
   assign partial_select_next[0] = s5_valid && s5_writes_context && (s5_queue == s4_queue);
   assign partial_select_next[1] = s6_valid && s6_writes_context && (s6_queue == s4_queue) && !partial_select_next[0];
   assign partial_select_next[2] = partial_select_next[1:0] == 2'b00;
+  assign combine_select_next    = s4_check.digest_new ? 4'b1000 : {1'b0, partial_select_next};
 
   always_ff @(posedge clk) begin
     s5_queue          <= s4_queue;
@@ -1009,9 +1040,7 @@ module ddp_parser
     s5_writes_state   <= s4_writes_state;
     s5_writes_context <= s4_writes_context;
     s5_context        <= s4_check.saved_context;
-    s5_crc_from_data  <= s4_check.crc_from_data;
     s5_digest_valid   <= s4_check.digest_valid;
-    s5_digest_new     <= s4_check.digest_new;
     s5_digest_final   <= s4_check.digest_final;
     s5_wrap           <= s4_check.digest_wrap;
     s5_window_end     <= s4_check.digest_end;
@@ -1019,9 +1048,11 @@ module ddp_parser
     s5_sum_wrapped    <= sum_wrapped;
     s5_event_cid      <= s4_check.event_cid;
     s5_event_datao    <= s4_check.event_datao;
-    s5_from_s6        <= s5_valid && s5_writes_context && (s5_queue == s4_queue);
-    s5_from_s7        <= s6_valid && s6_writes_context && (s6_queue == s4_queue);
-    s5_partial_select <= s4_check.digest_new ? 3'b000 : partial_select_next;
+    s5_partial_select <= combine_select_next;
+    s5_take_plain     <= combine_select_next & {4{s4_check.crc_from_data && s4_check.digest_valid && !s4_check.digest_wrap}};
+    s5_take_wrapped   <= combine_select_next & {4{s4_check.crc_from_data && s4_check.digest_valid && s4_check.digest_wrap}};
+    s5_take_raw       <= partial_select_next & {3{s4_check.crc_from_data && !s4_check.digest_valid}};
+    s5_take_held      <= !s4_check.crc_from_data;
     if (s6_valid && s6_writes_context && (s6_queue == s4_queue)) begin
       s5_crc_in <= s6_context.crc;
     end else if (s7_valid && (s7_queue == s4_queue)) begin
@@ -1039,25 +1070,12 @@ module ddp_parser
     end
   end
 
-  // Combine with the newest partial digest of the queue
-  always_comb begin
-    if (s5_from_s6) begin
-      partial_raw = s6_context.crc;
-    end else if (s5_from_s7) begin
-      partial_raw = s7_context.crc;
-    end else begin
-      partial_raw = s5_crc_in;
-    end
-  end
-
   // Stage 6
   always_ff @(posedge clk) begin
     s6_queue          <= s5_queue;
     s6_writes_context <= s5_writes_context;
     s6_context        <= s5_context;
-    if (s5_crc_from_data) begin
-      s6_context.crc <= s5_digest_valid ? partial_out : partial_raw;
-    end
+    s6_context.crc    <= partial_next;
     s6_final       <= s5_digest_valid && s5_digest_final;
     s6_partial     <= partial_out;
     s6_window_end  <= s5_window_end;

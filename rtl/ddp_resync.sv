@@ -94,19 +94,11 @@ module ddp_resync
     confirm_pass.flags = {2'b00, confirm_data[37]};
   end
 
-  // Hold an accepted candidate for a cycle before it joins the queue, so
-  // that the header decision drives one register rather than every entry
-  always_ff @(posedge clk) begin
-    pending_entry <= {request_queue, request_seq};
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending_push <= 1'b0;
-    end else begin
-      pending_push <= request_push;
-    end
-  end
+  // The parser holds an accepted candidate in its own register for a cycle
+  // before it joins the queue, so that the header decision drives one
+  // register beside the check rather than every entry
+  assign pending_push  = request_push;
+  assign pending_entry = {request_queue, request_seq};
 
   // Queue requests, counting the held one
   assign request_room = (request_count + (POINTER_BITS + 1)'(pending_push)) <= (POINTER_BITS + 1)'(REQUEST_DEPTH - 1);
