@@ -285,6 +285,16 @@ package ddp_ingress_pkg;
     return {borrow_made[7], a ^ b ^ {borrow_made[6:0], 1'b0}};
   endfunction
 
+  // Subtract one, with each bit flipped by a zero test of the bits below it
+  // rather than by a ripple chain
+  function automatic logic [17:0] minus_one(input logic [17:0] value);
+    logic [17:0] result;
+    for (int index = 0; index < 18; index++) begin
+      result[index] = value[index] ^ ((value & ((18'd1 << index) - 18'd1)) == '0);
+    end
+    return result;
+  endfunction
+
   // Compare byte counts through the prefix tree
   function automatic logic at_most(input logic [6:0] a, input logic [6:0] b);
     logic [8:0] difference;

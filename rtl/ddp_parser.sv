@@ -167,6 +167,7 @@ module ddp_parser
   logic         s2_writes_context;
   logic         s2_state_match;
   logic         s2_context_match;
+  logic         s2_length_match;
   queue_state_t s2_forward_state;
   queue_state_t s2_forward_use;
   context_t     context_use;
@@ -700,6 +701,7 @@ module ddp_parser
     s2_split_served  <= locate.split && select_s2;
     s2_state_match   <= s2_valid && s2_writes_state && (s2_pass.queue_id == locate_tag.queue_id);
     s2_context_match <= s2_valid && s2_writes_context && (s2_pass.queue_id == locate_tag.queue_id);
+    s2_length_match  <= s2_valid && s2_writes_context && (s2_pass.queue_id == locate_tag.queue_id);
   end
 
   // Mark a beat that went ahead of a header of its queue that has just failed
@@ -746,7 +748,12 @@ module ddp_parser
   assign s2_writes_context = s2_locate.live || (s2_pass.kind == KIND_SETUP);
 
   // The pass just ahead in the same queue has merged its header bytes by now
-  assign context_use = s2_context_match ? s3_rotated.saved_context : s2_context;
+  // The stored length field has a copy of the match to itself, because the
+  // region decisions wait on it
+  always_comb begin
+    context_use     = s2_context_match ? s3_rotated.saved_context : s2_context;
+    context_use.aux = s2_length_match ? s3_rotated.saved_context.aux : s2_context.aux;
+  end
   assign state_use   = s2_state_match ? s3_rotated.state_open : s2_state_in;
 
   ddp_parser_rotate u_rotate (

@@ -251,7 +251,7 @@ module ddp_parser_rotate
   function automatic logic [23:0] less_small(input logic [23:0] value, input logic [5:0] amount);
     logic [8:0] low;
     low = subtract_fast({2'b00, value[5:0]}, {2'b00, amount});
-    return {low[8] ? (value[23:6] - 18'd1) : value[23:6], low[5:0]};
+    return {low[8] ? minus_one(value[23:6]) : value[23:6], low[5:0]};
   endfunction
 
   // Digest bytes left after the pass, sign-extended as the full-width
