@@ -141,8 +141,7 @@ package ddp_ingress_pkg;
     logic         bytes_ok;
     logic         digest_needed;
     logic         check_first;
-    logic [95:0]  digest_partial;
-    logic [31:0]  digest_received;
+    logic [127:0] digest_partial;
     logic         crc_from_data;
     logic         remainder;
     logic [4:0]   remainder_lane;
@@ -308,8 +307,9 @@ package ddp_ingress_pkg;
     return difference[8];
   endfunction
 
-  // Test the header digest: the partial sums, the received digest and the
-  // value carried in from an earlier pass add up to the good constant
+  // Test the header digest: the partial sums, which hold the received
+  // digest, and the value carried in from an earlier pass add up to the good
+  // constant
   function automatic logic header_digest_good(input logic [127:0] sums, input logic check_first,
                                               input logic [31:0] check_in);
     logic [31:0] carried;

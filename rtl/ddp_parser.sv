@@ -154,7 +154,6 @@ module ddp_parser
   locate_t      s2_locate;
   logic [63:0]  s2_fine_select;
   logic [63:0]  s2_coarse_select;
-  logic [95:0]  s2_length_select;
   context_t     s2_context;
   logic [1:0]   s2_inherit;
   logic         s2_pushed_before;
@@ -692,7 +691,6 @@ module ddp_parser
     s2_locate        <= locate;
     s2_fine_select   <= {16{4'(1) << locate.header_position[1:0]}};
     s2_coarse_select <= {8{8'(1) << locate.header_position[4:2]}};
-    s2_length_select <= {3{locate.header_select}};
     s2_context       <= context_capture;
     s2_inherit       <= locate_inherit;
     s2_pushed_before <= locate_pushed_before;
@@ -765,7 +763,6 @@ module ddp_parser
     .locate          (s2_locate),
     .fine_select     (s2_fine_select),
     .coarse_select   (s2_coarse_select),
-    .length_select   (s2_length_select),
     .context_in      (context_use),
     .split_pending   (s2_split_pending),
     .split_served    (s2_split_served),
@@ -780,8 +777,8 @@ module ddp_parser
     s3_candidate      <= s2_candidate;
     s3_info           <= s2_info;
     s3_rotated        <= rotated;
-    s3_digest_sums    <= {rotated.digest_received, rotated.digest_partial};
-    s3_state_sums     <= {rotated.digest_received, rotated.digest_partial};
+    s3_digest_sums    <= rotated.digest_partial;
+    s3_state_sums     <= rotated.digest_partial;
     s3_inherit        <= s2_inherit;
     s3_pushed_before  <= s2_pushed_before;
     s3_extras         <= s2_extras;

@@ -28,11 +28,11 @@ module ddp_parser_check
   logic [31:0] post_below;
   check_t      common;
 
-  // Add the partial digests and the received digest. The value carried in
-  // from an earlier pass is folded into the constant of the compare rather
-  // than into the sum.
+  // Add the partial digests, which hold the received digest. The value
+  // carried in from an earlier pass is folded into the constant of the
+  // compare rather than into the sum.
   assign pass_value   = rotated.digest_partial[31:0] ^ rotated.digest_partial[63:32] ^ rotated.digest_partial[95:64]
-                      ^ rotated.digest_received;
+                      ^ rotated.digest_partial[127:96];
   assign carried      = rotated.check_first ? 32'd0 : check_in;
   assign check_value  = pass_value ^ carried;
   assign digest_match = pass_value == (CRC_HEADER_GOOD ^ carried);

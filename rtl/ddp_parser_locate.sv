@@ -164,7 +164,7 @@ module ddp_parser_locate
   assign header_in  = hunting ? (hunt_live && candidate.any)
                               : (live && ((state.phase == PHASE_HEADER) || header_new));
 
-  assign avail_new          = region_bytes - distance;
+  assign avail_new          = 7'(subtract_fast({1'b0, region_bytes}, {1'b0, distance}));
   assign reached_continuing = {2'b00, state.header_bytes} + span;
   assign total_known        = state.c2h ? total_c2h : 7'd8;
   assign type_lane          = info.type_lane;
@@ -272,7 +272,7 @@ module ddp_parser_locate
 
   // Where the header ends
   assign end_c2h  = header_lane + total_c2h - {2'b00, header_done};
-  assign complete = header_in && (header_c2h ? (header_reached >= total_c2h) : (header_reached >= 7'd8));
+  assign complete = header_in && (header_c2h ? at_most(total_c2h, header_reached) : (header_reached >= 7'd8));
 
 
   always_comb begin
@@ -298,8 +298,8 @@ module ddp_parser_locate
     result.complete        = complete;
     result.end_c2h         = end_c2h;
     result.end_other       = header_lane + 7'd8 - {2'b00, header_done};
-    result.rest_c2h        = header_reached - total_c2h;
-    result.tail_limit      = header_reached - total_c2h - (state.data_digest ? 7'd4 : 7'd0);
+    result.rest_c2h        = 7'(subtract_fast({1'b0, header_reached}, {1'b0, total_c2h}));
+    result.tail_limit      = 7'(subtract_fast({1'b0, header_reached}, {1'b0, total_c2h + (state.data_digest ? 7'd4 : 7'd0)}));
     result.skip_limit      = header_reached;
     result.data_end        = data_ends ? state.count[5:0] : region_bytes[5:0];
     result.pdu_end         = data_ends;

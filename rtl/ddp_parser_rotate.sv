@@ -11,7 +11,6 @@ module ddp_parser_rotate
   input  locate_t      locate,
   input  logic [63:0]  fine_select,
   input  logic [63:0]  coarse_select,
-  input  logic [95:0]  length_select,
   input  context_t     context_in,
   input  logic         split_pending,
   input  logic         split_served,
@@ -81,7 +80,7 @@ module ddp_parser_rotate
   logic         gap_abort;
   logic [191:0] digest_bytes;
   logic [31:0]  digest_received;
-  logic [95:0]  digest_partial;
+  logic [127:0] digest_partial;
 
   queue_state_t state_open;
   queue_state_t state_base;
@@ -159,15 +158,14 @@ module ddp_parser_rotate
   end
 
   // Read the length bytes with a one-hot select of their own, so that the
-  // region decisions that depend on them need not wait for the rotation.
-  // Every two bytes take their own copy of the select.
+  // region decisions that depend on them need not wait for the rotation
   for (genvar index = 0; index < 6; index++) begin : g_length
     localparam int POSITION = (index < 3) ? (4 + index) : (13 + index);
     always_comb begin
       length_byte[index] = 8'h00;
       for (int lane = 0; lane < 32; lane++) begin
         length_byte[index] = length_byte[index]
-                           | (beat[8*((lane + POSITION) % 32) +: 8] & {8{length_select[32 * (index / 2) + lane]}});
+                           | (beat[8*((lane + POSITION) % 32) +: 8] & {8{header_select[lane]}});
       end
     end
   end
@@ -365,11 +363,12 @@ module ddp_parser_rotate
     assign digest_received[8*(position-24) +: 8] = present[position] ? header_byte[position] : 8'h00;
   end
 
-  // Reduce the header bytes to three partial digests here, so that the
+  // Reduce the header bytes to four partial digests here, so that the
   // check stage only adds them before its compare
   ddp_crc32c_header u_header_digest (
-    .header_bytes (digest_bytes),
-    .partial_sums (digest_partial)
+    .header_bytes    (digest_bytes),
+    .digest_received (digest_received),
+    .partial_sums    (digest_partial)
   );
 
   // Data of the open PDU that comes before any header in this pass, and the
@@ -424,7 +423,6 @@ module ddp_parser_rotate
     result.request_seq       = request_seq;
     result.confirm_drop      = (pass.kind == KIND_CONFIRM) && !confirm_match;
     result.digest_partial    = digest_partial;
-    result.digest_received   = digest_received;
     if (post_range) begin
       result.event_cid   = cid;
       result.event_datao = datao;
