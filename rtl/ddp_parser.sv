@@ -745,30 +745,31 @@ module ddp_parser
   assign s2_writes_state   = s2_locate.live || (s2_pass.kind != KIND_BEAT);
   assign s2_writes_context = s2_locate.live || (s2_pass.kind == KIND_SETUP);
 
-  // The pass just ahead in the same queue has merged its header bytes by now
+  // The pass just ahead in the same queue has merged its header bytes by now.
   // The stored length field has a copy of the match to itself, because the
-  // region decisions wait on it
+  // region decisions wait on it.
   always_comb begin
     context_use     = s2_context_match ? s3_rotated.saved_context : s2_context;
     context_use.aux = s2_length_match ? s3_rotated.saved_context.aux : s2_context.aux;
   end
-  assign state_use   = s2_state_match ? s3_rotated.state_open : s2_state_in;
+
+  assign state_use = s2_state_match ? s3_rotated.state_open : s2_state_in;
 
   ddp_parser_rotate u_rotate (
-    .pass            (s2_pass),
-    .start_lane      (s2_lane),
-    .candidate       (s2_candidate),
-    .state_in        (state_use),
-    .window_in       (s2_state_in.window),
-    .locate          (s2_locate),
-    .fine_select     (s2_fine_select),
-    .coarse_select   (s2_coarse_select),
-    .context_in      (context_use),
-    .split_pending   (s2_split_pending),
-    .split_served    (s2_split_served),
-    .replay_due      ((s2_inherit == 2'd1) && s3_rotated.replay_due),
-    .squash          (s2_squash),
-    .result          (rotated)
+    .pass          (s2_pass),
+    .start_lane    (s2_lane),
+    .candidate     (s2_candidate),
+    .state_in      (state_use),
+    .window_in     (s2_state_in.window),
+    .locate        (s2_locate),
+    .fine_select   (s2_fine_select),
+    .coarse_select (s2_coarse_select),
+    .context_in    (context_use),
+    .split_pending (s2_split_pending),
+    .split_served  (s2_split_served),
+    .replay_due    ((s2_inherit == 2'd1) && s3_rotated.replay_due),
+    .squash        (s2_squash),
+    .result        (rotated)
   );
 
   // Stage 3
@@ -826,8 +827,8 @@ module ddp_parser
   // Compare the header digest twice more, from copies of its sums, for the
   // descriptor and credit outcome and for the parse state. One compare
   // cannot drive the selects of every result without a buffer tree.
-  assign outcome_digest_match    = header_digest_good(s3_digest_sums, s3_rotated.check_first, s3_check_in);
-  assign state_digest_match = header_digest_good(s3_state_sums, s3_rotated.check_first, s3_check_in);
+  assign outcome_digest_match = header_digest_good(s3_digest_sums, s3_rotated.check_first, s3_check_in);
+  assign state_digest_match   = header_digest_good(s3_state_sums, s3_rotated.check_first, s3_check_in);
 
   // Check the header digest
   ddp_parser_check u_check (
