@@ -3,31 +3,28 @@
 module ddp_crc32c
   import ddp_ingress_pkg::*;
 (
-  input  logic [255:0] turned,
-  input  logic [31:0]  current_mask,
-  input  logic [31:0]  next_mask,
+  input  logic [255:0] current_bytes,
+  input  logic [255:0] next_bytes,
   output logic [31:0]  sum_current,
   output logic [31:0]  sum_wrapped,
 
-  input  logic [31:0]  partial_in,
+  input  logic [95:0]  partial_from,
+  input  logic [31:0]  partial_held,
+  input  logic [3:0]   combine_select,
+  input  logic         combine_wrap,
+  input  logic [3:0]   take_plain,
+  input  logic [3:0]   take_wrapped,
+  input  logic [2:0]   take_raw,
+  input  logic         take_held,
   input  logic [31:0]  sums_current,
   input  logic [31:0]  sums_wrapped,
-  input  logic         combine_wrap,
   output logic [31:0]  partial_out,
+  output logic [31:0]  partial_next,
 
   input  logic [31:0]  final_value,
   input  logic [4:0]   final_window,
   output logic         final_good
 );
-
-  logic [255:0] current_bytes;
-  logic [255:0] next_bytes;
-
-  // Split the turned range at the end of the window
-  for (genvar lane = 0; lane < 32; lane++) begin : g_lane
-    assign current_bytes[8*lane +: 8] = current_mask[lane] ? turned[8*lane +: 8] : 8'h00;
-    assign next_bytes[8*lane +: 8]    = next_mask[lane] ? turned[8*lane +: 8] : 8'h00;
-  end
 
   // Reduce each part to a window value. For a range that wraps, the current
   // part is advanced here already, which the advance of the partial digest
@@ -36,9 +33,29 @@ module ddp_crc32c
   assign sum_current = crc_window(current_bytes);
   assign sum_wrapped = crc_window_advanced(current_bytes) ^ crc_window(next_bytes);
 
-  // Only this combine sits in the per-queue loop
-  assign partial_out = combine_wrap ? (crc_advance_window(partial_in) ^ sums_wrapped)
-                                    : (partial_in ^ sums_current);
+  // Only this combine sits in the per-queue loop. Each source of the partial
+  // digest, and the start value of a new digest, is combined with the sums on
+  // its own, and a flat one-hot select picks the result, which the linear
+  // advance allows. For the context the select also covers a source passed
+  // on unchanged and the value the context holds, so that its next value
+  // needs no select after the combine.
+  always_comb begin
+    partial_out  = '0;
+    partial_next = take_held ? partial_held : 32'd0;
+    for (int source = 0; source < 4; source++) begin
+      logic [31:0] value;
+      logic [31:0] plain;
+      logic [31:0] wrapped;
+      value        = (source == 3) ? CRC_DATA_START : partial_from[32*source +: 32];
+      plain        = value ^ sums_current;
+      wrapped      = crc_advance_window(value) ^ sums_wrapped;
+      partial_out  = partial_out | ((combine_wrap ? wrapped : plain) & {32{combine_select[source]}});
+      partial_next = partial_next | (plain & {32{take_plain[source]}}) | (wrapped & {32{take_wrapped[source]}});
+      if (source < 3) begin
+        partial_next = partial_next | (value & {32{take_raw[source]}});
+      end
+    end
+  end
 
   assign final_good = final_value == CRC_RESIDUE_TABLE[32*final_window +: 32];
 

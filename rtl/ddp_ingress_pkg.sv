@@ -100,7 +100,8 @@ package ddp_ingress_pkg;
     logic [6:0]   split_span;
     logic         split;
     logic         needs_check;
-    logic         speculate;
+    logic         reached_exact;
+    logic         long_header;
     logic [1:0]   sync_header;
     logic         header_in;
     logic         header_c2h;
@@ -140,7 +141,7 @@ package ddp_ingress_pkg;
     logic         bytes_ok;
     logic         digest_needed;
     logic         check_first;
-    logic [95:0]  digest_partial;
+    logic [127:0] digest_partial;
     logic         crc_from_data;
     logic         remainder;
     logic [4:0]   remainder_lane;
@@ -247,6 +248,73 @@ package ddp_ingress_pkg;
       end
     end
     return result;
+  endfunction
+
+  // Test a + b + carry == k without a carry chain. Bit i of the sum equals
+  // k[i] exactly when the carry into bit i is a[i] ^ b[i] ^ k[i], and with
+  // that carry the carry out of bit i follows from bit i alone.
+  function automatic logic sum_equals(input logic [24:0] a, input logic [24:0] b, input logic carry,
+                                      input logic [24:0] k);
+    logic [24:0] needed;
+    logic [24:0] made;
+    needed = a ^ b ^ k;
+    made   = {(a[23:0] & b[23:0]) | ((a[23:0] | b[23:0]) & ~k[23:0]), carry};
+    return needed == made;
+  endfunction
+
+  // Subtract b from a, with the borrows formed by a prefix tree rather than
+  // the ripple chain that Yosys builds for the operator. Bit 8 is the borrow.
+  function automatic logic [8:0] subtract_fast(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] borrow_made;
+    logic [7:0] borrow_passed;
+    logic [7:0] next_made;
+    logic [7:0] next_passed;
+    borrow_made   = ~a & b;
+    borrow_passed = ~(a ^ b);
+    for (int distance = 1; distance < 8; distance = distance * 2) begin
+      next_made   = borrow_made;
+      next_passed = borrow_passed;
+      for (int index = distance; index < 8; index++) begin
+        next_made[index]   = borrow_made[index] | (borrow_passed[index] & borrow_made[index - distance]);
+        next_passed[index] = borrow_passed[index] & borrow_passed[index - distance];
+      end
+      borrow_made   = next_made;
+      borrow_passed = next_passed;
+    end
+    return {borrow_made[7], a ^ b ^ {borrow_made[6:0], 1'b0}};
+  endfunction
+
+  // Subtract one, with each bit flipped by a zero test of the bits below it
+  // rather than by a ripple chain
+  function automatic logic [17:0] minus_one(input logic [17:0] value);
+    logic [17:0] result;
+    for (int index = 0; index < 18; index++) begin
+      result[index] = value[index] ^ ((value & ((18'd1 << index) - 18'd1)) == '0);
+    end
+    return result;
+  endfunction
+
+  // Compare byte counts through the prefix tree
+  function automatic logic at_most(input logic [6:0] a, input logic [6:0] b);
+    logic [8:0] difference;
+    difference = subtract_fast({1'b0, b}, {1'b0, a});
+    return !difference[8];
+  endfunction
+
+  function automatic logic less_than(input logic [6:0] a, input logic [6:0] b);
+    logic [8:0] difference;
+    difference = subtract_fast({1'b0, a}, {1'b0, b});
+    return difference[8];
+  endfunction
+
+  // Test the header digest: the partial sums, which hold the received
+  // digest, and the value carried in from an earlier pass add up to the good
+  // constant
+  function automatic logic header_digest_good(input logic [127:0] sums, input logic check_first,
+                                              input logic [31:0] check_in);
+    logic [31:0] carried;
+    carried = check_first ? 32'd0 : check_in;
+    return (sums[31:0] ^ sums[63:32] ^ sums[95:64] ^ sums[127:96]) == (CRC_HEADER_GOOD ^ carried);
   endfunction
 
   // Rotate by whole bytes, so that byte i of the result is byte i + amount

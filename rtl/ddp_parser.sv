@@ -81,6 +81,7 @@ module ddp_parser
 
   // Waiting pass
   logic         s1_valid;
+  logic         s1_beat_valid;
   pass_t        s1_pass;
   beat_info_t   s1_info;
   queue_state_t s1_state;
@@ -125,6 +126,13 @@ module ddp_parser
   logic         locate_writes_state;
   logic         locate_writes_context;
   logic [3:0]   state_match;
+  logic [3:0]   match_copy [10];
+  logic [3:0]   source_split;
+  logic [3:0]   source_needs_check;
+  logic         fast_split;
+  logic         fast_needs_check;
+  queue_state_t source_state [4];
+  logic [17:0]  source_high_less [4];
   logic [17:0]  count_high_less;
   logic         count_high_zero;
   logic [5:1]   context_match;
@@ -134,6 +142,7 @@ module ddp_parser
 
   // Stage 2, rotate
   logic         s2_valid;
+  logic         s2_beat_valid;
   pass_tag_t    s2_tag;
   logic [255:0] s2_data;
   pass_t        s2_pass;
@@ -143,6 +152,8 @@ module ddp_parser
   beat_info_t   s2_info;
   queue_state_t s2_state_in;
   locate_t      s2_locate;
+  logic [63:0]  s2_fine_select;
+  logic [63:0]  s2_coarse_select;
   context_t     s2_context;
   logic [1:0]   s2_inherit;
   logic         s2_pushed_before;
@@ -155,6 +166,7 @@ module ddp_parser
   logic         s2_writes_context;
   logic         s2_state_match;
   logic         s2_context_match;
+  logic         s2_length_match;
   queue_state_t s2_forward_state;
   queue_state_t s2_forward_use;
   context_t     context_use;
@@ -163,6 +175,7 @@ module ddp_parser
 
   // Stage 3, check
   logic         s3_valid;
+  logic         s3_beat_valid;
   pass_t        s3_pass;
   candidate_t   s3_candidate;
   beat_info_t   s3_info;
@@ -178,6 +191,10 @@ module ddp_parser
   logic [31:0]  s3_crc_in_next;
   logic [31:0]  s3_check_in;
   logic         digest_match;
+  logic [127:0] s3_digest_sums;
+  logic [127:0] s3_state_sums;
+  logic         outcome_digest_match;
+  logic         state_digest_match;
   check_t       check_pass;
   check_t       check_fail;
   check_t       check;
@@ -192,7 +209,11 @@ module ddp_parser
   logic         s4_valid;
   logic [4:0]   s4_queue;
   check_t       s4_check;
-  logic [255:0] s4_turned;
+  logic [255:0] digest_turned;
+  logic [255:0] digest_current;
+  logic [255:0] digest_next;
+  logic [255:0] s4_current;
+  logic [255:0] s4_next;
   logic         s4_writes_state;
   logic         s4_writes_context;
   logic         s4_pushed_before;
@@ -208,12 +229,12 @@ module ddp_parser
   logic         s5_writes_state;
   logic         s5_writes_context;
   context_t     s5_context;
-  logic         s5_crc_from_data;
   logic [31:0]  s5_crc_in;
-  logic         s5_from_s6;
-  logic         s5_from_s7;
+  logic [3:0]   s5_take_plain;
+  logic [3:0]   s5_take_wrapped;
+  logic [2:0]   s5_take_raw;
+  logic         s5_take_held;
   logic         s5_digest_valid;
-  logic         s5_digest_new;
   logic         s5_digest_final;
   logic         s5_wrap;
   logic [4:0]   s5_window_end;
@@ -221,8 +242,10 @@ module ddp_parser
   logic [31:0]  s5_sum_wrapped;
   logic [15:0]  s5_event_cid;
   logic [31:0]  s5_event_datao;
-  logic [31:0]  partial_raw;
-  logic [31:0]  partial_in;
+  logic [2:0]   partial_select_next;
+  logic [3:0]   combine_select_next;
+  logic [3:0]   s5_partial_select;
+  logic [31:0]  partial_next;
   logic [31:0]  partial_out;
 
   // Stage 6, context write, and the copy of the last write
@@ -343,9 +366,11 @@ module ddp_parser
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
+      s1_valid      <= 1'b0;
+      s1_beat_valid <= 1'b0;
     end else if (head_take) begin
-      s1_valid <= head_valid;
+      s1_valid      <= head_valid;
+      s1_beat_valid <= head_valid && (head.kind == KIND_BEAT);
     end
   end
 
@@ -417,21 +442,39 @@ module ddp_parser
 
   // Select with a one-hot code and gates, and bring the high count bits
   // already decremented and tested for zero, so that the region walk of the
-  // locate stage needs no carry chain after the select
-  assign locate_state = (s2_forward_use & {$bits(queue_state_t){state_match[0]}})
-                      | (s3_rotated.state_forward & {$bits(queue_state_t){state_match[1]}})
-                      | (s4_check.state & {$bits(queue_state_t){state_match[2]}})
-                      | (older_state & {$bits(queue_state_t){state_match[3]}});
+  // locate stage needs no carry chain after the select. Every group of about
+  // eight select gates has its own copy of the match flops, because a single
+  // copy needs a wide buffer tree ahead of the locate logic.
+  assign source_state[0] = s2_forward_use;
+  assign source_state[1] = s3_rotated.state_forward;
+  assign source_state[2] = s4_check.state;
+  assign source_state[3] = older_state;
 
-  assign count_high_less = ((s2_forward_state.count[23:6] - 18'd1) & {18{state_match[0]}})
-                         | ((s3_rotated.state_forward.count[23:6] - 18'd1) & {18{state_match[1]}})
-                         | ((s4_check.state.count[23:6] - 18'd1) & {18{state_match[2]}})
-                         | ((older_state.count[23:6] - 18'd1) & {18{state_match[3]}});
+  for (genvar source = 0; source < 4; source++) begin : g_source
+    assign source_high_less[source] = source_state[source].count[23:6] - 18'd1;
+  end
 
-  assign count_high_zero = ((s2_forward_state.count[23:6] == '0) && state_match[0])
-                         || ((s3_rotated.state_forward.count[23:6] == '0) && state_match[1])
-                         || ((s4_check.state.count[23:6] == '0) && state_match[2])
-                         || ((older_state.count[23:6] == '0) && state_match[3]);
+  always_comb begin
+    locate_state = '0;
+    for (int bit_index = 0; bit_index < $bits(queue_state_t); bit_index++) begin
+      for (int source = 0; source < 4; source++) begin
+        locate_state[bit_index] = locate_state[bit_index]
+                                | (source_state[source][bit_index] & match_copy[bit_index / 8][source]);
+      end
+    end
+  end
+
+  always_comb begin
+    count_high_less = '0;
+    count_high_zero = 1'b0;
+    for (int source = 0; source < 4; source++) begin
+      for (int bit_index = 0; bit_index < 18; bit_index++) begin
+        count_high_less[bit_index] = count_high_less[bit_index]
+                                   | (source_high_less[source][bit_index] & match_copy[6 + bit_index / 9][source]);
+      end
+      count_high_zero = count_high_zero || ((source_state[source].count[23:6] == '0) && match_copy[8][source]);
+    end
+  end
 
   // Compare the sequence number of the waiting pass with the one that each
   // later stage will forward to it, a cycle ahead; only a register-file read
@@ -500,6 +543,38 @@ module ddp_parser
     .result       (locate)
   );
 
+  // Work out the split and check flags on the state of every source at once
+  // and pick them by the match last, because the take decision waits on
+  // them. Synthesis keeps only the logic of these two flags in the copies.
+  for (genvar source = 0; source < 4; source++) begin : g_fast
+    candidate_t candidate;
+    locate_t    result;
+
+    assign candidate = locate_candidates[{source_state[source].header_digest, source_state[source].data_digest}];
+
+    ddp_parser_locate u_locate (
+      .pass         (locate_tag),
+      .start_lane   (locate_lane),
+      .span         (locate_span),
+      .first_pass   (locate_first),
+      .first_bytes  (locate_tag.bytes),
+      .candidate    (candidate),
+      .info         (locate_info),
+      .state        (source_state[source]),
+      .high_less    (source_high_less[source]),
+      .high_zero    (source_state[source].count[23:6] == '0),
+      .seq_differs  (seq_differs),
+      .count_merged (source != 0),
+      .result       (result)
+    );
+
+    assign source_split[source]       = result.split;
+    assign source_needs_check[source] = result.needs_check;
+  end
+
+  assign fast_split       = |(source_split & match_copy[9]);
+  assign fast_needs_check = |(source_needs_check & match_copy[9]);
+
   // Pick the next locate input. A remainder of an older beat goes first, once
   // its parent has been checked. A pass waits while an older pass of its
   // queue may still complete a header or leave a remainder; a header check
@@ -508,17 +583,17 @@ module ddp_parser
   // Every case that can leave a remainder is covered by registered flags, so
   // the rotate stage is not waited for.
   assign select_s4     = s3_valid && s3_rotated.remainder;
-  assign select_s2     = locate_valid && locate.split && !select_s4;
+  assign select_s2     = locate_valid && fast_split && !select_s4;
   assign s1_next_valid = head_take ? head_valid : s1_valid;
   assign s1_next_queue = s1_from_head ? head_queue : s1_pass.queue_id;
   assign next_is_beat  = (s1_from_head ? head.kind : s1_pass.kind) == KIND_BEAT;
-  assign rotate_blocks = s2_valid && ((s2_locate.needs_check && !(s2_locate.speculate && !s2_squash && next_is_beat))
+  assign rotate_blocks = s2_valid && ((s2_locate.needs_check && !(rotated.speculate && next_is_beat))
                                       || s2_split_pending);
 
   // The locate results join the take decision last
   assign early_block  = select_s4 || (rotate_blocks && (s2_pass.queue_id == s1_next_queue));
   assign locate_block = locate_valid
-                      && (locate.split || (locate.needs_check && (locate_tag.queue_id == s1_next_queue)));
+                      && (fast_split || (fast_needs_check && (locate_tag.queue_id == s1_next_queue)));
   assign select_s1    = s1_next_valid && !early_block && !locate_block;
   assign take_next    = !s1_next_valid || (!early_block && !locate_block);
 
@@ -582,9 +657,11 @@ module ddp_parser
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_match   <= '0;
+      match_copy    <= '{default: '0};
       context_match <= '0;
     end else begin
       state_match   <= state_match_next;
+      match_copy    <= '{default: state_match_next};
       context_match <= context_match_next;
     end
   end
@@ -612,6 +689,8 @@ module ddp_parser
     s2_info          <= locate_info;
     s2_state_in      <= locate_state;
     s2_locate        <= locate;
+    s2_fine_select   <= {16{4'(1) << locate.header_position[1:0]}};
+    s2_coarse_select <= {8{8'(1) << locate.header_position[4:2]}};
     s2_context       <= context_capture;
     s2_inherit       <= locate_inherit;
     s2_pushed_before <= locate_pushed_before;
@@ -620,6 +699,7 @@ module ddp_parser
     s2_split_served  <= locate.split && select_s2;
     s2_state_match   <= s2_valid && s2_writes_state && (s2_pass.queue_id == locate_tag.queue_id);
     s2_context_match <= s2_valid && s2_writes_context && (s2_pass.queue_id == locate_tag.queue_id);
+    s2_length_match  <= s2_valid && s2_writes_context && (s2_pass.queue_id == locate_tag.queue_id);
   end
 
   // Mark a beat that went ahead of a header of its queue that has just failed
@@ -654,18 +734,26 @@ module ddp_parser
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_valid <= 1'b0;
+      s2_valid      <= 1'b0;
+      s2_beat_valid <= 1'b0;
     end else begin
-      s2_valid <= locate_valid;
+      s2_valid      <= locate_valid;
+      s2_beat_valid <= locate_valid && (locate_tag.kind == KIND_BEAT);
     end
   end
 
   assign s2_writes_state   = s2_locate.live || (s2_pass.kind != KIND_BEAT);
   assign s2_writes_context = s2_locate.live || (s2_pass.kind == KIND_SETUP);
 
-  // The pass just ahead in the same queue has merged its header bytes by now
-  assign context_use = s2_context_match ? s3_rotated.saved_context : s2_context;
-  assign state_use   = s2_state_match ? s3_rotated.state_open : s2_state_in;
+  // The pass just ahead in the same queue has merged its header bytes by now.
+  // The stored length field has a copy of the match to itself, because the
+  // region decisions wait on it.
+  always_comb begin
+    context_use     = s2_context_match ? s3_rotated.saved_context : s2_context;
+    context_use.aux = s2_length_match ? s3_rotated.saved_context.aux : s2_context.aux;
+  end
+
+  assign state_use = s2_state_match ? s3_rotated.state_open : s2_state_in;
 
   ddp_parser_rotate u_rotate (
     .pass          (s2_pass),
@@ -674,6 +762,8 @@ module ddp_parser
     .state_in      (state_use),
     .window_in     (s2_state_in.window),
     .locate        (s2_locate),
+    .fine_select   (s2_fine_select),
+    .coarse_select (s2_coarse_select),
     .context_in    (context_use),
     .split_pending (s2_split_pending),
     .split_served  (s2_split_served),
@@ -688,6 +778,8 @@ module ddp_parser
     s3_candidate      <= s2_candidate;
     s3_info           <= s2_info;
     s3_rotated        <= rotated;
+    s3_digest_sums    <= rotated.digest_partial;
+    s3_state_sums     <= rotated.digest_partial;
     s3_inherit        <= s2_inherit;
     s3_pushed_before  <= s2_pushed_before;
     s3_extras         <= s2_extras;
@@ -724,11 +816,19 @@ module ddp_parser
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s3_valid <= 1'b0;
+      s3_valid      <= 1'b0;
+      s3_beat_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
+      s3_valid      <= s2_valid;
+      s3_beat_valid <= s2_valid && (s2_pass.kind == KIND_BEAT);
     end
   end
+
+  // Compare the header digest twice more, from copies of its sums, for the
+  // descriptor and credit outcome and for the parse state. One compare
+  // cannot drive the selects of every result without a buffer tree.
+  assign outcome_digest_match = header_digest_good(s3_digest_sums, s3_rotated.check_first, s3_check_in);
+  assign state_digest_match   = header_digest_good(s3_state_sums, s3_rotated.check_first, s3_check_in);
 
   // Check the header digest
   ddp_parser_check u_check (
@@ -777,7 +877,7 @@ module ddp_parser
     end
   end
 
-  assign outcome = digest_match ? g_outcome[1].result : g_outcome[0].result;
+  assign outcome = outcome_digest_match ? g_outcome[1].result : g_outcome[0].result;
 
   // Credit changes reach the counter one cycle after the push, to keep the
   // check stage off the rx_ready path. Spare descriptor entries cover the cycle.
@@ -827,17 +927,38 @@ module ddp_parser
     end
   end
 
-  // Send accepted candidates to the request queue
-  assign request_push  = outcome.request;
-  assign request_queue = s3_pass.queue_id;
-  assign request_seq   = check.request_seq;
+  // Send accepted candidates to the request queue a cycle later, from
+  // registers beside the check. The queue counts the held one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_push <= 1'b0;
+    end else begin
+      request_push <= outcome.request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_queue <= s3_pass.queue_id;
+    request_seq   <= check.request_seq;
+  end
 
   // Stage 4. The data digest range is turned to its window lanes here, in
-  // parallel with the header check. The beat itself stays in ig_data.
+  // parallel with the header check, and split where the window ends. The
+  // split masks do not depend on the header digest, so they are taken from
+  // the passing result. The beat itself stays in ig_data.
+  assign digest_turned = rotate_bytes(s3_pass.data, s3_rotated.digest_shift);
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_digest_split
+    assign digest_current[8*lane +: 8] = check_pass.digest_current[lane] ? digest_turned[8*lane +: 8] : 8'h00;
+    assign digest_next[8*lane +: 8]    = check_pass.digest_next[lane] ? digest_turned[8*lane +: 8] : 8'h00;
+  end
+
   always_ff @(posedge clk) begin
     s4_queue          <= s3_pass.queue_id;
     s4_check          <= check;
-    s4_turned         <= rotate_bytes(s3_pass.data, s3_rotated.digest_shift);
+    s4_check.state    <= state_digest_match ? check_pass.state : check_fail.state;
+    s4_current        <= digest_current;
+    s4_next           <= digest_next;
     s4_writes_state   <= s3_writes_state;
     s4_writes_context <= s3_writes_context;
     s4_pushed_before  <= check_pushed_before;
@@ -889,31 +1010,42 @@ module ddp_parser
 
   // Reduce the data digest range to window sums, then combine them
   ddp_crc32c u_data_digest (
-    .turned       (s4_turned),
-    .current_mask (s4_check.digest_current),
-    .next_mask    (s4_check.digest_next),
-    .sum_current  (sum_current),
-    .sum_wrapped  (sum_wrapped),
-    .partial_in   (partial_in),
-    .sums_current (s5_sum_current),
-    .sums_wrapped (s5_sum_wrapped),
-    .combine_wrap (s5_wrap),
-    .partial_out  (partial_out),
-    .final_value  (s6_partial),
-    .final_window (s6_window_end),
-    .final_good   (final_good)
+    .current_bytes  (s4_current),
+    .next_bytes     (s4_next),
+    .sum_current    (sum_current),
+    .sum_wrapped    (sum_wrapped),
+    .partial_from   ({s5_crc_in, s7_context.crc, s6_context.crc}),
+    .partial_held   (s5_context.crc),
+    .combine_select (s5_partial_select),
+    .combine_wrap   (s5_wrap),
+    .take_plain     (s5_take_plain),
+    .take_wrapped   (s5_take_wrapped),
+    .take_raw       (s5_take_raw),
+    .take_held      (s5_take_held),
+    .sums_current   (s5_sum_current),
+    .sums_wrapped   (s5_sum_wrapped),
+    .partial_out    (partial_out),
+    .partial_next   (partial_next),
+    .final_value    (s6_partial),
+    .final_window   (s6_window_end),
+    .final_good     (final_good)
   );
 
-  // Stage 5
+  // Stage 5. The source of the partial digest is also kept one-hot for the
+  // window combine, with the start value as a fourth source for a new
+  // digest, and joined with the outcome of the pass for the context value.
+  assign partial_select_next[0] = s5_valid && s5_writes_context && (s5_queue == s4_queue);
+  assign partial_select_next[1] = s6_valid && s6_writes_context && (s6_queue == s4_queue) && !partial_select_next[0];
+  assign partial_select_next[2] = partial_select_next[1:0] == 2'b00;
+  assign combine_select_next    = s4_check.digest_new ? 4'b1000 : {1'b0, partial_select_next};
+
   always_ff @(posedge clk) begin
     s5_queue          <= s4_queue;
     s5_state          <= s4_check.state;
     s5_writes_state   <= s4_writes_state;
     s5_writes_context <= s4_writes_context;
     s5_context        <= s4_check.saved_context;
-    s5_crc_from_data  <= s4_check.crc_from_data;
     s5_digest_valid   <= s4_check.digest_valid;
-    s5_digest_new     <= s4_check.digest_new;
     s5_digest_final   <= s4_check.digest_final;
     s5_wrap           <= s4_check.digest_wrap;
     s5_window_end     <= s4_check.digest_end;
@@ -921,8 +1053,11 @@ module ddp_parser
     s5_sum_wrapped    <= sum_wrapped;
     s5_event_cid      <= s4_check.event_cid;
     s5_event_datao    <= s4_check.event_datao;
-    s5_from_s6        <= s5_valid && s5_writes_context && (s5_queue == s4_queue);
-    s5_from_s7        <= s6_valid && s6_writes_context && (s6_queue == s4_queue);
+    s5_partial_select <= combine_select_next;
+    s5_take_plain     <= combine_select_next & {4{s4_check.crc_from_data && s4_check.digest_valid && !s4_check.digest_wrap}};
+    s5_take_wrapped   <= combine_select_next & {4{s4_check.crc_from_data && s4_check.digest_valid && s4_check.digest_wrap}};
+    s5_take_raw       <= partial_select_next & {3{s4_check.crc_from_data && !s4_check.digest_valid}};
+    s5_take_held      <= !s4_check.crc_from_data;
     if (s6_valid && s6_writes_context && (s6_queue == s4_queue)) begin
       s5_crc_in <= s6_context.crc;
     end else if (s7_valid && (s7_queue == s4_queue)) begin
@@ -940,27 +1075,12 @@ module ddp_parser
     end
   end
 
-  // Combine with the newest partial digest of the queue
-  always_comb begin
-    if (s5_from_s6) begin
-      partial_raw = s6_context.crc;
-    end else if (s5_from_s7) begin
-      partial_raw = s7_context.crc;
-    end else begin
-      partial_raw = s5_crc_in;
-    end
-  end
-
-  assign partial_in = s5_digest_new ? CRC_DATA_START : partial_raw;
-
   // Stage 6
   always_ff @(posedge clk) begin
     s6_queue          <= s5_queue;
     s6_writes_context <= s5_writes_context;
     s6_context        <= s5_context;
-    if (s5_crc_from_data) begin
-      s6_context.crc <= s5_digest_valid ? partial_out : partial_raw;
-    end
+    s6_context.crc    <= partial_next;
     s6_final       <= s5_digest_valid && s5_digest_final;
     s6_partial     <= partial_out;
     s6_window_end  <= s5_window_end;
@@ -1003,7 +1123,9 @@ module ddp_parser
     ev_ig_data <= {s6_event_datao, 7'd0, s6_event_cid, s6_queue, 4'd3};
   end
 
-  assign ahead_valid = {s3_valid && stage3_beat, s2_valid && (s2_pass.kind == KIND_BEAT), s1_valid && (s1_pass.kind == KIND_BEAT)};
+  // The beat flags have registers of their own, as placement decodes them
+  // at the far side of the block
+  assign ahead_valid = {s3_beat_valid, s2_beat_valid, s1_beat_valid};
   assign ahead_queue = {s3_pass.queue_id, s2_pass.queue_id, s1_pass.queue_id};
 
 endmodule

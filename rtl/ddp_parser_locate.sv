@@ -71,7 +71,6 @@ module ddp_parser_locate
   logic [4:0]   count_low;
   logic [6:0]   end_c2h;
   logic         complete;
-  logic         speculate;
 
   queue_state_t state_region;
   queue_state_t state_header;
@@ -107,7 +106,7 @@ module ddp_parser_locate
 
   for (genvar index = 0; index < 9; index++) begin : g_fits
     assign limit[index] = {1'b0, region_bytes} - FOLLOW[8*index +: 8];
-    assign fits[index]  = !limit[index][7] && ({1'b0, state.count[5:0]} <= limit[index][6:0]);
+    assign fits[index]  = !limit[index][7] && at_most({1'b0, state.count[5:0]}, limit[index][6:0]);
   end
 
   assign fits_distance = digest_ahead ? fits[2] : fits[0];
@@ -165,7 +164,7 @@ module ddp_parser_locate
   assign header_in  = hunting ? (hunt_live && candidate.any)
                               : (live && ((state.phase == PHASE_HEADER) || header_new));
 
-  assign avail_new          = region_bytes - distance;
+  assign avail_new          = 7'(subtract_fast({1'b0, region_bytes}, {1'b0, distance}));
   assign reached_continuing = {2'b00, state.header_bytes} + span;
   assign total_known        = state.c2h ? total_c2h : 7'd8;
   assign type_lane          = info.type_lane;
@@ -273,12 +272,8 @@ module ddp_parser_locate
 
   // Where the header ends
   assign end_c2h  = header_lane + total_c2h - {2'b00, header_done};
-  assign complete = header_in && (header_c2h ? (header_reached >= total_c2h) : (header_reached >= 7'd8));
+  assign complete = header_in && (header_c2h ? at_most(total_c2h, header_reached) : (header_reached >= 7'd8));
 
-  // A C2HData header that ends at the end of its pass, or whose PDU runs past
-  // the beat, leaves no remainder. The next pass of the queue may then go
-  // ahead on the state that the header will have if it passes.
-  assign speculate = complete && header_c2h && !hunting && !gap && ((header_reached == total_c2h) || long_header);
 
   always_comb begin
     result.live            = live;
@@ -290,7 +285,8 @@ module ddp_parser_locate
     result.split           = split;
     result.needs_check     = (pass.kind == KIND_CONFIRM)
                            || (live && ((header_in && may_complete) || (first_pass && candidate.any)));
-    result.speculate       = speculate;
+    result.reached_exact   = header_reached == total_c2h;
+    result.long_header     = long_header;
     result.sync_header     = sync_header;
     result.header_in       = header_in;
     result.header_c2h      = header_c2h;
@@ -302,8 +298,8 @@ module ddp_parser_locate
     result.complete        = complete;
     result.end_c2h         = end_c2h;
     result.end_other       = header_lane + 7'd8 - {2'b00, header_done};
-    result.rest_c2h        = header_reached - total_c2h;
-    result.tail_limit      = header_reached - total_c2h - (state.data_digest ? 7'd4 : 7'd0);
+    result.rest_c2h        = 7'(subtract_fast({1'b0, header_reached}, {1'b0, total_c2h}));
+    result.tail_limit      = 7'(subtract_fast({1'b0, header_reached}, {1'b0, total_c2h + (state.data_digest ? 7'd4 : 7'd0)}));
     result.skip_limit      = header_reached;
     result.data_end        = data_ends ? state.count[5:0] : region_bytes[5:0];
     result.pdu_end         = data_ends;

@@ -9,6 +9,8 @@ module ddp_parser_rotate
   input  queue_state_t state_in,
   input  logic [4:0]   window_in,
   input  locate_t      locate,
+  input  logic [63:0]  fine_select,
+  input  logic [63:0]  coarse_select,
   input  context_t     context_in,
   input  logic         split_pending,
   input  logic         split_served,
@@ -21,6 +23,7 @@ module ddp_parser_rotate
   logic         data_digest;
   logic [255:0] beat;
   logic [31:0]  header_select;
+  logic [255:0] fine;
   logic [255:0] turned;
   logic [7:0]   header_byte [28];
   logic [7:0]   length_byte [6];
@@ -59,8 +62,10 @@ module ddp_parser_rotate
   logic         late_split;
   logic [4:0]   late_lane;
   logic [5:0]   tail_low;
+  logic [8:0]   tail_left;
   logic [5:0]   post_count;
   logic         gap;
+  logic         speculate;
 
   logic         beat_ok;
   logic         header_pass;
@@ -75,7 +80,7 @@ module ddp_parser_rotate
   logic         gap_abort;
   logic [191:0] digest_bytes;
   logic [31:0]  digest_received;
-  logic [95:0]  digest_partial;
+  logic [127:0] digest_partial;
 
   queue_state_t state_open;
   queue_state_t state_base;
@@ -85,6 +90,14 @@ module ddp_parser_rotate
   assign header_digest = state_in.header_digest;
   assign data_digest   = state_in.data_digest;
 
+  // A C2HData header that ends at the end of its pass, or whose PDU runs past
+  // the beat, leaves no remainder. The next pass of the queue may then go
+  // ahead on the state that the header will have if it passes. The terms are
+  // joined here rather than in the locate stage, to keep them off its longest
+  // path.
+  assign speculate = locate.complete && locate.header_c2h && (locate.sync_header != SYNC_HUNT) && !locate.gap
+                   && (locate.reached_exact || locate.long_header) && !squash;
+
   // A pass that went ahead of a header which then failed is handled as after
   // a gap, except that it neither aborts a PDU nor counts as a gap
   assign gap = locate.gap || squash;
@@ -92,7 +105,28 @@ module ddp_parser_rotate
   // Rotate the beat so that header byte p sits at window byte p
   assign beat          = pass.data;
   assign header_select = locate.header_select;
-  assign turned        = rotate_bytes(beat, locate.header_position);
+
+  // Rotate in two one-hot steps, by the low two bits of the header position
+  // and then by the high three, so that each step is one AND-OR level rather
+  // than a mux per bit. Every 16 bits of the first step and every 32 bits of
+  // the second take their selects from their own copy, to spare the selects
+  // a buffer tree.
+  always_comb begin
+    for (int bit_index = 0; bit_index < 256; bit_index++) begin
+      fine[bit_index] = 1'b0;
+      for (int step = 0; step < 4; step++) begin
+        fine[bit_index] = fine[bit_index]
+                        | (beat[(bit_index + 8 * step) % 256] & fine_select[4 * (bit_index / 16) + step]);
+      end
+    end
+    for (int bit_index = 0; bit_index < 256; bit_index++) begin
+      turned[bit_index] = 1'b0;
+      for (int step = 0; step < 8; step++) begin
+        turned[bit_index] = turned[bit_index]
+                          | (fine[(bit_index + 32 * step) % 256] & coarse_select[8 * (bit_index / 32) + step]);
+      end
+    end
+  end
 
   // Pick the lane result for header byte p
   function automatic logic pick(input logic [31:0] lanes, input logic [31:0] start, input int position);
@@ -200,12 +234,12 @@ module ddp_parser_rotate
   assign datal_small = datal[23:6] == '0;
   assign plen_small  = plen[23:7] == '0;
   assign tail_room   = locate.rest_c2h >= (data_digest ? 7'd4 : 7'd0);
-  assign data_ends   = datal_small && ({1'b0, datal[5:0]} <= locate.rest_c2h);
-  assign tail_ends   = tail_room && datal_small && ({1'b0, datal[5:0]} <= locate.tail_limit);
-  assign skip_ends   = plen_small && (plen[6:0] <= locate.skip_limit);
+  assign data_ends   = datal_small && at_most({1'b0, datal[5:0]}, locate.rest_c2h);
+  assign tail_ends   = tail_room && datal_small && at_most({1'b0, datal[5:0]}, locate.tail_limit);
+  assign skip_ends   = plen_small && at_most(plen[6:0], locate.skip_limit);
 
-  assign late_split = complete && (c2h ? (tail_room && datal_small && ({1'b0, datal[5:0]} < locate.tail_limit))
-                                       : (plen_small && (plen[6:0] < locate.skip_limit)));
+  assign late_split = complete && (c2h ? (tail_room && datal_small && less_than({1'b0, datal[5:0]}, locate.tail_limit))
+                                       : (plen_small && less_than(plen[6:0], locate.skip_limit)));
   assign late_lane  = c2h ? (header_end + datal[4:0] + (data_digest ? 5'd4 : 5'd0))
                           : (header_end + plen[4:0] - 5'd8);
 
@@ -213,10 +247,14 @@ module ddp_parser_rotate
   // low subtract and picked by its borrow, to keep a carry chain off the
   // forwarded state.
   function automatic logic [23:0] less_small(input logic [23:0] value, input logic [5:0] amount);
-    logic [6:0] low;
-    low = {1'b0, value[5:0]} - {1'b0, amount};
-    return {low[6] ? (value[23:6] - 18'd1) : value[23:6], low[5:0]};
+    logic [8:0] low;
+    low = subtract_fast({2'b00, value[5:0]}, {2'b00, amount});
+    return {low[8] ? minus_one(value[23:6]) : value[23:6], low[5:0]};
   endfunction
+
+  // Digest bytes left after the pass, sign-extended as the full-width
+  // subtract gives them
+  assign tail_left = subtract_fast({2'b00, tail_low}, {1'b0, rest});
 
   // State after a completed header that passes its checks
   assign tail_low   = datal[5:0] + (data_digest ? 6'd4 : 6'd0);
@@ -231,7 +269,7 @@ module ddp_parser_rotate
         state_post.count = less_small(datal, rest[5:0]);
       end else if (!tail_ends) begin
         state_post.phase = PHASE_DIGEST;
-        state_post.count = {18'd0, tail_low} - {17'd0, rest};
+        state_post.count = {{16{tail_left[8]}}, tail_left[7:0]};
       end else begin
         state_post.phase = PHASE_HEADER;
         state_post.count = '0;
@@ -325,7 +363,7 @@ module ddp_parser_rotate
     assign digest_received[8*(position-24) +: 8] = present[position] ? header_byte[position] : 8'h00;
   end
 
-  // Reduce the header bytes to three partial digests here, so that the
+  // Reduce the header bytes to four partial digests here, so that the
   // check stage only adds them before its compare
   ddp_crc32c_header u_header_digest (
     .header_bytes    (digest_bytes),
@@ -344,8 +382,8 @@ module ddp_parser_rotate
     result.state_open        = state_open;
     result.state_base        = state_base;
     result.state_post        = state_post;
-    result.state_forward     = (locate.speculate && !squash) ? state_post : state_open;
-    result.speculate         = locate.speculate && !squash;
+    result.state_forward     = speculate ? state_post : state_open;
+    result.speculate         = speculate;
     result.saved_context     = context_out;
     result.header_pass       = header_pass;
     result.complete          = complete;
