@@ -214,12 +214,14 @@ module ddp_ring_stop (
   // ring_in_valid itself, so that input also steers the output valid.
   assign response_start = response_pending & !response_sending & !forward & (!ring_in_valid | own_header);
 
-  // Send the data word even when a ring reset arrives behind its header, so that no header leaves alone
+  // Keep the output quiet from the first edge of a ring reset, even behind a
+  // response header that has left. At power-up response_sending is random at
+  // that edge, so it cannot decide whether a data word is owed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_pending <= 1'b0;
       response_sending <= 1'b0;
-      ring_out_valid <= response_sending;
+      ring_out_valid <= 1'b0;
     end else begin
       response_pending <= (response_pending & !response_sending) | response_load;
       response_sending <= response_start;

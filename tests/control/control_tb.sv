@@ -311,9 +311,13 @@ module control_tb;
   end
 
   always @(posedge ring_clk) begin
-    // Start checking after two reset edges, since the node may finish a response at the first
+    // Start checking once the node has seen its reset, which in a four-state simulator takes two edges
     if (ring_reset_edges >= 2) begin
       ring_reset_seen = 1'b1;
+    end
+    // Keep ring_out_valid low after every edge at which the node sees its reset, the first included
+    if (ring_reset_active) begin
+      check(ring_out_valid === 1'b0, $sformatf("ring_out_valid is %b after a ring reset edge", ring_out_valid));
     end
     // Note the first edge of each ring reset that the node sees
     if (!dut.ring_reset_n) begin
@@ -971,14 +975,17 @@ module control_tb;
     repeat (2) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (40) @(posedge ring_clk);
-    // Lose the access, or finish a response whose header left before the node saw the reset
-    if (generated.size() == 2) begin
+    // Lose the access, or cut it after words that left before the node saw the reset
+    if (generated.size() > 0) begin
       logic [63:0] first;
+      logic [63:0] last;
       first = generated[0];
-      $display("  the response header had left before the reset, and its data word followed");
-      check(int'(first[63:32]) <= ring_reset_cycle, "a response started after the ring reset");
+      last = generated[generated.size() - 1];
+      $display("  %0d response words had left before the reset", generated.size());
+      check(first[31:26] == {NODE, RING_RESPONSE}, $sformatf("word %h sent for an access lost to the ring reset", first[31:0]));
+      check(int'(last[63:32]) <= ring_reset_cycle, "a response word sent after the node saw the ring reset");
     end
-    check(generated.size() == 0 || generated.size() == 2, $sformatf("%0d words sent for an access lost to the ring reset", generated.size()));
+    check(generated.size() <= 2, $sformatf("%0d words sent for an access lost to the ring reset", generated.size()));
     generated.delete();
     expected_forward.delete();
     forward_check = 1'b1;
@@ -994,8 +1001,7 @@ module control_tb;
 
   task automatic test_ring_reset_after_header();
     logic [63:0] header;
-    logic [63:0] data;
-    $display("test ring reset behind a response header: the data word still follows");
+    $display("test ring reset behind a response header: the header leaves alone");
     forward_check = 1'b0;
     generated.delete();
     ring_queue.push_back({NODE, RING_READ, 2'd0, 12'd0, 12'h000});
@@ -1009,12 +1015,11 @@ module control_tb;
     repeat (2) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (10) @(posedge ring_clk);
-    check(generated.size() == 2, $sformatf("%0d words of a response cut by a ring reset", generated.size()));
-    if (generated.size() == 2) begin
+    check(generated.size() == 1, $sformatf("%0d words of a response cut by a ring reset", generated.size()));
+    if (generated.size() == 1) begin
       header = generated[0];
-      data = generated[1];
-      check(data[63:32] == header[63:32] + 1 && data[31:0] == 32'h0DD7_0001,
-            $sformatf("data word %h at ring cycle %0d behind the header at %0d", data[31:0], data[63:32], header[63:32]));
+      check(header[31:26] == {NODE, RING_RESPONSE} && int'(header[63:32]) <= ring_reset_cycle,
+            $sformatf("word %h at ring cycle %0d, with the reset seen at %0d", header[31:0], header[63:32], ring_reset_cycle));
     end
     generated.delete();
     expected_forward.delete();
