@@ -66,6 +66,10 @@ module ddp_cmd_lookup (
   logic        head_read_issue;
   logic        stage_fresh;
   logic        stage_have;
+  logic        fresh_stage;
+  logic        fresh_head;
+  logic        have_held;
+  logic        head_moved;
   logic [38:0] stage_word_held;
   logic        stage_snoop;
   logic        table_enable;
@@ -179,17 +183,29 @@ module ddp_cmd_lookup (
   assign stage_read = init_done && !write_valid && stage_valid && !stage_fresh && !stage_have;
   assign head_read_issue = init_done && !write_valid && !stage_read && head_read;
 
+  // Register head_move alone and join it to the other terms after the flops,
+  // because it arrives late from the walker through the SGE bank data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_fresh <= 1'b0;
-      stage_have <= 1'b0;
+      fresh_stage <= 1'b0;
+      fresh_head <= 1'b0;
+      have_held <= 1'b0;
     end else begin
-      stage_fresh <= stage_read || (head_read_issue && head_move);
-      stage_have <= !head_move && stage_valid && stage_ready;
+      fresh_stage <= stage_read;
+      fresh_head <= head_read_issue;
+      have_held <= stage_valid && stage_ready;
     end
   end
 
-  assign table_enable = !init_done || write_valid || stage_read || head_read_issue;
+  always_ff @(posedge clk) begin
+    head_moved <= head_move;
+  end
+
+  assign stage_fresh = fresh_stage || (fresh_head && head_moved);
+  assign stage_have = have_held && !head_moved;
+
+  // Enable the table with head_read itself, which head_read_issue only qualifies when no other term holds
+  assign table_enable = !init_done || write_valid || stage_read || head_read;
   assign table_write = !init_done || write_valid;
   assign table_write_data = init_done ? write_word : '0;
 
@@ -215,38 +231,40 @@ module ddp_cmd_lookup (
   );
 
   // Pick the newest word for T
+  logic [38:0] stored_word;
+  logic [3:0]  snoop_reason;
+  logic [3:0]  stored_reason;
+
   assign stage_snoop = write_valid && write_slot == stage_slot;
   assign stage_ready = stage_fresh || stage_have || stage_snoop;
-
-  always_comb begin
-    if (stage_snoop) begin
-      stage_word = write_word;
-    end else if (stage_fresh) begin
-      stage_word = table_read_data;
-    end else begin
-      stage_word = stage_word_held;
-    end
-  end
+  assign stored_word = stage_fresh ? table_read_data : stage_word_held;
+  assign stage_word = stage_snoop ? write_word : stored_word;
 
   always_ff @(posedge clk) begin
     stage_word_held <= stage_word;
   end
 
   // Check in the order of the reasons
-  always_comb begin
-    if (!cfg_place_enable) begin
-      stage_reason = 4'd7;
-    end else if (stage_cid[15:10] != '0) begin
-      stage_reason = 4'd5;
-    end else if (stage_word[27:4] == '0) begin
-      stage_reason = 4'd1;
-    end else if (stage_cid[9:6] != stage_word[3:0]) begin
-      stage_reason = 4'd2;
-    end else if (stage_end > {9'd0, stage_word[27:4]}) begin
-      stage_reason = 4'd3;
-    end else begin
-      stage_reason = 4'd0;
+  function automatic logic [3:0] reason_of(input logic place_enable, input logic [15:6] cid, input logic [32:0] pdu_end,
+                                           input logic [27:0] word);
+    if (!place_enable) begin
+      return 4'd7;
+    end else if (cid[15:10] != '0) begin
+      return 4'd5;
+    end else if (word[27:4] == '0) begin
+      return 4'd1;
+    end else if (cid[9:6] != word[3:0]) begin
+      return 4'd2;
+    end else if (pdu_end > {9'd0, word[27:4]}) begin
+      return 4'd3;
     end
-  end
+    return 4'd0;
+  endfunction
+
+  // Check the snooped word and the stored word apart and select after the checks,
+  // because the snoop compare arrives too late to steer the word into them
+  assign snoop_reason = reason_of(cfg_place_enable, stage_cid, stage_end, write_word[27:0]);
+  assign stored_reason = reason_of(cfg_place_enable, stage_cid, stage_end, stored_word[27:0]);
+  assign stage_reason = stage_snoop ? snoop_reason : stored_reason;
 
 endmodule

@@ -78,9 +78,12 @@ module ddp_tracker #(
   logic [ENTRIES-1:0] response_select;
   logic [ENTRIES-1:0] response_hit;
   logic               response_known;
-  logic [10:0]        response_slot;
-  logic [3:0]         response_generation;
-  logic [31:0]        response_addr;
+  logic [ENTRIES-1:0] event_select;
+  logic               event_known;
+  logic [1:0]         event_code;
+  logic [10:0]        event_slot;
+  logic [3:0]         event_generation;
+  logic [31:0]        event_addr;
   logic               event_clk;
 
   logic               check_active;
@@ -232,31 +235,53 @@ module ddp_tracker #(
 
   // An ID counts only after its address handshake, so a stray response is ignored
   always_comb begin
-    response_slot = '0;
-    response_generation = '0;
-    response_addr = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       response_select[i] = response_id == 7'(i);
-      response_slot = response_slot | (response_select[i] ? entry_slot[i] : 11'd0);
-      response_generation = response_generation | (response_select[i] ? entry_generation[i] : 4'd0);
-      response_addr = response_addr | (response_select[i] ? entry_addr[i] : 32'd0);
     end
     response_hit = {ENTRIES{response_valid}} & response_select & entry_valid & entry_sent;
   end
 
   assign response_known = |response_hit;
 
+  // Read the answered entry a cycle after the response, through the registered
+  // match, because the decoded ID spread over every entry's 47 bits does not
+  // fit in the response cycle. The freed entry is rewritten three cycles later
+  // at the earliest, so the read still finds its fields.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_known <= 1'b0;
+    end else begin
+      event_known <= response_known;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_select <= response_hit;
+    event_code <= response_code;
+  end
+
+  always_comb begin
+    event_slot = '0;
+    event_generation = '0;
+    event_addr = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      event_slot = event_slot | (event_select[i] ? entry_slot[i] : 11'd0);
+      event_generation = event_generation | (event_select[i] ? entry_generation[i] : 4'd0);
+      event_addr = event_addr | (event_select[i] ? entry_addr[i] : 32'd0);
+    end
+  end
+
   // Raise WRITE_ERROR
   ddp_clock_gate u_gate_event (
     .clk       (clk),
-    .enable    (response_known),
+    .enable    (event_known),
     .scan_en   (scan_en),
     .gated_clk (event_clk)
   );
 
   always_ff @(posedge event_clk) begin
-    ev_write_data <= {response_addr, 5'd0, response_code, 6'd0, response_generation, response_slot[5:0],
-                      response_slot[10:6], 4'd4};
+    ev_write_data <= {event_addr, 5'd0, event_code, 6'd0, event_generation, event_slot[5:0],
+                      event_slot[10:6], 4'd4};
   end
 
   always_ff @(posedge clk) begin
@@ -264,8 +289,8 @@ module ddp_tracker #(
       ev_write_valid <= 1'b0;
       cnt_write_error <= 1'b0;
     end else begin
-      ev_write_valid <= response_known & (response_code != 2'd0);
-      cnt_write_error <= response_known & (response_code != 2'd0);
+      ev_write_valid <= event_known & (event_code != 2'd0);
+      cnt_write_error <= event_known & (event_code != 2'd0);
     end
   end
 

@@ -42,8 +42,12 @@ module ddp_walker_idle (
   logic [27:0] command;
   logic [23:0] target;
   logic [10:0] index;
+  logic [10:0] entry_index;
   logic [23:0] held_start;
   logic [23:0] held_length;
+  logic [24:0] end_sum;
+  logic [24:0] end_carry;
+  logic        end_after;
   logic        reached;
   logic [10:0] link;
   logic        last;
@@ -55,8 +59,15 @@ module ddp_walker_idle (
   assign read_index = index;
   assign write_request = (state == WRITE);
   assign write_slot = slot;
-  assign write_word = {index, command};
-  assign reached = {1'b0, target} < {1'b0, held_start} + {1'b0, held_length} || last;
+  assign write_word = {entry_index, command};
+
+  // Compare the target with the entry's end as the carry out of start + length + ~target
+  assign end_sum = {1'b0, held_start} ^ {1'b0, held_length} ^ ~{1'b0, target};
+  assign end_carry = ({1'b0, held_start} & {1'b0, held_length})
+                     | ({1'b0, held_start} & ~{1'b0, target})
+                     | ({1'b0, held_length} & ~{1'b0, target});
+  assign end_after = 1'(({1'b0, end_sum} + {end_carry, 1'b0}) >> 25);
+  assign reached = end_after || last;
 
   // Step the walk
   always_ff @(posedge clk) begin
@@ -108,13 +119,18 @@ module ddp_walker_idle (
       target <= start_target;
       index <= start_index;
     end
+    if (state == READ && read_grant) begin
+      entry_index <= index;
+    end
     if (state == WAIT && arrive) begin
       held_start <= entry_start;
       held_length <= entry_length;
       link <= entry_link;
       last <= entry_last;
     end
-    if (state == CHECK && !reached) begin
+
+    // Step to the link whatever the compare gives, since the entry read is kept in entry_index
+    if (state == CHECK) begin
       index <= link;
     end
   end
