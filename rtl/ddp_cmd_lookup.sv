@@ -209,17 +209,23 @@ module ddp_cmd_lookup (
   assign table_write = !init_done || write_valid;
   assign table_write_data = init_done ? write_word : '0;
 
+  // Select head_slot in the last mux, because it comes late from the walker's input FIFO
+  logic        head_address;
+  logic [10:0] other_address;
+
+  assign head_address = init_done && !write_valid && !stage_read;
+
   always_comb begin
     if (!init_done) begin
-      table_address = init_slot;
+      other_address = init_slot;
     end else if (write_valid) begin
-      table_address = write_slot;
-    end else if (stage_read) begin
-      table_address = stage_slot;
+      other_address = write_slot;
     end else begin
-      table_address = head_slot;
+      other_address = stage_slot;
     end
   end
+
+  assign table_address = head_address ? head_slot : other_address;
 
   ddp_sram_cmd u_table (
     .clk        (clk),

@@ -147,6 +147,8 @@ module ddp_cmd_port (
   // Stage the decoded message
 
   logic [127:0] message;
+  logic [23:0]  entry_length;
+  logic         entry_first;
   logic [1:0]   reason;
   logic         is_queue_setup;
   logic         is_sge_write;
@@ -164,6 +166,8 @@ module ddp_cmd_port (
 
   always_ff @(posedge stage_clk) begin
     message <= head_message;
+    entry_length <= head_message[51:28];
+    entry_first <= head_message[15];
     reason <= head_reason;
     is_queue_setup <= (head_operation == OP_QUEUE_SETUP);
     is_sge_write <= (head_operation == OP_SGE_WRITE) & (head_reason == 2'd0);
@@ -199,7 +203,7 @@ module ddp_cmd_port (
       teardown_taken <= 1'b0;
     end else begin
       staged <= take | (staged & !issued & !answered);
-      teardown_taken <= !take & (teardown_taken | teardown_taken_now);
+      teardown_taken <= staged & is_teardown & (teardown_taken | teardown_taken_now);
 
       // Answer a rejected message at once and a teardown once its bursts are done
       if (take) begin
@@ -231,14 +235,25 @@ module ddp_cmd_port (
   logic [23:0] sge_length;
   logic [23:0] sge_start;
   logic [23:0] next_start;
-  logic [23:0] next_start_sum;
+  logic [11:0] start_low;
+  logic        start_carry;
+  logic [11:0] start_high;
+  logic [12:0] low_sum;
+  logic [11:0] high_sum;
   logic        sge_issued;
   logic        offset_clk;
 
   assign sge_length = message[51:28];
-  assign sge_start = message[15] ? 24'd0 : next_start;
-  assign next_start_sum = next_start + sge_length;
   assign sge_issued = sg_valid & sg_ready;
+
+  // Hold the offset as two 12-bit halves with the carry between them still
+  // pending, so that the add loop spans 12 bits. The carry is resolved only on
+  // the way out. The adder reads its own copy of the entry length, since the
+  // staged message fans out across the port.
+  assign next_start = {start_high + {11'd0, start_carry}, start_low};
+  assign sge_start = message[15] ? 24'd0 : next_start;
+  assign low_sum = {1'b0, start_low} + {1'b0, entry_length[11:0]};
+  assign high_sum = 12'(({start_high, start_carry} + {entry_length[23:12], start_carry}) >> 1);
 
   ddp_clock_gate u_offset_gate (
     .clk       (clk),
@@ -250,11 +265,17 @@ module ddp_cmd_port (
   // Add from the stored offset and pick the first entry's own length after the adder
   always_ff @(posedge offset_clk) begin
     if (!rst_n) begin
-      next_start <= 24'd0;
-    end else if (message[15]) begin
-      next_start <= sge_length;
+      start_low <= 12'd0;
+      start_carry <= 1'b0;
+      start_high <= 12'd0;
+    end else if (entry_first) begin
+      start_low <= entry_length[11:0];
+      start_carry <= 1'b0;
+      start_high <= entry_length[23:12];
     end else begin
-      next_start <= next_start_sum;
+      start_low <= low_sum[11:0];
+      start_carry <= low_sum[12];
+      start_high <= high_sum;
     end
   end
 

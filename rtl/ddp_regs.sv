@@ -164,17 +164,13 @@ module ddp_regs (
   logic [31:0] read_value;
   logic        answer_clk;
 
+  // OR the selected registers together, since at most one address matches, to keep a priority chain out of the read
   always_comb begin
-    case (address)
-      12'h000: read_value = BLOCK_ID;
-      12'h004: read_value = {23'd0, cfg_place_enable, 4'd0, cfg_burst_max};
-      12'h008: read_value = {31'd0, core_ready};
-      default: read_value = 32'd0;
-    endcase
+    read_value = {32{address == 12'h000}} & BLOCK_ID;
+    read_value = read_value | ({32{address == 12'h004}} & {23'd0, cfg_place_enable, 4'd0, cfg_burst_max});
+    read_value = read_value | ({32{address == 12'h008}} & {31'd0, core_ready});
     for (int index = 0; index < COUNTERS; index++) begin
-      if (address == 12'(12'h100 + 4 * index)) begin
-        read_value = counter[index];
-      end
+      read_value = read_value | ({32{address == 12'(12'h100 + 4 * index)}} & counter[index]);
     end
   end
 
