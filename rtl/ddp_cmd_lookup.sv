@@ -78,21 +78,26 @@ module ddp_cmd_lookup (
   logic [38:0] table_write_data;
   logic [38:0] table_read_data;
 
+  // Keep a copy of init_done for this unit alone, because init_done fans out across the engine
+  logic table_ready;
+
   // Write every slot empty after reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_slot <= '0;
       init_done <= 1'b0;
-    end else if (!init_done) begin
+      table_ready <= 1'b0;
+    end else if (!table_ready) begin
       init_slot <= init_slot + 11'd1;
       if (init_slot == 11'd2047) begin
         init_done <= 1'b1;
+        table_ready <= 1'b1;
       end
     end
   end
 
   // Hold a setup until the SGE writes before it have landed
-  assign cs_ready = init_done && !setup_pending;
+  assign cs_ready = table_ready && !setup_pending;
   assign setup_request = setup_pending && !sge_write_pending;
 
   always_ff @(posedge clk) begin
@@ -113,7 +118,7 @@ module ddp_cmd_lookup (
   end
 
   // Order the table writes
-  assign teardown_request = init_done && td_valid && !teardown_checking && !(write_valid && write_kind == KIND_TEARDOWN);
+  assign teardown_request = table_ready && td_valid && !teardown_checking && !(write_valid && write_kind == KIND_TEARDOWN);
   assign walk_write_taken = walk_write_valid && !writeback_valid && !teardown_request && !setup_request;
 
   always_ff @(posedge clk) begin
@@ -180,8 +185,8 @@ module ddp_cmd_lookup (
   end
 
   // Read in cycles left by writes
-  assign stage_read = init_done && !write_valid && stage_valid && !stage_fresh && !stage_have;
-  assign head_read_issue = init_done && !write_valid && !stage_read && head_read;
+  assign stage_read = table_ready && !write_valid && stage_valid && !stage_fresh && !stage_have;
+  assign head_read_issue = table_ready && !write_valid && !stage_read && head_read;
 
   // Register head_move alone and join it to the other terms after the flops,
   // because it arrives late from the walker through the SGE bank data
@@ -205,26 +210,18 @@ module ddp_cmd_lookup (
   assign stage_have = have_held && !head_moved;
 
   // Enable the table with head_read itself, which head_read_issue only qualifies when no other term holds
-  assign table_enable = !init_done || write_valid || stage_read || head_read;
-  assign table_write = !init_done || write_valid;
-  assign table_write_data = init_done ? write_word : '0;
+  assign table_enable = !table_ready || write_valid || stage_read || head_read;
+  assign table_write = !table_ready || write_valid;
+  assign table_write_data = table_ready ? write_word : '0;
 
   // Select head_slot in the last mux, because it comes late from the walker's input FIFO
   logic        head_address;
   logic [10:0] other_address;
 
-  assign head_address = init_done && !write_valid && !stage_read;
+  assign head_address = table_ready && !write_valid && !stage_read;
 
-  always_comb begin
-    if (!init_done) begin
-      other_address = init_slot;
-    end else if (write_valid) begin
-      other_address = write_slot;
-    end else begin
-      other_address = stage_slot;
-    end
-  end
-
+  assign other_address = ({11{!table_ready}} & init_slot) | ({11{table_ready && write_valid}} & write_slot)
+                         | ({11{stage_read}} & stage_slot);
   assign table_address = head_address ? head_slot : other_address;
 
   ddp_sram_cmd u_table (

@@ -406,12 +406,18 @@ module ddp_cmd_port (
   assign pop = (queue_count != 5'd0) & !skid_valid;
   assign room = 5'(DEPTH) - queue_count + {4'd0, pop};
 
-  // Admit the port's own response first, then the events in a fixed order
+  // Admit the port's own response first, then the events in a fixed order.
+  // Rank each item among the valid items before it, which needs only flops. An
+  // item is admitted when its rank fits the room, since an item refused for
+  // room leaves no room for any later one.
   always_comb begin
+    logic [2:0] valid_before;
+    valid_before = 3'd0;
     admitted = 3'd0;
     for (int item = 0; item < ITEMS; item++) begin
-      item_rank[item] = admitted[1:0];
-      item_accept[item] = item_valid[item] & ({2'd0, admitted} < room);
+      item_rank[item] = valid_before[1:0];
+      item_accept[item] = item_valid[item] & ({2'd0, valid_before} < room);
+      valid_before = valid_before + {2'd0, item_valid[item]};
       admitted = admitted + {2'd0, item_accept[item]};
     end
   end
@@ -458,12 +464,11 @@ module ddp_cmd_port (
     assign bank_valid[bank] = ({1'b0, offset} < admitted);
     assign bank_row[bank] = write_pointer[3:2] + {1'b0, (offset > ~write_pointer[1:0])};
 
+    // Pick by rank among the valid items, since a refused item's bank is not written
     always_comb begin
       bank_data[bank] = 64'd0;
       for (int item = 0; item < ITEMS; item++) begin
-        if (item_accept[item] & (item_rank[item] == offset)) begin
-          bank_data[bank] = item_data[item];
-        end
+        bank_data[bank] = bank_data[bank] | ({64{item_valid[item] & (item_rank[item] == offset)}} & item_data[item]);
       end
     end
   end

@@ -115,37 +115,46 @@ module ddp_tracker #(
     spare_id <= first_id;
   end
 
-  // Find the lowest free entry besides the offer
+  // Find the lowest free entry besides the offer. write_select always equals
+  // held_select, since both load the offer, so the entry being written is
+  // masked as the held one, and the offer mux stays out of the search.
+  logic [ENTRIES-1:0] held_mask;
+  logic [ENTRIES-1:0] spare_mask;
+  logic [ENTRIES-1:0] local_first;
+  logic [GROUPS-1:0]  group_first;
+  logic [2:0]         local_id [GROUPS];
+
+  assign held_mask = {ENTRIES{write_pending | held_valid}} & held_select;
+  assign spare_mask = {ENTRIES{take_spare & spare_valid}} & spare_select;
+  assign free_now = ~entry_valid & ~held_mask & ~spare_mask;
+
+  // Search each group of 8 and the groups in parallel, then combine
   always_comb begin
-    free_now = ~entry_valid & ~(write_pending ? write_select : '0) & ~(offer_valid ? offer_select : '0);
     group_free = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      group_free[i / GROUP] = group_free[i / GROUP] | free_now[i];
-    end
-  end
-
-  always_comb begin
-    logic earlier;
-    earlier = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
-      group_before[g] = earlier;
-      earlier = earlier | group_free[g];
-    end
-  end
-
-  always_comb begin
-    logic seen;
-    first_free = '0;
-    first_id = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      seen = group_before[g];
+      local_id[g] = '0;
       for (int i = g * GROUP; i < (g + 1) * GROUP && i < ENTRIES; i++) begin
-        first_free[i] = free_now[i] & ~seen;
-        seen = seen | free_now[i];
+        group_free[g] = group_free[g] | free_now[i];
+        local_first[i] = free_now[i] & ~|(free_now & ENTRIES'((ENTRIES'(1) << i) - (ENTRIES'(1) << (g * GROUP))));
+        local_id[g] = local_id[g] | (local_first[i] ? 3'(i - g * GROUP) : 3'd0);
       end
     end
-    for (int i = 0; i < ENTRIES; i++) begin
-      first_id = first_id | (first_free[i] ? 7'(i) : 7'd0);
+  end
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_before[g] = |(group_free & GROUPS'((1 << g) - 1));
+      group_first[g] = group_free[g] & ~group_before[g];
+    end
+  end
+
+  always_comb begin
+    first_id = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      first_id = first_id | (group_first[g] ? {4'(g), local_id[g]} : 7'd0);
+      for (int i = g * GROUP; i < (g + 1) * GROUP && i < ENTRIES; i++) begin
+        first_free[i] = local_first[i] & group_first[g];
+      end
     end
   end
 
