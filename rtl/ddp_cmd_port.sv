@@ -389,10 +389,10 @@ module ddp_cmd_port (
   logic [ITEMS-1:0] item_accept;
   logic [1:0]       item_rank [ITEMS];
   logic [2:0]       admitted;
-  logic [4:0]       queue_count;
+  logic [4:0]       queue_free;
   logic [3:0]       write_pointer;
   logic [3:0]       read_pointer;
-  logic [4:0]       room;
+  logic [ITEMS-1:0] room_above;
   logic             pop;
   logic             skid_valid;
   logic [1:0]       dropped;
@@ -403,8 +403,14 @@ module ddp_cmd_port (
   assign item_data[2] = event_data[1];
   assign item_data[3] = event_data[2];
 
-  assign pop = (queue_count != 5'd0) & !skid_valid;
-  assign room = 5'(DEPTH) - queue_count + {4'd0, pop};
+  assign pop = (queue_free != 5'(DEPTH)) & !skid_valid;
+
+  // Flag room for more than k items, counting the entry that pops in this cycle
+  always_comb begin
+    for (int k = 0; k < ITEMS; k++) begin
+      room_above[k] = (queue_free > 5'(k)) | (pop & (queue_free == 5'(k)));
+    end
+  end
 
   // Admit the port's own response first, then the events in a fixed order.
   // Rank each item among the valid items before it, which needs only flops. An
@@ -416,7 +422,7 @@ module ddp_cmd_port (
     admitted = 3'd0;
     for (int item = 0; item < ITEMS; item++) begin
       item_rank[item] = valid_before[1:0];
-      item_accept[item] = item_valid[item] & ({2'd0, valid_before} < room);
+      item_accept[item] = item_valid[item] & room_above[valid_before[1:0]];
       valid_before = valid_before + {2'd0, item_valid[item]};
       admitted = admitted + {2'd0, item_accept[item]};
     end
@@ -434,12 +440,12 @@ module ddp_cmd_port (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= 5'd0;
+      queue_free <= 5'(DEPTH);
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
       cnt_event_dropped <= 2'd0;
     end else begin
-      queue_count <= queue_count + {2'd0, admitted} - {4'd0, pop};
+      queue_free <= queue_free - {2'd0, admitted} + {4'd0, pop};
       write_pointer <= write_pointer + {1'b0, admitted};
       read_pointer <= read_pointer + {3'd0, pop};
       cnt_event_dropped <= dropped;
