@@ -247,6 +247,18 @@ module ddp_cmd_lookup (
     stage_word_held <= stage_word;
   end
 
+  // Compare the PDU end with the command length by 12-bit halves, to keep the
+  // carry chain after the table read short
+  function automatic logic past_end(input logic [32:0] pdu_end, input logic [23:0] length);
+    logic high_above;
+    logic high_equal;
+    logic low_above;
+    high_above = pdu_end[23:12] > length[23:12];
+    high_equal = pdu_end[23:12] == length[23:12];
+    low_above = pdu_end[11:0] > length[11:0];
+    return (pdu_end[32:24] != '0) | high_above | (high_equal & low_above);
+  endfunction
+
   // Check in the order of the reasons
   function automatic logic [3:0] reason_of(input logic place_enable, input logic [15:6] cid, input logic [32:0] pdu_end,
                                            input logic [27:0] word);
@@ -258,7 +270,7 @@ module ddp_cmd_lookup (
       return 4'd1;
     end else if (cid[9:6] != word[3:0]) begin
       return 4'd2;
-    end else if (pdu_end > {9'd0, word[27:4]}) begin
+    end else if (past_end(pdu_end, word[27:4])) begin
       return 4'd3;
     end
     return 4'd0;

@@ -118,31 +118,36 @@ module ddp_cmd_port (
     end
   end
 
-  // Decode the oldest message
+  // Decode each held message and pick the oldest
 
   logic [127:0] head_message;
-  logic [3:0]   head_operation;
-  logic         head_cid_high;
-  logic         head_setup_empty;
-  logic         head_entry_empty;
+  logic [1:0]   slot_reason [2];
+  logic [3:0]   slot_kind [2];
   logic [1:0]   head_reason;
-
-  assign head_message = slot_data[head_slot];
-  assign head_operation = head_message[3:0];
-  assign head_cid_high = |head_message[24:19];
-  assign head_setup_empty = (head_message[59:36] == 24'd0);
-  assign head_entry_empty = (head_message[51:28] == 24'd0);
+  logic [3:0]   head_kind;
 
   // Pick the rejection reason, 0 when the message is accepted
-  always_comb begin
-    case (head_operation)
-      OP_QUEUE_SETUP: head_reason = 2'd0;
-      OP_SGE_WRITE: head_reason = head_entry_empty ? 2'd3 : 2'd0;
-      OP_COMMAND_SETUP: head_reason = head_cid_high ? 2'd2 : (head_setup_empty ? 2'd3 : 2'd0);
-      OP_TEARDOWN: head_reason = head_cid_high ? 2'd2 : 2'd0;
-      default: head_reason = 2'd1;
+  function automatic logic [1:0] reason_of(input logic [3:0] operation, input logic cid_high,
+                                           input logic [23:0] entry_length, input logic [23:0] setup_length);
+    case (operation)
+      OP_QUEUE_SETUP: return 2'd0;
+      OP_SGE_WRITE: return (entry_length == 24'd0) ? 2'd3 : 2'd0;
+      OP_COMMAND_SETUP: return cid_high ? 2'd2 : ((setup_length == 24'd0) ? 2'd3 : 2'd0);
+      OP_TEARDOWN: return cid_high ? 2'd2 : 2'd0;
+      default: return 2'd1;
     endcase
+  endfunction
+
+  // Decode both slots ahead of the head select, which fans out to every bit of the message
+  for (genvar slot = 0; slot < 2; slot++) begin : g_decode
+    assign slot_reason[slot] = reason_of(slot_data[slot][3:0], |slot_data[slot][24:19], slot_data[slot][51:28], slot_data[slot][59:36]);
+    assign slot_kind[slot] = {slot_data[slot][3:0] == OP_TEARDOWN, slot_data[slot][3:0] == OP_COMMAND_SETUP,
+                              slot_data[slot][3:0] == OP_SGE_WRITE, slot_data[slot][3:0] == OP_QUEUE_SETUP};
   end
+
+  assign head_message = slot_data[head_slot];
+  assign head_reason = slot_reason[head_slot];
+  assign head_kind = slot_kind[head_slot];
 
   // Stage the decoded message
 
@@ -169,10 +174,10 @@ module ddp_cmd_port (
     entry_length <= head_message[51:28];
     entry_first <= head_message[15];
     reason <= head_reason;
-    is_queue_setup <= (head_operation == OP_QUEUE_SETUP);
-    is_sge_write <= (head_operation == OP_SGE_WRITE) & (head_reason == 2'd0);
-    is_command_setup <= (head_operation == OP_COMMAND_SETUP) & (head_reason == 2'd0);
-    is_teardown <= (head_operation == OP_TEARDOWN) & (head_reason == 2'd0);
+    is_queue_setup <= head_kind[0];
+    is_sge_write <= head_kind[1] & (head_reason == 2'd0);
+    is_command_setup <= head_kind[2] & (head_reason == 2'd0);
+    is_teardown <= head_kind[3] & (head_reason == 2'd0);
     is_rejected <= (head_reason != 2'd0);
   end
 
