@@ -66,6 +66,10 @@ module ddp_cmd_lookup (
   logic        head_read_issue;
   logic        stage_fresh;
   logic        stage_have;
+  logic        fresh_stage;
+  logic        fresh_head;
+  logic        have_held;
+  logic        head_moved;
   logic [38:0] stage_word_held;
   logic        stage_snoop;
   logic        table_enable;
@@ -74,21 +78,26 @@ module ddp_cmd_lookup (
   logic [38:0] table_write_data;
   logic [38:0] table_read_data;
 
+  // Keep a copy of init_done for this unit alone, because init_done fans out across the engine
+  logic table_ready;
+
   // Write every slot empty after reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_slot <= '0;
       init_done <= 1'b0;
-    end else if (!init_done) begin
+      table_ready <= 1'b0;
+    end else if (!table_ready) begin
       init_slot <= init_slot + 11'd1;
       if (init_slot == 11'd2047) begin
         init_done <= 1'b1;
+        table_ready <= 1'b1;
       end
     end
   end
 
   // Hold a setup until the SGE writes before it have landed
-  assign cs_ready = init_done && !setup_pending;
+  assign cs_ready = table_ready && !setup_pending;
   assign setup_request = setup_pending && !sge_write_pending;
 
   always_ff @(posedge clk) begin
@@ -109,7 +118,7 @@ module ddp_cmd_lookup (
   end
 
   // Order the table writes
-  assign teardown_request = init_done && td_valid && !teardown_checking && !(write_valid && write_kind == KIND_TEARDOWN);
+  assign teardown_request = table_ready && td_valid && !teardown_checking && !(write_valid && write_kind == KIND_TEARDOWN);
   assign walk_write_taken = walk_write_valid && !writeback_valid && !teardown_request && !setup_request;
 
   always_ff @(posedge clk) begin
@@ -176,34 +185,44 @@ module ddp_cmd_lookup (
   end
 
   // Read in cycles left by writes
-  assign stage_read = init_done && !write_valid && stage_valid && !stage_fresh && !stage_have;
-  assign head_read_issue = init_done && !write_valid && !stage_read && head_read;
+  assign stage_read = table_ready && !write_valid && stage_valid && !stage_fresh && !stage_have;
+  assign head_read_issue = table_ready && !write_valid && !stage_read && head_read;
 
+  // Register head_move alone and join it to the other terms after the flops,
+  // because it arrives late from the walker through the SGE bank data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_fresh <= 1'b0;
-      stage_have <= 1'b0;
+      fresh_stage <= 1'b0;
+      fresh_head <= 1'b0;
+      have_held <= 1'b0;
     end else begin
-      stage_fresh <= stage_read || (head_read_issue && head_move);
-      stage_have <= !head_move && stage_valid && stage_ready;
+      fresh_stage <= stage_read;
+      fresh_head <= head_read_issue;
+      have_held <= stage_valid && stage_ready;
     end
   end
 
-  assign table_enable = !init_done || write_valid || stage_read || head_read_issue;
-  assign table_write = !init_done || write_valid;
-  assign table_write_data = init_done ? write_word : '0;
-
-  always_comb begin
-    if (!init_done) begin
-      table_address = init_slot;
-    end else if (write_valid) begin
-      table_address = write_slot;
-    end else if (stage_read) begin
-      table_address = stage_slot;
-    end else begin
-      table_address = head_slot;
-    end
+  always_ff @(posedge clk) begin
+    head_moved <= head_move;
   end
+
+  assign stage_fresh = fresh_stage || (fresh_head && head_moved);
+  assign stage_have = have_held && !head_moved;
+
+  // Enable the table with head_read itself, which head_read_issue only qualifies when no other term holds
+  assign table_enable = !table_ready || write_valid || stage_read || head_read;
+  assign table_write = !table_ready || write_valid;
+  assign table_write_data = table_ready ? write_word : '0;
+
+  // Select head_slot in the last mux, because it comes late from the walker's input FIFO
+  logic        head_address;
+  logic [10:0] other_address;
+
+  assign head_address = table_ready && !write_valid && !stage_read;
+
+  assign other_address = ({11{!table_ready}} & init_slot) | ({11{table_ready && write_valid}} & write_slot)
+                         | ({11{stage_read}} & stage_slot);
+  assign table_address = head_address ? head_slot : other_address;
 
   ddp_sram_cmd u_table (
     .clk        (clk),
@@ -215,38 +234,52 @@ module ddp_cmd_lookup (
   );
 
   // Pick the newest word for T
+  logic [38:0] stored_word;
+  logic [3:0]  snoop_reason;
+  logic [3:0]  stored_reason;
+
   assign stage_snoop = write_valid && write_slot == stage_slot;
   assign stage_ready = stage_fresh || stage_have || stage_snoop;
-
-  always_comb begin
-    if (stage_snoop) begin
-      stage_word = write_word;
-    end else if (stage_fresh) begin
-      stage_word = table_read_data;
-    end else begin
-      stage_word = stage_word_held;
-    end
-  end
+  assign stored_word = stage_fresh ? table_read_data : stage_word_held;
+  assign stage_word = stage_snoop ? write_word : stored_word;
 
   always_ff @(posedge clk) begin
     stage_word_held <= stage_word;
   end
 
+  // Compare the PDU end with the command length by 12-bit halves, to keep the
+  // carry chain after the table read short
+  function automatic logic past_end(input logic [32:0] pdu_end, input logic [23:0] length);
+    logic high_above;
+    logic high_equal;
+    logic low_above;
+    high_above = pdu_end[23:12] > length[23:12];
+    high_equal = pdu_end[23:12] == length[23:12];
+    low_above = pdu_end[11:0] > length[11:0];
+    return (pdu_end[32:24] != '0) | high_above | (high_equal & low_above);
+  endfunction
+
   // Check in the order of the reasons
-  always_comb begin
-    if (!cfg_place_enable) begin
-      stage_reason = 4'd7;
-    end else if (stage_cid[15:10] != '0) begin
-      stage_reason = 4'd5;
-    end else if (stage_word[27:4] == '0) begin
-      stage_reason = 4'd1;
-    end else if (stage_cid[9:6] != stage_word[3:0]) begin
-      stage_reason = 4'd2;
-    end else if (stage_end > {9'd0, stage_word[27:4]}) begin
-      stage_reason = 4'd3;
-    end else begin
-      stage_reason = 4'd0;
+  function automatic logic [3:0] reason_of(input logic place_enable, input logic [15:6] cid, input logic [32:0] pdu_end,
+                                           input logic [27:0] word);
+    if (!place_enable) begin
+      return 4'd7;
+    end else if (cid[15:10] != '0) begin
+      return 4'd5;
+    end else if (word[27:4] == '0) begin
+      return 4'd1;
+    end else if (cid[9:6] != word[3:0]) begin
+      return 4'd2;
+    end else if (past_end(pdu_end, word[27:4])) begin
+      return 4'd3;
     end
-  end
+    return 4'd0;
+  endfunction
+
+  // Check the snooped word and the stored word apart and select after the checks,
+  // because the snoop compare arrives too late to steer the word into them
+  assign snoop_reason = reason_of(cfg_place_enable, stage_cid, stage_end, write_word[27:0]);
+  assign stored_reason = reason_of(cfg_place_enable, stage_cid, stage_end, stored_word[27:0]);
+  assign stage_reason = stage_snoop ? snoop_reason : stored_reason;
 
 endmodule

@@ -118,35 +118,42 @@ module ddp_cmd_port (
     end
   end
 
-  // Decode the oldest message
+  // Decode each held message and pick the oldest
 
   logic [127:0] head_message;
-  logic [3:0]   head_operation;
-  logic         head_cid_high;
-  logic         head_setup_empty;
-  logic         head_entry_empty;
+  logic [1:0]   slot_reason [2];
+  logic [3:0]   slot_kind [2];
   logic [1:0]   head_reason;
-
-  assign head_message = slot_data[head_slot];
-  assign head_operation = head_message[3:0];
-  assign head_cid_high = |head_message[24:19];
-  assign head_setup_empty = (head_message[59:36] == 24'd0);
-  assign head_entry_empty = (head_message[51:28] == 24'd0);
+  logic [3:0]   head_kind;
 
   // Pick the rejection reason, 0 when the message is accepted
-  always_comb begin
-    case (head_operation)
-      OP_QUEUE_SETUP: head_reason = 2'd0;
-      OP_SGE_WRITE: head_reason = head_entry_empty ? 2'd3 : 2'd0;
-      OP_COMMAND_SETUP: head_reason = head_cid_high ? 2'd2 : (head_setup_empty ? 2'd3 : 2'd0);
-      OP_TEARDOWN: head_reason = head_cid_high ? 2'd2 : 2'd0;
-      default: head_reason = 2'd1;
+  function automatic logic [1:0] reason_of(input logic [3:0] operation, input logic cid_high,
+                                           input logic [23:0] entry_length, input logic [23:0] setup_length);
+    case (operation)
+      OP_QUEUE_SETUP: return 2'd0;
+      OP_SGE_WRITE: return (entry_length == 24'd0) ? 2'd3 : 2'd0;
+      OP_COMMAND_SETUP: return cid_high ? 2'd2 : ((setup_length == 24'd0) ? 2'd3 : 2'd0);
+      OP_TEARDOWN: return cid_high ? 2'd2 : 2'd0;
+      default: return 2'd1;
     endcase
+  endfunction
+
+  // Decode both slots ahead of the head select, which fans out to every bit of the message
+  for (genvar slot = 0; slot < 2; slot++) begin : g_decode
+    assign slot_reason[slot] = reason_of(slot_data[slot][3:0], |slot_data[slot][24:19], slot_data[slot][51:28], slot_data[slot][59:36]);
+    assign slot_kind[slot] = {slot_data[slot][3:0] == OP_TEARDOWN, slot_data[slot][3:0] == OP_COMMAND_SETUP,
+                              slot_data[slot][3:0] == OP_SGE_WRITE, slot_data[slot][3:0] == OP_QUEUE_SETUP};
   end
+
+  assign head_message = slot_data[head_slot];
+  assign head_reason = slot_reason[head_slot];
+  assign head_kind = slot_kind[head_slot];
 
   // Stage the decoded message
 
   logic [127:0] message;
+  logic [23:0]  entry_length;
+  logic         entry_first;
   logic [1:0]   reason;
   logic         is_queue_setup;
   logic         is_sge_write;
@@ -164,11 +171,13 @@ module ddp_cmd_port (
 
   always_ff @(posedge stage_clk) begin
     message <= head_message;
+    entry_length <= head_message[51:28];
+    entry_first <= head_message[15];
     reason <= head_reason;
-    is_queue_setup <= (head_operation == OP_QUEUE_SETUP);
-    is_sge_write <= (head_operation == OP_SGE_WRITE) & (head_reason == 2'd0);
-    is_command_setup <= (head_operation == OP_COMMAND_SETUP) & (head_reason == 2'd0);
-    is_teardown <= (head_operation == OP_TEARDOWN) & (head_reason == 2'd0);
+    is_queue_setup <= head_kind[0];
+    is_sge_write <= head_kind[1] & (head_reason == 2'd0);
+    is_command_setup <= head_kind[2] & (head_reason == 2'd0);
+    is_teardown <= head_kind[3] & (head_reason == 2'd0);
     is_rejected <= (head_reason != 2'd0);
   end
 
@@ -199,7 +208,7 @@ module ddp_cmd_port (
       teardown_taken <= 1'b0;
     end else begin
       staged <= take | (staged & !issued & !answered);
-      teardown_taken <= !take & (teardown_taken | teardown_taken_now);
+      teardown_taken <= staged & is_teardown & (teardown_taken | teardown_taken_now);
 
       // Answer a rejected message at once and a teardown once its bursts are done
       if (take) begin
@@ -231,14 +240,25 @@ module ddp_cmd_port (
   logic [23:0] sge_length;
   logic [23:0] sge_start;
   logic [23:0] next_start;
-  logic [23:0] next_start_sum;
+  logic [11:0] start_low;
+  logic        start_carry;
+  logic [11:0] start_high;
+  logic [12:0] low_sum;
+  logic [11:0] high_sum;
   logic        sge_issued;
   logic        offset_clk;
 
   assign sge_length = message[51:28];
-  assign sge_start = message[15] ? 24'd0 : next_start;
-  assign next_start_sum = next_start + sge_length;
   assign sge_issued = sg_valid & sg_ready;
+
+  // Hold the offset as two 12-bit halves with the carry between them still
+  // pending, so that the add loop spans 12 bits. The carry is resolved only on
+  // the way out. The adder reads its own copy of the entry length, since the
+  // staged message fans out across the port.
+  assign next_start = {start_high + {11'd0, start_carry}, start_low};
+  assign sge_start = message[15] ? 24'd0 : next_start;
+  assign low_sum = {1'b0, start_low} + {1'b0, entry_length[11:0]};
+  assign high_sum = 12'(({start_high, start_carry} + {entry_length[23:12], start_carry}) >> 1);
 
   ddp_clock_gate u_offset_gate (
     .clk       (clk),
@@ -250,11 +270,17 @@ module ddp_cmd_port (
   // Add from the stored offset and pick the first entry's own length after the adder
   always_ff @(posedge offset_clk) begin
     if (!rst_n) begin
-      next_start <= 24'd0;
-    end else if (message[15]) begin
-      next_start <= sge_length;
+      start_low <= 12'd0;
+      start_carry <= 1'b0;
+      start_high <= 12'd0;
+    end else if (entry_first) begin
+      start_low <= entry_length[11:0];
+      start_carry <= 1'b0;
+      start_high <= entry_length[23:12];
     end else begin
-      next_start <= next_start_sum;
+      start_low <= low_sum[11:0];
+      start_carry <= low_sum[12];
+      start_high <= high_sum;
     end
   end
 
@@ -368,10 +394,10 @@ module ddp_cmd_port (
   logic [ITEMS-1:0] item_accept;
   logic [1:0]       item_rank [ITEMS];
   logic [2:0]       admitted;
-  logic [4:0]       queue_count;
+  logic [4:0]       queue_free;
   logic [3:0]       write_pointer;
   logic [3:0]       read_pointer;
-  logic [4:0]       room;
+  logic [ITEMS-1:0] room_above;
   logic             pop;
   logic             skid_valid;
   logic [1:0]       dropped;
@@ -382,15 +408,27 @@ module ddp_cmd_port (
   assign item_data[2] = event_data[1];
   assign item_data[3] = event_data[2];
 
-  assign pop = (queue_count != 5'd0) & !skid_valid;
-  assign room = 5'(DEPTH) - queue_count + {4'd0, pop};
+  assign pop = (queue_free != 5'(DEPTH)) & !skid_valid;
 
-  // Admit the port's own response first, then the events in a fixed order
+  // Flag room for more than k items, counting the entry that pops in this cycle
   always_comb begin
+    for (int k = 0; k < ITEMS; k++) begin
+      room_above[k] = (queue_free > 5'(k)) | (pop & (queue_free == 5'(k)));
+    end
+  end
+
+  // Admit the port's own response first, then the events in a fixed order.
+  // Rank each item among the valid items before it, which needs only flops. An
+  // item is admitted when its rank fits the room, since an item refused for
+  // room leaves no room for any later one.
+  always_comb begin
+    logic [2:0] valid_before;
+    valid_before = 3'd0;
     admitted = 3'd0;
     for (int item = 0; item < ITEMS; item++) begin
-      item_rank[item] = admitted[1:0];
-      item_accept[item] = item_valid[item] & ({2'd0, admitted} < room);
+      item_rank[item] = valid_before[1:0];
+      item_accept[item] = item_valid[item] & room_above[valid_before[1:0]];
+      valid_before = valid_before + {2'd0, item_valid[item]};
       admitted = admitted + {2'd0, item_accept[item]};
     end
   end
@@ -407,12 +445,12 @@ module ddp_cmd_port (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= 5'd0;
+      queue_free <= 5'(DEPTH);
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
       cnt_event_dropped <= 2'd0;
     end else begin
-      queue_count <= queue_count + {2'd0, admitted} - {4'd0, pop};
+      queue_free <= queue_free - {2'd0, admitted} + {4'd0, pop};
       write_pointer <= write_pointer + {1'b0, admitted};
       read_pointer <= read_pointer + {3'd0, pop};
       cnt_event_dropped <= dropped;
@@ -437,12 +475,11 @@ module ddp_cmd_port (
     assign bank_valid[bank] = ({1'b0, offset} < admitted);
     assign bank_row[bank] = write_pointer[3:2] + {1'b0, (offset > ~write_pointer[1:0])};
 
+    // Pick by rank among the valid items, since a refused item's bank is not written
     always_comb begin
       bank_data[bank] = 64'd0;
       for (int item = 0; item < ITEMS; item++) begin
-        if (item_accept[item] & (item_rank[item] == offset)) begin
-          bank_data[bank] = item_data[item];
-        end
+        bank_data[bank] = bank_data[bank] | ({64{item_valid[item] & (item_rank[item] == offset)}} & item_data[item]);
       end
     end
   end

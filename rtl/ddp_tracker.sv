@@ -78,9 +78,12 @@ module ddp_tracker #(
   logic [ENTRIES-1:0] response_select;
   logic [ENTRIES-1:0] response_hit;
   logic               response_known;
-  logic [10:0]        response_slot;
-  logic [3:0]         response_generation;
-  logic [31:0]        response_addr;
+  logic [ENTRIES-1:0] event_select;
+  logic               event_known;
+  logic [1:0]         event_code;
+  logic [10:0]        event_slot;
+  logic [3:0]         event_generation;
+  logic [31:0]        event_addr;
   logic               event_clk;
 
   logic               check_active;
@@ -112,37 +115,46 @@ module ddp_tracker #(
     spare_id <= first_id;
   end
 
-  // Find the lowest free entry besides the offer
+  // Find the lowest free entry besides the offer. write_select always equals
+  // held_select, since both load the offer, so the entry being written is
+  // masked as the held one, and the offer mux stays out of the search.
+  logic [ENTRIES-1:0] held_mask;
+  logic [ENTRIES-1:0] spare_mask;
+  logic [ENTRIES-1:0] local_first;
+  logic [GROUPS-1:0]  group_first;
+  logic [2:0]         local_id [GROUPS];
+
+  assign held_mask = {ENTRIES{write_pending | held_valid}} & held_select;
+  assign spare_mask = {ENTRIES{take_spare & spare_valid}} & spare_select;
+  assign free_now = ~entry_valid & ~held_mask & ~spare_mask;
+
+  // Search each group of 8 and the groups in parallel, then combine
   always_comb begin
-    free_now = ~entry_valid & ~(write_pending ? write_select : '0) & ~(offer_valid ? offer_select : '0);
     group_free = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      group_free[i / GROUP] = group_free[i / GROUP] | free_now[i];
-    end
-  end
-
-  always_comb begin
-    logic earlier;
-    earlier = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
-      group_before[g] = earlier;
-      earlier = earlier | group_free[g];
-    end
-  end
-
-  always_comb begin
-    logic seen;
-    first_free = '0;
-    first_id = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      seen = group_before[g];
+      local_id[g] = '0;
       for (int i = g * GROUP; i < (g + 1) * GROUP && i < ENTRIES; i++) begin
-        first_free[i] = free_now[i] & ~seen;
-        seen = seen | free_now[i];
+        group_free[g] = group_free[g] | free_now[i];
+        local_first[i] = free_now[i] & ~|(free_now & ENTRIES'((ENTRIES'(1) << i) - (ENTRIES'(1) << (g * GROUP))));
+        local_id[g] = local_id[g] | (local_first[i] ? 3'(i - g * GROUP) : 3'd0);
       end
     end
-    for (int i = 0; i < ENTRIES; i++) begin
-      first_id = first_id | (first_free[i] ? 7'(i) : 7'd0);
+  end
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_before[g] = |(group_free & GROUPS'((1 << g) - 1));
+      group_first[g] = group_free[g] & ~group_before[g];
+    end
+  end
+
+  always_comb begin
+    first_id = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      first_id = first_id | (group_first[g] ? {4'(g), local_id[g]} : 7'd0);
+      for (int i = g * GROUP; i < (g + 1) * GROUP && i < ENTRIES; i++) begin
+        first_free[i] = local_first[i] & group_first[g];
+      end
     end
   end
 
@@ -232,31 +244,53 @@ module ddp_tracker #(
 
   // An ID counts only after its address handshake, so a stray response is ignored
   always_comb begin
-    response_slot = '0;
-    response_generation = '0;
-    response_addr = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       response_select[i] = response_id == 7'(i);
-      response_slot = response_slot | (response_select[i] ? entry_slot[i] : 11'd0);
-      response_generation = response_generation | (response_select[i] ? entry_generation[i] : 4'd0);
-      response_addr = response_addr | (response_select[i] ? entry_addr[i] : 32'd0);
     end
     response_hit = {ENTRIES{response_valid}} & response_select & entry_valid & entry_sent;
   end
 
   assign response_known = |response_hit;
 
+  // Read the answered entry a cycle after the response, through the registered
+  // match, because the decoded ID spread over every entry's 47 bits does not
+  // fit in the response cycle. The freed entry is rewritten three cycles later
+  // at the earliest, so the read still finds its fields.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_known <= 1'b0;
+    end else begin
+      event_known <= response_known;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_select <= response_hit;
+    event_code <= response_code;
+  end
+
+  always_comb begin
+    event_slot = '0;
+    event_generation = '0;
+    event_addr = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      event_slot = event_slot | (event_select[i] ? entry_slot[i] : 11'd0);
+      event_generation = event_generation | (event_select[i] ? entry_generation[i] : 4'd0);
+      event_addr = event_addr | (event_select[i] ? entry_addr[i] : 32'd0);
+    end
+  end
+
   // Raise WRITE_ERROR
   ddp_clock_gate u_gate_event (
     .clk       (clk),
-    .enable    (response_known),
+    .enable    (event_known),
     .scan_en   (scan_en),
     .gated_clk (event_clk)
   );
 
   always_ff @(posedge event_clk) begin
-    ev_write_data <= {response_addr, 5'd0, response_code, 6'd0, response_generation, response_slot[5:0],
-                      response_slot[10:6], 4'd4};
+    ev_write_data <= {event_addr, 5'd0, event_code, 6'd0, event_generation, event_slot[5:0],
+                      event_slot[10:6], 4'd4};
   end
 
   always_ff @(posedge clk) begin
@@ -264,8 +298,8 @@ module ddp_tracker #(
       ev_write_valid <= 1'b0;
       cnt_write_error <= 1'b0;
     end else begin
-      ev_write_valid <= response_known & (response_code != 2'd0);
-      cnt_write_error <= response_known & (response_code != 2'd0);
+      ev_write_valid <= event_known & (event_code != 2'd0);
+      cnt_write_error <= event_known & (event_code != 2'd0);
     end
   end
 
