@@ -224,7 +224,8 @@ is named.
        top level ran at ``CREDITS`` 16 with twice the FIFO storage instead.
      - The credit goes back from the T register, a cycle after the pop, and
        the beat store keeps 3 slots more than ``CREDITS`` for the beats
-       that T, C and P still read.
+       that T, C and P still read (5 more since the walker's skid register
+       K, for K and the slot that P releases a cycle late).
      - walker unit bench ``sustained_rate`` (400 pieces in 400 cycles) and
        its slot check, which fails with 2 spare slots, at ``29d4cc2``
    * - R22
@@ -251,12 +252,19 @@ is named.
        ``ring_clk`` edge of the reset, although no header has left.
        Interface allows only the data word of a response whose header has
        left.
-     - Open. Either the node sends that word only after a header it sent
-       itself since the last reset, or Interface allows one word at the
-       first edge of the ring reset after power-up.
+     - Fixed. The node clears ``ring_out_valid`` in its reset, so a
+       response whose header has left ends after the header, as Interface
+       now states. Completing the data word cannot be made safe, because at
+       power-up every flop that could say a word is owed is random at that
+       edge.
      - gate-level simulation of run 8's netlists, from random starts and
-       from all ones, fails in every run with ``ring_out_valid high during
-       ring reset``, while the same runs pass on the RTL
+       from all ones, failed in every run with ``ring_out_valid high during
+       ring reset``. The control bench now checks ``ring_out_valid`` after
+       every edge at which the node sees its reset, and fails on the old
+       node under Icarus at its first power-up reset edge. Gate-level
+       simulation of the synthesized netlist with the fix passes every run
+       from three random starts and from all ones; the final netlist has
+       not been simulated yet.
 
 The review also recomputed these and found them sound: the macro area
 (14,929 um\ :sup:`2`) and the fit of the north row of macros in the outline's

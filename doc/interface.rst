@@ -646,9 +646,10 @@ queue manager sets up queues and commands again. No queue is enabled after a res
 
 ``ring_rst_n`` resets the ring node. The core's configuration and counters
 are kept. A ring access in flight is lost: a write that reached the core
-before the reset may or may not have been applied, and no response is sent,
-except that a response whose header has already left is completed by its
-data word at the reset edge.
+before the reset may or may not have been applied, and no response is sent.
+``ring_out_valid`` is low from the first ``ring_clk`` edge at which the node
+sees its reset, so a response whose header has already left ends after the
+header, and a packet passing through is cut at the same edge.
 Words arriving while the ring reset is asserted, and at the first two
 ``ring_clk`` edges after it is released, are dropped, because the node's reset
 is released through a two-stage synchronizer. The node takes words from the

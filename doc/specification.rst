@@ -249,8 +249,8 @@ cycles after acceptance.
 
 The target is missed. With ``CREDITS`` at 8 and the credit returned from T,
 the worst latency over all bench runs is 23 cycles, reached in
-``+test=interleave`` and ``+test=walks``, with 21 in ``+test=peak`` and 13 in
-``+test=sustained``. Ingress misses its own
+``+test=walks``, with 21 in ``+test=peak``, 20 in ``+test=interleave`` and 13
+in ``+test=sustained``. Ingress misses its own
 budget as well. Beats that need two passes or a two-cycle wait cost more
 than the spare edge, and the delay adds up behind them, so the ingress unit
 bench still finds passes later than edge 5 in 25 of its 34 runs (worst edge
@@ -292,14 +292,14 @@ number of cycles.
 
 The credit goes back before the walker has finished with the beat, because C
 and P still read it. Returning it when P finishes would add two cycles to the
-loop and put P's done decision on the credit path. The beat store therefore
-has 3 slots more than ``CREDITS``, 11 in all. At most three beats hold slots
-after their credits went back: the beats in T, C and P, or a slot that P has
-released and the FIFO does not offer again until two cycles later in place of
-one of them. With 2 spare slots the walker unit bench finds a pass that takes
-a slot while none is free. When placement decides whether to hold a credit
-back, it still counts the beats in T, C and P as out on credit, and up to
-``CREDITS`` plus 3 beats can fit the work target.
+loop and put P's done decision on the credit path. The walker also has a skid
+register K between C and P (see Timing margins), and P releases a finished
+beat's slot one cycle late. The beat store therefore has 5 slots more than
+``CREDITS``, 13 in all, for the beats in T, C, K and P and the slot being
+released. A credit that falls due while K holds a beat is deferred until K
+is empty, so that the skid register does not lengthen the backlog that
+returned credits allow. When placement decides whether to hold a credit
+back, it still counts the beats in T, C, K and P as out on credit.
 
 After reset ``ddp_rx_in`` hands out only the 8 credits that the loop needs
 and holds any further credits of ``CREDITS`` back. It releases one held-back
@@ -844,6 +844,43 @@ the entry's offset) now limits the walker's own paths.
 
 The SRAM clock pins are on the register clock tree, not on a separate macro
 tree.
+
+The walker's stage enables no longer wait for P. A skid register K stands
+between C and P. C moves on whenever K is empty, into P when P takes a
+descriptor in that cycle and into K otherwise, so the enables of T and C,
+the FIFO pop and the lookup's head read come from registers. An SGE entry is
+kept as it is read, with one carry-save row for each of its tests, and P
+finishes those tests with shallow carry trees, so no adder follows the bank
+mux. The link step's fit test, the walked entry's tests and the walk loop
+select last among finished values, through nets that synthesis keeps, and
+the registers that only a header's walk uses no longer wait for the link
+step. Whether the header's DATAO is the queue's next offset is decided when P
+takes the header and kept as a flag, which takes a 24-bit compare out of the
+port claim.
+
+The command port keeps the running start offset of its SGE writes as two
+12-bit halves and carries between them a cycle later. It decodes both held
+commands before it picks the oldest, and its response queue ranks items and
+counts free entries from registers. The tracker reads an answered entry one
+cycle after the B response through the registered match, so WRITE_ERROR and
+its counter pulse come one cycle later, and it searches for a free entry in
+groups of eight. The idle walker compares its target with an entry's end in
+one carry chain and steps to the link in every check, keeping the entry it
+read for the table write. The command lookup registers the FIFO pop on its
+own, checks the snooped and the stored command words apart, and compares the
+PDU end with the command length in 12-bit halves.
+
+The parser keeps its stages and its bypass paths. The locate stage selects
+the forwarded queue state with several copies of the match flops and works
+out the split and check flags for every source state at once, so the take
+decision no longer waits for the select. The header is rotated in two
+one-hot steps, and its digest is reduced in four parts of at most 32 inputs
+a bit, which the check stage compares from three copies of the sum. Byte
+counts are compared and subtracted through a prefix borrow tree. The data
+digest combine advances each source on its own and selects once, resync
+requests wait in a register beside the check stage, and the input stage
+tests its credits against precomputed offsets. None of these changes moves
+a result by a cycle.
 
 Teardown compare. All tracker entries are compared with the slot in one
 cycle. The slot is registered before the compare and the match vector after
