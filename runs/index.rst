@@ -171,3 +171,12 @@ derated by 10%, so figures through the memories are estimates.
      - not run
      - not run
      - 22,885 placed
+   * - `18 <018-rtl-timing-merge.rst>`_
+     - c0153d3 (RTL and flow)
+     - placement with repair
+     - -138.1
+     - -48.9
+     - not run
+     - not run
+     - not run
+     - 23,671 placed
