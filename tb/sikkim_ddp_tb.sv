@@ -774,6 +774,21 @@ module sikkim_ddp_tb;
     wait_streams();
     wait_quiet();
 
+    // Skip a PDU whose DATAO plus DATAL is the last byte of entry 4, where the walk's end test
+    // carries through bit 1, and start the next PDU on that byte
+    note("walks: an idle-cycle walk whose target is the last byte of an odd-length entry");
+    setup_queue(2, 0, 0, $urandom);
+    void'(setup_uniform(2, 12'h0A3, 257, 8));
+    drain_commands();
+    streams[2].add_c2h(12'h0A3, 1100, 184);
+    streams[2].flush(32, 32);
+    streams[2].pause(300);
+    streams[2].add_c2h(12'h0A3, 1284, 100);
+    streams[2].add_c2h(12'h0A3, 1384, 200, DAMAGE_NONE, 1);
+    streams[2].flush(32, 32);
+    wait_streams();
+    wait_quiet();
+
     note("walks: list shorter than the command, DATAO past its end and a PDU cut at its end");
     setup_queue(3, 1, 0, $urandom);
     entry_command(3, 12'h0E3, 4);
@@ -908,6 +923,7 @@ module sikkim_ddp_tb;
     streams[6].flush(32, 32);
     wait_streams();
     wait_quiet();
+
   endtask
 
   task automatic test_teardown();
