@@ -924,6 +924,17 @@ module sikkim_ddp_tb;
     wait_streams();
     wait_quiet();
 
+    // Start a header at lane 17, so that DATAL byte 0 comes in lane 1 of the next beat, and set
+    // bit 1 of DATAL and bit 17 of PLEN
+    note("walks: a 128 KiB PDU whose header starts at lane 17");
+    setup_queue(6, 0, 0, $urandom);
+    void'(setup_uniform(6, 12'h01C, 4096, 33));
+    drain_commands();
+    align_header(6, 17);
+    streams[6].add_c2h(12'h01C, 0, 131075, DAMAGE_NONE, 1);
+    streams[6].flush(32, 32);
+    wait_streams();
+    wait_quiet();
   endtask
 
   task automatic test_teardown();
