@@ -166,7 +166,9 @@ design, bench, mutants and coverage passed.
      - 26 of 30 caught over all modules, 14 of 20 in control logic
      - 27 of 30 over all modules, 15 of 20 in control logic, with
        survivors 2, 3, 24, 96, 97, 101, 103 and 106 (CI at ``799f27e``,
-       whose errors run catches survivor 30)
+       whose errors run catches survivor 30); at ``344fe9e``, after the
+       timing changes of run 18, 26 of 30 over all modules and 13 of 20 in
+       control logic, a miss
    * - ``bench_stream_gbps``
      - at least 200
      - 229.1
@@ -176,7 +178,57 @@ design, bench, mutants and coverage passed.
 
 The worst header latency is 23 cycles in ``+test=interleave`` and
 ``+test=walks`` and 21 in ``+test=peak``. It misses the target of 14 cycles
-and is open.
+and is open. With the RTL of run 18 it is 23 in ``+test=walks``, 21 in
+``+test=peak`` and 20 in ``+test=interleave``, and coverage is 99.2% of
+lines and 98.5% of branches (``344fe9e``).
+
+Mutants after the timing changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing changes merged for run 18 moved the draw. At ``c0153d3`` the
+check caught 25 of 30 over all modules and 13 of 20 in control logic, with
+new survivors in the idle walker's end sum, the parser's length select, the
+walker's page carry, the credit side store, the walker FIFO's data flag and
+the stop flag of a walked piece. Two steps of ``+test=walks`` now catch the
+first two. An idle walk to a target on the last byte of an odd-length entry
+(entries of 257 bytes, a PDU at DATAO 1,100 with DATAL 184 that fails reason
+4, then the next PDU at DATAO 1,284) fails with the end-sum mutant, which
+walks one entry too far and gives reason 8. A 131,075-byte PDU whose header
+starts at lane 17 fails with the length-select mutant, which breaks the
+header's length check. Each was applied by hand to a copy of the RTL and
+failed the run, and both runs pass on the unchanged RTL. At ``344fe9e`` the
+check catches 26 of 30 over all modules, which passes, and 13 of 20 in
+control logic, one short of the bar. This stands in ``signoff/pending``.
+
+Survivor 4 lets the carry of the walker's page offset sum pass bit 3 when
+both terms are zero, so the offset reads 16 too high. It matters only for
+the first piece of a PDU that the walker finds by walking, and can only cut
+a piece early. A copy of the RTL with the mutant and a command whose first
+PDU starts 7 bytes below a page end sent one 8-byte piece across the page
+end instead of a 7-byte and a 1-byte piece, and the writer split the burst
+at its 512-byte boundary as for every burst, so every AW and W transfer of
+that step was unchanged and the run passed.
+
+Survivor 91 writes the credit side store at its write pointer in every
+cycle, not only when a descriptor is credited. Each entry of the 16-entry
+store holds at least one of the 8 credits, so the entry at the write pointer
+is always free. With the mutant and a monitor, the store held at most 8
+entries in each of the ten runs, and every run passed. No stimulus can fill
+the store, so the mutant changes no output, although the check could not
+prove it within its time.
+
+Survivor 103 hides the data of one walker FIFO entry from the search for
+more data of the queue, the same kind as the later-data survivors 99 and
+109. Survivor 108 inverts the PDU-end term of the stop flag of a walked
+piece, so the burst that ends the PDU is left open until the next PDU's
+first piece or the time-out, and only its AW moves. A step with one-piece
+first PDUs of four new commands, each followed by its next PDU, passed with
+the mutant on. Each of these changes only where a burst ends or when its AW
+leaves. Interface, Writes, states that a burst ends where its queue's next
+beat is not yet inside the engine, but a check of that rule at the ports
+would also have to allow for the parser's latency between acceptance and
+the writer, and none has been written yet. That check is the next step for
+the control-logic bar.
 
 Of the eight mutants that survived at ``3bd43ac``, four are caught by
 bench steps added since: a hunt past a header of another PDU type at byte 4
