@@ -614,26 +614,37 @@ and grew with it.
      - planned
      - run 1
      - RTL freeze (run 8)
+     - run 18
    * - synthesized cells
      - about 50,000
      - 132,196
      - 126,182
+     - 136,015
    * - synthesized cell area
      - about 9,000 um\ :sup:`2`
      - 19,191 um\ :sup:`2`
      - 21,321 um\ :sup:`2` with scan flops
+     - 22,974 um\ :sup:`2` with scan flops
    * - die
      - about 121.4 x 419.8 um
      - 150.28 x 520.56 um
+     - 149.094 x 516.240 um
      - 149.094 x 516.240 um
    * - starting utilization
      - 48%
      - 47.99%
      - 47.99%
+     - 50.18%
    * - outline
      - fixed at RTL freeze
      - not fixed yet
      - fixed
+     - fixed
+
+The timing changes of run 18 grew the netlist on the frozen core, which now
+starts at 50.18%. The floorplan check allows a later netlist up to 5 points
+above the target on the frozen core, half of the 10 points that it allows
+placement, so that the rest stays for repair.
 
 .. list-table::
    :header-rows: 1

@@ -50,6 +50,9 @@ proc clock_port {net} {
 # Plant one fault for the self-test
 switch -- $::env(CHECK_FAULT) {
   none {}
+  cells_grown {
+    # Take the synthesized area 30% larger in the utilization check below
+  }
   macro_turned {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
@@ -193,9 +196,26 @@ if {![file exists $sizing]} {
   set record [open $sizing]
   set synthesized [lindex [regexp -inline -line {^cell_area_um2 (\S+)} [read $record]] 1]
   close $record
+  if {$::env(CHECK_FAULT) eq "cells_grown"} {
+    set synthesized [expr {$synthesized * 1.3}]
+  }
   set start [expr {100.0 * ($synthesized + $macro_area) / $core_area}]
-  if {abs($start - $::env(TARGET_UTILIZATION)) > 0.5} {
-    lappend problems [format "starting utilization %.2f%%, not %s%%" $start $::env(TARGET_UTILIZATION)]
+  if {$::env(FROZEN_CORE_UM) eq ""} {
+    if {abs($start - $::env(TARGET_UTILIZATION)) > 0.5} {
+      lappend problems [format "starting utilization %.2f%%, not %s%%" $start $::env(TARGET_UTILIZATION)]
+    }
+  } else {
+    # Hold a later netlist on the frozen core to at most 5 points above the target
+    # The RTL freeze fixed the core at the target for its own netlist, and later RTL changes keep that core. Half of
+    # the 10 points that the placed rule below allows may go to such growth, and the rest stays for repair.
+    lassign $::env(FROZEN_CORE_UM) frozen_width frozen_height
+    if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
+      lappend problems [format "core %.3f x %.3f um, not the frozen %.3f x %.3f um" $core_width $core_height $frozen_width $frozen_height]
+    }
+    if {$start < $::env(TARGET_UTILIZATION) - 0.5 || $start > $::env(TARGET_UTILIZATION) + 5} {
+      lappend problems [format "starting utilization %.2f%% on the frozen core, outside %s%% to %s%% + 5" $start \
+        $::env(TARGET_UTILIZATION) $::env(TARGET_UTILIZATION)]
+    }
   }
 }
 # Judge the room left only up to placement, because the tree, hold repair and decap fill use it on purpose.
