@@ -36,6 +36,7 @@ module ddp_cmd_lookup (
   output logic [2:0]  write_kind,
   output logic [10:0] write_slot,
   output logic [38:0] write_word,
+  output logic [10:0] other_slot,
 
   input  logic        head_read,
   input  logic [10:0] head_slot,
@@ -129,22 +130,31 @@ module ddp_cmd_lookup (
     end
   end
 
+  // Give the slot of the next write other than a write-back, so that the
+  // walker can compare it with its stages a cycle ahead
+  always_comb begin
+    if (teardown_request) begin
+      other_slot = td_slot;
+    end else if (setup_request) begin
+      other_slot = setup_slot;
+    end else begin
+      other_slot = walk_write_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
+    write_slot <= writeback_valid ? writeback_slot : other_slot;
     if (writeback_valid) begin
       write_kind <= KIND_WRITEBACK;
-      write_slot <= writeback_slot;
       write_word <= writeback_word;
     end else if (teardown_request) begin
       write_kind <= KIND_TEARDOWN;
-      write_slot <= td_slot;
       write_word <= '0;
     end else if (setup_request) begin
       write_kind <= KIND_SETUP;
-      write_slot <= setup_slot;
       write_word <= setup_word;
     end else begin
       write_kind <= KIND_WALK;
-      write_slot <= walk_write_slot;
       write_word <= walk_write_word;
     end
   end

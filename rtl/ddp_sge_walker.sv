@@ -362,6 +362,7 @@ module ddp_sge_walker #(
   logic [2:0]  write_kind;
   logic [10:0] write_slot;
   logic [38:0] write_word;
+  logic [10:0] other_slot;
   logic        stage_ready;
   logic [38:0] stage_word;
   logic [3:0]  stage_reason;
@@ -406,6 +407,7 @@ module ddp_sge_walker #(
     .write_kind        (write_kind),
     .write_slot        (write_slot),
     .write_word        (write_word),
+    .other_slot        (other_slot),
     .head_read         (head_valid && head_hdr),
     .head_slot         ({head_queue, head_cid}),
     .head_move         (head_move),
@@ -492,6 +494,8 @@ module ddp_sge_walker #(
   logic drop_write;
   logic drop_teardown;
   logic drop_p;
+  logic p_queue_hit;
+  logic p_cid_hit;
 
   assign snoop_c = write_valid && c_valid && c_hdr && write_slot == {c_queue, c_cid[5:0]};
   assign snoop_c_cursor = snoop_c && write_kind == KIND_WRITEBACK;
@@ -499,7 +503,7 @@ module ddp_sge_walker #(
   assign snoop_k = write_valid && k_valid && k_hdr && write_slot == {k_queue, k_cid[5:0]};
   assign snoop_k_cursor = snoop_k && write_kind == KIND_WRITEBACK;
   assign snoop_k_command = snoop_k && write_kind != KIND_WRITEBACK;
-  assign snoop_p = write_valid && p_valid && p_hdr && write_slot == {p_queue, p_cid[5:0]} && (p_mode == MODE_HEAD || p_mode == MODE_WALK || p_mode == MODE_RECHECK);
+  assign snoop_p = write_valid && p_valid && p_hdr && p_queue_hit && p_cid_hit && (p_mode == MODE_HEAD || p_mode == MODE_WALK || p_mode == MODE_RECHECK);
   assign drop_write = write_valid && (write_kind == KIND_SETUP || write_kind == KIND_TEARDOWN);
   assign drop_teardown = (write_kind == KIND_TEARDOWN);
   assign drop_p = drop_write && p_valid && write_slot == {p_queue, s_cid};
@@ -1430,20 +1434,24 @@ module ddp_sge_walker #(
   // is found a cycle ahead from the next values of K and C, because it
   // selects the store's read across the whole bank of queues.
   logic [4:0]   in_queue;
+  logic [4:0]   next_in_queue;
+  logic [7:0][4:0] read_select;
 
+  assign next_in_queue = (k_valid ? !p_free : c_move && !p_free) ? (k_valid ? k_queue : c_queue)
+                         : (t_move ? t_queue : c_queue);
+
+  // Register a copy of the queue number for each slice of the store's read,
+  // because one copy fans out across the whole bank of queues
   always_ff @(posedge clk) begin
-    if (k_valid ? !p_free : c_move && !p_free) begin
-      in_queue <= k_valid ? k_queue : c_queue;
-    end else begin
-      in_queue <= t_move ? t_queue : c_queue;
-    end
+    in_queue <= next_in_queue;
+    read_select <= {8{next_in_queue}};
   end
 
   ddp_walker_queues u_queues (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .read_queue    (in_queue),
+    .read_queue    (read_select),
     .read_control  (queue_control),
     .read_data     (queue_data),
     .write_enable  (save_valid),
@@ -1639,6 +1647,35 @@ module ddp_sge_walker #(
 
   assign walk_open = !p_valid || pn_done || (found_taken && found_done)
                      || (p_mode != MODE_HEAD && p_mode != MODE_WALK && p_mode != MODE_RECHECK);
+
+  // Compare the next table write with P's next slot a cycle ahead, because
+  // the compare after the write slot register comes too late for P's walk
+  // test. The queue loads when P is free and the CID when the walk registers
+  // open, so each half follows its own enable, and every outcome is found
+  // before the late selects.
+  logic [2:0] back_queue_hit;
+  logic [2:0] other_queue_hit;
+  logic [2:0] back_cid_hit;
+  logic [2:0] other_cid_hit;
+  logic       next_back_queue_hit;
+  logic       next_other_queue_hit;
+  logic       next_back_cid_hit;
+  logic       next_other_cid_hit;
+
+  assign back_queue_hit = {writeback_slot[10:6] == c_queue, writeback_slot[10:6] == k_queue, writeback_slot[10:6] == p_queue};
+  assign other_queue_hit = {other_slot[10:6] == c_queue, other_slot[10:6] == k_queue, other_slot[10:6] == p_queue};
+  assign back_cid_hit = {writeback_slot[5:0] == c_cid[5:0], writeback_slot[5:0] == k_cid[5:0], writeback_slot[5:0] == p_cid[5:0]};
+  assign other_cid_hit = {other_slot[5:0] == c_cid[5:0], other_slot[5:0] == k_cid[5:0], other_slot[5:0] == p_cid[5:0]};
+
+  assign next_back_queue_hit = !p_free ? back_queue_hit[0] : k_valid ? back_queue_hit[1] : back_queue_hit[2];
+  assign next_other_queue_hit = !p_free ? other_queue_hit[0] : k_valid ? other_queue_hit[1] : other_queue_hit[2];
+  assign next_back_cid_hit = !walk_open ? back_cid_hit[0] : k_valid ? back_cid_hit[1] : back_cid_hit[2];
+  assign next_other_cid_hit = !walk_open ? other_cid_hit[0] : k_valid ? other_cid_hit[1] : other_cid_hit[2];
+
+  always_ff @(posedge clk) begin
+    p_queue_hit <= writeback_valid ? next_back_queue_hit : next_other_queue_hit;
+    p_cid_hit <= writeback_valid ? next_back_cid_hit : next_other_cid_hit;
+  end
 
   // Load P control. A descriptor whose cursor entry a write-back spoiled in K
   // comes without its entry, and P then walks from the cursor itself.

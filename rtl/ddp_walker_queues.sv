@@ -5,7 +5,7 @@ module ddp_walker_queues (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  input  logic [4:0]   read_queue,
+  input  logic [7:0][4:0] read_queue,
   output logic [3:0]   read_control,
   output logic [168:0] read_data,
 
@@ -59,7 +59,14 @@ module ddp_walker_queues (
     end
   end
 
-  assign read_control = control[read_queue];
-  assign read_data = state[read_queue];
+  // Read each slice with its own copy of the queue number
+  assign read_control = control[read_queue[0]];
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_read
+    localparam int LOW = slice * 22;
+    localparam int HIGH = (slice == 7) ? 168 : LOW + 21;
+
+    assign read_data[HIGH:LOW] = state[read_queue[slice]][HIGH:LOW];
+  end
 
 endmodule
