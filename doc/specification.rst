@@ -869,6 +869,16 @@ step. Whether the header's DATAO is the queue's next offset is decided when P
 takes the header and kept as a flag, which takes a 24-bit compare out of the
 port claim.
 
+P's table-write snoop is found a cycle ahead. The command lookup gives the
+slot of its next write that is not a write-back, and the walker compares it
+and the write-back slot with the slots that P will hold and registers the
+outcome, because the compare after the write slot register reached the walk
+test and every stage register that the walk test enables. The queue number
+and the CID are compared apart, since P loads them under different enables.
+The per-queue store's read is cut into eight slices, each selected by its
+own copy of the queue number, so that no one select drives the whole store
+through a buffer tree.
+
 The command port keeps the running start offset of its SGE writes as two
 12-bit halves and carries between them a cycle later. It decodes both held
 commands before it picks the oldest, and its response queue ranks items and

@@ -180,3 +180,12 @@ derated by 10%, so figures through the memories are estimates.
      - not run
      - not run
      - 23,671 placed
+   * - `19 <019-snoop-ahead.rst>`_
+     - 3252639 (RTL and flow)
+     - placement with repair
+     - -108.3
+     - -25.2
+     - not run
+     - not run
+     - not run
+     - 23,665 placed
