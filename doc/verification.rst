@@ -198,7 +198,9 @@ starts at lane 17 fails with the length-select mutant, which breaks the
 header's length check. Each was applied by hand to a copy of the RTL and
 failed the run, and both runs pass on the unchanged RTL. At ``344fe9e`` the
 check catches 26 of 30 over all modules, which passes, and 13 of 20 in
-control logic, one short of the bar. This stands in ``signoff/pending``.
+control logic, one short of the bar, and the change of run 19
+(``3252639``) leaves the same survivors. This stands in
+``signoff/pending``.
 
 Survivor 4 lets the carry of the walker's page offset sum pass bit 3 when
 both terms are zero, so the offset reads 16 too high. It matters only for
