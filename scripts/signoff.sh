@@ -25,12 +25,13 @@ step() {
   fi
 }
 
-# Accept the command's verdict only as it prints it
+# Pass the step only on the command's own SIGNOFF PASS; SIGNOFF OPEN, a
+# crash or a missing verdict fails it
 verdict() {
   local log=$1
   shift
   "$@" 2>&1 | tee "$log"
-  grep -Eq '^SIGNOFF (PASS|OPEN)' "$log"
+  grep -q '^SIGNOFF PASS' "$log"
 }
 
 mkdir -p build/tests
