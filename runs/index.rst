@@ -298,3 +298,12 @@ derated by 10%, so figures through the memories are estimates.
      - 0
      - not run
      - 24,422 placed
+   * - `32 <032-clean-checkout.rst>`_
+     - 5fb1ee3 from a clean checkout and an empty build folder
+     - detailed routing with no violation; the ECO stage stopped by DRT-1231
+     - -38.5 after placement repair, -78.3 at global route, -86.0 routed
+     - -13.6 at global route, -11.0 routed
+     - +10.0 at global route, -13.4 routed
+     - 0
+     - 0 at the router; sign-off not run
+     - 24,452 placed
