@@ -339,6 +339,7 @@ check-selftest: $(CI_DB)
 
 test: check-selftest
 	scripts/unit_cells.tcl --selftest
+	ROUTE_RETRY_DB=$(CI_DB) openroad -no_init -exit scripts/route_retry_selftest.tcl
 
 clean-flow:
 	rm -rf $(BUILD)/results/asap7/sikkim_ddp/$(FLOW_VARIANT) $(BUILD)/logs/asap7/sikkim_ddp/$(FLOW_VARIANT) $(REPORTS) $(BUILD)/objects/asap7/sikkim_ddp/$(FLOW_VARIANT) $(STAMPS)
