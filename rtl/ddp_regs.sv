@@ -134,9 +134,16 @@ module ddp_regs (
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic        counter_clk;
     logic [31:0] count;
-    logic [31:0] sum;
+    logic [6:0]  low_sum;
+    logic [25:0] high_next;
 
-    assign sum = count + {26'd0, increment[index]};
+    // Keep the upper 26 bits' next value in a register of its own, always the upper bits plus one
+    // An increment is below 64, so the lower 6 bits carry at most one into the upper bits, and that carry only
+    // selects between the upper bits and their next value. The path from the increment register is then a 6-bit add
+    // and a select. Run 32 timed the plain 32-bit add as an 18-gate carry chain from the increment register into
+    // the count, which the counter clock gate captures 96.8 ps earlier than the increment's clock. The next value's
+    // own add runs between two registers of the same gated clock.
+    assign low_sum = {1'b0, count[5:0]} + {1'b0, increment[index]};
 
     ddp_clock_gate u_counter_gate (
       .clk       (clk),
@@ -149,10 +156,15 @@ module ddp_regs (
     always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
         count <= 32'd0;
+        high_next <= 26'd1;
       end else if (clear[index]) begin
         count <= {26'd0, increment[index]};
+        high_next <= 26'd1;
+      end else if (low_sum[6]) begin
+        count <= {high_next, low_sum[5:0]};
+        high_next <= high_next + 26'd1;
       end else begin
-        count <= sum;
+        count[5:0] <= low_sum[5:0];
       end
     end
 
