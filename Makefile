@@ -18,6 +18,12 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # Synchronizer stages stay plain flops. Yosys names the second stage after the output port.
 SCAN_EXCLUDE = *.stage1* *.sync_out* *.rst_n?_DFF_PN0_
 
+# The ECO routes at 8 threads
+# Its detailed routing covers the whole die in each iteration. At 12 threads it needed 47.7 GB in run 33 on a machine
+# of 47 GB, swapped up to 27 GB and kept the load near 9, so that two iterations took 2 h. At 8 threads a third
+# fewer workers hold their grids at once.
+ECO_CORES ?= 8
+
 # CI places its own variant at 8 threads
 # Its global placement is neither timing- nor routability-driven, because none of its checks judges slack or congestion.
 CI_VARIANT = ci
@@ -93,7 +99,7 @@ $(STAMPS)/route.hash: $(GRT_DB) FORCE
 	@scripts/stage_hash.sh $@ $(STAMPS)/grt.hash flow/finish.mk flow/route_snapshots.tcl flow/route_resume.tcl flow/route_retry.tcl -- "$(DRAFT_ROUTE)"
 
 $(STAMPS)/eco.hash: $(ROUTE_DB) FORCE
-	@scripts/stage_hash.sh $@ $(STAMPS)/route.hash flow/eco_extract.tcl flow/eco.tcl flow/port_registers.tcl flow/route_retry.tcl -- "$(DRAFT_ROUTE)"
+	@scripts/stage_hash.sh $@ $(STAMPS)/route.hash flow/eco_extract.tcl flow/eco.tcl flow/port_registers.tcl flow/route_retry.tcl -- "$(DRAFT_ROUTE)" "$(ECO_CORES)"
 
 $(STAMPS)/final.hash: $(ECO_DB) FORCE
 	@scripts/stage_hash.sh $@ $(STAMPS)/eco.hash
@@ -160,7 +166,7 @@ ifeq ($(DRAFT_ROUTE),1)
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.sdc
 else
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ECO_CORES)
 	@grep "^eco:" $(LOGS)/5_4_eco.log
 endif
 
