@@ -54,6 +54,7 @@ PLACE_DB = $(RESULTS)/3_place.odb
 CTS_DB = $(RESULTS)/4_cts.odb
 GRT_DB = $(RESULTS)/5_1_grt.odb
 ROUTE_DB = $(RESULTS)/5_route.odb
+ECO_PLACED_DB = $(RESULTS)/5_4_eco_placed.odb
 ECO_DB = $(RESULTS)/5_4_eco.odb
 FINAL_DB = $(RESULTS)/6_final.odb
 GDS = $(RESULTS)/6_final.gds
@@ -99,10 +100,13 @@ $(STAMPS)/route.hash: $(GRT_DB) FORCE
 	@scripts/stage_hash.sh $@ $(STAMPS)/grt.hash flow/finish.mk flow/route_snapshots.tcl flow/route_resume.tcl flow/route_retry.tcl -- "$(DRAFT_ROUTE)"
 
 $(STAMPS)/eco.hash: $(ROUTE_DB) FORCE
-	@scripts/stage_hash.sh $@ $(STAMPS)/route.hash flow/eco_extract.tcl flow/eco.tcl flow/port_registers.tcl flow/route_retry.tcl -- "$(DRAFT_ROUTE)" "$(ECO_CORES)"
+	@scripts/stage_hash.sh $@ $(STAMPS)/route.hash flow/eco_extract.tcl flow/eco.tcl flow/eco_classes.tcl flow/port_registers.tcl -- "$(DRAFT_ROUTE)"
+
+$(STAMPS)/eco_route.hash: $(ECO_PLACED_DB) FORCE
+	@scripts/stage_hash.sh $@ $(STAMPS)/eco.hash flow/eco_route.tcl flow/eco_classes.tcl flow/route_retry.tcl -- "$(DRAFT_ROUTE)" "$(ECO_CORES)"
 
 $(STAMPS)/final.hash: $(ECO_DB) FORCE
-	@scripts/stage_hash.sh $@ $(STAMPS)/eco.hash
+	@scripts/stage_hash.sh $@ $(STAMPS)/eco_route.hash
 
 # Synthesis at the slow corner
 $(SYNTH_DB): $(STAMPS)/synth.hash
@@ -160,14 +164,25 @@ endif
 
 # Hold repair on extracted wires, with incremental placement and routing
 # A draft route goes on unchanged, because the ECO's detailed routing would start its first iteration again.
-$(ECO_DB): $(STAMPS)/eco.hash
+# The repair and placement save the database with the changed nets unrouted, so that a stopped ECO route starts
+# again from there.
+$(ECO_PLACED_DB): $(STAMPS)/eco.hash
 ifeq ($(DRAFT_ROUTE),1)
 	cp $(ROUTE_DB) $@
-	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.sdc
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco_placed.sdc
 else
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ECO_CORES)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@grep "^eco:" $(LOGS)/5_4_eco.log
+endif
+
+$(ECO_DB): $(STAMPS)/eco_route.hash
+ifeq ($(DRAFT_ROUTE),1)
+	cp $(ECO_PLACED_DB) $@
+	cp $(RESULTS)/5_4_eco_placed.sdc $(RESULTS)/5_4_eco.sdc
+else
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route NUM_CORES=$(ECO_CORES)
+	@grep "^eco:" $(LOGS)/5_4_eco_route.log
 endif
 
 # Final report, netlist and GDS, from the ECO's database

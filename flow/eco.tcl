@@ -1,4 +1,4 @@
-# Hold ECO on the routed database
+# Hold ECO on the routed database: repair and placement
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -8,17 +8,7 @@ set block [ord::get_db_block]
 # Time on the wires that flow/eco_extract.tcl extracted from this database
 read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
-# Violations by class
-proc eco_classes {when} {
-  foreach {class delay} {setup max hold min} {
-    set paths [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-    puts [format "eco: %-6s %-7s %6d endpoints, worst %7.1f ps, total %9.1f ps" $when $class [llength $paths] \
-      [expr {[sta::worst_slack_cmd $delay] * 1e12}] [expr {[sta::total_negative_slack_cmd $delay] * 1e12}]]
-  }
-  puts [format "eco: %-6s slew    %6d pins" $when [sta::max_slew_violation_count]]
-  puts [format "eco: %-6s cap     %6d pins" $when [sta::max_capacitance_violation_count]]
-  puts [format "eco: %-6s antenna %6d nets" $when [check_antennas]]
-}
+source $::env(FLOW_DIR)/eco_classes.tcl
 eco_classes before
 
 # Global-route guides of every signal net, by name
@@ -310,26 +300,7 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again, $destroyed of them still wired"
 
-# Route the changed nets in detail
-source $::env(FLOW_DIR)/route_retry.tcl
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)]
-route_clearing_pins [list -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$route_args]
-
-# Repair antennas once, as the route stage does
-if {[check_antennas]} {
-  repair_antennas
-  route_clearing_pins $route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# Violations after the ECO
-# Changed nets are timed on the repair's own estimates here, and the final report times the result on wires
-# extracted again.
-eco_classes after
-
-# Fill and save
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+# Save the changed placement with the changed nets unrouted
+# flow/eco_route.tcl routes them in a session of its own, so that a stopped route starts again from here.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_placed.sdc
