@@ -18,11 +18,13 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # Synchronizer stages stay plain flops. Yosys names the second stage after the output port.
 SCAN_EXCLUDE = *.stage1* *.sync_out* *.rst_n?_DFF_PN0_
 
-# The ECO routes at 8 threads
-# Its detailed routing covers the whole die in each iteration. At 12 threads it needed 47.7 GB in run 33 on a machine
-# of 47 GB, swapped up to 27 GB and kept the load near 9, so that two iterations took 2 h. At 8 threads a third
-# fewer workers hold their grids at once.
-ECO_CORES ?= 8
+# Threads of the ECO's detailed routing
+# Runs 4, 14 and 22 found the router's peak memory about the same at 8, 12 and 14 threads (run 24), because it keeps
+# every work unit of a batch until the batch ends. Run 33's ECO routing at 12 threads reached 47.7 GB on a machine
+# of 47 GB, part of it kept from a failed attempt, with up to 29.6 GB of swap, and its restart from the split stage
+# at 8 threads (the default of a341b4f) measures that again for the ECO. The count is hashed into the stage, since a
+# route repeats exactly only at a fixed count.
+ECO_CORES ?= $(NUM_CORES)
 
 # CI places its own variant at 8 threads
 # Its global placement is neither timing- nor routability-driven, because none of its checks judges slack or congestion.
