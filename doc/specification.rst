@@ -679,12 +679,14 @@ Planned size
 The statement of work's 50,000 cells was an estimate made before any
 synthesis. The planned size is now the synthesized count of the RTL, taken
 as the size check of sign-off counts it, without buffers, ties and macros:
-132,405 cells for the RTL and synthesis of ``c4c1c7a`` (run 31), of which
-35,561 are flops. Buffers and ties add 13,943, for 146,348 cells in all.
-Run 22's RTL (``b095426``) gave 130,537. The rise comes from synthesis
-keeping the flops that load a constant 1 (``b9ee02c``, for the rtl check)
-and from the load enables of the command port's stage registers and the W
-output register (``e7a5316``). The size check still binds every netlist at
+132,732 cells for the RTL and synthesis of ``26f95ac`` (run 33), of which
+35,847 are flops. Buffers and ties add 14,274, for 147,006 cells in all.
+Run 22's RTL (``b095426``) gave 130,537 and run 31's (``c4c1c7a``)
+132,405. The rise comes from synthesis keeping the flops that load a
+constant 1 (``b9ee02c``, for the rtl check), from the load enables of the
+command port's stage registers and the W output register (``e7a5316``),
+and from the event counters' next-value registers (``26f95ac``, 286 flops
+and their selects). The size check still binds every netlist at
 150,000 cells. ``scripts/unit_cells.tcl`` gives the count by unit from a
 synthesized netlist, and counts each logic cell in the unit of the nearest
 register, clock gate or macro that it feeds.
@@ -701,93 +703,93 @@ register, clock gate or macro that it feeds.
    * - stream input
      - ``u_ingress.u_rx_in``
      - 407
-     - 519
-     - 926
-     - 20
+     - 517
+     - 924
+     - 24
    * - parser and digests
      - ``u_ingress.u_parser``
      - 6,683
-     - 32,465
-     - 39,148
-     - 5,673
+     - 32,503
+     - 39,186
+     - 5,786
    * - resync
      - ``u_ingress.u_resync``
      - 278
-     - 722
-     - 1,000
-     - 65
+     - 723
+     - 1,001
+     - 66
    * - ingress, between units
      - ``u_ingress``
      - 0
-     - 102
-     - 102
-     - 37
+     - 57
+     - 57
+     - 12
    * - SGE walker
      - ``u_placement.u_walker``
      - 2,537
-     - 36,808
-     - 39,345
-     - 4,603
+     - 36,112
+     - 38,649
+     - 4,519
    * - descriptor FIFO
      - ``u_walker.u_fifo``
      - 5,111
-     - 1,415
-     - 6,526
-     - 180
+     - 1,411
+     - 6,522
+     - 176
    * - per-queue placement state
      - ``u_walker.u_queues``
      - 5,536
-     - 990
-     - 6,526
-     - 125
+     - 995
+     - 6,531
+     - 120
    * - idle walk
      - ``u_walker.u_idle``
      - 148
-     - 618
-     - 766
-     - 77
+     - 652
+     - 800
+     - 81
    * - command lookup
      - ``u_walker.u_lookup``
      - 178
-     - 970
-     - 1,148
-     - 138
+     - 1,081
+     - 1,259
+     - 140
    * - writer
      - ``u_placement.u_writer``
      - 618
-     - 961
-     - 1,579
-     - 30
+     - 951
+     - 1,569
+     - 34
    * - AW queue
      - ``u_writer.u_aw``
      - 611
-     - 1,353
-     - 1,964
-     - 140
+     - 1,354
+     - 1,965
+     - 139
    * - rotator and W store
      - ``u_writer.u_wdata``
      - 7,463
-     - 9,784
-     - 17,247
-     - 1,835
+     - 9,582
+     - 17,045
+     - 1,786
    * - write tracker
      - ``u_writer.u_tracker``
      - 3,617
-     - 4,466
-     - 8,083
-     - 524
+     - 4,478
+     - 8,095
+     - 521
    * - command port
      - ``u_cmd_port``
      - 1,723
-     - 3,863
-     - 5,586
-     - 397
+     - 3,859
+     - 5,582
+     - 398
    * - core registers
      - ``u_regs``
-     - 467
-     - 1,516
-     - 1,983
-     - 80
+     - 753
+     - 2,318
+     - 3,071
+     - 453
    * - ring node
      - ``u_ring_stop``
      - 180
@@ -802,15 +804,15 @@ register, clock gate or macro that it feeds.
      - 0
    * - total
      -
-     - 35,561
-     - 96,844
-     - 132,405
-     - 13,943
+     - 35,847
+     - 96,885
+     - 132,732
+     - 14,274
 
 Storage kept in flops holds 21,727 of the registers (the W store, the
 descriptor FIFO, the per-queue placement state and the write tracker). The
 parser and the walker, whose logic was widened for timing in runs 18 and 22,
-hold 69,273 logic cells. 3,998 of the counted cells drive nothing in the
+hold 68,615 logic cells. 3,965 of the counted cells drive nothing in the
 synthesized netlist, and the floorplan stage removes those that feed no
 register or port.
 

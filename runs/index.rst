@@ -307,3 +307,14 @@ derated by 10%, so figures through the memories are estimates.
      - 0
      - 0 at the router; sign-off not run
      - 24,452 placed
+   * - `33 <033-eco-retry-and-counters.rst>`_
+     - run 32's route with the flow of fbea94d, then a341b4f; 26f95ac
+       synthesized
+     - the ECO's detailed routing, stopped twice by DRT-1231
+     - -86.0 routed before the ECO, -82.2 after its Vt swaps
+     - -11.0 routed before the ECO
+     - -13.4 routed before the ECO
+     - 0
+     - 3,184 at the router after the ECO's second iteration; sign-off
+       not run
+     - 24,452 placed (run 32)
