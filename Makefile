@@ -22,8 +22,8 @@ SCAN_EXCLUDE = *.stage1* *.sync_out* *.rst_n?_DFF_PN0_
 # Runs 4, 14 and 22 found the router's peak memory about the same at 8, 12 and 14 threads (run 24), because it keeps
 # every work unit of a batch until the batch ends. Run 33's ECO routing at 12 threads reached 47.7 GB on a machine
 # of 47 GB, part of it kept from a failed attempt, with up to 29.6 GB of swap, and its restart from the split stage
-# at 8 threads (the default of a341b4f) measures that again for the ECO. The count is hashed into the stage, since a
-# route repeats exactly only at a fixed count.
+# at 8 threads reached 45.0 GB at a fifth of its first iteration, so fewer threads do not make room either. The
+# count is hashed into the stage, since a route repeats exactly only at a fixed count.
 ECO_CORES ?= $(NUM_CORES)
 
 # CI places its own variant at 8 threads

@@ -87,8 +87,14 @@ Three things follow from these lines:
 - Both pins belong to flops of the writer, and the second came up in an
   iteration after its net had been routed. The router's pin access found
   an access point for every pin (``#stdCellPinNoAp = 0`` in both
-  attempts), so the loss happens inside the routing iterations. Why it
-  happens to these flops was not examined.
+  attempts), so the loss happens inside the routing iterations. The ECO
+  changed no cell within 2 um of either flop in its row and the rows
+  beside it (the cells there, their masters and places are the same in
+  ``5_route.odb`` and in the restart's ``5_4_eco_placed.odb``, whose
+  repair printed the same lines), and neither net was among
+  the 469 changed ones, since both still had their wires when the retry
+  destroyed them. So the router lost access on pins of untouched nets
+  away from any change. Why it does so was not examined further.
 
 So ``a341b4f`` splits the stage: ``flow/eco.tcl`` repairs, legalizes and
 saves ``5_4_eco_placed.odb`` with the changed nets unrouted, and
@@ -177,6 +183,39 @@ stamp was written back to ``5fb1ee3``'s hash and synthesis's outputs,
 which it had not yet overwritten, were marked newer by hand. make then
 found every stage up to routing unchanged and ran the ECO again from its
 extraction.
+
+The repair printed the same lines as before and saved
+``5_4_eco_placed.odb``. The route in its own session then ran at 8
+threads. Its pin access took 17 min 41 s and left the router at 2.4 GB,
+against 12.5 GB in the repair's session, but a fifth of the way through
+the first iteration it held 45.0 GB, as much as at 12 threads, which
+agrees with run 24: the router's peak does not follow its threads.
+
+::
+
+  [INFO DRT-0267] cpu time = 02:21:08, elapsed time = 00:17:41, memory = 2437.26 (MB), peak = 2536.38 (MB)
+      Completing 10% with 0 violations.
+      elapsed time = 00:04:45, memory = 29382.43 (MB).
+      Completing 20% with 0 violations.
+      elapsed time = 00:10:26, memory = 45042.52 (MB).
+
+At 40% of the first iteration it stopped on DRT-1231 at the same scan
+enable pin as the first attempt, with the same 2,687 violations, so the
+failure repeats exactly at 8 threads as at 12. It can therefore be
+studied on a routed window around that flop (91.53, 197.10 um) of
+``5_4_eco_placed.odb`` with ``make route-window``, in minutes rather than
+hours; that was not done in this session. Pin access counted 5,118 pins in
+660 unique instance patterns, as the route stage's full analysis does
+(5,067), so the ECO's router analyses every unique instance's access
+again, as a fresh route does; whether its routing then uses the access
+points stored with the untouched nets' wires was not examined. The retry destroyed the net's wires and
+began the second attempt, which stopped with the landing. The next session
+starts the route again from ``5_4_eco_placed.odb``.
+
+::
+
+  [ERROR DRT-1231] Pin u_placement.u_writer.u_tracker.g_entry\[58\].addr\[17\]$_DFF_P_/SE does not have access point
+      Completing 40% with 2687 violations.
 
 Not run
 -------
