@@ -201,10 +201,12 @@ agrees with run 24: the router's peak does not follow its threads.
 
 At 40% of the first iteration it stopped on DRT-1231 at the same scan
 enable pin as the first attempt, with the same 2,687 violations, so the
-failure repeats exactly at 8 threads as at 12. It can therefore be
-studied on a routed window around that flop (91.53, 197.10 um) of
-``5_4_eco_placed.odb`` with ``make route-window``, in minutes rather than
-hours; that was not done in this session. Pin access counted 5,118 pins in
+failure repeats exactly at 8 threads as at 12. It could therefore be
+studied on a window around that flop (91.53, 197.10 um) of
+``5_4_eco_placed.odb`` in minutes rather than hours, but only with the
+wires kept: ``make route-window`` destroys every wire and guide of the
+window and routes it from the start, so it would not show an ECO route's
+case. No such window was routed in this session. Pin access counted 5,118 pins in
 660 unique instance patterns, as the route stage's full analysis does
 (5,067), so the ECO's router analyses every unique instance's access
 again, as a fresh route does; whether its routing then uses the access
