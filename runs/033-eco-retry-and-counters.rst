@@ -170,6 +170,22 @@ in ABC's help, not run). The size check still passes: 132,732 cells
 without buffers, ties and macros against 150,000, and the specification's
 planned size now gives this count by unit.
 
+The same clone then placed it (``make place FLOW_VARIANT=carry
+NUM_CORES=3``, beside the ECO's route), so its figures are those of 3
+threads, where run 32 placed at 12:
+
+::
+
+  place_repair: before repair, worst setup slack -187.8 ps, total -80017.4 ps
+  after repair:  worst setup slack 8.8 ps, total negative slack 0.0 ps, 0 violating endpoints, slow corner
+  placed cells 154797, 24636 um2
+
+Placement meets setup with +8.8 ps after repair, where run 32 gave
+-38.5 ps (-215.2 ps before repair, here -187.8 ps), in 24,636
+um\ :sup:`2` against 24,452. Part of the gain may come from the thread
+count and its different placement rather than from the counters, which
+this run does not separate.
+
 The restart
 -----------
 
@@ -225,4 +241,4 @@ Not run
 The final layout, the sign-off command on it and the project's own checks
 on it were not run in this run, so the routing, IR and rtl rows in
 ``signoff/pending`` are still judged on earlier layouts. The counters'
-change has been synthesized, not placed.
+change has been placed, with no clock tree or route yet.

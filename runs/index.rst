@@ -309,9 +309,10 @@ derated by 10%, so figures through the memories are estimates.
      - 24,452 placed
    * - `33 <033-eco-retry-and-counters.rst>`_
      - run 32's route with the flow of fbea94d, then a341b4f; 26f95ac
-       synthesized
+       synthesized and placed
      - the ECO's detailed routing, stopped twice by DRT-1231
-     - -86.0 routed before the ECO, -82.2 after its Vt swaps
+     - -86.0 routed before the ECO, -82.2 after its Vt swaps; 26f95ac
+       +8.8 after placement repair
      - -11.0 routed before the ECO
      - -13.4 routed before the ECO
      - 0
