@@ -227,7 +227,8 @@ case. No such window was routed in this session. Pin access counted 5,118 pins i
 (5,067), so the ECO's router analyses every unique instance's access
 again, as a fresh route does; whether its routing then uses the access
 points stored with the untouched nets' wires was not examined. The retry destroyed the net's wires and
-began the second attempt, which stopped with the landing. The next session
+began the second attempt, which was stopped by hand just after its pin access
+to free the machine for CI, since it could not finish in the session. The next session
 starts the route again from ``5_4_eco_placed.odb``.
 
 ::
