@@ -222,14 +222,15 @@ studied on a window around that flop (91.53, 197.10 um) of
 ``5_4_eco_placed.odb`` in minutes rather than hours, but only with the
 wires kept: ``make route-window`` destroys every wire and guide of the
 window and routes it from the start, so it would not show an ECO route's
-case. No such window was routed in this session. Pin access counted 5,118 pins in
-660 unique instance patterns, as the route stage's full analysis does
-(5,067), so the ECO's router analyses every unique instance's access
+case. No such window was routed in this session. Pin access counted 5,118
+pins in 660 unique instance patterns, as the route stage's full analysis
+does (5,067), so the ECO's router analyses every unique instance's access
 again, as a fresh route does; whether its routing then uses the access
-points stored with the untouched nets' wires was not examined. The retry destroyed the net's wires and
-began the second attempt, which was stopped by hand just after its pin access
-to free the machine for CI, since it could not finish in the session. The next session
-starts the route again from ``5_4_eco_placed.odb``.
+points stored with the untouched nets' wires was not examined. The retry
+destroyed the net's wires and began the second attempt, which was stopped
+by hand just after its pin access to free the machine for CI, since it
+could not finish in the session. The next session starts the route again
+from ``5_4_eco_placed.odb``.
 
 ::
 
