@@ -20,6 +20,10 @@ top_layer = "M7"
 # Peak workload: minimum-size data PDUs on all 32 queues, both digests on,
 # every beat split at an SGE end.
 workload = "test=peak"
+# Power is taken over the peak traffic alone: the run prints the time of its first header
+# beat and of its last AW as these figures, with no setup, drain or idle time between them.
+from_ns = "peak_traffic_start_ns"
+to_ns = "peak_traffic_end_ns"
 # Targets are stated at the slow corner (0.63 V, 100 C).
 corner = "SS"
 # Specified power of each SRAM macro, which its model does not carry.
