@@ -118,9 +118,12 @@ Interface, Resets.
      - Stops the ring node and cuts its output, and loses a ring access in
        flight without a response. The core's configuration, counters and
        traffic are not touched.
-     - The node drops ring words until the third ``ring_clk`` edge after the
-       release and takes them from then on. A write that was in flight at
-       the reset may or may not have been applied, so read the register back.
+     - The node drops the words that arrive up to the first ``ring_clk``
+       edge after the release, and the data word of a packet whose header it
+       dropped. A packet whose header arrives at the second edge is taken or
+       dropped whole, and every packet whose header arrives from the third
+       edge on is taken. A write that was in flight at the reset may or may
+       not have been applied, so read the register back.
 
 The order of release is free. You may release ``ring_rst_n`` first and poll
 ``STATUS`` until it answers with status 0, or release both together and wait

@@ -71,7 +71,8 @@ Ports
    * - ``axi_wdata``
      - out
      - 256
-     - write data, lane ``i`` carries host address ``8*k+i`` of the 32-byte word
+     - write data, lane ``i`` carries the byte at host address ``32*k + i`` of
+       the word at ``32*k``
    * - ``axi_wstrb``
      - out
      - 32
@@ -260,7 +261,9 @@ reason reported in a NOT_PLACED event.
    * - 8
      - DATAO is not before the start of the command's cursor entry
    * - 6
-     - the SGE list reaches DATAO before an entry with the end flag runs out
+     - the SGE list reaches DATAO before an entry with the end flag runs out,
+       judged within the cursor entry and the 3 after it. Past them the PDU
+       fails check 4, and the walk stops at the list's last entry.
    * - 4
      - DATAO lies in the cursor entry or in one of the 3 entries after it
 
@@ -304,16 +307,7 @@ in any order. A response other than OKAY frees the entry and raises a
 WRITE_ERROR event. A B response with an ID that is not outstanding is
 ignored.
 
-A beat counts as inside the engine for a burst when it was accepted at least 5
-edges before the first edge at which ``axi_awvalid`` is high for that burst.
-The engine sees a beat from the edge after the one that accepts it, and it
-decides where a burst ends at the edge that registers the burst's last piece
-for the writer, 3 edges before ``axi_awvalid`` rises. The fifth edge is needed
-because that piece can wait a cycle at the writer's input, behind a piece that
-is written in two parts across a 512-byte boundary or for room in the W store
-or the tracker. While ``axi_awready`` or ``axi_wready`` is low, or fewer than
-4 tracker entries are free, the piece can wait longer, and a burst may then
-end before a beat accepted earlier.
+Where a burst ends short of these limits is free.
 
 The engine may take the beats of different queues in another order than it
 accepted them, because a beat that waits in the parser behind an earlier pass
@@ -751,10 +745,11 @@ before the reset may or may not have been applied, and no response is sent.
 ``ring_out_valid`` is low from the first ``ring_clk`` edge at which the node
 sees its reset, so a response whose header has already left ends after the
 header, and a packet passing through is cut at the same edge.
-Words arriving while the ring reset is asserted, and at the first two
-``ring_clk`` edges after it is released, are dropped, because the node's reset
-is released through a two-stage synchronizer. The node takes words from the
-third edge on.
+Words that arrive while the ring reset is asserted or at the first
+``ring_clk`` edge after its release are dropped, and so is the data word of a
+packet whose header was dropped. A packet whose header arrives at the second
+edge is taken or dropped whole. The node takes every packet whose header
+arrives from the third edge on.
 
 A ring access that arrives during a core reset, or during the initialization
 that follows it, is answered with status 1. An access already carried to the
