@@ -271,14 +271,16 @@ Each data byte at offset ``o`` of the command's buffer (``o`` from DATAO to
 DATAO plus DATAL minus 1) is written to ``address + (o - start)`` of the SGE
 entry whose range ``[start, start + length)`` holds ``o``. Bytes beyond the end
 of the last entry are not written, and the PDU's remaining bytes are dropped
-without another event. The command's cursor is the entry where its last
-placed PDU ended, so PDUs of one command must arrive in increasing DATAO
-order to stay within the walk bound. Commands of one queue may interleave
-their PDUs freely.
+without another event. After a placed PDU the command's cursor is the entry
+that holds the PDU's last byte, so PDUs of one command must arrive in
+increasing DATAO order to stay within the walk bound. Commands of one queue
+may interleave their PDUs freely.
 
 A PDU that fails reason 4 is not placed, and the engine then moves the
-command's cursor in idle cycles to the entry that holds DATAO plus DATAL, so
-that the command's next PDU is placed. At most one such walk runs at a time.
+command's cursor in idle cycles to the entry that holds DATAO plus DATAL, or
+to the list's last entry, so that the command's next PDU is placed. A PDU of
+the command that is looked up before the walk ends fails check 4 again. At
+most one such walk runs at a time.
 A long walk that is needed while another runs is not started, and the cursor
 of its command stays where it was. A teardown or setup of the walking slot
 cancels the walk.

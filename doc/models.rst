@@ -310,9 +310,11 @@ RTL to them.
   setup and the idle-cycle walk. Lookup reads take the cycles without a
   write, and every write is snooped by lookups in flight. A lookup that has
   started its walk starts again from the new cursor (``pipeline-3``).
-* A command's cursor is the entry that holds DATAO plus DATAL, or the last
-  entry when the PDU ends the command. This holds for a placed PDU and for
-  the idle-cycle walk alike.
+* After a placed PDU a command's cursor is the entry that holds the PDU's
+  last byte, and the idle-cycle walk moves it to the entry that holds DATAO
+  plus DATAL, or to the list's last entry. When a PDU ends exactly at an
+  entry's end, the pipeline model instead moves the cursor on to the next
+  entry, as the walk would.
 * A setup write, like a teardown write, drops the slot's PDU in progress and
   cancels its walk.
 * The idle-cycle walk advances only in cycles when P is empty, and writes the

@@ -58,8 +58,8 @@ Each beat then passes through two unit groups:
 #. The write tracker holds each burst, under its AXI ID, until its B
    response.
 #. At the end of a PDU the walker writes the command's cursor back to the
-   table at the entry where the PDU ended. It forwards the new cursor to any
-   lookup of the same slot that is already in the pipeline.
+   table at the entry that holds the PDU's last byte. It forwards the new
+   cursor to any lookup of the same slot that is already in the pipeline.
 
 Because each command keeps its own cursor, any number of commands can
 interleave their PDUs on one queue. The PDUs of one command must arrive in
