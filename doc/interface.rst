@@ -330,8 +330,9 @@ Command port
 The queue manager sends 128-bit messages on ``cmd_``. Bits 3 to 0 hold the
 operation. Unused and reserved bits must be zero. Messages are processed in
 order. A message that follows a teardown waits inside the port until the
-teardown is answered, and ``cmd_ready`` stays low after the port has taken
-at most one such message.
+teardown is answered and takes effect only then, so a QUEUE_SETUP taken there
+acts on the beats accepted after the answer. ``cmd_ready`` stays low after
+the port has taken at most one such message.
 
 .. list-table:: QUEUE_SETUP (1)
    :header-rows: 1
@@ -415,8 +416,9 @@ after the response. A teardown of an empty slot is answered the same way.
 
 A message with another operation, a COMMAND_SETUP or TEARDOWN whose CID[15:10]
 is not zero, or a COMMAND_SETUP or SGE_WRITE of length 0 is rejected with a
-REJECTED response and changes nothing. The running start offset wraps modulo
-2\ :sup:`24`; since a command is shorter than 2\ :sup:`24` bytes, an entry
+REJECTED response and changes nothing. A COMMAND_SETUP whose CID[15:10] is
+not zero and whose length is 0 is rejected with reason 2. The running start
+offset wraps modulo 2\ :sup:`24`; since a command is shorter than 2\ :sup:`24` bytes, an entry
 past the wrap is never reached by a placed PDU.
 
 Responses and events
@@ -471,7 +473,8 @@ Responses and events
      - 0
 
 Queue and CID are 0 in RESET_DONE and in a REJECTED response to an unknown
-operation. Responses and events share a 16-entry queue. An event that finds
+operation. In every other REJECTED response they are the message's bits 8:4
+and 24:9. Responses and events share a 16-entry queue. An event that finds
 it full is dropped and counted in ``EVENTS_DROPPED``; TEARDOWN_DONE, REJECTED
 and RESET_DONE wait for room instead. Command setups and SGE writes that are
 accepted send no response.
@@ -483,7 +486,10 @@ A queue loses stream position on a sequence gap or on a header that fails its
 checks. The PDU in progress is abandoned, and nothing more of the queue is
 placed until the queue is in sync again. The queue then hunts for a candidate:
 a C2HData header whose 24 bytes, and its digest when header digests are on,
-lie within one beat and pass every header check. The first candidate's
+lie within one beat and pass every header check. After a sequence gap the
+hunt starts with the gap's own beat. After a header that fails its checks it
+starts with the rest of that beat or with the next beat, which is free. The
+first candidate's
 sequence number is sent on ``rsy_req_``, and the queue tracks PDUs from it by
 their PLEN without placing. A tracked header that fails its checks starts a
 new hunt from the next beat.
@@ -622,7 +628,9 @@ and a data word of zero.
      - 31:0
      - 0
      - read, write clears
-     - PDUs placed in full
+     - PDUs whose data bytes were all written, whatever their data digest,
+       counted no later than their last W beat. A PDU cut short by a loss of
+       position, a teardown or the end of its SGE list is not counted.
      - read or write during a core reset: status 1, data 0, no clear; counts on through a ring reset
    * - 0x104
      - PDUS_NOT_PLACED
@@ -698,12 +706,14 @@ and a data word of zero.
 Every register is in the core domain, on ``clk``, and is reached from the
 ring node on ``ring_clk`` through the handshake crossing. Its reset value is
 the value after ``rst_n``. A read returns the register as it stands in the
-core cycle that serves the access. A write to ``ID``, ``STATUS`` or a
+core cycle that serves the access, which lies between the request's arrival
+at the node and its response's data word. A write to ``ID``, ``STATUS`` or a
 read-only field is answered with status 0 and changes nothing. An address
 that is not in the map, or that is not a multiple of 4, is answered at once
-with status 2 and a data word of zero, and changes nothing. A request for
-this node that arrives while the node still serves an earlier one is dropped
-without a response.
+with status 2 and a data word of zero, and changes nothing. While the core is
+in reset or initializing, every request is answered with status 1, mapped or
+not. A request for this node that arrives while the node still serves an
+earlier one is dropped without a response.
 
 Counters are 32 bits wide and wrap. One event adds 1, except that
 ``EVENTS_DROPPED`` can add 2 in one cycle and ``BYTES_PLACED`` adds the
