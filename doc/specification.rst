@@ -902,6 +902,10 @@ corner's 0.63 V. Power and drop are taken at the slow corner (SS, 0.63 V,
 100 C). The peak workload is minimum-size data PDUs on all 32 queues with
 both digests on and every beat split at an SGE end, with host responses
 after a short fixed delay so that the tracker does not throttle the stream.
+``+test=peak`` runs it as 64-byte PDUs (32 data bytes) over SGE entries of
+2, 28 and 2 bytes. With 32 bytes of header and digests, 64 bytes is the
+smallest such PDU that fills whole beats, so every PDU starts a beat and the
+one layout splits both of its beats.
 
 .. list-table::
    :header-rows: 1
