@@ -278,8 +278,10 @@ may interleave their PDUs freely.
 
 A PDU that fails reason 4 is not placed, and the engine then moves the
 command's cursor in idle cycles to the entry that holds DATAO plus DATAL, or
-to the list's last entry, so that the command's next PDU is placed. A PDU of
-the command that is looked up before the walk ends fails check 4 again. At
+to the list's last entry, so that the command's next PDU is placed. The walk
+takes 3 cycles an entry, and longer while lookups, placement's reads of a
+PDU's next entry or SGE writes take the SGE pool. A PDU of the command that
+is looked up before the walk ends fails check 4 again. At
 most one such walk runs at a time.
 A long walk that is needed while another runs is not started, and the cursor
 of its command stays where it was. A teardown or setup of the walking slot
@@ -474,8 +476,10 @@ Responses and events
 
 Queue and CID are 0 in RESET_DONE and in a REJECTED response to an unknown
 operation. In every other REJECTED response they are the message's bits 8:4
-and 24:9. Responses and events share a 16-entry queue. An event that finds
-it full is dropped and counted in ``EVENTS_DROPPED``; TEARDOWN_DONE, REJECTED
+and 24:9. Responses and events share a 16-entry queue. The order of events
+is free, even between the NOT_PLACED and DATA_DIGEST_ERROR events of one
+queue, because the parser raises a digest error before placement looks up
+an earlier PDU. An event that finds the queue full is dropped and counted in ``EVENTS_DROPPED``; TEARDOWN_DONE, REJECTED
 and RESET_DONE wait for room instead. Command setups and SGE writes that are
 accepted send no response.
 
