@@ -488,15 +488,27 @@ Resync
 
 A queue loses stream position on a sequence gap or on a header that fails its
 checks. The PDU in progress is abandoned, and nothing more of the queue is
-placed until the queue is in sync again. The queue then hunts for a candidate:
-a C2HData header whose 24 bytes, and its digest when header digests are on,
-lie within one beat and pass every header check. After a sequence gap the
+placed until the queue is in sync again. The queue then hunts for a candidate,
+a C2HData header that passes every header check. After a sequence gap the
 hunt starts with the gap's own beat. After a header that fails its checks it
-starts with the rest of that beat or with the next beat, which is free. The
-first candidate's
-sequence number is sent on ``rsy_req_``, and the queue tracks PDUs from it by
-their PLEN without placing. A tracked header that fails its checks starts a
-new hunt from the next beat.
+starts with the rest of that beat or with the next beat, which is free.
+
+In each beat the hunt tries one start: the first byte of value 0x07 at which
+every header field that lies within the beat passes its check (HDGSTF and
+DDGSTF as set for the queue, HLEN 24, PDO 24 or 28, PLEN below 2\ :sup:`24`,
+and, where DATAL lies within the beat, DATAL of at least 1 and PLEN equal to
+PDO plus DATAL, plus 4 with data digests). A header that runs past the end of
+its beat takes its remaining bytes from the queue's next beats, and it is
+checked once it is complete. A header that passes is the candidate. One that
+fails is dropped, and the hunt goes on with the beat after the one in which
+it ends. In the beat of a sequence gap, only a start whose header lies within
+that beat is tried.
+
+The candidate's sequence number is sent on ``rsy_req_`` once its header has
+been checked, and the queue tracks PDUs from it by their PLEN without
+placing. A queue keeps its candidate until ``rsy_req_`` takes it, however
+long ``rsy_req_ready`` stays low. A tracked header that fails its checks
+starts a new hunt from the next beat.
 
 .. list-table:: ``rsy_req_data``
    :header-rows: 1
