@@ -418,10 +418,10 @@ after the response. A teardown of an empty slot is answered the same way.
 
 A message with another operation, a COMMAND_SETUP or TEARDOWN whose CID[15:10]
 is not zero, or a COMMAND_SETUP or SGE_WRITE of length 0 is rejected with a
-REJECTED response and changes nothing. A COMMAND_SETUP whose CID[15:10] is
-not zero and whose length is 0 is rejected with reason 2. The running start
-offset wraps modulo 2\ :sup:`24`; since a command is shorter than 2\ :sup:`24` bytes, an entry
-past the wrap is never reached by a placed PDU.
+REJECTED response and changes nothing. A COMMAND_SETUP whose CID[15:10] is not
+zero and whose length is 0 is rejected with reason 2. The running start offset
+wraps modulo 2\ :sup:`24`; since a command is shorter than 2\ :sup:`24` bytes,
+an entry past the wrap is never reached by a placed PDU.
 
 Responses and events
 --------------------
@@ -476,12 +476,12 @@ Responses and events
 
 Queue and CID are 0 in RESET_DONE and in a REJECTED response to an unknown
 operation. In every other REJECTED response they are the message's bits 8:4
-and 24:9. Responses and events share a 16-entry queue. The order of events
-is free, even between the NOT_PLACED and DATA_DIGEST_ERROR events of one
-queue, because the parser raises a digest error before placement looks up
-an earlier PDU. An event that finds the queue full is dropped and counted in ``EVENTS_DROPPED``; TEARDOWN_DONE, REJECTED
-and RESET_DONE wait for room instead. Command setups and SGE writes that are
-accepted send no response.
+and 24:9. Responses and events share a 16-entry queue. The order of events is
+free, even between the NOT_PLACED and DATA_DIGEST_ERROR events of one queue,
+because the parser raises a digest error before placement looks up an earlier
+PDU. An event that finds the queue full is dropped and counted in
+``EVENTS_DROPPED``; TEARDOWN_DONE, REJECTED and RESET_DONE wait for room
+instead. Command setups and SGE writes that are accepted send no response.
 
 Resync
 ------
