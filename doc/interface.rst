@@ -331,7 +331,8 @@ Command port
 
 The queue manager sends 128-bit messages on ``cmd_``. Bits 3 to 0 hold the
 operation. Unused and reserved bits must be zero. Messages are processed in
-order. A message that follows a teardown waits inside the port until the
+order. A COMMAND_SETUP or TEARDOWN takes its place in the stream at the edge
+that accepts it, and a beat accepted at that edge comes before it. A message that follows a teardown waits inside the port until the
 teardown is answered and takes effect only then, so a QUEUE_SETUP taken there
 acts on the beats accepted after the answer. ``cmd_ready`` stays low after
 the port has taken at most one such message.
@@ -397,8 +398,10 @@ order, first entry first, with no other SGE_WRITE between them.
 
 The slot ``{queue, CID[5:0]}`` gets the length, the generation CID[9:6] and a
 cursor at the first entry. A setup of a slot that holds a command replaces it
-for every PDU looked up after the setup. Bursts already issued for the old
-command still complete.
+for every PDU whose header is accepted after the setup. A PDU whose header was
+accepted more than 4 cycles before the setup is placed with the command as it
+stood, and one accepted within those 4 cycles may meet either command. Bursts
+already issued for the old command still complete.
 
 .. list-table:: TEARDOWN (4)
    :header-rows: 1
@@ -411,10 +414,14 @@ command still complete.
      - CID
 
 A teardown empties the slot ``{queue, CID[5:0]}``, whatever generation it
-holds. A queue whose PDU in progress belongs to the slot drops the rest of
-that PDU. The TEARDOWN_DONE response is sent once no burst of the slot is in
-flight anywhere in the engine, so no byte is written to the command's buffers
-after the response. A teardown of an empty slot is answered the same way.
+holds. Every byte of a PDU of the slot that was accepted in full before the
+teardown is written, and TEARDOWN_DONE follows the B response of its last
+burst. A queue whose PDU in progress belongs to the slot drops the rest of
+that PDU, although beats of the queue accepted up to 13 cycles after the
+teardown may still be placed while its stream continues. The TEARDOWN_DONE
+response is sent once no burst of the slot is in flight anywhere in the
+engine, so no byte is written to the command's buffers after the response.
+A teardown of an empty slot is answered the same way.
 
 A message with another operation, a COMMAND_SETUP or TEARDOWN whose CID[15:10]
 is not zero, or a COMMAND_SETUP or SGE_WRITE of length 0 is rejected with a
@@ -794,13 +801,15 @@ Where requests meet
      - outcome
    * - teardown of a slot whose PDU is in progress
      - the rest of the PDU is dropped, and the answer follows the last
-       burst already issued for the slot
+       burst issued for the slot
+   * - teardown of a slot whose PDU was accepted in full but not yet written
+     - the PDU is written in full, and the answer follows its last burst
    * - teardown of a slot whose command is being walked in idle cycles
      - the walk is cancelled before the answer
    * - two setups of one slot
-     - the later one wins for every PDU looked up after it
+     - the later one wins for every PDU whose header is accepted after it
    * - setup of a slot right after its teardown answer
-     - PDUs looked up after the setup use the new command
+     - PDUs whose header is accepted after the setup use the new command
    * - confirmation against a newer loss of position
      - dropped, since it no longer matches the pending request
    * - confirmation and the queue's next tracked header in one cycle

@@ -73,13 +73,18 @@ four-phase request and acknowledge handshake.
 Teardown, errors and resync
 ---------------------------
 
-A teardown empties the slot, cancels any idle-cycle walk of the slot and
+Setups and teardowns of a slot act in stream order. The lookup holds such a
+message until every descriptor that was in placement when it arrived, or that
+was pushed in the next 3 cycles, has left P, and for a teardown until its
+queue has no pass left in ingress, for at most 16 cycles. A later descriptor
+of the message's queue waits in T until then. The lookup then writes the
+table, and for a teardown it cancels any idle-cycle walk of the slot and
 makes every queue whose PDU in progress uses the slot drop the rest of that
-PDU. Only then is it accepted. It is answered once no burst of the slot is
-left in the writer, the AW FIFO or the tracker. The current slot and in-PDU
-bit of each queue are kept in flops, so this check covers all 32 queues in
-one cycle. A later setup of the slot writes a new cursor, so no cursor of the
-earlier command survives.
+PDU, and only then does the lookup take the message from the command port. A
+teardown is answered once no burst of the slot is left in the writer, the AW
+FIFO or the tracker. The current slot and in-PDU bit of each queue are kept
+in flops, so this check covers all 32 queues in one cycle. A later setup of
+the slot writes a new cursor, so no cursor of the earlier command survives.
 
 A PDU that fails a check is not placed and raises a NOT_PLACED event (see
 Interface, Placement). When DATAO lies more than 3 entries past the cursor,
