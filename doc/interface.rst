@@ -172,8 +172,9 @@ the previous beat of that queue; a beat that does not is a sequence gap. A
 beat of a queue that is not enabled is discarded and counted in
 ``BEATS_DROPPED``.
 
-``rx_ready`` is driven from the engine's credit counter. It can fall in any
-cycle, and the engine never accepts a beat that it then loses, except at the
+``rx_ready`` is driven from the engine's credit counter, and it is also low,
+together with ``rsy_cfm_ready``, for a few cycles after a queue setup takes its
+place in the stream (see `Command port`_). It can fall in any cycle, and the engine never accepts a beat that it then loses, except at the
 edge at which a core reset is first seen (see `Resets`_).
 
 PDU format
@@ -334,7 +335,9 @@ operation. Unused and reserved bits must be zero. Messages are processed in
 order. A COMMAND_SETUP or TEARDOWN takes its place in the stream at the edge
 that accepts it, and a beat accepted at that edge comes before it. A message that follows a teardown waits inside the port until the
 teardown is answered and takes effect only then, so a QUEUE_SETUP taken there
-acts on the beats accepted after the answer. ``cmd_ready`` stays low after
+acts on the beats accepted after the answer. Another message taken there can
+take effect once the answer enters the response queue, before
+``cmd_rsp_ready`` takes it. ``cmd_ready`` stays low after
 the port has taken at most one such message.
 
 .. list-table:: QUEUE_SETUP (1)
@@ -354,10 +357,18 @@ the port has taken at most one such message.
      - TCP sequence number of the first byte of the next PDU header
 
 A queue setup ends any PDU in progress on the queue and any resync, and the
-queue is in sync at the given sequence. It takes effect for beats accepted
-after the message; beats of that queue accepted up to 16 cycles before it may
-be parsed with either setting, so the queue manager sets up a queue only
-while its stream is quiet.
+queue is in sync at the given sequence. The setup takes its place in the
+stream at the edge at which it is accepted on ``cmd_``, or, when it follows a
+teardown, at the edge at which the teardown's answer is accepted on
+``cmd_rsp_``. Beats and resync confirmations accepted after that edge meet
+the new state. A confirmation accepted at that edge or earlier is compared
+with the request that was pending before the setup, and beats of the queue
+accepted at that edge or up to 16 cycles before it may be parsed with either
+setting, so the queue manager sets up a queue only while its stream is quiet.
+A setup held behind any other message keeps its place at its acceptance,
+so ``rx_ready`` and ``rsy_cfm_ready`` stay low until that message is done,
+which takes as long as a REJECTED answer waits for room in a full response
+queue.
 
 .. list-table:: SGE_WRITE (2)
    :header-rows: 1
