@@ -228,6 +228,18 @@ passes. If the header fails, that beat is handled as after a sequence gap,
 without counting one and without an abort. In every other case, and always
 for a setup or a confirmation, the wait is two cycles.
 
+The input stage also reads DATAL for a C2HData header at lane 0, for each
+header digest setting. The queue's next beat then enters the locate stage in
+the next cycle, with no wait, when it cannot need a hunt replay, the header
+cannot meet a sequence gap, no older header of the queue that may still fail
+is ahead of it and the beat holds no candidate that runs past its end. If the
+header then fails, that beat is squashed one stage later, places nothing and
+returns its credit, or, when its own header is its first resync candidate,
+it is checked as the candidate where it is. A header that follows other
+bytes of its beat still costs a second pass, so back-to-back PDUs of fewer
+than about 40 bytes are taken below the port rate (Interface, Stream
+input).
+
 With no walk steps and an empty FIFO the latency is 11 cycles, and with 3
 steps it is 14. The walker falls behind ingress when beats split, when a beat
 carries two passes and when it walks, and the wait in its FIFO comes out of
@@ -237,9 +249,11 @@ credits to keep its backlog within that slack. A header that needs 3 steps
 has no slack at all, so the peak workload, in which every beat splits, gives
 the worst latency, and ``+test=peak`` reports it.
 
-Placement takes the work of a beat as the mean number of walker cycles over
-the last eight beats. It holds back a returned credit while the beats out on
-credit would need more than 12 such cycles, or while two descriptors wait in
+Placement takes the work of a descriptor as the mean number of walker cycles
+over the last eight descriptors, starting from 15 cycles after a reset. It
+counts the credits it holds or defers in the units that ingress charged for
+them, one for each descriptor of a beat, and it holds back a returned credit
+while the descriptors out on credit would need more than 12 such cycles, or while two descriptors wait in
 its FIFO, and it always leaves 2 credits out. Held credits go back in cycles
 when nothing waits and the work allows it. The mean is kept through idle
 cycles, so a burst after a pause finds only the credits that the last beats

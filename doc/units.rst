@@ -124,6 +124,11 @@ Ingress to control
    * - ``qs_hdgst``, ``qs_ddgst``, ``qs_enable``
      - 1 each
      - digest settings and enable
+   * - ``qs_pending``
+     - 1
+     - from ``ddp_cmd_port``: a queue setup has taken its place in the stream
+       and is not yet offered on ``qs_``, so ``ddp_rx_in`` takes no beat or
+       confirmation
    * - ``ev_ig_valid``, ``ev_ig_data``
      - 1, 64
      - DATA_DIGEST_ERROR event in ``cmd_rsp_data`` format
