@@ -280,9 +280,8 @@ is named.
        writer between queue 25's pieces and the writer had to close the
        burst. Interface, Writes, now says that the engine may take the
        queues' beats out of order, that the next AW shows which queue placed
-       bytes first, and that a beat counts as inside the engine from 5 edges
-       before the burst's AW. The reference model and the host model follow
-       both rules.
+       bytes first, and that where a burst ends short of its limits is free.
+       The reference model and the host model follow those rules.
      - ``+test=interleave``, step with 8- and 12-byte PDUs (queues 26 and
        27), passing at ``862eae0``
 
