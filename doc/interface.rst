@@ -212,7 +212,7 @@ full beats offered every cycle and SGE entries of 1 MiB, the rates are:
      - 0.902
      - 270.8
 
-The port's 200 Gb/s is missed for a DATAL of 16 bytes or less.
+The port's 200 Gb/s is missed at DATAL 1, 4, 8 and 16.
 
 
 PDU format
