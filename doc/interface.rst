@@ -447,10 +447,12 @@ order, first entry first, with no other SGE_WRITE between them.
 
 The slot ``{queue, CID[5:0]}`` gets the length, the generation CID[9:6] and a
 cursor at the first entry. A setup of a slot that holds a command replaces it
-for every PDU whose header is accepted after the setup. A PDU whose header was
-accepted more than 4 cycles before the setup is placed with the command as it
-stood, and one accepted within those 4 cycles may meet either command. Bursts
-already issued for the old command still complete.
+for every PDU whose header is accepted after the setup. A PDU whose header is
+accepted at or before the setup is placed with the command as it stood,
+unless its header waits in ingress behind earlier headers of its queue, as
+back-to-back PDUs of a few bytes do. Such a header may meet the new command
+if it was accepted up to 15 cycles before the setup. Bursts already issued
+for the old command still complete.
 
 .. list-table:: TEARDOWN (4)
    :header-rows: 1
@@ -466,7 +468,7 @@ A teardown empties the slot ``{queue, CID[5:0]}``, whatever generation it
 holds. Every byte of a PDU of the slot that was accepted in full before the
 teardown is written, and TEARDOWN_DONE follows the B response of its last
 burst. A queue whose PDU in progress belongs to the slot drops the rest of
-that PDU, although beats of the queue accepted up to 13 cycles after the
+that PDU, although beats of the queue accepted up to 12 cycles after the
 teardown may still be placed while its stream continues. The TEARDOWN_DONE
 response is sent once no burst of the slot is in flight anywhere in the
 engine, so no byte is written to the command's buffers after the response.

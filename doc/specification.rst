@@ -73,18 +73,22 @@ four-phase request and acknowledge handshake.
 Teardown, errors and resync
 ---------------------------
 
-Setups and teardowns of a slot act in stream order. The lookup holds such a
-message until every descriptor that was in placement when it arrived, or that
-was pushed in the next 3 cycles, has left P, and for a teardown until its
-queue has no pass left in ingress, for at most 16 cycles. A later descriptor
-of the message's queue waits in T until then. The lookup then writes the
-table, and for a teardown it cancels any idle-cycle walk of the slot and
-makes every queue whose PDU in progress uses the slot drop the rest of that
-PDU, and only then does the lookup take the message from the command port. A
-teardown is answered once no burst of the slot is left in the writer, the AW
-FIFO or the tracker. The current slot and in-PDU bit of each queue are kept
-in flops, so this check covers all 32 queues in one cycle. A later setup of
-the slot writes a new cursor, so no cursor of the earlier command survives.
+Setups and teardowns of a slot act in stream order. The command port sends
+the walker a mark at the edge after it accepts such a message, and the walker
+keeps up to four marks, each with its own window of 5 edges, since no beat is
+pushed sooner than 5 edges after its acceptance. The lookup holds the oldest
+message until every descriptor that was in placement at its mark, or that was
+pushed in its window, has left P, and for a teardown until its queue has no
+pass left in ingress, for at most 16 cycles. A later descriptor of a marked
+queue waits in T until its message is written. A message taken behind an
+unanswered teardown is marked when the port takes it after the answer. The
+lookup then writes the table, and for a teardown it cancels any idle-cycle
+walk of the slot and makes every queue whose PDU in progress uses the slot
+drop the rest of that PDU. A teardown is answered once no burst of the slot
+is left in the writer, the AW FIFO or the tracker. The current slot and
+in-PDU bit of each queue are kept in flops, so this check covers all 32
+queues in one cycle. A later setup of the slot writes a new cursor, so no
+cursor of the earlier command survives.
 
 A PDU that fails a check is not placed and raises a NOT_PLACED event (see
 Interface, Placement). When DATAO lies more than 3 entries past the cursor,
@@ -267,13 +271,17 @@ bench the first round of ``peak_split_every_beat`` has its first piece 12
 cycles after acceptance.
 
 The target is missed. With ``CREDITS`` at 8 and the credit returned from T,
-the worst latency over all bench runs is 23 cycles, reached in
-``+test=walks``, with 21 in ``+test=peak``, 20 in ``+test=interleave`` and 13
-in ``+test=sustained``. Ingress misses its own
-budget as well. Beats that need two passes or a two-cycle wait cost more
-than the spare edge, and the delay adds up behind them, so the ingress unit
-bench still finds passes later than edge 5 in 25 of its 34 runs (worst edge
-17, in ``two_passes``). The miss is open.
+the worst latency over all bench runs is 58 cycles, in ``+test=walks``: after
+a 4 KiB PDU, 2-byte C2HData PDUs whose bytes cross the end of a 16-byte SGE
+entry follow each other 64 bytes apart, so that every lookup walks 3 entries.
+The mean work of the last eight descriptors is then that of the cheap data
+beats before the burst, and the burst's first eight to ten PDUs get more
+credits than their walks allow, so they wait in placement's FIFO. The other
+runs give 27 in ``+test=interleave``, 20 in ``+test=peak`` and 13 in
+``+test=sustained``. Ingress misses its own budget as well. Beats that need
+two passes or a two-cycle wait cost more than the spare edge, and the delay
+adds up behind them, so the ingress unit bench still finds passes later than
+edge 5 in most of its runs. The miss is open.
 
 Credits and input FIFO
 ~~~~~~~~~~~~~~~~~~~~~~
