@@ -197,11 +197,16 @@ from the sustained run with runs of 16 to 46 beats, in which bursts average
 9 beats (see Specification, Bursts and tracker entries). Beats interleaved
 one at a time are placed correctly, at a lower rate.
 
+Back-to-back PDUs of 16 data bytes or less are taken below the port rate
+(Interface, Stream input), because a header that follows other bytes of its
+beat costs a second pass.
+
 ``rx_ready`` comes from a credit counter and can fall in any cycle. The
 offload engine's skid buffer is sized to the latency target of 14 cycles in
-Interface, Writes. Note that the target is not yet met: the worst latency in
-the bench is 23 cycles (see `Known misses`_), so a skid buffer sized to the
-target is too small for the current RTL.
+Interface, Writes. The target is not met: the worst latency found is 58
+cycles, with 2-byte C2HData PDUs that each walk 3 SGE entries, 64 bytes
+apart, straight after a 4 KiB PDU (see `Known misses`_). Size the skid buffer
+for 58 cycles.
 
 Host write path
 ---------------
@@ -227,7 +232,16 @@ from the one written before it. Send the COMMAND_SETUP after the entries.
 
 Set up a queue only while its stream is quiet. A QUEUE_SETUP takes effect
 for the beats accepted after it, and beats accepted just before it may be
-parsed with either setting (see Interface, Command port).
+parsed with either setting (see Interface, Command port). The stream stops
+for a few cycles at each setup, and for as long as a setup waits behind a
+REJECTED answer that finds the response queue full.
+
+A COMMAND_SETUP or TEARDOWN applies to the PDUs whose headers are accepted
+after it. A PDU that arrived in full before a teardown is written in full
+before TEARDOWN_DONE. Leave a few cycles between a command's last PDU and its
+teardown, and between a slot's last PDU and a setup that replaces its
+command, because a header that waits in ingress behind small PDUs of its
+queue may meet the newer state.
 
 After a core reset, take RESET_DONE and then set up every queue and command
 again. Tear a command down, and wait for TEARDOWN_DONE, before you reuse its
@@ -428,13 +442,28 @@ until it is, and expect these misses in them. Each stands in
        and LVS pass on run 29
      - the memory's GDS is empty, so a chip-level DRC does not see them
    * - header-to-address latency
-     - 24 cycles in ``+test=interleave`` against 14 (23 in walks, 21 in
-       peak)
-     - size the offload engine's skid buffer to the measured latency
+     - 58 cycles in ``+test=walks`` against 14, with 2-byte PDUs that each
+       walk 3 SGE entries after a 4 KiB PDU (27 in interleave, 20 in peak)
+     - size the offload engine's skid buffer to 58 cycles
+   * - stream rate for small PDUs
+     - 62.5, 72.4, 198.6 and 107.2 Gb/s for back-to-back PDUs of DATAL 1,
+       4, 8 and 16 against the port's 200 Gb/s
+     - a queue of such PDUs backs up into the offload engine
+   * - slot message order
+     - a header accepted up to 15 cycles before a setup can meet the new
+       command when it waits in ingress behind small PDUs, and beats up to
+       12 cycles after a teardown can still be placed; a beat held in
+       ingress for more than 17 edges before a teardown could be dropped,
+       though no bench run showed one
+     - keep a few cycles between a command's last PDU and its teardown or
+       replacement
    * - static drop
      - 2.87% on VDD and 2.48% on VSS against 2.4% at sign-off on run 29's
-       final layout, at memory clock buffers; the flow of run 31 moves them
-       onto strap columns
+       final layout, at memory clock buffers, with power taken over the
+       whole peak run, setup and idle time included, so below the
+       workload's own power; the flow of run 31 moves the buffers onto
+       strap columns, and no layout has yet been judged over the peak
+       traffic window
      - the block takes all of the chip's 3% and more
    * - rtl check
      - 74 registers of run 29's final netlist differ from the RTL, because
