@@ -21,6 +21,10 @@ module ddp_cmd_lookup (
   output logic        td_check,
   output logic [10:0] td_check_slot,
   input  logic        td_slot_busy,
+  output logic        order_start,
+  output logic        order_wait,
+  output logic [4:0]  order_queue,
+  input  logic        order_clear,
   input  logic        piece_valid,
   input  logic [10:0] piece_slot,
 
@@ -61,6 +65,8 @@ module ddp_cmd_lookup (
   logic [38:0] setup_word;
   logic        setup_request;
   logic        teardown_request;
+  logic        teardown_arrive;
+  logic        teardown_wait;
   logic        teardown_checking;
   logic [2:0]  quiet_cycles;
   logic        stage_read;
@@ -97,9 +103,10 @@ module ddp_cmd_lookup (
     end
   end
 
-  // Hold a setup until the SGE writes before it have landed
+  // Hold a setup until the SGE writes before it have landed and the
+  // descriptors ahead of it have left the walker
   assign cs_ready = table_ready && !setup_pending;
-  assign setup_request = setup_pending && !sge_write_pending;
+  assign setup_request = setup_pending && !sge_write_pending && order_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,8 +125,41 @@ module ddp_cmd_lookup (
     end
   end
 
+  // Take a teardown behind a setup that still waits, and hold it until the
+  // descriptors ahead of it have left the walker
+  assign teardown_arrive = table_ready && td_valid && !teardown_wait && !teardown_checking && !setup_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      teardown_wait <= 1'b0;
+    end else if (teardown_arrive) begin
+      teardown_wait <= 1'b1;
+    end else if (td_ready) begin
+      teardown_wait <= 1'b0;
+    end
+  end
+
+  // Mark the place of a slot message in the walker's stream
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_start <= 1'b0;
+    end else begin
+      order_start <= (cs_valid && cs_ready) || teardown_arrive;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cs_valid && cs_ready) begin
+      order_queue <= cs_slot[10:6];
+    end else if (teardown_arrive) begin
+      order_queue <= td_slot[10:6];
+    end
+  end
+
+  assign order_wait = setup_pending || teardown_wait;
+
   // Order the table writes
-  assign teardown_request = table_ready && td_valid && !teardown_checking && !(write_valid && write_kind == KIND_TEARDOWN);
+  assign teardown_request = teardown_wait && order_clear && !td_ready;
   assign walk_write_taken = walk_write_valid && !writeback_valid && !teardown_request && !setup_request;
 
   always_ff @(posedge clk) begin

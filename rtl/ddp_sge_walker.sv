@@ -424,6 +424,12 @@ module ddp_sge_walker #(
   logic [38:0] walk_write_word;
   logic        walk_write_taken;
   logic        sge_write_pending;
+  logic        lookup_ready;
+  logic        order_start;
+  logic        order_wait;
+  logic [4:0]  order_queue;
+  logic        order_clear;
+  logic        t_hold;
 
   ddp_cmd_lookup u_lookup (
     .clk               (clk),
@@ -444,6 +450,10 @@ module ddp_sge_walker #(
     .td_check          (td_check),
     .td_check_slot     (td_check_slot),
     .td_slot_busy      (td_slot_busy),
+    .order_start       (order_start),
+    .order_wait        (order_wait),
+    .order_queue       (order_queue),
+    .order_clear       (order_clear),
     .piece_valid       (pc_valid),
     .piece_slot        (pc_slot),
     .writeback_valid   (writeback_valid),
@@ -465,7 +475,7 @@ module ddp_sge_walker #(
     .stage_slot        ({t_queue, t_cid[5:0]}),
     .stage_cid         (t_cid[15:6]),
     .stage_end         (t_end),
-    .stage_ready       (stage_ready),
+    .stage_ready       (lookup_ready),
     .stage_word        (stage_word),
     .stage_reason      (stage_reason)
   );
@@ -577,7 +587,8 @@ module ddp_sge_walker #(
   assign c_move = c_ready && !k_valid;
   assign c_free = !c_valid || c_move;
   assign k_needs = k_hdr && k_reason == 4'd0 && !k_stale && !snoop_k_command;
-  assign t_move = t_valid && (!t_hdr || stage_ready) && c_free;
+  assign stage_ready = lookup_ready && !t_hold;
+  assign t_move = t_valid && (!t_hdr || stage_ready) && c_free && !t_hold;
   assign t_free = !t_valid || t_move;
   assign head_move = head_valid && t_free;
 
@@ -1688,6 +1699,60 @@ module ddp_sge_walker #(
     save_control <= p_next.save_control;
     save_data <= p_next.save_data;
   end
+
+  // Apply a slot message behind every descriptor in placement when it
+  // arrives and every one pushed in its first ORDER_WINDOW cycles, because a
+  // beat accepted with the message is pushed that much later. A later
+  // descriptor of its queue waits in T until the table write, so that P
+  // never places it with the old command.
+  localparam int ORDER_WINDOW = 3;
+
+  logic [1:0] order_window;
+  logic       order_open;
+  logic [5:0] order_queued;
+  logic [5:0] order_placed;
+  logic [5:0] queued_base;
+  logic [5:0] placed_base;
+  logic       older_pop;
+  logic       t_newer;
+
+  assign order_open = order_start || order_window != '0;
+  assign queued_base = order_start ? 6'(fifo_count) : order_queued;
+  assign placed_base = order_start ? 6'(fifo_count) + 6'(t_valid) + 6'(c_valid) + 6'(k_valid) + 6'(p_valid) : order_placed;
+  assign older_pop = head_move && (order_open || queued_base != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_window <= '0;
+      order_queued <= '0;
+      order_placed <= '0;
+    end else begin
+      if (order_start) begin
+        order_window <= 2'(ORDER_WINDOW - 1);
+      end else if (order_window != '0) begin
+        order_window <= order_window - 2'd1;
+      end
+
+      // Count the descriptors ahead that are still to enter T and to leave P
+      order_queued <= queued_base + 6'(order_open && ig_valid) - 6'(older_pop);
+      order_placed <= placed_base + 6'(order_open && ig_valid) - 6'(!order_start && save_valid && order_placed != '0);
+    end
+  end
+
+  assign order_clear = !order_open && order_placed == '0;
+
+  // Mark a descriptor that entered T after the message's place
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t_newer <= 1'b0;
+    end else if (head_move) begin
+      t_newer <= !older_pop;
+    end else if (order_start) begin
+      t_newer <= 1'b0;
+    end
+  end
+
+  assign t_hold = order_wait && t_newer && t_queue == order_queue;
 
   // Forward the state of the queue in P, or the one being saved
   assign forward = p_valid && p_queue == in_queue;
