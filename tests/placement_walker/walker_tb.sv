@@ -437,6 +437,34 @@ module walker_tb;
     end
   endtask
 
+  // Model a slot message at its place among the pushed passes. The unit
+  // takes every pass pushed up to the second edge after order_start as ahead
+  // of the message.
+  typedef struct {
+    bit          teardown;
+    logic [10:0] slot;
+    logic [38:0] word;
+    int          due;
+  } message_t;
+
+  message_t messages [$];
+
+  task automatic model_message(input message_t message);
+    int queue;
+    queue = message.slot[10:6];
+    model_table[message.slot] = message.word;
+    if (model_cid[queue] == message.slot[5:0]) begin
+      model_own[queue] = 1'b0;
+      if (message.teardown) begin
+        model_in_pdu[queue] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic defer_message(input bit teardown, input logic [10:0] slot, input logic [38:0] word);
+    messages.push_back('{teardown: teardown, slot: slot, word: word, due: -1});
+  endtask
+
   // Feed the stream with credits and five cycles of ingress, and model each
   // pass as it is pushed, in the unit's own order
 
@@ -499,6 +527,19 @@ module walker_tb;
     cycle <= cycle + 1;
     if (rst_n) begin
       check_credits();
+    end
+
+    // Place the waiting slot message, and model it once the passes ahead of it are pushed
+    if (rst_n && dut.order_start) begin
+      foreach (messages[index]) begin
+        if (messages[index].due < 0) begin
+          messages[index].due = cycle + 2;
+          break;
+        end
+      end
+    end
+    while (messages.size() > 0 && messages[0].due >= 0 && cycle >= messages[0].due) begin
+      model_message(messages.pop_front());
     end
     if (pushing_beat >= 0) begin
       beat_pushed[pushing_beat] = 1'b1;
@@ -650,9 +691,10 @@ module walker_tb;
       if (pieces_seen == 1) begin
         first_piece_cycle = cycle;
       end
-      // Skip what a teardown dropped
+      // Fail on a piece of a torn-down slot that was passed over
       if (racing_answered && pc_slot != 11'(racing_slot)) begin
         while (expected.size() > 0 && expected[0].slot == 11'(racing_slot)) begin
+          fail($sformatf("piece of slot %h at %h, which was ahead of its teardown, never came", racing_slot, expected[0].addr));
           void'(expected.pop_front());
         end
       end
@@ -744,10 +786,7 @@ module walker_tb;
     logic [10:0] slot;
     drain();
     slot = {5'(queue), cid[5:0]};
-    model_table[slot] = {11'(head), 24'(length), cid[9:6]};
-    if (model_cid[queue] == cid[5:0]) begin
-      model_own[queue] = 1'b0;
-    end
+    defer_message(1'b0, slot, {11'(head), 24'(length), cid[9:6]});
     cs_valid <= 1'b1;
     cs_slot <= slot;
     cs_head <= 11'(head);
@@ -767,11 +806,7 @@ module walker_tb;
     int          start_cycle;
     piece_t      kept [$];
     slot = {5'(queue), cid[5:0]};
-    model_table[slot] = '0;
-    if (model_cid[queue] == cid[5:0]) begin
-      model_own[queue] = 1'b0;
-      model_in_pdu[queue] = 1'b0;
-    end
+    defer_message(1'b1, slot, '0);
     racing_slot = slot;
     racing_answered = 1'b0;
     racing_late = 0;
@@ -797,6 +832,8 @@ module walker_tb;
     foreach (expected[index]) begin
       if (expected[index].slot != slot) begin
         kept.push_back(expected[index]);
+      end else begin
+        fail($sformatf("piece of slot %h at %h, which was ahead of its teardown, not sent before the answer", slot, expected[index].addr));
       end
     end
     expected = kept;
@@ -815,11 +852,7 @@ module walker_tb;
     logic [10:0] slot;
     int          start_cycle;
     slot = {5'(queue), cid[5:0]};
-    model_table[slot] = '0;
-    if (model_cid[queue] == cid[5:0]) begin
-      model_own[queue] = 1'b0;
-      model_in_pdu[queue] = 1'b0;
-    end
+    defer_message(1'b1, slot, '0);
     start_cycle = cycle;
     td_valid <= 1'b1;
     td_slot <= slot;
@@ -952,6 +985,7 @@ module walker_tb;
     int wait_cycles;
     rst_n <= 1'b0;
     source.delete();
+    messages.delete();
     pipe.delete();
     repeat (3) @(posedge clk);
     credits = CREDITS;
