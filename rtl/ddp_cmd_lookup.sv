@@ -22,6 +22,7 @@ module ddp_cmd_lookup (
   output logic [10:0] td_check_slot,
   input  logic        td_slot_busy,
   output logic        order_start,
+  output logic        order_teardown,
   output logic        order_wait,
   output logic [4:0]  order_queue,
   input  logic        order_clear,
@@ -151,8 +152,10 @@ module ddp_cmd_lookup (
   always_ff @(posedge clk) begin
     if (cs_valid && cs_ready) begin
       order_queue <= cs_slot[10:6];
+      order_teardown <= 1'b0;
     end else if (teardown_arrive) begin
       order_queue <= td_slot[10:6];
+      order_teardown <= 1'b1;
     end
   end
 

@@ -426,6 +426,7 @@ module ddp_sge_walker #(
   logic        sge_write_pending;
   logic        lookup_ready;
   logic        order_start;
+  logic        order_teardown;
   logic        order_wait;
   logic [4:0]  order_queue;
   logic        order_clear;
@@ -451,6 +452,7 @@ module ddp_sge_walker #(
     .td_check_slot     (td_check_slot),
     .td_slot_busy      (td_slot_busy),
     .order_start       (order_start),
+    .order_teardown    (order_teardown),
     .order_wait        (order_wait),
     .order_queue       (order_queue),
     .order_clear       (order_clear),
@@ -1705,9 +1707,18 @@ module ddp_sge_walker #(
   // beat accepted with the message is pushed that much later. A later
   // descriptor of its queue waits in T until the table write, so that P
   // never places it with the old command.
+  //
+  // Keep a teardown's window open after that while ingress holds a pass of
+  // its queue, up to TEARDOWN_WINDOW cycles, because a pass that waits in the
+  // parser behind a header of its queue is pushed late, and a teardown must
+  // not drop any of a PDU that arrived in full before it.
   localparam int ORDER_WINDOW = 3;
+  localparam int TEARDOWN_WINDOW = 16;
 
   logic [1:0] order_window;
+  logic       order_extend;
+  logic [3:0] order_cycles;
+  logic       queue_inside;
   logic       order_open;
   logic [5:0] order_queued;
   logic [5:0] order_placed;
@@ -1716,7 +1727,15 @@ module ddp_sge_walker #(
   logic       older_pop;
   logic       t_newer;
 
-  assign order_open = order_start || order_window != '0;
+  // Find a pass of the teardown's queue in ingress
+  always_comb begin
+    queue_inside = ig_valid && ig_queue == order_queue;
+    for (int stage = 0; stage < 6; stage++) begin
+      queue_inside = queue_inside || (ig_ahead_valid[stage] && ig_ahead_queue[5*stage +: 5] == order_queue);
+    end
+  end
+
+  assign order_open = order_start || order_window != '0 || (order_extend && queue_inside);
   assign queued_base = order_start ? 6'(fifo_count) : order_queued;
   assign placed_base = order_start ? 6'(fifo_count) + 6'(t_valid) + 6'(c_valid) + 6'(k_valid) + 6'(p_valid) : order_placed;
   assign older_pop = head_move && (order_open || queued_base != '0);
@@ -1724,6 +1743,8 @@ module ddp_sge_walker #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_window <= '0;
+      order_extend <= 1'b0;
+      order_cycles <= '0;
       order_queued <= '0;
       order_placed <= '0;
     end else begin
@@ -1731,6 +1752,17 @@ module ddp_sge_walker #(
         order_window <= 2'(ORDER_WINDOW - 1);
       end else if (order_window != '0) begin
         order_window <= order_window - 2'd1;
+      end
+
+      // Close the teardown's window at the first cycle without its queue in ingress
+      if (order_start) begin
+        order_extend <= order_teardown;
+        order_cycles <= '0;
+      end else if (order_extend) begin
+        order_cycles <= order_cycles + 4'd1;
+        if ((order_window == '0 && !queue_inside) || order_cycles == 4'(TEARDOWN_WINDOW - 2)) begin
+          order_extend <= 1'b0;
+        end
       end
 
       // Count the descriptors ahead that are still to enter T and to leave P
