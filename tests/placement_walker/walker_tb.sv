@@ -438,16 +438,19 @@ module walker_tb;
   endtask
 
   // Model a slot message at its place among the pushed passes. The unit
-  // takes every pass pushed up to the second edge after order_start as ahead
-  // of the message.
+  // counts a pass as ahead of the message when it is pushed in a cycle with
+  // order_open high, so each pass is modelled at the edge after its push,
+  // once that is known.
   typedef struct {
     bit          teardown;
     logic [10:0] slot;
     logic [38:0] word;
-    int          due;
+    bit          started;
   } message_t;
 
   message_t messages [$];
+  pass_t    pushed;
+  bit       pushed_valid = 1'b0;
 
   task automatic model_message(input message_t message);
     int queue;
@@ -462,7 +465,7 @@ module walker_tb;
   endtask
 
   task automatic defer_message(input bit teardown, input logic [10:0] slot, input logic [38:0] word);
-    messages.push_back('{teardown: teardown, slot: slot, word: word, due: -1});
+    messages.push_back('{teardown: teardown, slot: slot, word: word, started: 1'b0});
   endtask
 
   // Feed the stream with credits and five cycles of ingress, and model each
@@ -529,17 +532,21 @@ module walker_tb;
       check_credits();
     end
 
-    // Place the waiting slot message, and model it once the passes ahead of it are pushed
+    // Model the slot message once its window has closed, then the pass pushed last cycle
     if (rst_n && dut.order_start) begin
       foreach (messages[index]) begin
-        if (messages[index].due < 0) begin
-          messages[index].due = cycle + 2;
+        if (!messages[index].started) begin
+          messages[index].started = 1'b1;
           break;
         end
       end
     end
-    while (messages.size() > 0 && messages[0].due >= 0 && cycle >= messages[0].due) begin
+    if (messages.size() > 0 && messages[0].started && !dut.order_open) begin
       model_message(messages.pop_front());
+    end
+    if (pushed_valid) begin
+      model_pass(pushed);
+      pushed_valid = 1'b0;
     end
     if (pushing_beat >= 0) begin
       beat_pushed[pushing_beat] = 1'b1;
@@ -606,7 +613,8 @@ module walker_tb;
       pass = pipe[pick];
       pipe.delete(pick);
       pushing_beat = pass.beat;
-      model_pass(pass);
+      pushed = pass;
+      pushed_valid = 1'b1;
       ig_valid <= 1'b1;
       ig_queue <= pass.queue;
       ig_data <= pass.data;
@@ -645,6 +653,9 @@ module walker_tb;
       if (expected[index].queue == queue) begin
         return expected[index].addr == address && accept_cycle.exists(expected[index].beat);
       end
+    end
+    if (pushed_valid && pushed.queue == queue) begin
+      return !pushed.hdr && !pushed.abort && pushed.count != '0;
     end
     foreach (pipe[index]) begin
       if (pipe[index].queue == queue) begin
@@ -986,6 +997,7 @@ module walker_tb;
     rst_n <= 1'b0;
     source.delete();
     messages.delete();
+    pushed_valid = 1'b0;
     pipe.delete();
     repeat (3) @(posedge clk);
     credits = CREDITS;
