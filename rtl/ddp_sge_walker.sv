@@ -1708,10 +1708,12 @@ module ddp_sge_walker #(
   // descriptor of its queue waits in T until the table write, so that P
   // never places it with the old command.
   //
-  // Keep a teardown's window open after that while ingress holds a pass of
-  // its queue, up to TEARDOWN_WINDOW cycles, because a pass that waits in the
-  // parser behind a header of its queue is pushed late, and a teardown must
-  // not drop any of a PDU that arrived in full before it.
+  // Keep a teardown's window open after that while ingress held a pass of
+  // its queue in the cycle before, up to TEARDOWN_WINDOW cycles, because a
+  // pass that waits in the parser behind a header of its queue is pushed
+  // late, and a teardown must not drop any of a PDU that arrived in full
+  // before it. The ingress compare is registered, because its inputs cross
+  // the block.
   localparam int ORDER_WINDOW = 3;
   localparam int TEARDOWN_WINDOW = 16;
 
@@ -1719,6 +1721,7 @@ module ddp_sge_walker #(
   logic       order_extend;
   logic [3:0] order_cycles;
   logic       queue_inside;
+  logic       queue_seen;
   logic       order_open;
   logic [5:0] order_queued;
   logic [5:0] order_placed;
@@ -1735,7 +1738,11 @@ module ddp_sge_walker #(
     end
   end
 
-  assign order_open = order_start || order_window != '0 || (order_extend && queue_inside);
+  always_ff @(posedge clk) begin
+    queue_seen <= queue_inside;
+  end
+
+  assign order_open = order_start || order_window != '0 || (order_extend && queue_seen);
   assign queued_base = order_start ? 6'(fifo_count) : order_queued;
   assign placed_base = order_start ? 6'(fifo_count) + 6'(t_valid) + 6'(c_valid) + 6'(k_valid) + 6'(p_valid) : order_placed;
   assign older_pop = head_move && (order_open || queued_base != '0);
@@ -1760,7 +1767,7 @@ module ddp_sge_walker #(
         order_cycles <= '0;
       end else if (order_extend) begin
         order_cycles <= order_cycles + 4'd1;
-        if ((order_window == '0 && !queue_inside) || order_cycles == 4'(TEARDOWN_WINDOW - 2)) begin
+        if ((order_window == '0 && !queue_seen) || order_cycles == 4'(TEARDOWN_WINDOW - 2)) begin
           order_extend <= 1'b0;
         end
       end
