@@ -1780,13 +1780,13 @@ module ddp_sge_walker #(
 
   assign order_clear = !order_open && order_placed == '0;
 
-  // Mark a descriptor that entered T after the message's place
+  // Mark a descriptor that entered T after the waiting message's place
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t_newer <= 1'b0;
     end else if (head_move) begin
-      t_newer <= !older_pop;
-    end else if (order_start) begin
+      t_newer <= order_wait && !older_pop;
+    end else if (!order_wait) begin
       t_newer <= 1'b0;
     end
   end
