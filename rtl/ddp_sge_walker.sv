@@ -1708,16 +1708,19 @@ module ddp_sge_walker #(
   // descriptor of its queue waits in T until the table write, so that P
   // never places it with the old command.
   //
-  // Keep a teardown's window open after that while ingress held a pass of
-  // its queue in the cycle before, up to TEARDOWN_WINDOW cycles, because a
-  // pass that waits in the parser behind a header of its queue is pushed
-  // late, and a teardown must not drop any of a PDU that arrived in full
-  // before it. The ingress compare is registered, because its inputs cross
-  // the block.
+  // A pass that waits in the parser behind a header of its queue is pushed
+  // late. So when ingress held a pass of the message's queue in the cycle
+  // before the message arrived, keep the window open after that while
+  // ingress still holds one, up to EXTEND_WINDOW cycles. The ingress compares
+  // are registered, because their inputs cross the block.
   localparam int ORDER_WINDOW = 3;
-  localparam int TEARDOWN_WINDOW = 16;
+  localparam int EXTEND_WINDOW = 16;
 
-  logic [1:0] order_window;
+  logic [6:0]  ingress_valid;
+  logic [34:0] ingress_queue;
+  logic        setup_behind;
+  logic        teardown_behind;
+  logic [1:0]  order_window;
   logic       order_extend;
   logic [3:0] order_cycles;
   logic       queue_inside;
@@ -1730,7 +1733,7 @@ module ddp_sge_walker #(
   logic       older_pop;
   logic       t_newer;
 
-  // Find a pass of the teardown's queue in ingress
+  // Find a pass of the waiting message's queue in ingress
   always_comb begin
     queue_inside = ig_valid && ig_queue == order_queue;
     for (int stage = 0; stage < 6; stage++) begin
@@ -1740,6 +1743,25 @@ module ddp_sge_walker #(
 
   always_ff @(posedge clk) begin
     queue_seen <= queue_inside;
+  end
+
+  // Find passes of an arriving message's queue in ingress in the cycle before
+  always_ff @(posedge clk) begin
+    ingress_valid <= {ig_valid, ig_ahead_valid};
+    ingress_queue <= {ig_queue, ig_ahead_queue};
+  end
+
+  always_ff @(posedge clk) begin
+    setup_behind <= 1'b0;
+    teardown_behind <= 1'b0;
+    for (int stage = 0; stage < 7; stage++) begin
+      if (ingress_valid[stage] && ingress_queue[5*stage +: 5] == cs_slot[10:6]) begin
+        setup_behind <= 1'b1;
+      end
+      if (ingress_valid[stage] && ingress_queue[5*stage +: 5] == td_slot[10:6]) begin
+        teardown_behind <= 1'b1;
+      end
+    end
   end
 
   assign order_open = order_start || order_window != '0 || (order_extend && queue_seen);
@@ -1761,13 +1783,13 @@ module ddp_sge_walker #(
         order_window <= order_window - 2'd1;
       end
 
-      // Close the teardown's window at the first cycle without its queue in ingress
+      // Close the extended window at the first cycle without the queue in ingress
       if (order_start) begin
-        order_extend <= order_teardown;
+        order_extend <= order_teardown ? teardown_behind : setup_behind;
         order_cycles <= '0;
       end else if (order_extend) begin
         order_cycles <= order_cycles + 4'd1;
-        if ((order_window == '0 && !queue_seen) || order_cycles == 4'(TEARDOWN_WINDOW - 2)) begin
+        if ((order_window == '0 && !queue_seen) || order_cycles == 4'(EXTEND_WINDOW - 2)) begin
           order_extend <= 1'b0;
         end
       end
