@@ -1709,16 +1709,18 @@ module ddp_sge_walker #(
   // never places it with the old command.
   //
   // A pass that waits in the parser behind a header of its queue is pushed
-  // late. So when ingress held a pass of the message's queue in the cycle
-  // before the message arrived, keep the window open after that while
-  // ingress still holds one, up to EXTEND_WINDOW cycles. The ingress compares
-  // are registered, because their inputs cross the block.
+  // late, and a teardown must not drop any of a PDU that arrived in full
+  // before it. So when ingress held a pass of the teardown's queue in the
+  // cycle before the teardown arrived, keep its window open after that while
+  // ingress still holds one, up to EXTEND_WINDOW cycles. A setup is not
+  // extended, because the beats that keep the window open can be the new
+  // command's own. The ingress compares are registered, because their inputs
+  // cross the block.
   localparam int ORDER_WINDOW = 3;
   localparam int EXTEND_WINDOW = 16;
 
   logic [6:0]  ingress_valid;
   logic [34:0] ingress_queue;
-  logic        setup_behind;
   logic        teardown_behind;
   logic [1:0]  order_window;
   logic       order_extend;
@@ -1745,19 +1747,15 @@ module ddp_sge_walker #(
     queue_seen <= queue_inside;
   end
 
-  // Find passes of an arriving message's queue in ingress in the cycle before
+  // Find passes of an arriving teardown's queue in ingress in the cycle before
   always_ff @(posedge clk) begin
     ingress_valid <= {ig_valid, ig_ahead_valid};
     ingress_queue <= {ig_queue, ig_ahead_queue};
   end
 
   always_ff @(posedge clk) begin
-    setup_behind <= 1'b0;
     teardown_behind <= 1'b0;
     for (int stage = 0; stage < 7; stage++) begin
-      if (ingress_valid[stage] && ingress_queue[5*stage +: 5] == cs_slot[10:6]) begin
-        setup_behind <= 1'b1;
-      end
       if (ingress_valid[stage] && ingress_queue[5*stage +: 5] == td_slot[10:6]) begin
         teardown_behind <= 1'b1;
       end
@@ -1785,7 +1783,7 @@ module ddp_sge_walker #(
 
       // Close the extended window at the first cycle without the queue in ingress
       if (order_start) begin
-        order_extend <= order_teardown ? teardown_behind : setup_behind;
+        order_extend <= order_teardown && teardown_behind;
         order_cycles <= '0;
       end else if (order_extend) begin
         order_cycles <= order_cycles + 4'd1;
