@@ -171,6 +171,7 @@ module ddp_parser
   logic         s2_split_pending;
   logic         s2_split_served;
   logic         s2_squash;
+  logic         s2_replay_due;
   logic         squash_now;
   logic         s2_writes_state;
   logic         s2_writes_context;
@@ -632,7 +633,7 @@ module ddp_parser
   assign s1_next_queue = s1_from_head ? head_queue : s1_pass.queue_id;
   assign next_is_beat  = (s1_from_head ? head.kind : s1_pass.kind) == KIND_BEAT;
   assign rotate_blocks = s2_valid && ((s2_locate.needs_check && !(rotated.speculate && next_is_beat))
-                                      || s2_split_pending);
+                                      || s2_split_pending || s2_replay_due);
 
   // The locate results join the take decision last
   assign early_block  = select_s4 || (rotate_blocks && (s2_pass.queue_id == s1_next_queue));
@@ -801,6 +802,11 @@ module ddp_parser
 
   assign state_use = s2_state_match ? s3_rotated.state_open : s2_state_in;
 
+  // A split remainder whose parent showed a gap is followed by a replay of
+  // the beat from lane 0. The queue's next pass waits for that replay, which
+  // would otherwise write the older beat's state over its own.
+  assign s2_replay_due = (s2_inherit == 2'd1) && s3_rotated.replay_due;
+
   ddp_parser_rotate u_rotate (
     .pass          (s2_pass),
     .start_lane    (s2_lane),
@@ -813,7 +819,7 @@ module ddp_parser
     .context_in    (context_use),
     .split_pending (s2_split_pending),
     .split_served  (s2_split_served),
-    .replay_due    ((s2_inherit == 2'd1) && s3_rotated.replay_due),
+    .replay_due    (s2_replay_due),
     .squash        (s2_squash),
     .result        (rotated)
   );
