@@ -59,14 +59,17 @@ package ddp_ingress_pkg;
     logic [31:0] long_lane;
   } beat_info_t;
 
-  // First resync candidate of a beat
+  // First resync candidate of a beat, and whether its header lies wholly in it
   typedef struct packed {
     logic       any;
-    logic [3:0] offset;
+    logic       whole;
+    logic [4:0] offset;
   } candidate_t;
 
   // Per-queue parse state kept in flops. While a header is open, count holds
-  // the bytes of DATAL seen so far (C2HData) or of PLEN (other types).
+  // the bytes of DATAL seen so far (C2HData) or of PLEN (other types). A
+  // hunting queue has c2h set only while it finishes a candidate header that
+  // started in an earlier beat, so every other way into the hunt clears it.
   typedef struct packed {
     logic        enable;
     logic        header_digest;
@@ -224,30 +227,6 @@ package ddp_ingress_pkg;
     pass.flags    = tag.flags;
     pass.data     = data;
     return pass;
-  endfunction
-
-  // Finish the candidate search with the queue's digest settings and take
-  // the lowest offset
-  function automatic candidate_t candidate_pick(input logic [89:0] partial, input logic header_digest,
-                                                input logic data_digest);
-    candidate_t result;
-    logic [9:0] checks;
-    logic       hit;
-    result = '0;
-    for (int offset = 8; offset >= 0; offset--) begin
-      checks = partial[10*offset +: 10];
-      hit    = checks[0]
-             && (header_digest ? (checks[2] && checks[4]) : (checks[1] && checks[3]))
-             && (checks[5] == header_digest)
-             && (checks[6] == data_digest)
-             && ((header_digest && data_digest) ? checks[9]
-                                                : ((header_digest || data_digest) ? checks[8] : checks[7]));
-      if (hit) begin
-        result.any    = 1'b1;
-        result.offset = 4'(offset);
-      end
-    end
-    return result;
   endfunction
 
   // Test a + b + carry == k without a carry chain. Bit i of the sum equals

@@ -76,7 +76,6 @@ module ddp_parser
   // Per-queue parse state
   queue_state_t state_array [32];
   queue_state_t head_state;
-  logic [89:0]  head_partial;
   candidate_t [3:0] head_candidates;
   beat_info_t   head_info;
 
@@ -296,17 +295,17 @@ module ddp_parser
     end
   end
 
-  // Search the arriving beat for resync candidates. The byte count is taken
-  // from the beat's capture register, because only a beat uses candidates
-  // and the select of the arriving pass comes late.
+  // Search the arriving beat for the first resync candidate of each digest
+  // setting, as the queue's settings may still change. The byte count is
+  // taken from the beat's capture register, because only a beat uses
+  // candidates and the select of the arriving pass comes late.
   ddp_parser_hunt u_hunt (
-    .data    (head.data[223:0]),
-    .bytes   (head_beat_bytes),
-    .partial (head_partial)
+    .data       (head.data),
+    .bytes      (head_beat_bytes),
+    .candidates (head_candidates)
   );
 
-  // Work out the beat facts that need no parse state, and the first
-  // candidate for each digest setting, as the queue's settings may still change
+  // Work out the beat facts that need no parse state
   assign head_info.seq_end = head_seq_end;
 
   for (genvar lane = 0; lane < 32; lane++) begin : g_type
@@ -328,10 +327,6 @@ module ddp_parser
     end else begin : g_straddle
       assign head_info.long_lane[lane] = 1'b0;
     end
-  end
-
-  for (genvar setting = 0; setting < 4; setting++) begin : g_candidate
-    assign head_candidates[setting] = candidate_pick(head_partial, 1'(setting >> 1), 1'(setting & 1));
   end
 
   // Load the waiting pass when it has left for the locate stage
@@ -765,6 +760,7 @@ module ddp_parser
     s2_forward_use = s2_forward_state;
     if (s2_squash) begin
       s2_forward_use.sync = SYNC_HUNT;
+      s2_forward_use.c2h  = 1'b0;
     end
   end
 
@@ -775,6 +771,7 @@ module ddp_parser
     if (locate.gap) begin
       s2_forward_state      <= locate_state;
       s2_forward_state.sync <= SYNC_HUNT;
+      s2_forward_state.c2h  <= 1'b0;
       s2_fit_count          <= locate_state.count[5:0];
     end
   end

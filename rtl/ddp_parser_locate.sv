@@ -83,7 +83,7 @@ module ddp_parser_locate
   assign is_beat       = pass.kind == KIND_BEAT;
   assign live          = is_beat && state.enable;
   assign gap           = live && first_pass && seq_differs;
-  assign hunting       = state.sync == SYNC_HUNT;
+  assign hunting       = (state.sync == SYNC_HUNT) && !state.c2h;
   assign hunt_live     = live && hunting && (start_lane == 5'd0);
   assign in_sync       = state.sync == SYNC_IN;
   assign in_data       = state.phase == PHASE_DATA;
@@ -260,10 +260,10 @@ module ddp_parser_locate
 
   always_comb begin
     if (hunting) begin
-      header_lane     = {3'b000, candidate.offset};
+      header_lane     = {2'b00, candidate.offset};
       header_done     = 5'd0;
-      header_reached  = span - {3'b000, candidate.offset};
-      header_position = {1'b0, candidate.offset};
+      header_reached  = span - {2'b00, candidate.offset};
+      header_position = candidate.offset;
       header_c2h      = 1'b1;
       may_complete    = 1'b1;
     end else if (state.phase == PHASE_HEADER) begin
@@ -321,7 +321,7 @@ module ddp_parser_locate
   always_comb begin
     if (pass.kind == KIND_SETUP) begin
       state_next = state_setup;
-    end else if (!live || hunting) begin
+    end else if (!live || (hunting && !header_in)) begin
       state_next = state;
     end else if (header_in) begin
       state_next = state_header;
@@ -344,7 +344,7 @@ module ddp_parser_locate
     result.split_span      = avail_new;
     result.split           = split;
     result.needs_check     = (pass.kind == KIND_CONFIRM)
-                           || (live && ((header_in && may_complete) || (first_pass && candidate.any)));
+                           || (live && ((header_in && may_complete) || (first_pass && candidate.whole)));
     result.reached_exact   = header_reached == total_c2h;
     result.long_header     = long_header;
     result.sync_header     = sync_header;

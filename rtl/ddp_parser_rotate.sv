@@ -379,23 +379,32 @@ module ddp_parser_rotate
   assign header_pass   = beat_ok && locate.header_in;
   assign hunt_header   = locate.sync_header == SYNC_HUNT;
   assign confirm_match = (state_in.sync == SYNC_TRACK) && (context_in.datao == pass.seq);
-  assign request_seq   = pass.seq + {26'd0, locate.header_lane};
 
-  // A gap leaves the position as it was and starts a hunt
+  // A candidate that started in an earlier beat keeps its sequence number in the context
+  assign request_seq = (locate.header_done == 5'd0) ? (pass.seq + {26'd0, locate.header_lane}) : context_in.datao;
+
+  // A gap leaves the position as it was and starts a hunt. A completed
+  // header clears c2h, so that it is clear if the header fails.
   always_comb begin
     state_open = locate.state_next;
     if (gap) begin
       state_open      = state_in;
       state_open.sync = SYNC_HUNT;
+      state_open.c2h  = 1'b0;
+    end
+    if (header_pass) begin
+      state_open.c2h = c2h && !complete;
     end
     if (header_pass && !complete) begin
-      state_open.c2h   = c2h;
       state_open.count = c2h ? datal : plen;
     end
     if (pass.kind == KIND_CONFIRM) begin
       state_open = state_in;
-      if (confirm_match) begin
-        state_open.sync = pass.flags[0] ? SYNC_HUNT : SYNC_CONFIRMED;
+      if (confirm_match && pass.flags[0]) begin
+        state_open.sync = SYNC_HUNT;
+        state_open.c2h  = 1'b0;
+      end else if (confirm_match) begin
+        state_open.sync = SYNC_CONFIRMED;
       end
     end
   end
@@ -419,8 +428,10 @@ module ddp_parser_rotate
     end
   end
 
-  // Remainder of the beat
-  assign gap_replay = gap && candidate.any && !split_served;
+  // Remainder of the beat. A gap's beat is replayed for the hunt only when
+  // its first candidate lies wholly in it, because only then does the
+  // queue's next beat wait for the check.
+  assign gap_replay = gap && candidate.whole && !split_served;
 
   always_comb begin
     remainder      = 1'b0;
@@ -477,7 +488,7 @@ module ddp_parser_rotate
     result.crc_from_data     = (pass.kind != KIND_SETUP) && !(header_pass && !complete);
     result.remainder         = remainder;
     result.remainder_lane    = remainder_lane;
-    result.replay_due        = gap && candidate.any && split_served;
+    result.replay_due        = gap && candidate.whole && split_served;
     result.last              = !(locate.split && split_served) && !remainder;
     result.pre_push          = pre_data && (locate.data_end != {1'b0, start_lane});
     result.pre_lane          = start_lane;

@@ -67,6 +67,7 @@ class Queue:
         self.reset_position()
         self.expected = 0
         self.pending = None
+        self.candidate = None
 
     def reset_position(self):
         self.phase = "HDR"
@@ -102,6 +103,7 @@ class Model:
         queue.reset_position()
         queue.expected = seq
         queue.pending = None
+        queue.candidate = None
 
     def confirm(self, q, seq, reject):
         queue = self.queues[q]
@@ -127,48 +129,84 @@ class Model:
         return good
 
     def prefilter(self, queue, data, offset):
+        """A header may start here: every field that lies wholly in the beat passes its check."""
         hd, dd = queue.hd, queue.dd
-        if offset + (28 if hd else 24) > len(data):
-            return False
         h = data[offset:offset + 20]
-        plen = int.from_bytes(h[4:8], "little")
-        datal = int.from_bytes(h[16:20], "little")
-        return (h[0] == 7 and (h[1] & 1) == hd and ((h[1] >> 1) & 1) == dd and h[2] == 24
-                and h[3] == (28 if hd else 24) and h[7] == 0 and h[19] == 0 and datal & 0xFFFFFF != 0
-                and plen == datal + 24 + (4 if hd else 0) + (4 if dd else 0))
+        n = len(h)
+        if h[0] != 7:
+            return False
+        if n > 1 and ((h[1] & 1) != hd or ((h[1] >> 1) & 1) != dd):
+            return False
+        if n > 2 and h[2] != 24:
+            return False
+        if n > 3 and h[3] != (28 if hd else 24):
+            return False
+        if n > 7 and h[7] != 0:
+            return False
+        if n > 19:
+            plen = int.from_bytes(h[4:8], "little")
+            datal = int.from_bytes(h[16:20], "little")
+            if datal == 0 or plen != datal + 24 + (4 if hd else 0) + (4 if dd else 0):
+                return False
+        return True
 
     def beat(self, q, seq, data):
         queue = self.queues[q]
         if not queue.enable:
             self.counts["beat_dropped"] += 1
             return
-        if seq != queue.expected:
+        gap = seq != queue.expected
+        if gap:
             self.counts["sequence_gap"] += 1
             if queue.sync == "SYNC" and queue.phase == "DATA":
                 self.emit(q, ("ABORT",))
             queue.sync = "HUNT"
             queue.pending = None
+            queue.candidate = None
         queue.expected = (seq + len(data)) & 0xFFFFFFFF
-        if queue.sync == "HUNT":
-            self.hunt(q, seq, data)
+        if queue.sync == "HUNT" and queue.candidate is not None:
+            self.finish_candidate(q, data)
+        elif queue.sync == "HUNT":
+            self.hunt(q, seq, data, gap)
         else:
             self.parse(q, data, 0)
 
-    def hunt(self, q, seq, data):
+    def hunt(self, q, seq, data, gap):
+        """Try the first possible header start of the beat. One that runs past the beat is
+        finished in the queue's next beats, except in the beat of a sequence gap."""
         queue = self.queues[q]
-        offset = next((o for o in range(9) if self.prefilter(queue, data, o)), None)
+        offset = next((o for o in range(len(data)) if self.prefilter(queue, data, o)), None)
         if offset is None:
             return
         span = 28 if queue.hd else 24
+        if offset + span > len(data):
+            if not gap:
+                queue.candidate = ((seq + offset) & 0xFFFFFFFF, bytearray(data[offset:]))
+            return
         if not self.header_good(queue, data[offset:offset + span]):
             return
-        request_seq = (seq + offset) & 0xFFFFFFFF
+        self.take_candidate(q, (seq + offset) & 0xFFFFFFFF, data[offset:])
+
+    def finish_candidate(self, q, data):
+        queue = self.queues[q]
+        request_seq, header = queue.candidate
+        span = 28 if queue.hd else 24
+        used = min(span - len(header), len(data))
+        header += data[:used]
+        if len(header) < span:
+            return
+        queue.candidate = None
+        if self.header_good(queue, header):
+            self.take_candidate(q, request_seq, bytes(header) + data[used:])
+
+    def take_candidate(self, q, request_seq, data):
+        queue = self.queues[q]
         self.requests.append((q, request_seq))
         self.counts["resync_request"] += 1
         queue.sync = "TRACK"
         queue.pending = request_seq
         queue.reset_position()
-        self.parse(q, data, offset)
+        self.parse(q, data, 0)
 
     def parse(self, q, data, index):
         queue = self.queues[q]
@@ -633,6 +671,51 @@ def case_failed_lookahead(st, rng):
                 st.confirm(*st.model.requests[-1])
 
 
+def case_hunt_across_beats(st, rng):
+    # PDUs of 512 bytes keep every header at the byte where the first PDU leaves it, so
+    # with 32-byte beats no header lies within one beat; shorter beats split every header
+    for q, hd, dd, size, shift in ((2, True, True, 32, 5), (3, True, True, 32, 31), (4, False, False, 32, 17),
+                                   (5, True, False, 16, 3), (6, False, True, 8, 3), (7, True, True, 0, 0)):
+        stream = Stream(q, rng.getrandbits(32))
+        st.setup(q, stream.seq, True, hd, dd)
+        span = (28 if hd else 24) + (4 if dd else 0)
+        stream.add(c2h_pdu(0, 0, rng.randbytes(512 - span + shift), hd, dd))
+        for index in range(1, 12):
+            stream.add(c2h_pdu(index, index * 1000, rng.randbytes(512 - span), hd, dd))
+        if size:
+            beats = stream.beats(lambda s, r, size=size: size, rng)
+        else:
+            beats = stream.beats(lambda s, r: r.randint(1, 32), rng)
+        requests = len(st.model.requests)
+        for index, beat in enumerate(beats):
+            if index != len(beats) // 4:
+                st.beat(*beat)
+            if index == len(beats) // 2 and len(st.model.requests) > requests:
+                st.wait_requests(len(st.model.requests))
+                st.confirm(*st.model.requests[-1])
+
+
+def case_gap_in_digest(st, rng):
+    # A gap that cuts 1 to 8 bytes from the end of a PDU with its data digest, and 24 more, then a
+    # header at byte 1 of the gap's beat and the queue's next beats right behind it
+    for cut in range(1, 9):
+        seq = rng.getrandbits(32)
+        st.setup(20, seq, True, False, True)
+        first = c2h_pdu(0, 0, rng.randbytes(36 + cut), False, True)
+        st.beat(20, seq, first[:32])
+        st.beat(20, (seq + 32) & 0xFFFFFFFF, first[32:64])
+        stream = Stream(20, (seq + 64 + cut + 24) & 0xFFFFFFFF)
+        stream.add(bytes(1), header=False)
+        for index in range(1, 8):
+            stream.add(c2h_pdu(index, index * 100, rng.randbytes(84), False, True))
+        requests = len(st.model.requests)
+        for index, beat in enumerate(stream.beats()):
+            st.beat(*beat)
+            if index == 4 and len(st.model.requests) > requests:
+                st.wait_requests(len(st.model.requests))
+                st.confirm(*st.model.requests[-1])
+
+
 CASES = {
     "header_offsets": case_header_offsets,
     "split_interleaved": case_split_interleaved,
@@ -651,6 +734,8 @@ CASES = {
     "random_mix_3": case_random_mix,
     "segment_runs": case_segment_runs,
     "failed_lookahead": case_failed_lookahead,
+    "hunt_across_beats": case_hunt_across_beats,
+    "gap_in_digest": case_gap_in_digest,
 }
 
 
