@@ -15,6 +15,7 @@ module ddp_cmd_port (
 
   output logic         qs_valid,
   input  logic         qs_ready,
+  output logic         qs_pending,
   output logic [4:0]   qs_queue,
   output logic [31:0]  qs_seq,
   output logic         qs_hdgst,
@@ -225,6 +226,25 @@ module ddp_cmd_port (
   end
 
   assign qs_valid = staged & is_queue_setup;
+
+  // Flag a queue setup from the cycle after its acceptance until its transfer on qs_, because ingress must
+  // hold back the stream and confirmation inputs that would otherwise overtake it
+  logic       setup_arrived;
+  logic       setup_issued;
+  logic [1:0] setups_held;
+
+  assign setup_arrived = arrived & (slot_data[last_slot][3:0] == OP_QUEUE_SETUP);
+  assign setup_issued = qs_valid & qs_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      setups_held <= 2'd0;
+    end else begin
+      setups_held <= setups_held + {1'b0, setup_arrived} - {1'b0, setup_issued};
+    end
+  end
+
+  assign qs_pending = setup_arrived | (setups_held != 2'd0);
   assign qs_queue = message[8:4];
   assign qs_seq = message[63:32];
   assign qs_hdgst = message[9];

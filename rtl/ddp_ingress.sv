@@ -42,6 +42,7 @@ module ddp_ingress
 
   input  logic         qs_valid,
   output logic         qs_ready,
+  input  logic         qs_pending,
   input  logic [4:0]   qs_queue,
   input  logic [31:0]  qs_seq,
   input  logic         qs_hdgst,
@@ -112,6 +113,7 @@ module ddp_ingress
     .rx_seq            (rx_seq),
     .qs_valid          (qs_valid),
     .qs_ready          (qs_ready),
+    .qs_pending        (qs_pending),
     .qs_queue          (qs_queue),
     .qs_seq            (qs_seq),
     .qs_hdgst          (qs_hdgst),

@@ -19,6 +19,7 @@ module ddp_rx_in
 
   input  logic         qs_valid,
   output logic         qs_ready,
+  input  logic         qs_pending,
   input  logic [4:0]   qs_queue,
   input  logic [31:0]  qs_seq,
   input  logic         qs_hdgst,
@@ -76,7 +77,11 @@ module ddp_rx_in
   logic         setup_waiting;
   pass_t        setup_pass;
 
-
+  logic         behind_setup;
+  logic [2:0]   behind_source;
+  logic         ir_first;
+  logic         confirm_first;
+  logic         hold_inputs;
 
   logic         open_allowed;
   logic         setup_offer;
@@ -179,19 +184,23 @@ module ddp_rx_in
   assign setup_waiting = (setup_valid_raw && setup_ready_previous) || setup_hold;
 
   // At most one source holds a waiting entry, because a source is opened only
-  // when the parser takes the waiting entry at the same edge.
-  assign head_valid    = ir_waiting || setup_waiting || confirm_waiting;
-  assign confirm_taken = confirm_waiting && head_take;
+  // when the parser takes the waiting entry at the same edge. The exception is
+  // a beat or confirmation accepted at the edge after a queue setup's
+  // acceptance on cmd_, which waits until the parser has taken the setup.
+  assign ir_first      = ir_waiting && !behind_setup;
+  assign confirm_first = confirm_waiting && !behind_setup;
+  assign head_valid    = ir_first || setup_waiting || confirm_first;
+  assign confirm_taken = confirm_first && head_take;
 
   // Setups and confirmations carry no bytes, so only a beat needs the sum,
   // which is taken straight from the capture registers
-  assign head_seq_end    = ir_waiting ? (ir_seq + {26'd0, ir_bytes}) : head.seq;
+  assign head_seq_end    = ir_first ? (ir_seq + {26'd0, ir_bytes}) : head.seq;
   assign head_beat_seq   = ir_seq;
   assign head_beat_bytes = ir_bytes;
 
   // Setups and confirmations carry no data, so the data needs no select
   always_comb begin
-    if (ir_waiting) begin
+    if (ir_first) begin
       head = ir_pass;
     end else if (setup_waiting) begin
       head = setup_pass;
@@ -210,6 +219,27 @@ module ddp_rx_in
       head_source <= 3'b001;
     end else if (rx_ready || qs_ready || confirm_slot) begin
       head_source <= {confirm_slot, qs_ready, rx_ready};
+    end else if (behind_setup && setup_waiting && head_take) begin
+      head_source <= behind_source;
+    end
+  end
+
+  // Mark an entry accepted while a setup waits in the command port. The
+  // stream and confirmation inputs then stay closed, so the next setup to
+  // arrive here is that one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      behind_setup <= 1'b0;
+    end else if (rx_ready || confirm_slot) begin
+      behind_setup <= qs_pending;
+    end else if (setup_waiting && head_take) begin
+      behind_setup <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_ready || confirm_slot) begin
+      behind_source <= {confirm_slot, 1'b0, rx_ready};
     end
   end
 
@@ -235,7 +265,7 @@ module ddp_rx_in
       ir_hold    <= 1'b0;
       setup_hold <= 1'b0;
     end else begin
-      ir_hold    <= ir_waiting && !head_take;
+      ir_hold    <= ir_waiting && !(ir_first && head_take);
       setup_hold <= setup_waiting && !head_take;
     end
   end
@@ -330,12 +360,14 @@ module ddp_rx_in
   // The take decision comes late, so every other term is gathered first.
   // A setup needs a credit like a beat, because it can push an abort into
   // placement's FIFO. A confirmation never pushes a descriptor, so it goes
-  // without one.
+  // without one. While a setup waits in the command port or an entry waits
+  // behind it, only the setup port opens.
   assign open_allowed = rst_n && init_done;
+  assign hold_inputs  = qs_pending || (behind_setup && (ir_waiting || confirm_waiting));
   assign setup_offer  = qs_valid && !qs_ready && !setup_waiting;
-  assign confirm_open = open_allowed && confirm_offer;
-  assign setup_open   = open_allowed && !confirm_offer && setup_offer && credits_ok;
-  assign rx_open      = open_allowed && !confirm_offer && !setup_offer && credits_ok;
+  assign confirm_open = open_allowed && confirm_offer && !hold_inputs;
+  assign setup_open   = open_allowed && !confirm_open && setup_offer && credits_ok;
+  assign rx_open      = open_allowed && !confirm_open && !setup_offer && !hold_inputs && credits_ok;
 
   assign confirm_slot_next = take_next && confirm_open;
   assign qs_ready_next     = take_next && setup_open;

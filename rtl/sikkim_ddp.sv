@@ -98,6 +98,7 @@ module sikkim_ddp #(
 
   logic         qs_valid;
   logic         qs_ready;
+  logic         qs_pending;
   logic [4:0]   qs_queue;
   logic [31:0]  qs_seq;
   logic         qs_hdgst;
@@ -187,6 +188,7 @@ module sikkim_ddp #(
     .be_credit                (be_credit),
     .qs_valid                 (qs_valid),
     .qs_ready                 (qs_ready),
+    .qs_pending               (qs_pending),
     .qs_queue                 (qs_queue),
     .qs_seq                   (qs_seq),
     .qs_hdgst                 (qs_hdgst),
@@ -278,6 +280,7 @@ module sikkim_ddp #(
     .cmd_rsp_data      (cmd_rsp_data),
     .qs_valid          (qs_valid),
     .qs_ready          (qs_ready),
+    .qs_pending        (qs_pending),
     .qs_queue          (qs_queue),
     .qs_seq            (qs_seq),
     .qs_hdgst          (qs_hdgst),

@@ -139,6 +139,8 @@ module control_tb;
   int           ring_reset_edges = 0;
   int           ring_reset_cycle = -1;
   bit           ring_reset_active = 1'b0;
+  int           setups_pending = 0;
+  bit           core_rst_previous = 1'b0;
 
   always @(posedge clk) begin
     // Start checking one cycle after the first reset
@@ -154,6 +156,15 @@ module control_tb;
       core_reset_low = 1'b1;
       reset_done_seen = 1'b0;
     end
+
+    // Hold qs_pending from each queue setup's acceptance to its transfer on qs_
+    if (!dut.core_rst_n) begin
+      setups_pending = 0;
+    end else if (core_rst_previous) begin
+      check(dut.qs_pending === (setups_pending != 0),
+            $sformatf("qs_pending is %b with %0d queue setups accepted and not issued", dut.qs_pending, setups_pending));
+    end
+    core_rst_previous = dut.core_rst_n;
 
     // Check for unknown control outputs in a four-state simulator
     if (core_reset_seen) begin
@@ -185,9 +196,13 @@ module control_tb;
       if (cmd_data[3:0] == OP_TEARDOWN) begin
         teardown_cycles.push_back(core_cycle);
       end
+      if (cmd_data[3:0] == OP_QUEUE_SETUP) begin
+        setups_pending++;
+      end
     end
 
     if (dut.qs_valid && dut.qs_ready) begin
+      setups_pending--;
       qs_log.push_back({dut.qs_queue, dut.qs_enable, dut.qs_ddgst, dut.qs_hdgst, dut.qs_seq});
     end
     if (dut.sg_valid && dut.sg_ready) begin

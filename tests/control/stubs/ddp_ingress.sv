@@ -40,6 +40,7 @@ module ddp_ingress #(
 
   input  logic         qs_valid,
   output logic         qs_ready,
+  input  logic         qs_pending,
   input  logic [4:0]   qs_queue,
   input  logic [31:0]  qs_seq,
   input  logic         qs_hdgst,
