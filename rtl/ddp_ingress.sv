@@ -84,7 +84,6 @@ module ddp_ingress
   logic         request_push;
   logic [4:0]   request_queue;
   logic [31:0]  request_seq;
-  logic         request_room;
 
   logic         context_read_enable;
   logic [4:0]   context_read_queue;
@@ -162,7 +161,6 @@ module ddp_ingress
     .request_push       (request_push),
     .request_queue      (request_queue),
     .request_seq        (request_seq),
-    .request_room       (request_room),
     .cnt_resync_request (cnt_resync_request)
   );
 
@@ -206,7 +204,6 @@ module ddp_ingress
     .request_push             (request_push),
     .request_queue            (request_queue),
     .request_seq              (request_seq),
-    .request_room             (request_room),
     .ev_ig_valid              (ev_ig_valid),
     .ev_ig_data               (ev_ig_data),
     .cnt_header_error         (cnt_header_error),

@@ -47,7 +47,6 @@ module ddp_parser
   output logic         request_push,
   output logic [4:0]   request_queue,
   output logic [31:0]  request_seq,
-  input  logic         request_room,
 
   output logic         ev_ig_valid,
   output logic [63:0]  ev_ig_data,
@@ -884,7 +883,6 @@ module ddp_parser
   ddp_parser_check u_check (
     .rotated      (s3_rotated),
     .check_in     (s3_check_in),
-    .request_room (request_room),
     .digest_match (digest_match),
     .result_pass  (check_pass),
     .result_fail  (check_fail)

@@ -5,7 +5,6 @@ module ddp_parser_check
 (
   input  rotate_t     rotated,
   input  logic [31:0] check_in,
-  input  logic        request_room,
   output logic        digest_match,
   output check_t      result_pass,
   output check_t      result_fail
@@ -45,7 +44,7 @@ module ddp_parser_check
                        && sum_equals({1'b0, rotated.plen}, ~{1'b0, rotated.datal}, 1'b1, c2h_length);
   assign other_good    = rotated.bytes_ok && (rotated.plen >= {16'd0, rotated.hlen});
   assign fields_ok     = (rotated.c2h ? c2h_good : other_good)
-                       && (!rotated.hunt_header || (rotated.c2h && request_room));
+                       && (!rotated.hunt_header || rotated.c2h);
   assign completes     = rotated.header_pass && rotated.complete;
 
   // Digest window after a completed header

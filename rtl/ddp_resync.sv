@@ -2,9 +2,7 @@
 
 module ddp_resync
   import ddp_ingress_pkg::*;
-#(
-  parameter int REQUEST_DEPTH = 4
-) (
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -27,12 +25,9 @@ module ddp_resync
   input  logic        request_push,
   input  logic [4:0]  request_queue,
   input  logic [31:0] request_seq,
-  output logic        request_room,
 
   output logic        cnt_resync_request
 );
-
-  localparam int POINTER_BITS = $clog2(REQUEST_DEPTH);
 
   logic        confirm_valid_raw;
   logic        confirm_ready_previous;
@@ -40,13 +35,16 @@ module ddp_resync
   logic [37:0] confirm_data;
   logic        confirm_gated_clk;
 
-  logic                    pending_push;
-  logic [36:0]             pending_entry;
-  logic [36:0]             request_entry [REQUEST_DEPTH];
-  logic [POINTER_BITS-1:0] request_write;
-  logic [POINTER_BITS-1:0] request_read;
-  logic [POINTER_BITS:0]   request_count;
-  logic                    request_pop;
+  logic [31:0] queue_seq [32];
+  logic [31:0] queue_waiting;
+  logic [4:0]  order [32];
+  logic [4:0]  order_write;
+  logic [4:0]  order_read;
+  logic [5:0]  order_count;
+  logic [4:0]  order_head;
+  logic        order_push;
+  logic        request_pop;
+  logic [36:0] request_head;
 
   logic        out_valid;
   logic [36:0] out_data;
@@ -98,35 +96,63 @@ module ddp_resync
     confirm_pass.flags = {2'b00, confirm_data[37]};
   end
 
-  // The parser holds an accepted candidate in its own register for a cycle
-  // before it joins the queue, so that the header decision drives one
-  // register beside the check rather than every entry
-  assign pending_push  = request_push;
-  assign pending_entry = {request_queue, request_seq};
+  // Keep one request per queue, the latest candidate, so that a held-back
+  // rsy_req_ never stops a hunt. A queue joins the order list only when it
+  // has no request waiting, since a newer candidate takes its older place.
+  assign order_head   = order[order_read];
+  assign request_head = {order_head, queue_seq[order_head]};
+  assign request_pop  = (order_count != 6'd0) && !spare_valid;
+  assign order_push   = request_push && !(queue_waiting[request_queue] && !(request_pop && (order_head == request_queue)));
 
-  // Queue requests, counting the held one
-  assign request_room = (request_count + (POINTER_BITS + 1)'(pending_push)) <= (POINTER_BITS + 1)'(REQUEST_DEPTH - 1);
-  assign request_pop  = (request_count != '0) && !spare_valid;
+  for (genvar queue = 0; queue < 32; queue++) begin : g_queue
+    logic        seq_gated_clk;
+    logic [31:0] stored;
+    logic        waiting;
+
+    ddp_clock_gate u_seq_gate (
+      .clk       (clk),
+      .enable    (request_push && (request_queue == 5'(queue))),
+      .scan_en   (scan_en),
+      .gated_clk (seq_gated_clk)
+    );
+
+    always_ff @(posedge seq_gated_clk) begin
+      stored <= request_seq;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting <= 1'b0;
+      end else if (request_push && (request_queue == 5'(queue))) begin
+        waiting <= 1'b1;
+      end else if (request_pop && (order_head == 5'(queue))) begin
+        waiting <= 1'b0;
+      end
+    end
+
+    assign queue_seq[queue] = stored;
+    assign queue_waiting[queue] = waiting;
+  end
 
   always_ff @(posedge clk) begin
-    if (pending_push) begin
-      request_entry[request_write] <= pending_entry;
+    if (order_push) begin
+      order[order_write] <= request_queue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_write <= '0;
-      request_read  <= '0;
-      request_count <= '0;
+      order_write <= 5'd0;
+      order_read  <= 5'd0;
+      order_count <= 6'd0;
     end else begin
-      if (pending_push) begin
-        request_write <= request_write + 1'b1;
+      if (order_push) begin
+        order_write <= order_write + 5'd1;
       end
       if (request_pop) begin
-        request_read <= request_read + 1'b1;
+        order_read <= order_read + 5'd1;
       end
-      request_count <= request_count + (POINTER_BITS + 1)'(pending_push) - (POINTER_BITS + 1)'(request_pop);
+      order_count <= order_count + {5'd0, order_push} - {5'd0, request_pop};
     end
   end
 
@@ -150,11 +176,11 @@ module ddp_resync
   );
 
   always_ff @(posedge out_gated_clk) begin
-    out_data <= spare_valid ? spare_data : request_entry[request_read];
+    out_data <= spare_valid ? spare_data : request_head;
   end
 
   always_ff @(posedge spare_gated_clk) begin
-    spare_data <= request_entry[request_read];
+    spare_data <= request_head;
   end
 
   always_ff @(posedge clk) begin
