@@ -227,20 +227,20 @@ module ddp_cmd_port (
 
   assign qs_valid = staged & is_queue_setup;
 
-  // Flag a queue setup from the cycle after its acceptance until its transfer on qs_, because ingress must
+  // Flag a queue setup from the cycle after its acceptance until it is staged for qs_, because ingress must
   // hold back the stream and confirmation inputs that would otherwise overtake it
   logic       setup_arrived;
-  logic       setup_issued;
+  logic       setup_staged;
   logic [1:0] setups_held;
 
   assign setup_arrived = arrived & (slot_data[last_slot][3:0] == OP_QUEUE_SETUP);
-  assign setup_issued = qs_valid & qs_ready;
+  assign setup_staged = take & head_kind[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       setups_held <= 2'd0;
     end else begin
-      setups_held <= setups_held + {1'b0, setup_arrived} - {1'b0, setup_issued};
+      setups_held <= setups_held + {1'b0, setup_arrived} - {1'b0, setup_staged};
     end
   end
 

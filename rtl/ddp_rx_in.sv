@@ -77,6 +77,7 @@ module ddp_rx_in
   logic         setup_waiting;
   pass_t        setup_pass;
 
+  logic         setup_ahead;
   logic         behind_setup;
   logic [2:0]   behind_source;
   logic         ir_first;
@@ -224,14 +225,16 @@ module ddp_rx_in
     end
   end
 
-  // Mark an entry accepted while a setup waits in the command port. The
-  // stream and confirmation inputs then stay closed, so the next setup to
+  // Mark an entry accepted while a setup waits in the command port or on qs_.
+  // The stream and confirmation inputs then stay closed, so the next setup to
   // arrive here is that one.
+  assign setup_ahead = qs_pending || (qs_valid && !qs_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       behind_setup <= 1'b0;
     end else if (rx_ready || confirm_slot) begin
-      behind_setup <= qs_pending;
+      behind_setup <= setup_ahead;
     end else if (setup_waiting && head_take) begin
       behind_setup <= 1'b0;
     end
@@ -360,10 +363,10 @@ module ddp_rx_in
   // The take decision comes late, so every other term is gathered first.
   // A setup needs a credit like a beat, because it can push an abort into
   // placement's FIFO. A confirmation never pushes a descriptor, so it goes
-  // without one. While a setup waits in the command port or an entry waits
-  // behind it, only the setup port opens.
+  // without one. While a setup waits ahead of the setup capture register or
+  // an entry waits behind it, only the setup port opens.
   assign open_allowed = rst_n && init_done;
-  assign hold_inputs  = qs_pending || (behind_setup && (ir_waiting || confirm_waiting));
+  assign hold_inputs  = setup_ahead || (behind_setup && (ir_waiting || confirm_waiting));
   assign setup_offer  = qs_valid && !qs_ready && !setup_waiting;
   assign confirm_open = open_allowed && confirm_offer && !hold_inputs;
   assign setup_open   = open_allowed && !confirm_open && setup_offer && credits_ok;

@@ -140,6 +140,7 @@ module control_tb;
   int           ring_reset_cycle = -1;
   bit           ring_reset_active = 1'b0;
   int           setups_pending = 0;
+  bit           qs_held = 1'b0;
   bit           core_rst_previous = 1'b0;
 
   always @(posedge clk) begin
@@ -157,12 +158,17 @@ module control_tb;
       reset_done_seen = 1'b0;
     end
 
-    // Hold qs_pending from each queue setup's acceptance to its transfer on qs_
+    // Hold qs_pending from each queue setup's acceptance until it is offered on qs_
+    if (dut.qs_valid && !qs_held) begin
+      setups_pending--;
+    end
+    qs_held = dut.qs_valid && !dut.qs_ready;
     if (!dut.core_rst_n) begin
       setups_pending = 0;
+      qs_held = 1'b0;
     end else if (core_rst_previous) begin
-      check(dut.qs_pending === (setups_pending != 0),
-            $sformatf("qs_pending is %b with %0d queue setups accepted and not issued", dut.qs_pending, setups_pending));
+      check(dut.qs_pending === (setups_pending > 0),
+            $sformatf("qs_pending is %b with %0d queue setups accepted and not offered on qs_", dut.qs_pending, setups_pending));
     end
     core_rst_previous = dut.core_rst_n;
 
@@ -202,7 +208,6 @@ module control_tb;
     end
 
     if (dut.qs_valid && dut.qs_ready) begin
-      setups_pending--;
       qs_log.push_back({dut.qs_queue, dut.qs_enable, dut.qs_ddgst, dut.qs_hdgst, dut.qs_seq});
     end
     if (dut.sg_valid && dut.sg_ready) begin

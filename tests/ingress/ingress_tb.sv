@@ -102,7 +102,7 @@ module ingress_tb;
     .be_credit                (be_credit),
     .qs_valid                 (qs_valid),
     .qs_ready                 (qs_ready),
-    .qs_pending               (qs_valid),
+    .qs_pending               (1'b0),
     .qs_queue                 (qs_queue),
     .qs_seq                   (qs_seq),
     .qs_hdgst                 (qs_hdgst),
