@@ -38,9 +38,9 @@ module ddp_resync
   logic [31:0] queue_seq [32];
   logic [31:0] queue_waiting;
   logic [4:0]  order [32];
-  logic [4:0]  order_write;
-  logic [4:0]  order_read;
-  logic [5:0]  order_count;
+  logic [5:0]  order_write;
+  logic [5:0]  order_read;
+  logic [5:0]  order_read_next;
   logic [4:0]  order_head;
   logic        order_push;
   logic        request_pop;
@@ -99,9 +99,8 @@ module ddp_resync
   // Keep one request per queue, the latest candidate, so that a held-back
   // rsy_req_ never stops a hunt. A queue joins the order list only when it
   // has no request waiting, since a newer candidate takes its older place.
-  assign order_head   = order[order_read];
   assign request_head = {order_head, queue_seq[order_head]};
-  assign request_pop  = (order_count != 6'd0) && !spare_valid;
+  assign request_pop  = (order_write != order_read) && !spare_valid;
   assign order_push   = request_push && !(queue_waiting[request_queue] && !(request_pop && (order_head == request_queue)));
 
   for (genvar queue = 0; queue < 32; queue++) begin : g_queue
@@ -136,23 +135,34 @@ module ddp_resync
 
   always_ff @(posedge clk) begin
     if (order_push) begin
-      order[order_write] <= request_queue;
+      order[order_write[4:0]] <= request_queue;
     end
   end
 
+  // Count the list by its pointers, whose top bits tell a full list from an
+  // empty one, so that no adder follows the push decision
+  assign order_read_next = order_read + {5'd0, request_pop};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      order_write <= 5'd0;
-      order_read  <= 5'd0;
-      order_count <= 6'd0;
+      order_write <= 6'd0;
+      order_read  <= 6'd0;
     end else begin
       if (order_push) begin
-        order_write <= order_write + 5'd1;
+        order_write <= order_write + 6'd1;
       end
-      if (request_pop) begin
-        order_read <= order_read + 5'd1;
-      end
-      order_count <= order_count + {5'd0, order_push} - {5'd0, request_pop};
+      order_read <= order_read_next;
+    end
+  end
+
+  // Keep the queue at the head of the list in a register, to hold the list
+  // read off the pop and push decisions. A queue written at this edge into
+  // the head place passes straight in.
+  always_ff @(posedge clk) begin
+    if (order_push && (order_write[4:0] == order_read_next[4:0])) begin
+      order_head <= request_queue;
+    end else begin
+      order_head <= order[order_read_next[4:0]];
     end
   end
 
