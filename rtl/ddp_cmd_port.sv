@@ -226,9 +226,15 @@ module ddp_cmd_port (
   end
 
   assign qs_valid = staged & is_queue_setup;
+  assign qs_queue = message[8:4];
+  assign qs_seq = message[63:32];
+  assign qs_hdgst = message[9];
+  assign qs_ddgst = message[10];
+  assign qs_enable = message[11];
 
-  // Flag a queue setup from the cycle after its acceptance until it is staged for qs_, because ingress must
-  // hold back the stream and confirmation inputs that would otherwise overtake it
+  // Flag a queue setup from the cycle after its acceptance until it is staged.
+  // Ingress holds back the stream and confirmations meanwhile, so that none
+  // accepted after the setup overtakes it.
   logic       setup_arrived;
   logic       setup_staged;
   logic [1:0] setups_held;
@@ -245,11 +251,6 @@ module ddp_cmd_port (
   end
 
   assign qs_pending = setup_arrived | (setups_held != 2'd0);
-  assign qs_queue = message[8:4];
-  assign qs_seq = message[63:32];
-  assign qs_hdgst = message[9];
-  assign qs_ddgst = message[10];
-  assign qs_enable = message[11];
 
   assign cs_valid = staged & is_command_setup;
   assign cs_slot = {message[8:4], message[14:9]};
