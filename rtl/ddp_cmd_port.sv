@@ -232,25 +232,13 @@ module ddp_cmd_port (
   assign qs_ddgst = message[10];
   assign qs_enable = message[11];
 
-  // Flag a queue setup from the cycle after its acceptance until it is staged.
-  // Ingress holds back the stream and confirmations meanwhile, so that none
-  // accepted after the setup overtakes it.
-  logic       setup_arrived;
-  logic       setup_staged;
-  logic [1:0] setups_held;
-
-  assign setup_arrived = arrived & (slot_data[last_slot][3:0] == OP_QUEUE_SETUP);
-  assign setup_staged = take & head_kind[0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      setups_held <= 2'd0;
-    end else begin
-      setups_held <= setups_held + {1'b0, setup_arrived} - {1'b0, setup_staged};
-    end
-  end
-
-  assign qs_pending = setup_arrived | (setups_held != 2'd0);
+  // Flag a queue setup that waits in a slot, from the cycle after its
+  // acceptance until it is staged. Ingress holds back the stream and
+  // confirmations meanwhile, so that none accepted after the setup overtakes
+  // it. The flag comes from the slot registers alone, away from take.
+  assign qs_pending = (arrived & slot_kind[last_slot][0])
+                    | ((held == 2'd2) & (slot_kind[0][0] | slot_kind[1][0]))
+                    | ((held == 2'd1) & slot_kind[head_slot][0]);
 
   assign cs_valid = staged & is_command_setup;
   assign cs_slot = {message[8:4], message[14:9]};
