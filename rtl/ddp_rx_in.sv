@@ -212,9 +212,11 @@ module ddp_rx_in
   end
 
   // Remember the source opened last. Only one source is open in a cycle, and
-  // none while an entry waits, so its capture register holds the head. The
-  // queue is taken from that register, because rx_queue and rsy_cfm_data
-  // must reach a flop before any decode.
+  // none while an entry waits, so its capture register holds the head. An
+  // entry behind a setup lets the setup port open once, and becomes the head
+  // again when the parser takes the setup. The queue is taken from that
+  // register, because rx_queue and rsy_cfm_data must reach a flop before any
+  // decode.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_source <= 3'b001;
