@@ -198,8 +198,9 @@ module ddp_cmd_port (
   logic teardown_taken;
   logic teardown_taken_now;
   logic teardown_finished;
+  logic setup_held;
 
-  assign issued = staged & ((is_queue_setup & qs_ready) | (is_sge_write & sg_ready) | (is_command_setup & cs_ready));
+  assign issued = staged & ((is_queue_setup & !setup_held & qs_ready) | (is_sge_write & sg_ready) | (is_command_setup & cs_ready));
   assign teardown_taken_now = td_valid & td_ready;
   assign teardown_finished = staged & is_teardown & (teardown_taken | teardown_taken_now) & td_done;
   assign answered = answering & own_accept & !reset_done_pending;
@@ -225,20 +226,12 @@ module ddp_cmd_port (
     end
   end
 
-  assign qs_valid = staged & is_queue_setup;
+  assign qs_valid = staged & is_queue_setup & !setup_held;
   assign qs_queue = message[8:4];
   assign qs_seq = message[63:32];
   assign qs_hdgst = message[9];
   assign qs_ddgst = message[10];
   assign qs_enable = message[11];
-
-  // Flag a queue setup that waits in a slot, from the cycle after its
-  // acceptance until it is staged. Ingress holds back the stream and
-  // confirmations meanwhile, so that none accepted after the setup overtakes
-  // it. The flag comes from the slot registers alone, away from take.
-  assign qs_pending = (arrived & slot_kind[last_slot][0])
-                    | ((held == 2'd2) & (slot_kind[0][0] | slot_kind[1][0]))
-                    | ((held == 2'd1) & slot_kind[head_slot][0]);
 
   assign cs_valid = staged & is_command_setup;
   assign cs_slot = {message[8:4], message[14:9]};
@@ -586,5 +579,38 @@ module ddp_cmd_port (
 
   assign reset_answer_sent = rsp_ready_sampled & reset_at_port;
   assign teardown_answer_sent = rsp_ready_sampled & teardown_at_port;
+
+  // Flag a queue setup ahead of the stream
+
+  logic setup_behind;
+  logic setup_behind_next;
+
+  // Mark a queue setup that arrives while a teardown is unanswered. It can
+  // only be the one message taken behind that teardown, and it stays marked
+  // until the answer has left on cmd_rsp_.
+  assign setup_behind_next = (setup_behind & !teardown_answer_sent)
+                           | (arrived & slot_kind[last_slot][0] & (teardowns_open != 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      setup_behind <= 1'b0;
+    end else begin
+      setup_behind <= setup_behind_next;
+    end
+  end
+
+  // Keep the marked setup off qs_ once it is staged. The slots are then
+  // empty, because cmd_ready stays low until the answer.
+  assign setup_held = setup_behind & (held == 2'd0);
+
+  // Raise qs_pending from the cycle after a setup's acceptance, or after the
+  // answer ahead of a marked one, until the setup is offered on qs_. Ingress
+  // holds back the stream and confirmations meanwhile, so that none accepted
+  // after that point overtakes the setup. The flag comes from registers
+  // alone, away from take.
+  assign qs_pending = (!setup_behind & ((arrived & slot_kind[last_slot][0] & (teardowns_open == 2'd0))
+                                      | ((held == 2'd2) & (slot_kind[0][0] | slot_kind[1][0]))
+                                      | ((held == 2'd1) & slot_kind[head_slot][0])))
+                    | (setup_behind & teardown_answer_sent);
 
 endmodule

@@ -140,6 +140,7 @@ module control_tb;
   int           ring_reset_cycle = -1;
   bit           ring_reset_active = 1'b0;
   int           setups_pending = 0;
+  int           setups_held = 0;
   bit           qs_held = 1'b0;
   bit           core_rst_previous = 1'b0;
 
@@ -158,17 +159,20 @@ module control_tb;
       reset_done_seen = 1'b0;
     end
 
-    // Hold qs_pending from each queue setup's acceptance until it is offered on qs_
+    // Hold qs_pending from each queue setup's acceptance, or from the answer
+    // of the teardown ahead of it, until the setup is offered on qs_
     if (dut.qs_valid && !qs_held) begin
+      check(setups_pending > 0, "a queue setup behind a teardown was offered on qs_ before the answer");
       setups_pending--;
     end
     qs_held = dut.qs_valid && !dut.qs_ready;
     if (!dut.core_rst_n) begin
       setups_pending = 0;
+      setups_held = 0;
       qs_held = 1'b0;
     end else if (core_rst_previous) begin
       check(dut.qs_pending === (setups_pending > 0),
-            $sformatf("qs_pending is %b with %0d queue setups accepted and not offered on qs_", dut.qs_pending, setups_pending));
+            $sformatf("qs_pending is %b with %0d queue setups in place and not offered on qs_", dut.qs_pending, setups_pending));
     end
     core_rst_previous = dut.core_rst_n;
 
@@ -189,6 +193,10 @@ module control_tb;
         if (teardown_cycles.size() > 0) begin
           void'(teardown_cycles.pop_front());
         end
+        if (teardown_cycles.size() == 0) begin
+          setups_pending += setups_held;
+          setups_held = 0;
+        end
       end
     end
 
@@ -202,7 +210,9 @@ module control_tb;
       if (cmd_data[3:0] == OP_TEARDOWN) begin
         teardown_cycles.push_back(core_cycle);
       end
-      if (cmd_data[3:0] == OP_QUEUE_SETUP) begin
+      if (cmd_data[3:0] == OP_QUEUE_SETUP && teardown_cycles.size() > 0) begin
+        setups_held++;
+      end else if (cmd_data[3:0] == OP_QUEUE_SETUP) begin
         setups_pending++;
       end
     end
@@ -751,6 +761,47 @@ module control_tb;
     responses.delete();
   endtask
 
+  task automatic test_teardown_between_setups();
+    int cycles;
+    $display("test teardown between setups: the setup ahead goes out while it waits, the one behind after the answer");
+    qs_log.delete();
+    td_log.delete();
+    responses.delete();
+    stream_messages.delete();
+    stream_messages.push_back(queue_setup(5'd11, 1'b0, 1'b0, 1'b1, 32'h1111_0000));
+    stream_messages.push_back(teardown(5'd12, 16'h000A));
+    stream_messages.push_back(queue_setup(5'd13, 1'b1, 1'b1, 1'b1, 32'h1313_0000));
+    ready_percent = 0;
+    fork
+      send_stream(cycles);
+      begin
+        // Release qs_ready with all three messages in the port
+        repeat (12) @(negedge clk);
+        check(qs_log.size() == 0, "a queue setup went out with qs_ready low");
+        ready_percent = 100;
+        wait (dut.td_valid === 1'b1);
+        check(qs_log.size() == 1, "the queue setup ahead of the teardown did not go out first");
+        repeat (3) @(negedge clk);
+        dut.u_placement.drive_td_ready = 1'b1;
+        @(negedge clk);
+        dut.u_placement.drive_td_ready = 1'b0;
+
+        // Hold the answer at the port for a while
+        cmd_rsp_ready = 1'b0;
+        pulse_td_done();
+        repeat (25) @(negedge clk);
+        check(qs_log.size() == 1, "the queue setup behind the teardown went out before the answer");
+        cmd_rsp_ready = 1'b1;
+      end
+    join
+    repeat (10) @(posedge clk);
+    check(qs_log.size() == 2 && qs_log[0] == {5'd11, 1'b1, 1'b0, 1'b0, 32'h1111_0000} && qs_log[1] == {5'd13, 1'b1, 1'b1, 1'b1, 32'h1313_0000},
+          "queue setups around a teardown lost or out of order");
+    check(td_log.size() == 1 && td_log[0] == {5'd12, 6'd10}, "teardown slot wrong");
+    check(responses.size() == 1 && responses[0] == {32'd0, 7'd0, 16'h000A, 5'd12, KIND_TEARDOWN_DONE}, "teardown answer wrong");
+    responses.delete();
+  endtask
+
   task automatic test_events();
     $display("test events: each source alone and in pairs, in arrival order");
     responses.delete();
@@ -1163,6 +1214,7 @@ module control_tb;
     test_teardown();
     test_stream();
     test_teardown_follow();
+    test_teardown_between_setups();
     test_events();
     test_queue_full();
     test_registers();
