@@ -2169,6 +2169,7 @@ module ddp_sge_walker #(
   localparam int OUT_BITS = $clog2(CREDITS + 5);
   localparam int HOLD_MAX = (CREDITS > MIN_CREDITS) ? CREDITS - MIN_CREDITS : 0;
   localparam int IDLE_RELEASE = 64;
+  localparam int WINDOW = HOLD_MAX + 2;
 
   logic [3:0]           busy_cycles;
   logic [3:0]           cost;
@@ -2178,8 +2179,17 @@ module ddp_sge_walker #(
   logic [OUT_BITS-1:0]  credits_out;
   logic                 t_popped;
   logic                 credit_due;
-  logic                 beat_done;
+  logic                 pass_done;
   logic                 p_busy;
+  logic [1:0]           extras_run;
+  logic [2:0]           beat_units;
+  logic [3*WINDOW-1:0]  recent_units;
+  logic [3*WINDOW-1:0]  shifted_units;
+  logic [3:0]           window;
+  logic [2:0]           oldest_units;
+  logic [5:0]           units_held;
+  logic [6:0]           units_out;
+  logic                 credit_now;
   logic                 credit_hold;
   logic                 credit_send;
   logic                 credit_release;
@@ -2212,12 +2222,12 @@ module ddp_sge_walker #(
     ev_lookup_data <= {p_datao, 3'd0, not_placed_reason, p_cid, p_queue, 4'd5};
   end
 
-  // Keep the work of the beats out on credit near WORK_TARGET cycles of P,
-  // and hold credits while two descriptors wait ahead of the pipeline, because
-  // a backlog here breaks the latency budget. The work of a beat is the mean P
-  // cycles of the last eight beats, and the beats that fit are found a cycle
-  // late to keep the products off the credit path. Held credits go back in free
-  // cycles when nothing waits.
+  // Keep the work of the descriptors out on credit near WORK_TARGET cycles of
+  // P, and hold credits while two descriptors wait ahead of the pipeline,
+  // because a backlog here breaks the latency budget. The work of a descriptor
+  // is the mean P cycles of the last eight, and the credits that fit are found
+  // a cycle late to keep the products off the credit path. Held credits go back
+  // in free cycles when nothing waits.
   //
   // Keep the costs through idle cycles, so that a burst after a pause finds only
   // the credits its predecessors earned. After IDLE_RELEASE quiet cycles release
@@ -2233,20 +2243,31 @@ module ddp_sge_walker #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t_popped <= 1'b0;
-      beat_done <= 1'b0;
+      pass_done <= 1'b0;
       p_busy <= 1'b0;
     end else begin
       t_popped <= head_move;
-      beat_done <= p_next.beat_done;
+      pass_done <= p_next.save_valid;
       p_busy <= p_valid;
     end
   end
 
+  // Count held credits in the units that ingress charged for them. Ingress
+  // charges a beat one credit for each descriptor and pops the charges in
+  // order, so the credits held or deferred here stand for the charges of the
+  // beats that went last into T.
+  assign beat_units = 3'd1 + {1'b0, extras_run};
+  assign shifted_units = credit_due ? {recent_units[3*WINDOW-4:0], beat_units} : recent_units;
+  assign window = 4'(credits_held) + 4'(credit_deferred) + 4'(credit_due);
+  assign oldest_units = shifted_units[3*(window - 4'd1) +: 3];
+  assign credit_now = credit_send || deferred_send || credit_release;
+
   assign cost = busy_cycles + 4'd1;
-  assign credits_out = OUT_BITS'(CREDITS) - OUT_BITS'(credits_held) - OUT_BITS'(credit_deferred)
-                     + OUT_BITS'(t_valid && !t_popped && t_descriptor[0])
-                     + OUT_BITS'(c_valid && c_credit) + OUT_BITS'(k_valid && k_credit)
-                     + OUT_BITS'(p_valid && p_credit);
+  assign units_out = 7'(CREDITS) - 7'(units_held)
+                   + 7'(t_valid && !t_popped && t_descriptor[0])
+                   + 7'(c_valid && c_credit) + 7'(k_valid && k_credit)
+                   + 7'(p_valid && p_credit);
+  assign credits_out = units_out[6] ? '0 : OUT_BITS'(units_out);
   assign credit_due = t_popped && t_descriptor[0];
   assign waiting = 7'(fifo_count);
   assign idle = !head_valid && !t_valid && !c_valid && !k_valid && !p_valid;
@@ -2261,7 +2282,7 @@ module ddp_sge_walker #(
   assign quiet = idle && !ig_valid && ig_ahead_valid == '0;
   assign quiet_release = quiet && quiet_cycles == 6'(IDLE_RELEASE - 1);
 
-  // Find how many beats of the mean work fit the target
+  // Find how many credits of the mean work fit the target
   always_comb begin
     fit = OUT_BITS'(1);
     for (int beats = 2; beats <= CREDITS + 4; beats++) begin
@@ -2275,6 +2296,9 @@ module ddp_sge_walker #(
     if (!rst_n) begin
       be_credit <= 1'b0;
       credits_held <= '0;
+      extras_run <= '0;
+      recent_units <= '0;
+      units_held <= '0;
       credit_deferred <= 1'b0;
       busy_cycles <= '0;
       recent_costs <= {8{4'd1}};
@@ -2282,20 +2306,27 @@ module ddp_sge_walker #(
       credits_fit <= OUT_BITS'(CREDITS + 4);
       quiet_cycles <= '0;
     end else begin
-      be_credit <= credit_send || deferred_send || credit_release;
+      be_credit <= credit_now;
       credit_deferred <= credit_deferred ? !deferred_send : credit_defer;
       credits_held <= credits_held + HELD_BITS'(credit_hold) - HELD_BITS'(credit_release);
       credits_fit <= fit;
 
-      // Count the P cycles of the beat
-      if (beat_done) begin
+      // Track the units of the held credits
+      if (t_popped) begin
+        extras_run <= t_descriptor[0] ? 2'd0 : extras_run + 2'(extras_run != 2'd3);
+      end
+      recent_units <= shifted_units;
+      units_held <= units_held + (credit_due ? 6'(beat_units) : 6'd0) - (credit_now ? 6'(oldest_units) : 6'd0);
+
+      // Count the P cycles of each descriptor
+      if (pass_done) begin
         busy_cycles <= '0;
       end else if (p_busy && busy_cycles != 4'd14) begin
         busy_cycles <= busy_cycles + 4'd1;
       end
 
-      // Average over the last eight beats
-      if (beat_done) begin
+      // Average over the last eight descriptors
+      if (pass_done) begin
         recent_costs <= {recent_costs[27:0], cost};
         cost_sum <= cost_sum + 7'(cost) - 7'(recent_costs[31:28]);
       end
