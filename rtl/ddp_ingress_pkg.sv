@@ -59,6 +59,16 @@ package ddp_ingress_pkg;
     logic [31:0] long_lane;
   } beat_info_t;
 
+  // Facts of a C2HData header at lane 0 of a beat, one set for each header
+  // digest setting, and whether the beat holds no candidate at all
+  typedef struct packed {
+    logic        clear;
+    logic [1:0]  eligible;
+    logic [1:0]  above;
+    logic [47:0] count;
+    logic [9:0]  rest;
+  } lead_t;
+
   // First resync candidate of a beat
   typedef struct packed {
     logic       any;
@@ -102,6 +112,7 @@ package ddp_ingress_pkg;
     logic         needs_check;
     logic         reached_exact;
     logic         long_header;
+    logic         ahead;
     logic [1:0]   sync_header;
     logic         header_in;
     logic         header_c2h;

@@ -79,6 +79,8 @@ module ddp_parser
   logic [89:0]  head_partial;
   candidate_t [3:0] head_candidates;
   beat_info_t   head_info;
+  lead_t        head_lead;
+  logic [23:0]  head_datal;
 
   // Waiting pass
   logic         s1_valid;
@@ -90,6 +92,7 @@ module ddp_parser
   logic         s1_from_head;
   logic         locate_from_head;
   candidate_t [3:0] s1_candidates;
+  lead_t        s1_lead;
   logic [31:0]  s1_next_seq;
   logic         s1_gated_clk;
 
@@ -103,6 +106,7 @@ module ddp_parser
   pass_tag_t    locate_tag;
   logic [71:0]  locate_limits;
   beat_info_t   locate_info;
+  lead_t        locate_lead;
   candidate_t [3:0] locate_candidates;
   logic [4:0]   locate_lane;
   logic [6:0]   locate_span;
@@ -132,8 +136,10 @@ module ddp_parser
   logic [3:0]   match_copy [10];
   logic [3:0]   source_split;
   logic [3:0]   source_needs_check;
+  logic [3:0]   source_ahead;
   logic         fast_split;
   logic         fast_needs_check;
+  logic         fast_ahead;
   queue_state_t source_state [4];
   logic [5:0]   source_count [4];
   logic [5:0]   s2_fit_count;
@@ -196,6 +202,9 @@ module ddp_parser
   logic         s3_writes_state;
   logic         s3_writes_context;
   logic         s3_gap;
+  logic         s3_late_squash;
+  logic         late_squash_now;
+  logic         s3_speculate_here;
   logic         s3_dropped;
   logic [31:0]  s3_crc_in;
   logic [31:0]  s3_crc_in_next;
@@ -209,6 +218,7 @@ module ddp_parser
   logic         store_digest_match;
   check_t       check_pass;
   check_t       check_fail;
+  check_t       check_decided;
   check_t       check;
   logic         check_pushed_before;
   logic [1:0]   check_extras;
@@ -286,6 +296,8 @@ module ddp_parser
   logic         next_is_beat;
   logic         early_block;
   logic         locate_block;
+  logic         next_clear;
+  logic         lead_go;
 
   // Read the state of the arriving pass by its one-hot queue
   always_comb begin
@@ -329,6 +341,27 @@ module ddp_parser
     end
   end
 
+  // Work out the state after a C2HData header at lane 0 for each header
+  // digest setting, so that the locate stage need not wait for the rotate
+  // stage to read DATAL. A beat with no candidate at any offset cannot start
+  // a hunt replay, which a beat that goes ahead of a header must not need.
+  assign head_datal      = head.data[8*16 +: 24];
+  assign head_lead.clear = !(|{head_partial[80], head_partial[70], head_partial[60], head_partial[50], head_partial[40],
+                               head_partial[30], head_partial[20], head_partial[10], head_partial[0]});
+
+  for (genvar setting = 0; setting < 2; setting++) begin : g_lead
+    localparam logic [5:0] TOTAL = (setting == 1) ? 6'd28 : 6'd24;
+    logic [5:0] rest;
+
+    assign rest = head_beat_bytes - TOTAL;
+
+    assign head_lead.eligible[setting]   = head_info.type_lane[0] && (head_beat_bytes >= TOTAL)
+                                         && (head_info.long_lane[0] || (head_beat_bytes == TOTAL));
+    assign head_lead.above[setting]      = (head_datal[23:6] != '0) || (head_datal[5:0] > rest);
+    assign head_lead.count[24*setting +: 24] = head_datal - {18'd0, rest};
+    assign head_lead.rest[5*setting +: 5]    = rest[4:0];
+  end
+
   for (genvar setting = 0; setting < 4; setting++) begin : g_candidate
     assign head_candidates[setting] = candidate_pick(head_partial, 1'(setting >> 1), 1'(setting & 1));
   end
@@ -347,6 +380,7 @@ module ddp_parser
     s1_pass       <= head;
     s1_info       <= head_info;
     s1_candidates <= head_candidates;
+    s1_lead       <= head_lead;
   end
 
   // A waiting pass picks up the state written at the edge it waits through
@@ -415,6 +449,11 @@ module ddp_parser
       locate_candidates <= s1_candidates;
       locate_limits     <= fit_limits(s1_pass.bytes);
     end
+  end
+
+  // A remainder is never a first pass, so it takes the lead facts unused
+  always_ff @(posedge locate_gated_clk) begin
+    locate_lead <= locate_from_head ? head_lead : s1_lead;
   end
 
   always_ff @(posedge clk) begin
@@ -577,6 +616,7 @@ module ddp_parser
     .fit_count    (locate_state.count[5:0]),
     .candidate    (locate_candidate),
     .info         (locate_info),
+    .lead         (locate_lead),
     .state        (locate_state),
     .high_less    (count_high_less),
     .high_zero    (count_high_zero),
@@ -604,6 +644,7 @@ module ddp_parser
       .fit_count    (source_count[source]),
       .candidate    (candidate),
       .info         (locate_info),
+      .lead         (locate_lead),
       .state        (fast_state[source]),
       .high_less    (source_high_less[source]),
       .high_zero    (fast_state[source].count[23:6] == '0),
@@ -614,10 +655,12 @@ module ddp_parser
 
     assign source_split[source]       = result.split;
     assign source_needs_check[source] = result.needs_check;
+    assign source_ahead[source]       = result.ahead;
   end
 
   assign fast_split       = |(source_split & match_copy[9]);
   assign fast_needs_check = |(source_needs_check & match_copy[9]);
+  assign fast_ahead       = |(source_ahead & match_copy[9]);
 
   // Pick the next locate input. A remainder of an older beat goes first, once
   // its parent has been checked. A pass waits while an older pass of its
@@ -625,19 +668,29 @@ module ddp_parser
   // resolves at stage 4. A beat goes a cycle early behind a header that
   // cannot leave a remainder, on the state the header has if it passes.
   // Every case that can leave a remainder is covered by registered flags, so
-  // the rotate stage is not waited for.
-  assign select_s4     = s3_valid && s3_rotated.remainder;
+  // the rotate stage is not waited for. A split remainder whose first part
+  // was squashed leaves a replay as well.
+  assign select_s4     = s3_valid && s3_rotated.remainder && !s3_late_squash;
   assign select_s2     = locate_valid && fast_split && !select_s4;
   assign s1_next_valid = head_take ? head_valid : s1_valid;
   assign s1_next_queue = s1_from_head ? head_queue : s1_pass.queue_id;
   assign next_is_beat  = (s1_from_head ? head.kind : s1_pass.kind) == KIND_BEAT;
+  assign next_clear    = s1_from_head ? head_lead.clear : s1_lead.clear;
   assign rotate_blocks = s2_valid && ((s2_locate.needs_check && !(rotated.speculate && next_is_beat))
-                                      || s2_split_pending);
+                                      || s2_split_pending || ((s2_inherit == 2'd1) && s3_rotated.replay_due));
+
+  // Let a beat follow a lane 0 header straight into the locate stage when
+  // the beat cannot need a hunt replay, the header cannot meet a sequence gap
+  // and no older header of the queue can still squash it. Every term but the
+  // header's own comes from registers.
+  assign s3_speculate_here = s3_valid && s3_rotated.speculate && (s3_pass.queue_id == locate_tag.queue_id);
+  assign lead_go           = fast_ahead && next_is_beat && next_clear && !seq_from_read && !gap_forward
+                           && !s3_speculate_here;
 
   // The locate results join the take decision last
   assign early_block  = select_s4 || (rotate_blocks && (s2_pass.queue_id == s1_next_queue));
   assign locate_block = locate_valid
-                      && (fast_split || (fast_needs_check && (locate_tag.queue_id == s1_next_queue)));
+                      && (fast_split || (fast_needs_check && !lead_go && (locate_tag.queue_id == s1_next_queue)));
   assign select_s1    = s1_next_valid && !early_block && !locate_block;
   assign take_next    = !s1_next_valid || (!early_block && !locate_block);
 
@@ -799,7 +852,7 @@ module ddp_parser
     context_use.aux = s2_length_match ? s3_rotated.saved_context.aux : s2_context.aux;
   end
 
-  assign state_use = s2_state_match ? s3_rotated.state_open : s2_state_in;
+  assign state_use = s2_state_match ? s3_rotated.state_forward : s2_state_in;
 
   ddp_parser_rotate u_rotate (
     .pass          (s2_pass),
@@ -818,12 +871,28 @@ module ddp_parser
     .result        (rotated)
   );
 
-  // Stage 3
+  // Squash a beat that went ahead of a lane 0 header of its queue one stage
+  // later than a beat behind the rotate stage, when the header fails
+  assign late_squash_now = s3_valid && s3_rotated.speculate && check.header_error
+                         && s2_valid && (s2_pass.kind == KIND_BEAT) && (s2_pass.queue_id == s3_pass.queue_id);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_late_squash <= 1'b0;
+    end else begin
+      s3_late_squash <= late_squash_now;
+    end
+  end
+
+  // Stage 3. The state a late squashed beat forwards hands on a hunt.
   always_ff @(posedge clk) begin
     s3_pass           <= s2_pass;
     s3_candidate      <= s2_candidate;
     s3_info           <= s2_info;
     s3_rotated        <= rotated;
+    if (late_squash_now) begin
+      s3_rotated.state_forward.sync <= SYNC_HUNT;
+    end
     s3_fit_count      <= rotated.state_forward.count[5:0];
     s3_digest_sums    <= rotated.digest_partial;
     s3_state_sums     <= rotated.digest_partial;
@@ -890,7 +959,22 @@ module ddp_parser
     .result_fail  (check_fail)
   );
 
-  assign check = digest_match ? check_pass : check_fail;
+  assign check_decided = digest_match ? check_pass : check_fail;
+
+  // A late squashed beat places nothing and hands on a hunt. It has no
+  // candidate to replay and only follows the data of the failed header.
+  always_comb begin
+    check = check_decided;
+    if (s3_late_squash) begin
+      check.push          = 1'b0;
+      check.header_accept = 1'b0;
+      check.request       = 1'b0;
+      check.header_error  = 1'b0;
+      check.digest_valid  = 1'b0;
+      check.digest_new    = 1'b0;
+      check.digest_final  = 1'b0;
+    end
+  end
 
   // A pass split off in the next cycle takes its parent's descriptor counts
   // here, from the stage just ahead
@@ -904,26 +988,28 @@ module ddp_parser
   // pushes an abort.
   assign stage3_beat  = s3_pass.kind == KIND_BEAT;
   assign stage3_setup = s3_pass.kind == KIND_SETUP;
-  assign stage3_last  = s3_rotated.last;
+  assign stage3_last  = s3_rotated.last || (s3_late_squash && s3_rotated.remainder);
 
   for (genvar digest = 0; digest < 2; digest++) begin : g_outcome
     check_t   decided;
     outcome_t result;
+    logic     push;
 
     assign decided = (digest == 1) ? check_pass : check_fail;
+    assign push    = decided.push && !s3_late_squash;
 
     always_comb begin
-      result.descriptor_valid = s3_valid && (decided.push || (stage3_last && check_pushed_before));
+      result.descriptor_valid = s3_valid && (push || (stage3_last && check_pushed_before));
       result.credit_push      = result.descriptor_valid && (!stage3_beat || stage3_last);
       result.credit_extra     = result.descriptor_valid && stage3_beat && !stage3_last;
       result.credit_return    = s3_valid && !result.descriptor_valid && (stage3_beat ? stage3_last : stage3_setup);
       result.lane             = decided.lane;
-      result.count            = decided.push ? decided.count : 6'd0;
-      result.hdr              = decided.push && decided.header_accept;
-      result.pdu_end          = decided.push && decided.pdu_end;
-      result.abort_pdu        = decided.push && decided.abort_pdu;
-      result.request          = s3_valid && decided.request;
-      result.header_error     = s3_valid && decided.header_error;
+      result.count            = push ? decided.count : 6'd0;
+      result.hdr              = push && decided.header_accept;
+      result.pdu_end          = push && decided.pdu_end;
+      result.abort_pdu        = push && decided.abort_pdu;
+      result.request          = s3_valid && decided.request && !s3_late_squash;
+      result.header_error     = s3_valid && decided.header_error && !s3_late_squash;
     end
   end
 
@@ -1008,6 +1094,10 @@ module ddp_parser
     s4_check          <= check;
     s4_check.state    <= state_digest_match ? check_pass.state : check_fail.state;
     s4_store_state    <= store_digest_match ? check_pass.state : check_fail.state;
+    if (s3_late_squash) begin
+      s4_check.state.sync <= SYNC_HUNT;
+      s4_store_state.sync <= SYNC_HUNT;
+    end
     s4_fit_count      <= state_digest_match ? check_pass.state.count[5:0] : check_fail.state.count[5:0];
     s4_current        <= digest_current;
     s4_next           <= digest_next;

@@ -12,6 +12,7 @@ module ddp_parser_locate
   input  logic [5:0]   fit_count,
   input  candidate_t   candidate,
   input  beat_info_t   info,
+  input  lead_t        lead,
   input  queue_state_t state,
   input  logic [17:0]  high_less,
   input  logic         high_zero,
@@ -74,10 +75,12 @@ module ddp_parser_locate
   logic [6:0]   count_less [2];
   logic [6:0]   end_c2h;
   logic         complete;
+  logic         ahead;
 
   queue_state_t state_region;
   queue_state_t state_header;
   queue_state_t state_setup;
+  queue_state_t state_ahead;
   queue_state_t state_next;
 
   assign is_beat       = pass.kind == KIND_BEAT;
@@ -317,12 +320,41 @@ module ddp_parser_locate
     state_setup.phase         = PHASE_HEADER;
   end
 
+  // Find a C2HData header at lane 0 of a first pass that leaves no remainder,
+  // and give the state it has once it passes, from the lengths worked out
+  // with the beat, so that the next beat of the queue can follow at once.
+  // The state equals the rotate stage's, and a header that fails only hands
+  // on a hunt, which does not use the position fields.
+  assign ahead = live && first_pass && (start_lane == 5'd0) && !hunting
+               && (state.phase == PHASE_HEADER) && (state.header_bytes == 5'd0)
+               && lead.eligible[state.header_digest];
+
+  always_comb begin
+    state_ahead              = state;
+    state_ahead.sync         = sync_header;
+    state_ahead.header_bytes = 5'd0;
+    state_ahead.c2h          = 1'b0;
+    state_ahead.window       = state.data_digest ? lead.rest[5*state.header_digest +: 5] : 5'd0;
+    if (lead.above[state.header_digest]) begin
+      state_ahead.phase = PHASE_DATA;
+      state_ahead.count = lead.count[24*state.header_digest +: 24];
+    end else if (state.data_digest) begin
+      state_ahead.phase = PHASE_DIGEST;
+      state_ahead.count = 24'd4;
+    end else begin
+      state_ahead.phase = PHASE_HEADER;
+      state_ahead.count = '0;
+    end
+  end
+
   // Select the next state; a gap is applied by the rotate stage
   always_comb begin
     if (pass.kind == KIND_SETUP) begin
       state_next = state_setup;
     end else if (!live || hunting) begin
       state_next = state;
+    end else if (ahead) begin
+      state_next = state_ahead;
     end else if (header_in) begin
       state_next = state_header;
     end else begin
@@ -347,6 +379,7 @@ module ddp_parser_locate
                            || (live && ((header_in && may_complete) || (first_pass && candidate.any)));
     result.reached_exact   = header_reached == total_c2h;
     result.long_header     = long_header;
+    result.ahead           = ahead;
     result.sync_header     = sync_header;
     result.header_in       = header_in;
     result.header_c2h      = header_c2h;

@@ -633,6 +633,29 @@ def case_failed_lookahead(st, rng):
                 st.confirm(*st.model.requests[-1])
 
 
+def case_failed_lane_zero(st, rng):
+    # PDUs that fill whole beats, so that every header sits at lane 0 and the
+    # beat after it goes ahead, with headers that fail among them
+    for q, (hd, dd) in zip((20, 21, 22, 23), ((False, False), (True, False), (False, True), (True, True))):
+        stream = Stream(q, rng.getrandbits(32))
+        st.setup(q, stream.seq, True, hd, dd)
+        overhead = 24 + (4 if hd else 0) + (4 if dd else 0)
+        for index in range(48):
+            beats = rng.choice([1, 2, 2, 3, 4])
+            size = max(1, 32 * beats - overhead)
+            pdu = bytearray(c2h_pdu(index, index * 500, rng.randbytes(size), hd, dd))
+            if index % 6 == 3:
+                pdu[rng.choice([26 if hd else 5, 16, 2])] ^= 0x01
+            stream.add(pdu)
+        confirmed = len(st.model.requests)
+        for count, beat in enumerate(stream.lazy_beats()):
+            st.beat(*beat)
+            if count % 20 == 19 and len(st.model.requests) > confirmed:
+                confirmed = len(st.model.requests)
+                st.wait_requests(confirmed)
+                st.confirm(*st.model.requests[-1])
+
+
 CASES = {
     "header_offsets": case_header_offsets,
     "split_interleaved": case_split_interleaved,
@@ -651,6 +674,7 @@ CASES = {
     "random_mix_3": case_random_mix,
     "segment_runs": case_segment_runs,
     "failed_lookahead": case_failed_lookahead,
+    "failed_lane_zero": case_failed_lane_zero,
 }
 
 
