@@ -2169,6 +2169,9 @@ module ddp_sge_walker #(
   localparam int OUT_BITS = $clog2(CREDITS + 5);
   localparam int HOLD_MAX = (CREDITS > MIN_CREDITS) ? CREDITS - MIN_CREDITS : 0;
   localparam int IDLE_RELEASE = 64;
+  localparam int START_COST = 15;
+  localparam int START_FIT = (WORK_TARGET / START_COST < 2) ? 1
+                           : (WORK_TARGET / START_COST > CREDITS + 4) ? CREDITS + 4 : WORK_TARGET / START_COST;
   localparam int WINDOW = HOLD_MAX + 2;
 
   logic [3:0]           busy_cycles;
@@ -2230,7 +2233,8 @@ module ddp_sge_walker #(
   // in free cycles when nothing waits.
   //
   // Keep the costs through idle cycles, so that a burst after a pause finds only
-  // the credits its predecessors earned. After IDLE_RELEASE quiet cycles release
+  // the credits its predecessors earned. After reset the costs start at the
+  // most that P counts, so that credits are held until real costs are known. After IDLE_RELEASE quiet cycles release
   // one held credit anyway, because ingress may keep a beat on its credit until
   // the queue's next beat and could otherwise wait for ever.
   //
@@ -2301,9 +2305,9 @@ module ddp_sge_walker #(
       units_held <= '0;
       credit_deferred <= 1'b0;
       busy_cycles <= '0;
-      recent_costs <= {8{4'd1}};
-      cost_sum <= 7'd8;
-      credits_fit <= OUT_BITS'(CREDITS + 4);
+      recent_costs <= {8{4'(START_COST)}};
+      cost_sum <= 7'(8 * START_COST);
+      credits_fit <= OUT_BITS'(START_FIT);
       quiet_cycles <= '0;
     end else begin
       be_credit <= credit_now;
