@@ -60,9 +60,11 @@ package ddp_ingress_pkg;
   } beat_info_t;
 
   // Facts of a C2HData header at lane 0 of a beat, one set for each header
-  // digest setting, and whether the beat holds no candidate at all
+  // digest setting, whether the beat holds no candidate at all and whether
+  // its first candidate for every digest setting is at lane 0
   typedef struct packed {
     logic        clear;
+    logic        zero;
     logic [1:0]  eligible;
     logic [1:0]  above;
     logic [47:0] count;
@@ -113,6 +115,8 @@ package ddp_ingress_pkg;
     logic         reached_exact;
     logic         long_header;
     logic         ahead;
+    logic         exact;
+    logic         convertible;
     logic [1:0]   sync_header;
     logic         header_in;
     logic         header_c2h;

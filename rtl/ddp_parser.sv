@@ -137,9 +137,13 @@ module ddp_parser
   logic [3:0]   source_split;
   logic [3:0]   source_needs_check;
   logic [3:0]   source_ahead;
+  logic [3:0]   source_exact;
+  logic [3:0]   source_convertible;
   logic         fast_split;
   logic         fast_needs_check;
   logic         fast_ahead;
+  logic         fast_exact;
+  logic         fast_convertible;
   queue_state_t source_state [4];
   logic [5:0]   source_count [4];
   logic [5:0]   s2_fit_count;
@@ -177,6 +181,8 @@ module ddp_parser
   logic         s2_split_pending;
   logic         s2_split_served;
   logic         s2_squash;
+  logic         s2_convert;
+  logic         s2_convertible;
   logic         squash_now;
   logic         s2_writes_state;
   logic         s2_writes_context;
@@ -203,6 +209,12 @@ module ddp_parser
   logic         s3_writes_context;
   logic         s3_gap;
   logic         s3_late_squash;
+  logic         s3_convert;
+  logic         s3_converted;
+  logic         s3_plain;
+  logic         s3_in_place;
+  logic         s3_fails;
+  rotate_t      s3_checked;
   logic         late_squash_now;
   logic         s3_speculate_here;
   logic         s3_dropped;
@@ -297,6 +309,8 @@ module ddp_parser
   logic         early_block;
   logic         locate_block;
   logic         next_clear;
+  logic         next_zero;
+  logic         locate_dependent;
   logic         lead_go;
 
   // Read the state of the arriving pass by its one-hot queue
@@ -365,6 +379,11 @@ module ddp_parser
   for (genvar setting = 0; setting < 4; setting++) begin : g_candidate
     assign head_candidates[setting] = candidate_pick(head_partial, 1'(setting >> 1), 1'(setting & 1));
   end
+
+  assign head_lead.zero = (!head_candidates[0].any || (head_candidates[0].offset == 4'd0))
+                        && (!head_candidates[1].any || (head_candidates[1].offset == 4'd0))
+                        && (!head_candidates[2].any || (head_candidates[2].offset == 4'd0))
+                        && (!head_candidates[3].any || (head_candidates[3].offset == 4'd0));
 
   // Load the waiting pass when it has left for the locate stage
   assign head_take = !s1_valid || from_s1;
@@ -592,7 +611,7 @@ module ddp_parser
   // Forward the newest context from the stages whose writes the read missed
   always_comb begin
     if (context_match[1]) begin
-      context_capture = s3_rotated.saved_context;
+      context_capture = s3_checked.saved_context;
     end else if (context_match[2]) begin
       context_capture = s4_check.saved_context;
     end else if (context_match[3]) begin
@@ -656,11 +675,15 @@ module ddp_parser
     assign source_split[source]       = result.split;
     assign source_needs_check[source] = result.needs_check;
     assign source_ahead[source]       = result.ahead;
+    assign source_exact[source]       = result.exact;
+    assign source_convertible[source] = result.convertible;
   end
 
   assign fast_split       = |(source_split & match_copy[9]);
   assign fast_needs_check = |(source_needs_check & match_copy[9]);
   assign fast_ahead       = |(source_ahead & match_copy[9]);
+  assign fast_exact       = |(source_exact & match_copy[9]);
+  assign fast_convertible = |(source_convertible & match_copy[9]);
 
   // Pick the next locate input. A remainder of an older beat goes first, once
   // its parent has been checked. A pass waits while an older pass of its
@@ -670,22 +693,38 @@ module ddp_parser
   // Every case that can leave a remainder is covered by registered flags, so
   // the rotate stage is not waited for. A split remainder whose first part
   // was squashed leaves a replay as well.
-  assign select_s4     = s3_valid && s3_rotated.remainder && !s3_late_squash;
+  assign select_s4     = s3_valid && s3_rotated.remainder && !s3_plain;
   assign select_s2     = locate_valid && fast_split && !select_s4;
   assign s1_next_valid = head_take ? head_valid : s1_valid;
   assign s1_next_queue = s1_from_head ? head_queue : s1_pass.queue_id;
   assign next_is_beat  = (s1_from_head ? head.kind : s1_pass.kind) == KIND_BEAT;
   assign next_clear    = s1_from_head ? head_lead.clear : s1_lead.clear;
+  assign next_zero     = s1_from_head ? head_lead.zero : s1_lead.zero;
   assign rotate_blocks = s2_valid && ((s2_locate.needs_check && !(rotated.speculate && next_is_beat))
                                       || s2_split_pending || ((s2_inherit == 2'd1) && s3_rotated.replay_due));
 
   // Let a beat follow a lane 0 header straight into the locate stage when
-  // the beat cannot need a hunt replay, the header cannot meet a sequence gap
-  // and no older header of the queue can still squash it. Every term but the
+  // the beat cannot need a hunt replay and the header cannot meet a sequence
+  // gap. A beat needs no replay when it holds no candidate, or when its
+  // first candidate is a header at lane 0 that the header ahead leads to.
+  // An older header of the queue that can still fail must leave the header
+  // here a hunt in place, and a beat that went ahead with a candidate holds
+  // the next beat back until its header ahead is checked. Every term but the
   // header's own comes from registers.
-  assign s3_speculate_here = s3_valid && s3_rotated.speculate && (s3_pass.queue_id == locate_tag.queue_id);
-  assign lead_go           = fast_ahead && next_is_beat && next_clear && !seq_from_read && !gap_forward
-                           && !s3_speculate_here;
+  assign s3_speculate_here = s3_valid && (s3_rotated.speculate || s3_in_place)
+                           && (s3_pass.queue_id == locate_tag.queue_id);
+  assign lead_go           = fast_ahead && next_is_beat && (next_clear || (next_zero && fast_exact))
+                           && !seq_from_read && !gap_forward && (!s3_speculate_here || fast_convertible)
+                           && !locate_dependent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locate_dependent <= 1'b0;
+    end else begin
+      locate_dependent <= select_s1 && locate_valid && fast_needs_check && lead_go && !next_clear
+                        && (locate_tag.queue_id == s1_next_queue);
+    end
+  end
 
   // The locate results join the take decision last
   assign early_block  = select_s4 || (rotate_blocks && (s2_pass.queue_id == s1_next_queue));
@@ -799,24 +838,32 @@ module ddp_parser
     s2_length_match  <= s2_valid && s2_writes_context && (s2_pass.queue_id == locate_tag.queue_id);
   end
 
-  // Mark a beat that went ahead of a header of its queue that has just failed
-  assign squash_now = s3_valid && s3_rotated.speculate && check.header_error
+  // Mark a beat that went ahead of a header of its queue that has just
+  // failed, or of a hunt in place that has found no candidate
+  assign squash_now = s3_fails
                     && locate_valid && (locate_tag.kind == KIND_BEAT) && (locate_tag.queue_id == s3_pass.queue_id);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_squash <= 1'b0;
+      s2_squash  <= 1'b0;
+      s2_convert <= 1'b0;
     end else begin
-      s2_squash <= squash_now;
+      s2_squash  <= squash_now;
+      s2_convert <= squash_now && locate.convertible;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_convertible <= locate.convertible;
   end
 
   // A squashed beat hands a hunt on to the pass behind it. Its position
   // fields are left as they are, because a hunting queue does not use them.
+  // A hunt in place hands on the tracking state its header has if it passes.
   always_comb begin
     s2_forward_use = s2_forward_state;
     if (s2_squash) begin
-      s2_forward_use.sync = SYNC_HUNT;
+      s2_forward_use.sync = s2_convert ? SYNC_TRACK : SYNC_HUNT;
     end
   end
 
@@ -848,7 +895,7 @@ module ddp_parser
   // The stored length field has a copy of the match to itself, because the
   // region decisions wait on it.
   always_comb begin
-    context_use     = s2_context_match ? s3_rotated.saved_context : s2_context;
+    context_use     = s2_context_match ? s3_checked.saved_context : s2_context;
     context_use.aux = s2_length_match ? s3_rotated.saved_context.aux : s2_context.aux;
   end
 
@@ -868,30 +915,42 @@ module ddp_parser
     .split_served  (s2_split_served),
     .replay_due    ((s2_inherit == 2'd1) && s3_rotated.replay_due),
     .squash        (s2_squash),
+    .convert       (s2_convert),
     .result        (rotated)
   );
 
   // Squash a beat that went ahead of a lane 0 header of its queue one stage
-  // later than a beat behind the rotate stage, when the header fails
-  assign late_squash_now = s3_valid && s3_rotated.speculate && check.header_error
-                         && s2_valid && (s2_pass.kind == KIND_BEAT) && (s2_pass.queue_id == s3_pass.queue_id);
+  // later than a beat behind the rotate stage, when the header fails. A beat
+  // that met a gap of its own is already hunting and is left as it is.
+  assign s3_in_place = s3_convert || s3_converted;
+  assign s3_fails    = s3_valid && ((s3_rotated.speculate && check.header_error) || (s3_in_place && !check.request));
+
+  assign late_squash_now = s3_fails && s2_valid && (s2_pass.kind == KIND_BEAT) && (s2_pass.queue_id == s3_pass.queue_id)
+                         && !s2_locate.gap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_late_squash <= 1'b0;
+      s3_convert     <= 1'b0;
+      s3_converted   <= 1'b0;
     end else begin
       s3_late_squash <= late_squash_now;
+      s3_convert     <= late_squash_now && s2_convertible;
+      s3_converted   <= s2_convert;
     end
   end
 
-  // Stage 3. The state a late squashed beat forwards hands on a hunt.
+  assign s3_plain = s3_late_squash && !s3_convert;
+
+  // Stage 3. A late squashed beat forwards a hunt, or the tracking state of
+  // its hunt in place.
   always_ff @(posedge clk) begin
     s3_pass           <= s2_pass;
     s3_candidate      <= s2_candidate;
     s3_info           <= s2_info;
     s3_rotated        <= rotated;
     if (late_squash_now) begin
-      s3_rotated.state_forward.sync <= SYNC_HUNT;
+      s3_rotated.state_forward.sync <= s2_convertible ? SYNC_TRACK : SYNC_HUNT;
     end
     s3_fit_count      <= rotated.state_forward.count[5:0];
     s3_digest_sums    <= rotated.digest_partial;
@@ -949,9 +1008,25 @@ module ddp_parser
   assign state_digest_match   = header_digest_good(s3_state_sums, s3_rotated.check_first, s3_check_in);
   assign store_digest_match   = header_digest_good(s3_store_sums, s3_rotated.check_first, s3_check_in);
 
+  // Take the header of a late hunt in place as a hunt candidate, which is
+  // tracked and not placed, and whose sequence number goes to the context
+  always_comb begin
+    s3_checked = s3_rotated;
+    if (s3_convert) begin
+      s3_checked.hunt_header        = 1'b1;
+      s3_checked.state_base.sync    = SYNC_TRACK;
+      s3_checked.state_post.sync    = SYNC_TRACK;
+      s3_checked.saved_context.datao = s3_rotated.request_seq;
+      s3_checked.pre_push           = 1'b0;
+      s3_checked.abort_pdu          = 1'b0;
+      s3_checked.digest_pre         = 1'b0;
+      s3_checked.digest_post        = 1'b0;
+    end
+  end
+
   // Check the header digest
   ddp_parser_check u_check (
-    .rotated      (s3_rotated),
+    .rotated      (s3_checked),
     .check_in     (s3_check_in),
     .request_room (request_room),
     .digest_match (digest_match),
@@ -961,11 +1036,11 @@ module ddp_parser
 
   assign check_decided = digest_match ? check_pass : check_fail;
 
-  // A late squashed beat places nothing and hands on a hunt. It has no
-  // candidate to replay and only follows the data of the failed header.
+  // A late squashed beat without a hunt in place places nothing and hands
+  // on a hunt. It has no candidate to replay.
   always_comb begin
     check = check_decided;
-    if (s3_late_squash) begin
+    if (s3_plain) begin
       check.push          = 1'b0;
       check.header_accept = 1'b0;
       check.request       = 1'b0;
@@ -988,7 +1063,7 @@ module ddp_parser
   // pushes an abort.
   assign stage3_beat  = s3_pass.kind == KIND_BEAT;
   assign stage3_setup = s3_pass.kind == KIND_SETUP;
-  assign stage3_last  = s3_rotated.last || (s3_late_squash && s3_rotated.remainder);
+  assign stage3_last  = s3_rotated.last || (s3_plain && s3_rotated.remainder);
 
   for (genvar digest = 0; digest < 2; digest++) begin : g_outcome
     check_t   decided;
@@ -996,7 +1071,7 @@ module ddp_parser
     logic     push;
 
     assign decided = (digest == 1) ? check_pass : check_fail;
-    assign push    = decided.push && !s3_late_squash;
+    assign push    = decided.push && !s3_plain;
 
     always_comb begin
       result.descriptor_valid = s3_valid && (push || (stage3_last && check_pushed_before));
@@ -1008,8 +1083,8 @@ module ddp_parser
       result.hdr              = push && decided.header_accept;
       result.pdu_end          = push && decided.pdu_end;
       result.abort_pdu        = push && decided.abort_pdu;
-      result.request          = s3_valid && decided.request && !s3_late_squash;
-      result.header_error     = s3_valid && decided.header_error && !s3_late_squash;
+      result.request          = s3_valid && decided.request && !s3_plain;
+      result.header_error     = s3_valid && decided.header_error && !s3_plain;
     end
   end
 
@@ -1094,7 +1169,7 @@ module ddp_parser
     s4_check          <= check;
     s4_check.state    <= state_digest_match ? check_pass.state : check_fail.state;
     s4_store_state    <= store_digest_match ? check_pass.state : check_fail.state;
-    if (s3_late_squash) begin
+    if (s3_plain) begin
       s4_check.state.sync <= SYNC_HUNT;
       s4_store_state.sync <= SYNC_HUNT;
     end

@@ -76,6 +76,8 @@ module ddp_parser_locate
   logic [6:0]   end_c2h;
   logic         complete;
   logic         ahead;
+  logic         exact;
+  logic         convertible;
 
   queue_state_t state_region;
   queue_state_t state_header;
@@ -329,6 +331,16 @@ module ddp_parser_locate
                && (state.phase == PHASE_HEADER) && (state.header_bytes == 5'd0)
                && lead.eligible[state.header_digest];
 
+  // Flag such a header that ends its PDU at the end of the beat, so that
+  // the next beat starts with a header at lane 0
+  assign exact = ahead && !lead.above[state.header_digest] && !state.data_digest;
+
+  // Flag a first pass whose header at lane 0 is also its first candidate,
+  // which a hunt from this beat would take
+  assign convertible = live && first_pass && (start_lane == 5'd0) && !hunting
+                     && (state.phase == PHASE_HEADER) && (state.header_bytes == 5'd0)
+                     && candidate.any && (candidate.offset == 4'd0);
+
   always_comb begin
     state_ahead              = state;
     state_ahead.sync         = sync_header;
@@ -380,6 +392,8 @@ module ddp_parser_locate
     result.reached_exact   = header_reached == total_c2h;
     result.long_header     = long_header;
     result.ahead           = ahead;
+    result.exact           = exact;
+    result.convertible     = convertible;
     result.sync_header     = sync_header;
     result.header_in       = header_in;
     result.header_c2h      = header_c2h;

@@ -16,6 +16,7 @@ module ddp_parser_rotate
   input  logic         split_served,
   input  logic         replay_due,
   input  logic         squash,
+  input  logic         convert,
   output rotate_t      result
 );
 
@@ -79,6 +80,7 @@ module ddp_parser_rotate
   logic [5:0]   post_count;
   logic         gap;
   logic         speculate;
+  logic [1:0]   sync_header;
 
   logic         beat_ok;
   logic         header_pass;
@@ -112,8 +114,12 @@ module ddp_parser_rotate
                    && (locate.reached_exact || locate.long_header) && !squash;
 
   // A pass that went ahead of a header which then failed is handled as after
-  // a gap, except that it neither aborts a PDU nor counts as a gap
-  assign gap = locate.gap || squash;
+  // a gap, except that it neither aborts a PDU nor counts as a gap. When its
+  // first candidate is its own header at lane 0, the hunt would find that
+  // header first, so the pass takes it as the hunt's candidate in place and
+  // forwards the tracking state the header has if it passes.
+  assign gap         = locate.gap || (squash && !convert);
+  assign sync_header = convert ? SYNC_HUNT : locate.sync_header;
 
   // Rotate the beat so that header byte p sits at window byte p
   assign beat          = pass.data;
@@ -369,7 +375,7 @@ module ddp_parser_rotate
 
   always_comb begin
     state_base              = state_in;
-    state_base.sync         = (locate.sync_header == SYNC_HUNT) ? SYNC_TRACK : locate.sync_header;
+    state_base.sync         = (sync_header == SYNC_HUNT) ? SYNC_TRACK : sync_header;
     state_base.header_bytes = 5'd0;
     state_base.c2h          = 1'b0;
   end
@@ -377,7 +383,7 @@ module ddp_parser_rotate
   // Everything that does not wait for the field sums or the header digest
   assign beat_ok       = locate.live && !gap;
   assign header_pass   = beat_ok && locate.header_in;
-  assign hunt_header   = locate.sync_header == SYNC_HUNT;
+  assign hunt_header   = sync_header == SYNC_HUNT;
   assign confirm_match = (state_in.sync == SYNC_TRACK) && (context_in.datao == pass.seq);
   assign request_seq   = pass.seq + {26'd0, locate.header_lane};
 
@@ -410,7 +416,7 @@ module ddp_parser_rotate
       context_out.header_ok = 1'b1;
     end else if (header_pass) begin
       context_out.cid       = cid;
-      context_out.datao     = (locate.sync_header == SYNC_TRACK) ? context_in.datao : datao;
+      context_out.datao     = (sync_header == SYNC_TRACK) ? context_in.datao : datao;
       context_out.aux       = c2h ? plen : {16'd0, hlen};
       context_out.header_ok = ok;
       if (hunt_header) begin
@@ -456,7 +462,7 @@ module ddp_parser_rotate
   // Data of the open PDU that comes before any header in this pass, and the
   // data digest of a PDU that starts here
   assign pre_data   = beat_ok && (state_in.sync == SYNC_IN) && (state_in.phase == PHASE_DATA);
-  assign post_range = header_pass && complete && c2h && data_digest && (locate.sync_header == SYNC_IN);
+  assign post_range = header_pass && complete && c2h && data_digest && (sync_header == SYNC_IN);
   assign gap_abort = locate.gap && (state_in.sync == SYNC_IN) && (state_in.phase == PHASE_DATA);
 
   always_comb begin
@@ -464,7 +470,7 @@ module ddp_parser_rotate
     result.state_open        = state_open;
     result.state_base        = state_base;
     result.state_post        = state_post;
-    result.state_forward     = speculate ? state_post : state_open;
+    result.state_forward     = (speculate || convert) ? state_post : state_open;
     result.speculate         = speculate;
     result.saved_context     = context_out;
     result.header_pass       = header_pass;
