@@ -59,6 +59,18 @@ package ddp_ingress_pkg;
     logic [31:0] long_lane;
   } beat_info_t;
 
+  // Facts of a C2HData header at lane 0 of a beat, one set for each header
+  // digest setting, whether the beat holds no candidate at all and whether
+  // its first candidate for every digest setting is a whole header at lane 0
+  typedef struct packed {
+    logic        clear;
+    logic        zero;
+    logic [1:0]  eligible;
+    logic [1:0]  above;
+    logic [47:0] count;
+    logic [9:0]  rest;
+  } lead_t;
+
   // First resync candidate of a beat, and whether its header lies wholly in it
   typedef struct packed {
     logic       any;
@@ -105,6 +117,9 @@ package ddp_ingress_pkg;
     logic         needs_check;
     logic         reached_exact;
     logic         long_header;
+    logic         ahead;
+    logic         exact;
+    logic         convertible;
     logic [1:0]   sync_header;
     logic         header_in;
     logic         header_c2h;
