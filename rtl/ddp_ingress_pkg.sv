@@ -60,11 +60,13 @@ package ddp_ingress_pkg;
   } beat_info_t;
 
   // Facts of a C2HData header at lane 0 of a beat, one set for each header
-  // digest setting, whether the beat holds no candidate at all and whether
-  // its first candidate for every digest setting is a whole header at lane 0
+  // digest setting, whether the beat holds no candidate at all, whether
+  // its first candidate for every digest setting is a whole header at lane 0,
+  // and whether its first candidate for any digest setting runs past it
   typedef struct packed {
     logic        clear;
     logic        zero;
+    logic        across;
     logic [1:0]  eligible;
     logic [1:0]  above;
     logic [47:0] count;

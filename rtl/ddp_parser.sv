@@ -309,6 +309,7 @@ module ddp_parser
   logic         locate_block;
   logic         next_clear;
   logic         next_zero;
+  logic         next_across;
   logic         locate_dependent;
   logic         lead_go;
 
@@ -329,7 +330,8 @@ module ddp_parser
     .bytes      (head_beat_bytes),
     .candidates (head_candidates),
     .clear      (head_lead.clear),
-    .zero       (head_lead.zero)
+    .zero       (head_lead.zero),
+    .across     (head_lead.across)
   );
 
   // Work out the beat facts that need no parse state
@@ -691,7 +693,14 @@ module ddp_parser
   assign next_is_beat  = (s1_from_head ? head.kind : s1_pass.kind) == KIND_BEAT;
   assign next_clear    = s1_from_head ? head_lead.clear : s1_lead.clear;
   assign next_zero     = s1_from_head ? head_lead.zero : s1_lead.zero;
-  assign rotate_blocks = s2_valid && ((s2_locate.needs_check && !(rotated.speculate && next_is_beat))
+  assign next_across   = s1_from_head ? head_lead.across : s1_lead.across;
+
+  // A beat that goes ahead of a header and is squashed hunts as after a gap,
+  // where a candidate that runs past the beat is not taken. A beat whose
+  // first candidate for any digest setting runs past it waits for the check
+  // instead, so that its hunt takes that candidate as the next beat after a
+  // failed header must.
+  assign rotate_blocks = s2_valid && ((s2_locate.needs_check && !(rotated.speculate && next_is_beat && !next_across))
                                       || s2_split_pending || s2_replay_due);
 
   // Let a beat follow a lane 0 header straight into the locate stage when

@@ -7,7 +7,8 @@ module ddp_parser_hunt
   input  logic [5:0]       bytes,
   output candidate_t [3:0] candidates,
   output logic             clear,
-  output logic             zero
+  output logic             zero,
+  output logic             across
 );
 
   logic [511:0] data_wide;
@@ -24,6 +25,7 @@ module ddp_parser_hunt
   logic [31:0]  length_28;
   logic [31:0]  length_32;
   logic [3:0]   lane_zero;
+  logic [3:0]   lane_across;
 
   // Pad the beat, so that every offset reads whole fields
   assign data_wide = {256'd0, data};
@@ -142,13 +144,16 @@ module ddp_parser_hunt
     assign candidates[setting].whole  = |(hit & (HEADER_DIGEST ? fits_28 : fits_24));
     assign candidates[setting].offset = position_5;
 
-    assign lane_zero[setting] = !(any_4[0] | any_4[1]) || (hit[0] && (HEADER_DIGEST ? fits_28[0] : fits_24[0]));
+    assign lane_zero[setting]   = !(any_4[0] | any_4[1]) || (hit[0] && (HEADER_DIGEST ? fits_28[0] : fits_24[0]));
+    assign lane_across[setting] = (any_4[0] | any_4[1]) && !candidates[setting].whole;
   end
 
   // Flag a beat with no start that passes the checks common to every digest
-  // setting, and one whose first candidate for every digest setting is
-  // absent or a whole header at lane 0
-  assign clear = ~|(common_ok & lane_in[31:0]);
-  assign zero  = &lane_zero;
+  // setting, one whose first candidate for every digest setting is absent or
+  // a whole header at lane 0, and one whose first candidate for any digest
+  // setting runs past the beat
+  assign clear  = ~|(common_ok & lane_in[31:0]);
+  assign zero   = &lane_zero;
+  assign across = |lane_across;
 
 endmodule

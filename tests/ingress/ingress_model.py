@@ -739,6 +739,28 @@ def case_failed_lane_zero(st, rng):
                 st.confirm(*st.model.requests[-1])
 
 
+def case_failed_then_across(st, rng):
+    # A header whose PDU runs past its beat fails, and the beat after it,
+    # which may go ahead of the check, holds the next header at byte 3, 12,
+    # 29 or 31, so that all but the first run past that beat
+    for hd, dd in ((False, False), (True, False), (False, True), (True, True)):
+        for shift in (3, 12, 29, 31):
+            stream = Stream(8, rng.getrandbits(32))
+            st.setup(8, stream.seq, True, hd, dd)
+            overhead = 24 + (4 if hd else 0) + (4 if dd else 0)
+            first = bytearray(c2h_pdu(0, 0, rng.randbytes(32 + shift - overhead), hd, dd))
+            first[5] ^= 0x01
+            stream.add(first)
+            for index in range(1, 6):
+                stream.add(c2h_pdu(index, index * 100, rng.randbytes(64), hd, dd))
+            requests = len(st.model.requests)
+            for beat in stream.beats():
+                st.beat(*beat)
+            if len(st.model.requests) > requests:
+                st.wait_requests(len(st.model.requests))
+                st.confirm(*st.model.requests[-1])
+
+
 CASES = {
     "header_offsets": case_header_offsets,
     "split_interleaved": case_split_interleaved,
@@ -760,6 +782,7 @@ CASES = {
     "hunt_across_beats": case_hunt_across_beats,
     "gap_in_digest": case_gap_in_digest,
     "failed_lane_zero": case_failed_lane_zero,
+    "failed_then_across": case_failed_then_across,
 }
 
 
