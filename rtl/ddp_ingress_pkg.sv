@@ -62,7 +62,7 @@ package ddp_ingress_pkg;
   // Facts of a C2HData header at lane 0 of a beat, one set for each header
   // digest setting, whether the beat holds no candidate at all, whether
   // its first candidate for every digest setting is a whole header at lane 0,
-  // and whether its first candidate for any digest setting runs past it
+  // and whether it may hold a candidate that runs past it
   typedef struct packed {
     logic        clear;
     logic        zero;

@@ -696,10 +696,9 @@ module ddp_parser
   assign next_across   = s1_from_head ? head_lead.across : s1_lead.across;
 
   // A beat that goes ahead of a header and is squashed hunts as after a gap,
-  // where a candidate that runs past the beat is not taken. A beat whose
-  // first candidate for any digest setting runs past it waits for the check
-  // instead, so that its hunt takes that candidate as the next beat after a
-  // failed header must.
+  // where a candidate that runs past the beat is not taken. A beat that may
+  // hold such a candidate waits for the check instead, so that its hunt
+  // takes the candidate as the next beat after a failed header must.
   assign rotate_blocks = s2_valid && ((s2_locate.needs_check && !(rotated.speculate && next_is_beat && !next_across))
                                       || s2_split_pending || s2_replay_due);
 

@@ -25,7 +25,7 @@ module ddp_parser_hunt
   logic [31:0]  length_28;
   logic [31:0]  length_32;
   logic [3:0]   lane_zero;
-  logic [3:0]   lane_across;
+  logic [31:0]  runs_past;
 
   // Pad the beat, so that every offset reads whole fields
   assign data_wide = {256'd0, data};
@@ -144,16 +144,20 @@ module ddp_parser_hunt
     assign candidates[setting].whole  = |(hit & (HEADER_DIGEST ? fits_28 : fits_24));
     assign candidates[setting].offset = position_5;
 
-    assign lane_zero[setting]   = !(any_4[0] | any_4[1]) || (hit[0] && (HEADER_DIGEST ? fits_28[0] : fits_24[0]));
-    assign lane_across[setting] = (any_4[0] | any_4[1]) && !candidates[setting].whole;
+    assign lane_zero[setting] = !(any_4[0] | any_4[1]) || (hit[0] && (HEADER_DIGEST ? fits_28[0] : fits_24[0]));
   end
 
   // Flag a beat with no start that passes the checks common to every digest
-  // setting, one whose first candidate for every digest setting is absent or
-  // a whole header at lane 0, and one whose first candidate for any digest
-  // setting runs past the beat
-  assign clear  = ~|(common_ok & lane_in[31:0]);
-  assign zero   = &lane_zero;
-  assign across = |lane_across;
+  // setting, and one whose first candidate for every digest setting is
+  // absent or a whole header at lane 0
+  assign clear = ~|(common_ok & lane_in[31:0]);
+  assign zero  = &lane_zero;
+
+  // Flag a beat that may hold a candidate running past it, from the common
+  // checks and the header size its flags allow. It is a superset of the
+  // exact flag and is kept off the length checks, because it joins the
+  // take decision from the arriving beat.
+  assign runs_past = common_ok & lane_in[31:0] & (~fits_24 | (~fits_28 & (~has_flags | flag_0)));
+  assign across    = |runs_past;
 
 endmodule
