@@ -42,6 +42,7 @@ module ddp_ingress
 
   input  logic         qs_valid,
   output logic         qs_ready,
+  input  logic         qs_pending,
   input  logic [4:0]   qs_queue,
   input  logic [31:0]  qs_seq,
   input  logic         qs_hdgst,
@@ -83,7 +84,6 @@ module ddp_ingress
   logic         request_push;
   logic [4:0]   request_queue;
   logic [31:0]  request_seq;
-  logic         request_room;
 
   logic         context_read_enable;
   logic [4:0]   context_read_queue;
@@ -112,6 +112,7 @@ module ddp_ingress
     .rx_seq            (rx_seq),
     .qs_valid          (qs_valid),
     .qs_ready          (qs_ready),
+    .qs_pending        (qs_pending),
     .qs_queue          (qs_queue),
     .qs_seq            (qs_seq),
     .qs_hdgst          (qs_hdgst),
@@ -160,7 +161,6 @@ module ddp_ingress
     .request_push       (request_push),
     .request_queue      (request_queue),
     .request_seq        (request_seq),
-    .request_room       (request_room),
     .cnt_resync_request (cnt_resync_request)
   );
 
@@ -204,7 +204,6 @@ module ddp_ingress
     .request_push             (request_push),
     .request_queue            (request_queue),
     .request_seq              (request_seq),
-    .request_room             (request_room),
     .ev_ig_valid              (ev_ig_valid),
     .ev_ig_data               (ev_ig_data),
     .cnt_header_error         (cnt_header_error),
