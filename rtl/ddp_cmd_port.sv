@@ -162,6 +162,8 @@ module ddp_cmd_port (
   logic         is_teardown;
   logic         is_rejected;
   logic         stage_clk;
+  logic         setup_marked;
+  logic         setup_released;
 
   // Clock the stage while a message is held, and load it as it is taken
   // take waits for the ready signals of three units across the block, too late for a clock gate, whose clock runs
@@ -179,11 +181,21 @@ module ddp_cmd_port (
       entry_length <= head_message[51:28];
       entry_first <= head_message[15];
       reason <= head_reason;
-      is_queue_setup <= head_kind[0];
       is_sge_write <= head_kind[1] & (head_reason == 2'd0);
       is_command_setup <= head_kind[2] & (head_reason == 2'd0);
       is_teardown <= head_kind[3] & (head_reason == 2'd0);
       is_rejected <= (head_reason != 2'd0);
+    end
+  end
+
+  // Stage a marked queue setup as a message of no kind, so that it waits
+  // for the teardown's answer. The flag runs on the free clock, since the
+  // slots are empty by then.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      is_queue_setup <= head_kind[0] & !setup_marked;
+    end else if (setup_released) begin
+      is_queue_setup <= 1'b1;
     end
   end
 
@@ -198,9 +210,8 @@ module ddp_cmd_port (
   logic teardown_taken;
   logic teardown_taken_now;
   logic teardown_finished;
-  logic setup_held;
 
-  assign issued = staged & ((is_queue_setup & !setup_held & qs_ready) | (is_sge_write & sg_ready) | (is_command_setup & cs_ready));
+  assign issued = staged & ((is_queue_setup & qs_ready) | (is_sge_write & sg_ready) | (is_command_setup & cs_ready));
   assign teardown_taken_now = td_valid & td_ready;
   assign teardown_finished = staged & is_teardown & (teardown_taken | teardown_taken_now) & td_done;
   assign answered = answering & own_accept & !reset_done_pending;
@@ -226,7 +237,7 @@ module ddp_cmd_port (
     end
   end
 
-  assign qs_valid = staged & is_queue_setup & !setup_held;
+  assign qs_valid = staged & is_queue_setup;
   assign qs_queue = message[8:4];
   assign qs_seq = message[63:32];
   assign qs_hdgst = message[9];
@@ -599,9 +610,12 @@ module ddp_cmd_port (
     end
   end
 
-  // Keep the marked setup off qs_ once it is staged. The slots are then
-  // empty, because cmd_ready stays low until the answer.
-  assign setup_held = setup_behind & (held == 2'd0);
+  // Stage the marked setup with no kind until the answer. Any setup taken
+  // while the mark is up is that one, and it is staged by the answer,
+  // because it is taken a cycle after the answer enters the response queue
+  // and the answer needs two more cycles to reach cmd_rsp_.
+  assign setup_marked = setup_behind & !teardown_answer_sent;
+  assign setup_released = setup_behind & teardown_answer_sent;
 
   // Raise qs_pending from the cycle after a setup's acceptance, or after the
   // answer ahead of a marked one, until the setup is offered on qs_. Ingress
