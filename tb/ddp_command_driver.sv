@@ -17,6 +17,11 @@ module ddp_command_driver (
   import ddp_ref_model::*;
   import ddp_stimulus::*;
 
+  // Queue setups taken behind an unanswered teardown
+  bit [127:0] held_setups [$];
+  int         teardowns_open = 0;
+  bit         answer_seen = 0;
+
   initial begin
     cmd_valid = 0;
     cmd_data = '0;
@@ -26,8 +31,12 @@ module ddp_command_driver (
   always @(posedge clk) begin
     // Message accepted
     if (cmd_valid && cmd_ready) begin
-      if (rst_n)
+      if (rst_n && teardowns_open > 0 && cmd_data[3:0] == 4'd1)
+        held_setups.push_back(cmd_data);
+      else if (rst_n)
         command(cmd_data);
+      if (rst_n && cmd_data[3:0] == 4'd4)
+        teardowns_open++;
       commands_accepted++;
       if (commands.size() > 0)
         void'(commands.pop_front());
@@ -37,6 +46,17 @@ module ddp_command_driver (
     if (cmd_rsp_valid && cmd_rsp_ready && rst_n) begin
       responses_seen.push_back(cmd_rsp_data);
       response(cmd_rsp_data);
+      if (cmd_rsp_data[3:0] == KIND_TEARDOWN_DONE || (cmd_rsp_data[3:0] == KIND_REJECTED && cmd_rsp_data[35:32] == 4'd4)) begin
+        teardowns_open--;
+        answer_seen = (teardowns_open == 0);
+      end
+    end
+
+    // Void the teardowns and held setups on a reset
+    if (!rst_n || (cmd_rsp_valid && cmd_rsp_ready && cmd_rsp_data[3:0] == KIND_RESET_DONE)) begin
+      teardowns_open = 0;
+      held_setups.delete();
+      answer_seen = 0;
     end
 
     if (commands.size() > 0) begin
@@ -46,6 +66,17 @@ module ddp_command_driver (
       cmd_valid <= 1'b0;
     end
     cmd_rsp_ready <= chance(response_ready_percent);
+  end
+
+  // Apply the held setups between the answer's edge and the next, so that
+  // beats and confirmations taken with the answer still meet the old state
+  always @(negedge clk) begin
+    if (answer_seen) begin
+      foreach (held_setups[i])
+        command(held_setups[i]);
+      held_setups.delete();
+      answer_seen = 0;
+    end
   end
 
 endmodule
