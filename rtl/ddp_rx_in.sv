@@ -186,8 +186,8 @@ module ddp_rx_in
 
   // At most one source holds a waiting entry, because a source is opened only
   // when the parser takes the waiting entry at the same edge. The exception is
-  // a beat or confirmation accepted at the edge after a queue setup's
-  // acceptance on cmd_, which waits until the parser has taken the setup.
+  // a beat or confirmation accepted at the edge after qs_pending rises, which
+  // waits until the parser has taken the setup.
   assign ir_first      = ir_waiting && !behind_setup;
   assign confirm_first = confirm_waiting && !behind_setup;
   assign head_valid    = ir_first || setup_waiting || confirm_first;
