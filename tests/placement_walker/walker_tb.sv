@@ -437,6 +437,37 @@ module walker_tb;
     end
   endtask
 
+  // Model a slot message at its place among the pushed passes. The unit
+  // counts a pass as ahead of the message when it is pushed in a cycle with
+  // order_open high, so each pass is modelled at the edge after its push,
+  // once that is known.
+  typedef struct {
+    bit          teardown;
+    logic [10:0] slot;
+    logic [38:0] word;
+    bit          started;
+  } message_t;
+
+  message_t messages [$];
+  pass_t    pushed;
+  bit       pushed_valid = 1'b0;
+
+  task automatic model_message(input message_t message);
+    int queue;
+    queue = message.slot[10:6];
+    model_table[message.slot] = message.word;
+    if (model_cid[queue] == message.slot[5:0]) begin
+      model_own[queue] = 1'b0;
+      if (message.teardown) begin
+        model_in_pdu[queue] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic defer_message(input bit teardown, input logic [10:0] slot, input logic [38:0] word);
+    messages.push_back('{teardown: teardown, slot: slot, word: word, started: 1'b0});
+  endtask
+
   // Feed the stream with credits and five cycles of ingress, and model each
   // pass as it is pushed, in the unit's own order
 
@@ -499,6 +530,23 @@ module walker_tb;
     cycle <= cycle + 1;
     if (rst_n) begin
       check_credits();
+    end
+
+    // Model the slot message once its window has closed, then the pass pushed last cycle
+    if (rst_n && dut.order_start) begin
+      foreach (messages[index]) begin
+        if (!messages[index].started) begin
+          messages[index].started = 1'b1;
+          break;
+        end
+      end
+    end
+    if (messages.size() > 0 && messages[0].started && !dut.order_open) begin
+      model_message(messages.pop_front());
+    end
+    if (pushed_valid) begin
+      model_pass(pushed);
+      pushed_valid = 1'b0;
     end
     if (pushing_beat >= 0) begin
       beat_pushed[pushing_beat] = 1'b1;
@@ -565,7 +613,8 @@ module walker_tb;
       pass = pipe[pick];
       pipe.delete(pick);
       pushing_beat = pass.beat;
-      model_pass(pass);
+      pushed = pass;
+      pushed_valid = 1'b1;
       ig_valid <= 1'b1;
       ig_queue <= pass.queue;
       ig_data <= pass.data;
@@ -604,6 +653,9 @@ module walker_tb;
       if (expected[index].queue == queue) begin
         return expected[index].addr == address && accept_cycle.exists(expected[index].beat);
       end
+    end
+    if (pushed_valid && pushed.queue == queue) begin
+      return !pushed.hdr && !pushed.abort && pushed.count != '0;
     end
     foreach (pipe[index]) begin
       if (pipe[index].queue == queue) begin
@@ -650,9 +702,10 @@ module walker_tb;
       if (pieces_seen == 1) begin
         first_piece_cycle = cycle;
       end
-      // Skip what a teardown dropped
+      // Fail on a piece of a torn-down slot that was passed over
       if (racing_answered && pc_slot != 11'(racing_slot)) begin
         while (expected.size() > 0 && expected[0].slot == 11'(racing_slot)) begin
+          fail($sformatf("piece of slot %h at %h, which was ahead of its teardown, never came", racing_slot, expected[0].addr));
           void'(expected.pop_front());
         end
       end
@@ -744,10 +797,7 @@ module walker_tb;
     logic [10:0] slot;
     drain();
     slot = {5'(queue), cid[5:0]};
-    model_table[slot] = {11'(head), 24'(length), cid[9:6]};
-    if (model_cid[queue] == cid[5:0]) begin
-      model_own[queue] = 1'b0;
-    end
+    defer_message(1'b0, slot, {11'(head), 24'(length), cid[9:6]});
     cs_valid <= 1'b1;
     cs_slot <= slot;
     cs_head <= 11'(head);
@@ -767,11 +817,7 @@ module walker_tb;
     int          start_cycle;
     piece_t      kept [$];
     slot = {5'(queue), cid[5:0]};
-    model_table[slot] = '0;
-    if (model_cid[queue] == cid[5:0]) begin
-      model_own[queue] = 1'b0;
-      model_in_pdu[queue] = 1'b0;
-    end
+    defer_message(1'b1, slot, '0);
     racing_slot = slot;
     racing_answered = 1'b0;
     racing_late = 0;
@@ -797,6 +843,8 @@ module walker_tb;
     foreach (expected[index]) begin
       if (expected[index].slot != slot) begin
         kept.push_back(expected[index]);
+      end else begin
+        fail($sformatf("piece of slot %h at %h, which was ahead of its teardown, not sent before the answer", slot, expected[index].addr));
       end
     end
     expected = kept;
@@ -815,11 +863,7 @@ module walker_tb;
     logic [10:0] slot;
     int          start_cycle;
     slot = {5'(queue), cid[5:0]};
-    model_table[slot] = '0;
-    if (model_cid[queue] == cid[5:0]) begin
-      model_own[queue] = 1'b0;
-      model_in_pdu[queue] = 1'b0;
-    end
+    defer_message(1'b1, slot, '0);
     start_cycle = cycle;
     td_valid <= 1'b1;
     td_slot <= slot;
@@ -952,6 +996,8 @@ module walker_tb;
     int wait_cycles;
     rst_n <= 1'b0;
     source.delete();
+    messages.delete();
+    pushed_valid = 1'b0;
     pipe.delete();
     repeat (3) @(posedge clk);
     credits = CREDITS;
