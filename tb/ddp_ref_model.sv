@@ -170,6 +170,7 @@ package ddp_ref_model;
     int offset = 0;
     bit truncated = 0;
     bit dropped = 0;
+    bit complete = 0;
     bit latency_done = 0;
     longint abandoned = -1;
     longint first_beat = 0;
@@ -440,7 +441,8 @@ package ddp_ref_model;
     slot_command[slot] = record.uid;
   endfunction
 
-  // Teardown accepted: the slot is empty and its unwritten bytes may still come
+  // Teardown accepted: the slot is empty. A PDU accepted in full is still written in full, while the unwritten
+  // bytes of one still arriving or abandoned may be dropped.
   function automatic void teardown(int queue, int cid);
     int slot;
     slot = queue * 64 + (cid & 63);
@@ -456,15 +458,16 @@ package ddp_ref_model;
         foreach (command_records[c].pdus[p]) begin
           pdu_record pdu;
           pdu = command_records[c].pdus[p];
-          foreach (pdu.pieces[k])
-            if (pdu.pieces[k].state == BYTE_MUST && pdu.pieces[k].unwritten > 0)
-              pdu.pieces[k].state = BYTE_MAY;
+          if (!pdu.complete)
+            foreach (pdu.pieces[k])
+              if (pdu.pieces[k].state == BYTE_MUST && pdu.pieces[k].unwritten > 0)
+                pdu.pieces[k].state = BYTE_MAY;
         end
       end
     responses.push_back(pack_event(KIND_TEARDOWN_DONE, queue, cid, 0, 0));
   endfunction
 
-  // TEARDOWN_DONE seen: no byte of the slot may be written from now on
+  // TEARDOWN_DONE seen: every byte that must be written has been, and no byte of the slot may be written from now on
   function automatic void teardown_done(int queue, int cid);
     int slot;
     slot = queue * 64 + (cid & 63);
@@ -475,9 +478,20 @@ package ddp_ref_model;
         command_records[c].closed = 1;
         foreach (command_records[c].pdus[p]) begin
           pdu_record pdu;
+          int unwritten;
+          int total;
           pdu = command_records[c].pdus[p];
-          foreach (pdu.pieces[k])
+          unwritten = 0;
+          total = 0;
+          foreach (pdu.pieces[k]) begin
+            if (pdu.pieces[k].state == BYTE_MUST)
+              unwritten += pdu.pieces[k].unwritten;
+            total += pdu.pieces[k].data.size();
             pdu.pieces[k].state = BYTE_CLOSED;
+          end
+          if (unwritten > 0)
+            fail($sformatf("TEARDOWN_DONE of queue %0d CID 0x%04h with %0d of the %0d bytes of PDU DATAO %0d unwritten, though it was accepted in full before the teardown",
+                           queue, pdu.cid, unwritten, total, pdu.datao));
         end
       end
   endfunction
@@ -485,6 +499,7 @@ package ddp_ref_model;
   // PDU counted when its last byte has passed, once it is known whether it was whole
   function automatic void finish_pdu(queue_state s);
     if (s.pdu != null) begin
+      s.pdu.complete = 1;
       if (s.pdu.placed && !s.pdu.dropped && !s.pdu.truncated && !command_closing(s.pdu.command))
         count(CNT_PDUS_PLACED);
       else if (s.pdu.placed && !s.pdu.dropped)

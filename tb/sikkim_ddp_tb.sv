@@ -302,6 +302,14 @@ module sikkim_ddp_tb;
       fail("stream beats left unaccepted");
   endtask
 
+  // Give the offered beats a bounded time, for steps that hold the host and go on either way
+  task automatic wait_offered(int limit);
+    longint start;
+    start = cycle;
+    while (!(streams_empty() && presented_queue < 0) && cycle - start < limit)
+      @(posedge clk);
+  endtask
+
   task automatic wait_blocked(int queue, int limit = 20000, int settle = 4);
     longint start;
     start = cycle;
@@ -1042,6 +1050,96 @@ module sikkim_ddp_tb;
     wait_quiet();
   endtask
 
+  // Let a command's PDU arrive in full while AWREADY is held low, then tear the command down before the
+  // host takes its bursts
+  task automatic teardown_after_arrival();
+    note("teardown: PDUs accepted in full behind a held AW channel, then their teardown");
+    b_delay_min = 2;
+    b_delay_max = 8;
+    setup_queue(26, 0, 0, $urandom);
+    setup_queue(27, 0, 0, $urandom);
+    drain_commands();
+    for (int variant = 0; variant < 3; variant++) begin
+      int cid;
+      int total;
+      int lengths[$];
+      string hold;
+      cid = 12'h01A + variant;
+      case (variant)
+        0: lengths = '{8, 25, 17, 20, 9, 24, 18, 25};
+        1: lengths = '{12, 22, 16, 25, 8, 21, 23, 25};
+        default: lengths = '{156};
+      endcase
+      total = setup_command(26, cid, lengths);
+      if (variant == 2)
+        void'(setup_uniform(27, 12'h01F, 30, 4));
+      drain_commands();
+      wait_cycles(20);
+
+      // Hold AWREADY alone, then with WREADY, then behind the bursts of a command of queue 27
+      case (variant)
+        0: hold = "AWREADY low";
+        1: hold = "AWREADY and WREADY low";
+        default: hold = "AWREADY low, behind the bursts of a PDU of queue 27";
+      endcase
+      note($sformatf("teardown: CID 0x%03h, %0d bytes in %0d entries, %s", cid, total, lengths.size(), hold));
+      aw_mode = AW_RANDOM;
+      aw_ready_percent = 0;
+      w_ready_percent = variant == 1 ? 0 : 100;
+      wait_cycles(2);
+      if (variant == 2) begin
+        streams[27].add_c2h(12'h01F, 0, 120, DAMAGE_NONE, 1);
+        streams[27].flush(32, 32);
+        wait_offered(100);
+      end
+      streams[26].add_c2h(cid, 0, total, DAMAGE_NONE, 1);
+      streams[26].flush(32, 32);
+      wait_offered(300);
+
+      // Tear down 200 cycles after the last beat, and open the host 100 cycles later
+      wait_cycles(200);
+      commands.push_back(teardown_message(26, cid));
+      drain_commands();
+      wait_cycles(100);
+      aw_ready_percent = 100;
+      w_ready_percent = 100;
+      wait_response(pack_event(KIND_TEARDOWN_DONE, 26, cid, 0, 0));
+      aw_mode = AW_ALWAYS;
+      wait_streams();
+      wait_quiet(5000);
+    end
+
+    // Both PDUs are accepted before the setup that replaces their command, and the second one still waits
+    // inside the engine behind the bursts of the first
+    note("teardown: command replaced while two of its PDUs wait behind a held AW channel");
+    begin
+      int lengths[$];
+      lengths = '{8, 25, 17, 20, 9, 24, 18, 25, 100};
+      void'(setup_command(26, 12'h01D, lengths));
+      drain_commands();
+      wait_cycles(20);
+      aw_mode = AW_RANDOM;
+      aw_ready_percent = 0;
+      wait_cycles(2);
+      streams[26].add_c2h(12'h01D, 0, 146);
+      streams[26].add_c2h(12'h01D, 146, 100, DAMAGE_NONE, 1);
+      streams[26].flush(32, 32);
+      wait_offered(300);
+      wait_cycles(200);
+      void'(setup_uniform(26, 12'h05D, 64, 4));
+      drain_commands();
+      wait_cycles(100);
+      aw_ready_percent = 100;
+      aw_mode = AW_ALWAYS;
+      wait_streams();
+      wait_quiet(5000);
+      streams[26].add_c2h(12'h05D, 0, 256, DAMAGE_NONE, 1);
+      streams[26].flush(32, 32);
+      wait_streams();
+      wait_quiet();
+    end
+  endtask
+
   task automatic test_teardown();
     int head;
     note("teardown: an empty slot, and a set-up slot without traffic");
@@ -1199,6 +1297,8 @@ module sikkim_ddp_tb;
     streams[7].flush(1, 32);
     wait_streams();
     wait_quiet();
+
+    teardown_after_arrival();
   endtask
 
   task automatic test_errors();
