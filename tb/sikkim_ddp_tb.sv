@@ -460,6 +460,17 @@ module sikkim_ddp_tb;
                    counter_min[CNT_PDUS_PLACED], counter_min[CNT_PDUS_NOT_PLACED], bytes_written));
   endtask
 
+  // Read one counter against the model, then clear it
+  task automatic check_counter(int index);
+    int unsigned value;
+    settle_counters();
+    ring_read(12'h100 + 4 * index, value);
+    if (!counter_matches(index, value))
+      fail($sformatf("%s reads %0d, expected %0d to %0d", counter_name(index), value, counter_min[index],
+                     counter_max[index]));
+    ring_write(12'h100 + 4 * index, 32'h0);
+  endtask
+
   // Resets
 
   task automatic pulse_core_reset(int length);
@@ -1515,6 +1526,148 @@ module sikkim_ddp_tb;
     wait_cycles(50);
   endtask
 
+  // Queue setups with a beat at the new sequence, or a confirmation of the old request, a few edges behind
+  task automatic setup_order();
+    int unsigned seq;
+    int from;
+    note("resync: first beat at the new sequence offered 1 to 3 cycles after a queue setup");
+    setup_queue(18, 0, 0, $urandom);
+    void'(setup_uniform(18, 12'h012, 4096, 1));
+    drain_commands();
+    for (int delay = 1; delay <= 3; delay++) begin
+      bit [127:0] message;
+      longint setup_edge;
+      longint beat_edge;
+      wait_cycles(30);
+      @(negedge clk);
+      setup_queue(18, delay % 2, delay / 2 % 2, $urandom);
+      message = commands[$];
+      streams[18].barrier(180 + delay);
+      streams[18].add_c2h(12'h012, 256 * delay, 200);
+      streams[18].flush(32, 32);
+
+      // Release the beat only once the setup is taken, so that it can never come first
+      fork
+        begin
+          do @(posedge clk); while (!(cmd_valid && cmd_ready && cmd_data == message));
+          setup_edge = cycle;
+          repeat (delay - 1) @(posedge clk);
+          @(negedge clk);
+          flags[180 + delay] = 1;
+        end
+        begin
+          do @(posedge clk); while (!(rx_valid && rx_ready && rx_queue == 5'd18));
+          beat_edge = cycle;
+        end
+      join
+      note($sformatf("resync: queue setup taken at %0d, first beat at %0d", setup_edge, beat_edge));
+      wait_streams();
+      wait_quiet(3000);
+      check_counter(CNT_SEQUENCE_GAPS);
+    end
+
+    note("resync: confirmation of the old request offered 0 to 3 cycles after a queue setup");
+    setup_queue(19, 0, 0, $urandom);
+    void'(setup_uniform(19, 12'h013, 4096, 1));
+    drain_commands();
+    for (int delay = 0; delay <= 3; delay++) begin
+      bit [127:0] message;
+      longint setup_edge;
+      longint confirm_edge;
+      longint dropped_min;
+      longint dropped_max;
+
+      // Lose position on a gap whose beat starts with a candidate header, then stop the stream
+      streams[19].next_seq += 64;
+      streams[19].add_c2h(12'h013, 0, 100);
+      streams[19].flush(32, 32);
+      from = requests_seen.size();
+      wait_request(19, from, seq);
+      wait_streams();
+      wait_cycles(30);
+      dropped_min = counter_min[CNT_CONFIRMATIONS_DROPPED];
+      dropped_max = counter_max[CNT_CONFIRMATIONS_DROPPED];
+
+      // Offer the confirmation from the edge that offers the setup or from a later one
+      @(negedge clk);
+      setup_queue(19, 0, 0, $urandom);
+      message = commands[$];
+      fork
+        begin
+          repeat (delay) @(negedge clk);
+          confirmations.push_back(confirmation(19, seq, 0));
+        end
+        begin
+          do @(posedge clk); while (!(cmd_valid && cmd_ready && cmd_data == message));
+          setup_edge = cycle;
+        end
+        begin
+          do @(posedge clk); while (!(rsy_cfm_valid && rsy_cfm_ready));
+          confirm_edge = cycle;
+        end
+      join
+      note($sformatf("resync: queue setup taken at %0d, confirmation at %0d", setup_edge, confirm_edge));
+
+      // Either outcome is allowed for a confirmation taken at the setup's own edge
+      if (confirm_edge == setup_edge) begin
+        counter_min[CNT_CONFIRMATIONS_DROPPED] = dropped_min;
+        counter_max[CNT_CONFIRMATIONS_DROPPED] = dropped_max + 1;
+      end
+      wait_quiet(3000);
+      check_counter(CNT_CONFIRMATIONS_DROPPED);
+    end
+  endtask
+
+  // Hold rsy_req_ready low while every queue finds a candidate, then confirm each request as it comes
+  task automatic held_requests();
+    bit requested[QUEUES];
+    string missing;
+    int from;
+    longint start;
+    note("resync: a candidate on each of the 32 queues while rsy_req_ready is low for 2,000 cycles");
+    request_ready_percent = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      setup_queue(q, 0, 0, $urandom);
+      entry_command(q, 12'h03C, 4);
+    end
+    drain_commands();
+    for (int q = 0; q < QUEUES; q++) begin
+      streams[q].next_seq += 64;
+      streams[q].add_c2h(12'h03C, 0, 200);
+      streams[q].flush(32, 32);
+    end
+    wait_streams();
+    wait_cycles(2000);
+    from = requests_seen.size();
+    request_ready_percent = 100;
+
+    start = cycle;
+    while (cycle - start < 400) begin
+      @(posedge clk);
+      for (; from < requests_seen.size(); from++) begin
+        int queue;
+        queue = requests_seen[from][36:32];
+        requested[queue] = 1;
+        confirmations.push_back(confirmation(queue, requests_seen[from][31:0], 0));
+      end
+    end
+    missing = "";
+    for (int q = 0; q < QUEUES; q++)
+      if (!requested[q])
+        missing = {missing, $sformatf(" %0d", q)};
+    if (missing != "")
+      fail($sformatf("no resync request within 400 cycles of rsy_req_ready rising, from queues%s", missing));
+    wait_confirmations();
+
+    // Send each queue's next PDU, which is placed where the queue was confirmed
+    for (int q = 0; q < QUEUES; q++) begin
+      streams[q].add_c2h(12'h03C, 200, 300, DAMAGE_NONE, 1);
+      streams[q].flush(32, 32);
+    end
+    wait_streams();
+    wait_quiet();
+  endtask
+
   task automatic test_resync();
     int unsigned seq;
     int unsigned seq_b;
@@ -1783,6 +1936,9 @@ module sikkim_ddp_tb;
     streams[12].flush(32, 32);
     wait_streams();
     wait_quiet();
+
+    setup_order();
+    held_requests();
   endtask
 
   // Hold an access on every input port across the reset, each taken the first cycle its ready rises
