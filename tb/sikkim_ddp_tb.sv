@@ -269,6 +269,19 @@ module sikkim_ddp_tb;
     held_rst_n = rst_n;
   end
 
+  // Peak traffic window, from the first accepted beat to the last AW handshake
+  bit peak_window;
+  real peak_start_ns;
+  real peak_end_ns;
+
+  always @(posedge clk)
+    if (peak_window) begin
+      if (rx_valid && rx_ready && peak_start_ns < 0.0)
+        peak_start_ns = $realtime;
+      if (axi_awvalid && axi_awready)
+        peak_end_ns = $realtime;
+    end
+
   // IDs answered with an error response
   localparam int TRACKER_ENTRIES = 64;
   bit [127:0] error_ids;
@@ -619,6 +632,8 @@ module sikkim_ddp_tb;
     note("stream accepted");
   endtask
 
+  // Every command is set up before the traffic, which then runs as one round. Each PDU takes three SGE
+  // entries, so 64 commands of 10 PDUs use 1,920 of the pool's 2,048.
   task automatic test_peak();
     note("peak: 64-byte PDUs on 32 queues, both digests, every beat split at an SGE end");
     interleave = INTERLEAVE_ROUND_ROBIN;
@@ -626,28 +641,30 @@ module sikkim_ddp_tb;
     b_delay_max = 24;
     for (int q = 0; q < QUEUES; q++)
       setup_queue(q, 1, 1, $urandom);
-    for (int round = 0; round < 2; round++) begin
-      for (int q = 0; q < QUEUES; q++)
-        for (int c = 0; c < 2; c++) begin
-          int cid;
-          int lengths[$];
-          cid = ((round + 1) << 6) | (c + 1);
-          for (int k = 0; k < 8; k++) begin
-            lengths.push_back(2);
-            lengths.push_back(28);
-            lengths.push_back(2);
-          end
-          void'(setup_command(q, cid, lengths, 100));
-          for (int k = 0; k < 8; k++)
-            streams[q].add_c2h(cid, 32 * k, 32, DAMAGE_NONE, k == 7);
+    for (int q = 0; q < QUEUES; q++)
+      for (int c = 0; c < 2; c++) begin
+        int cid;
+        int lengths[$];
+        cid = (1 << 6) | (c + 1);
+        for (int k = 0; k < 10; k++) begin
+          lengths.push_back(2);
+          lengths.push_back(28);
+          lengths.push_back(2);
         end
-      drain_commands();
-      for (int q = 0; q < QUEUES; q++)
-        streams[q].flush(32, 32);
-      note($sformatf("round %0d offered", round));
-      wait_streams();
-      wait_quiet();
-    end
+        void'(setup_command(q, cid, lengths, 100));
+        for (int k = 0; k < 10; k++)
+          streams[q].add_c2h(cid, 32 * k, 32, DAMAGE_NONE, k == 9);
+      end
+    drain_commands();
+    peak_window = 1;
+    for (int q = 0; q < QUEUES; q++)
+      streams[q].flush(32, 32);
+    note($sformatf("%0d commands set up, traffic offered", 2 * QUEUES));
+    wait_streams();
+    wait_quiet();
+    peak_window = 0;
+    $display("FIGURE peak_traffic_start_ns %0.3f", peak_start_ns);
+    $display("FIGURE peak_traffic_end_ns %0.3f", peak_end_ns);
   endtask
 
   // Two queues from first on, each with 150 C2HData PDUs of 1 to 300 bytes, each followed by up to two PDUs of
@@ -2233,6 +2250,9 @@ module sikkim_ddp_tb;
     core_reset_handled = 0;
     measure_throughput = 0;
     release_cycle = 0;
+    peak_window = 0;
+    peak_start_ns = -1.0;
+    peak_end_ns = -1.0;
 
     period_ns = 0.853;
     ring_period_ns = 5.0;
