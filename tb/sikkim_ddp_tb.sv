@@ -1092,6 +1092,7 @@ module sikkim_ddp_tb;
       int total;
       int lengths[$];
       string hold;
+      string sizes;
       cid = 12'h01A + variant;
       case (variant)
         0: lengths = '{8, 25, 17, 20, 9, 24, 18, 25};
@@ -1110,7 +1111,13 @@ module sikkim_ddp_tb;
         1: hold = "AWREADY and WREADY low";
         default: hold = "AWREADY low, behind the bursts of a PDU of queue 27";
       endcase
-      note($sformatf("teardown: CID 0x%03h, %0d bytes in %0d entries, %s", cid, total, lengths.size(), hold));
+      sizes = "";
+      foreach (lengths[i]) begin
+        if (i > 0)
+          sizes = {sizes, " "};
+        sizes = {sizes, $sformatf("%0d", lengths[i])};
+      end
+      note($sformatf("teardown: CID 0x%03h, %0d bytes in SGE entries of %s bytes, %s", cid, total, sizes, hold));
       aw_mode = AW_RANDOM;
       aw_ready_percent = 0;
       w_ready_percent = variant == 1 ? 0 : 100;
@@ -1126,6 +1133,8 @@ module sikkim_ddp_tb;
 
       // Tear down 200 cycles after the last beat, and open the host 100 cycles later
       wait_cycles(200);
+      if (!streams_empty())
+        note("teardown: the PDU is still arriving at its teardown");
       commands.push_back(teardown_message(26, cid));
       drain_commands();
       wait_cycles(100);
@@ -1142,7 +1151,7 @@ module sikkim_ddp_tb;
     note("teardown: command replaced while two of its PDUs wait behind a held AW channel");
     begin
       int lengths[$];
-      lengths = '{8, 25, 17, 20, 9, 24, 18, 25, 100};
+      lengths = '{8, 25, 17, 20, 9, 24, 18, 25, 20};
       void'(setup_command(26, 12'h01D, lengths));
       drain_commands();
       wait_cycles(20);
@@ -1150,10 +1159,12 @@ module sikkim_ddp_tb;
       aw_ready_percent = 0;
       wait_cycles(2);
       streams[26].add_c2h(12'h01D, 0, 146);
-      streams[26].add_c2h(12'h01D, 146, 100, DAMAGE_NONE, 1);
+      streams[26].add_c2h(12'h01D, 146, 20, DAMAGE_NONE, 1);
       streams[26].flush(32, 32);
       wait_offered(300);
       wait_cycles(200);
+      if (!streams_empty())
+        note("teardown: the second PDU is still arriving at the setup");
       void'(setup_uniform(26, 12'h05D, 64, 4));
       drain_commands();
       wait_cycles(100);
