@@ -269,6 +269,19 @@ module sikkim_ddp_tb;
     held_rst_n = rst_n;
   end
 
+  // Peak traffic window, from the first accepted beat to the last AW handshake
+  bit peak_window;
+  real peak_start_ns;
+  real peak_end_ns;
+
+  always @(posedge clk)
+    if (peak_window) begin
+      if (rx_valid && rx_ready && peak_start_ns < 0.0)
+        peak_start_ns = $realtime;
+      if (axi_awvalid && axi_awready)
+        peak_end_ns = $realtime;
+    end
+
   // IDs answered with an error response
   localparam int TRACKER_ENTRIES = 64;
   bit [127:0] error_ids;
@@ -300,6 +313,14 @@ module sikkim_ddp_tb;
       @(posedge clk);
     if (!streams_empty())
       fail("stream beats left unaccepted");
+  endtask
+
+  // Give the offered beats a bounded time, for steps that hold the host and go on either way
+  task automatic wait_offered(int limit);
+    longint start;
+    start = cycle;
+    while (!(streams_empty() && presented_queue < 0) && cycle - start < limit)
+      @(posedge clk);
   endtask
 
   task automatic wait_blocked(int queue, int limit = 20000, int settle = 4);
@@ -452,6 +473,17 @@ module sikkim_ddp_tb;
                    counter_min[CNT_PDUS_PLACED], counter_min[CNT_PDUS_NOT_PLACED], bytes_written));
   endtask
 
+  // Read one counter against the model, then clear it
+  task automatic check_counter(int index);
+    int unsigned value;
+    settle_counters();
+    ring_read(12'h100 + 4 * index, value);
+    if (!counter_matches(index, value))
+      fail($sformatf("%s reads %0d, expected %0d to %0d", counter_name(index), value, counter_min[index],
+                     counter_max[index]));
+    ring_write(12'h100 + 4 * index, 32'h0);
+  endtask
+
   // Resets
 
   task automatic pulse_core_reset(int length);
@@ -600,6 +632,8 @@ module sikkim_ddp_tb;
     note("stream accepted");
   endtask
 
+  // Every command is set up before the traffic, which then runs as one round. Each PDU takes three SGE
+  // entries, so 64 commands of 10 PDUs use 1,920 of the pool's 2,048.
   task automatic test_peak();
     note("peak: 64-byte PDUs on 32 queues, both digests, every beat split at an SGE end");
     interleave = INTERLEAVE_ROUND_ROBIN;
@@ -607,28 +641,30 @@ module sikkim_ddp_tb;
     b_delay_max = 24;
     for (int q = 0; q < QUEUES; q++)
       setup_queue(q, 1, 1, $urandom);
-    for (int round = 0; round < 2; round++) begin
-      for (int q = 0; q < QUEUES; q++)
-        for (int c = 0; c < 2; c++) begin
-          int cid;
-          int lengths[$];
-          cid = ((round + 1) << 6) | (c + 1);
-          for (int k = 0; k < 8; k++) begin
-            lengths.push_back(2);
-            lengths.push_back(28);
-            lengths.push_back(2);
-          end
-          void'(setup_command(q, cid, lengths, 100));
-          for (int k = 0; k < 8; k++)
-            streams[q].add_c2h(cid, 32 * k, 32, DAMAGE_NONE, k == 7);
+    for (int q = 0; q < QUEUES; q++)
+      for (int c = 0; c < 2; c++) begin
+        int cid;
+        int lengths[$];
+        cid = (1 << 6) | (c + 1);
+        for (int k = 0; k < 10; k++) begin
+          lengths.push_back(2);
+          lengths.push_back(28);
+          lengths.push_back(2);
         end
-      drain_commands();
-      for (int q = 0; q < QUEUES; q++)
-        streams[q].flush(32, 32);
-      note($sformatf("round %0d offered", round));
-      wait_streams();
-      wait_quiet();
-    end
+        void'(setup_command(q, cid, lengths, 100));
+        for (int k = 0; k < 10; k++)
+          streams[q].add_c2h(cid, 32 * k, 32, DAMAGE_NONE, k == 9);
+      end
+    drain_commands();
+    peak_window = 1;
+    for (int q = 0; q < QUEUES; q++)
+      streams[q].flush(32, 32);
+    note($sformatf("%0d commands set up, traffic offered", 2 * QUEUES));
+    wait_streams();
+    wait_quiet();
+    peak_window = 0;
+    $display("FIGURE peak_traffic_start_ns %0.3f", peak_start_ns);
+    $display("FIGURE peak_traffic_end_ns %0.3f", peak_end_ns);
   endtask
 
   // Two queues from first on, each with 150 C2HData PDUs of 1 to 300 bytes, each followed by up to two PDUs of
@@ -1042,6 +1078,107 @@ module sikkim_ddp_tb;
     wait_quiet();
   endtask
 
+  // Let a command's PDU arrive in full while AWREADY is held low, then tear the command down before the
+  // host takes its bursts
+  task automatic teardown_after_arrival();
+    note("teardown: PDUs accepted in full behind a held AW channel, then their teardown");
+    b_delay_min = 2;
+    b_delay_max = 8;
+    setup_queue(26, 0, 0, $urandom);
+    setup_queue(27, 0, 0, $urandom);
+    drain_commands();
+    for (int variant = 0; variant < 3; variant++) begin
+      int cid;
+      int total;
+      int lengths[$];
+      string hold;
+      string sizes;
+      cid = 12'h01A + variant;
+      case (variant)
+        0: lengths = '{8, 25, 17, 20, 9, 24, 18, 25};
+        1: lengths = '{12, 22, 16, 25, 8, 21, 23, 25};
+        default: lengths = '{156};
+      endcase
+      total = setup_command(26, cid, lengths);
+      if (variant == 2)
+        void'(setup_uniform(27, 12'h01F, 30, 4));
+      drain_commands();
+      wait_cycles(20);
+
+      // Hold AWREADY alone, then with WREADY, then behind the bursts of a command of queue 27
+      case (variant)
+        0: hold = "AWREADY low";
+        1: hold = "AWREADY and WREADY low";
+        default: hold = "AWREADY low, behind the bursts of a PDU of queue 27";
+      endcase
+      sizes = "";
+      foreach (lengths[i]) begin
+        if (i > 0)
+          sizes = {sizes, " "};
+        sizes = {sizes, $sformatf("%0d", lengths[i])};
+      end
+      note($sformatf("teardown: CID 0x%03h, %0d bytes in SGE entries of %s bytes, %s", cid, total, sizes, hold));
+      aw_mode = AW_RANDOM;
+      aw_ready_percent = 0;
+      w_ready_percent = variant == 1 ? 0 : 100;
+      wait_cycles(2);
+      if (variant == 2) begin
+        streams[27].add_c2h(12'h01F, 0, 120, DAMAGE_NONE, 1);
+        streams[27].flush(32, 32);
+        wait_offered(100);
+      end
+      streams[26].add_c2h(cid, 0, total, DAMAGE_NONE, 1);
+      streams[26].flush(32, 32);
+      wait_offered(300);
+
+      // Tear down 200 cycles after the last beat, and open the host 100 cycles later
+      wait_cycles(200);
+      if (!streams_empty())
+        note("teardown: the PDU is still arriving at its teardown");
+      commands.push_back(teardown_message(26, cid));
+      drain_commands();
+      wait_cycles(100);
+      aw_ready_percent = 100;
+      w_ready_percent = 100;
+      wait_response(pack_event(KIND_TEARDOWN_DONE, 26, cid, 0, 0));
+      aw_mode = AW_ALWAYS;
+      wait_streams();
+      wait_quiet(5000);
+    end
+
+    // Both PDUs are accepted before the setup that replaces their command, and the second one still waits
+    // inside the engine behind the bursts of the first
+    note("teardown: command replaced while two of its PDUs wait behind a held AW channel");
+    begin
+      int lengths[$];
+      lengths = '{8, 25, 17, 20, 9, 24, 18, 25, 20};
+      void'(setup_command(26, 12'h01D, lengths));
+      drain_commands();
+      wait_cycles(20);
+      aw_mode = AW_RANDOM;
+      aw_ready_percent = 0;
+      wait_cycles(2);
+      streams[26].add_c2h(12'h01D, 0, 146);
+      streams[26].add_c2h(12'h01D, 146, 20, DAMAGE_NONE, 1);
+      streams[26].flush(32, 32);
+      wait_offered(300);
+      wait_cycles(200);
+      if (!streams_empty())
+        note("teardown: the second PDU is still arriving at the setup");
+      void'(setup_uniform(26, 12'h05D, 64, 4));
+      drain_commands();
+      wait_cycles(100);
+      aw_ready_percent = 100;
+      aw_mode = AW_ALWAYS;
+      wait_streams();
+      wait_quiet(5000);
+      streams[26].add_c2h(12'h05D, 0, 256, DAMAGE_NONE, 1);
+      streams[26].flush(32, 32);
+      wait_streams();
+      wait_quiet();
+    end
+  endtask
+
   task automatic test_teardown();
     int head;
     note("teardown: an empty slot, and a set-up slot without traffic");
@@ -1199,6 +1336,8 @@ module sikkim_ddp_tb;
     streams[7].flush(1, 32);
     wait_streams();
     wait_quiet();
+
+    teardown_after_arrival();
   endtask
 
   task automatic test_errors();
@@ -1413,6 +1552,148 @@ module sikkim_ddp_tb;
     stray_b_response = 2;
     stray_b = 1;
     wait_cycles(50);
+  endtask
+
+  // Queue setups with a beat at the new sequence, or a confirmation of the old request, a few edges behind
+  task automatic setup_order();
+    int unsigned seq;
+    int from;
+    note("resync: first beat at the new sequence offered 1 to 3 cycles after a queue setup");
+    setup_queue(18, 0, 0, $urandom);
+    void'(setup_uniform(18, 12'h012, 4096, 1));
+    drain_commands();
+    for (int delay = 1; delay <= 3; delay++) begin
+      bit [127:0] message;
+      longint setup_edge;
+      longint beat_edge;
+      wait_cycles(30);
+      @(negedge clk);
+      setup_queue(18, delay % 2, delay / 2 % 2, $urandom);
+      message = commands[$];
+      streams[18].barrier(180 + delay);
+      streams[18].add_c2h(12'h012, 256 * delay, 200);
+      streams[18].flush(32, 32);
+
+      // Release the beat only once the setup is taken, so that it can never come first
+      fork
+        begin
+          do @(posedge clk); while (!(cmd_valid && cmd_ready && cmd_data == message));
+          setup_edge = cycle;
+          repeat (delay - 1) @(posedge clk);
+          @(negedge clk);
+          flags[180 + delay] = 1;
+        end
+        begin
+          do @(posedge clk); while (!(rx_valid && rx_ready && rx_queue == 5'd18));
+          beat_edge = cycle;
+        end
+      join
+      note($sformatf("resync: queue setup taken at %0d, first beat at %0d", setup_edge, beat_edge));
+      wait_streams();
+      wait_quiet(3000);
+      check_counter(CNT_SEQUENCE_GAPS);
+    end
+
+    note("resync: confirmation of the old request offered 0 to 3 cycles after a queue setup");
+    setup_queue(19, 0, 0, $urandom);
+    void'(setup_uniform(19, 12'h013, 4096, 1));
+    drain_commands();
+    for (int delay = 0; delay <= 3; delay++) begin
+      bit [127:0] message;
+      longint setup_edge;
+      longint confirm_edge;
+      longint dropped_min;
+      longint dropped_max;
+
+      // Lose position on a gap whose beat starts with a candidate header, then stop the stream
+      streams[19].next_seq += 64;
+      streams[19].add_c2h(12'h013, 0, 100);
+      streams[19].flush(32, 32);
+      from = requests_seen.size();
+      wait_request(19, from, seq);
+      wait_streams();
+      wait_cycles(30);
+      dropped_min = counter_min[CNT_CONFIRMATIONS_DROPPED];
+      dropped_max = counter_max[CNT_CONFIRMATIONS_DROPPED];
+
+      // Offer the confirmation from the edge that offers the setup or from a later one
+      @(negedge clk);
+      setup_queue(19, 0, 0, $urandom);
+      message = commands[$];
+      fork
+        begin
+          repeat (delay) @(negedge clk);
+          confirmations.push_back(confirmation(19, seq, 0));
+        end
+        begin
+          do @(posedge clk); while (!(cmd_valid && cmd_ready && cmd_data == message));
+          setup_edge = cycle;
+        end
+        begin
+          do @(posedge clk); while (!(rsy_cfm_valid && rsy_cfm_ready));
+          confirm_edge = cycle;
+        end
+      join
+      note($sformatf("resync: queue setup taken at %0d, confirmation at %0d", setup_edge, confirm_edge));
+
+      // Either outcome is allowed for a confirmation taken at the setup's own edge
+      if (confirm_edge == setup_edge) begin
+        counter_min[CNT_CONFIRMATIONS_DROPPED] = dropped_min;
+        counter_max[CNT_CONFIRMATIONS_DROPPED] = dropped_max + 1;
+      end
+      wait_quiet(3000);
+      check_counter(CNT_CONFIRMATIONS_DROPPED);
+    end
+  endtask
+
+  // Hold rsy_req_ready low while every queue finds a candidate, then confirm each request as it comes
+  task automatic held_requests();
+    bit requested[QUEUES];
+    string missing;
+    int from;
+    longint start;
+    note("resync: a candidate on each of the 32 queues while rsy_req_ready is low for 2,000 cycles");
+    request_ready_percent = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      setup_queue(q, 0, 0, $urandom);
+      entry_command(q, 12'h03C, 4);
+    end
+    drain_commands();
+    for (int q = 0; q < QUEUES; q++) begin
+      streams[q].next_seq += 64;
+      streams[q].add_c2h(12'h03C, 0, 200);
+      streams[q].flush(32, 32);
+    end
+    wait_streams();
+    wait_cycles(2000);
+    from = requests_seen.size();
+    request_ready_percent = 100;
+
+    start = cycle;
+    while (cycle - start < 400) begin
+      @(posedge clk);
+      for (; from < requests_seen.size(); from++) begin
+        int queue;
+        queue = requests_seen[from][36:32];
+        requested[queue] = 1;
+        confirmations.push_back(confirmation(queue, requests_seen[from][31:0], 0));
+      end
+    end
+    missing = "";
+    for (int q = 0; q < QUEUES; q++)
+      if (!requested[q])
+        missing = {missing, $sformatf(" %0d", q)};
+    if (missing != "")
+      fail($sformatf("no resync request within 400 cycles of rsy_req_ready rising, from queues%s", missing));
+    wait_confirmations();
+
+    // Send each queue's next PDU, which is placed where the queue was confirmed
+    for (int q = 0; q < QUEUES; q++) begin
+      streams[q].add_c2h(12'h03C, 200, 300, DAMAGE_NONE, 1);
+      streams[q].flush(32, 32);
+    end
+    wait_streams();
+    wait_quiet();
   endtask
 
   task automatic test_resync();
@@ -1683,6 +1964,9 @@ module sikkim_ddp_tb;
     streams[12].flush(32, 32);
     wait_streams();
     wait_quiet();
+
+    setup_order();
+    held_requests();
   endtask
 
   // Hold an access on every input port across the reset, each taken the first cycle its ready rises
@@ -1977,6 +2261,9 @@ module sikkim_ddp_tb;
     core_reset_handled = 0;
     measure_throughput = 0;
     release_cycle = 0;
+    peak_window = 0;
+    peak_start_ns = -1.0;
+    peak_end_ns = -1.0;
 
     period_ns = 0.853;
     ring_period_ns = 5.0;
