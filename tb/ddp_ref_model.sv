@@ -212,6 +212,8 @@ package ddp_ref_model;
     int pdu_datao = 0;
     pdu_record pdu = null;
     bit skip_beat = 0;
+    byte unsigned hunt_tail[$];
+    int unsigned hunt_tail_seq = 0;
   endclass
 
   class expected_event;
@@ -320,6 +322,7 @@ package ddp_ref_model;
       queues[q].phase = PHASE_HEADER;
       queues[q].header_count = 0;
       queues[q].skip_beat = 0;
+      queues[q].hunt_tail.delete();
     end
     for (int s = 0; s < SLOTS; s++) begin
       slot_length[s] = 0;
@@ -410,6 +413,7 @@ package ddp_ref_model;
     s.phase = PHASE_HEADER;
     s.header_count = 0;
     s.skip_beat = 0;
+    s.hunt_tail.delete();
   endfunction
 
   function automatic void sge_write(int index, bit first, bit last, int link, int length,
@@ -514,6 +518,7 @@ package ddp_ref_model;
     s.pending = 0;
     s.phase = PHASE_HEADER;
     s.header_count = 0;
+    s.hunt_tail.delete();
   endfunction
 
   // Full C2HData header check on 24 bytes and the digest after them
@@ -554,6 +559,8 @@ package ddp_ref_model;
   function automatic void beat(int queue, beat_item item, longint accepted);
     queue_state s;
     int position;
+    int start;
+    bit hunted;
     s = queues[queue];
     history.push_back(item);
     history_queue.push_back(queue);
@@ -568,27 +575,74 @@ package ddp_ref_model;
     end
     s.expect_seq = item.seq + item.count;
     s.skip_beat = 0;
+    hunted = s.mode == MODE_HUNT;
+
+    // Candidate that starts in the queue's previous beat and ends in this one
+    if (hunted && s.hunt_tail.size() > 0) begin
+      start = hunt_split(s, item);
+      if (start >= 0) begin
+        take_candidate(s, queue, s.hunt_tail_seq + start);
+        for (int i = start; i < s.hunt_tail.size(); i++)
+          parse_byte(s, queue, s.hunt_tail[i], accepted);
+      end
+    end
+    s.hunt_tail.delete();
+
     position = 0;
     while (position < item.count) begin
       if (s.mode == MODE_HUNT) begin
         position = hunt(s, item, position);
         if (position < 0)
           break;
-        request_queue.push_back(queue);
-        request_seq.push_back(item.seq + position);
-        count(CNT_RESYNC_REQUESTS);
-        s.pending = 1;
-        s.pending_seq = item.seq + position;
-        s.mode = MODE_TRACK;
-        s.confirmed = 0;
-        s.phase = PHASE_HEADER;
-        s.header_count = 0;
+        take_candidate(s, queue, item.seq + position);
       end
       parse_byte(s, queue, item.data[position], accepted);
       if (s.skip_beat)
         break;
       position++;
     end
+
+    // Keep the end of a beat hunted from its start for a header that continues in the next beat
+    if (hunted && s.mode == MODE_HUNT) begin
+      start = item.count - (s.header_digest ? 27 : 23);
+      if (start < 0)
+        start = 0;
+      for (int i = start; i < item.count; i++)
+        s.hunt_tail.push_back(item.data[i]);
+      s.hunt_tail_seq = item.seq + start;
+    end
+  endfunction
+
+  // Candidate found: request it and track PDUs from it
+  function automatic void take_candidate(queue_state s, int queue, int unsigned seq);
+    request_queue.push_back(queue);
+    request_seq.push_back(seq);
+    count(CNT_RESYNC_REQUESTS);
+    s.pending = 1;
+    s.pending_seq = seq;
+    s.mode = MODE_TRACK;
+    s.confirmed = 0;
+    s.phase = PHASE_HEADER;
+    s.header_count = 0;
+  endfunction
+
+  // First candidate split across the kept end of the previous beat and this beat, or -1
+  function automatic int hunt_split(queue_state s, beat_item item);
+    int size;
+    byte unsigned window[32];
+    size = s.header_digest ? 28 : 24;
+    for (int offset = 0; offset < s.hunt_tail.size(); offset++) begin
+      if (s.hunt_tail.size() - offset + item.count < size)
+        break;
+      foreach (window[i])
+        window[i] = 0;
+      for (int i = 0; i < size; i++)
+        window[i] = offset + i < s.hunt_tail.size() ? s.hunt_tail[offset + i] :
+                    item.data[offset + i - s.hunt_tail.size()];
+      if (c2h_valid(window, 0, s.header_digest, s.data_digest))
+        return offset;
+    end
+    return -1;
   endfunction
 
   // First candidate header wholly inside the beat, from position on

@@ -1683,6 +1683,87 @@ module sikkim_ddp_tb;
     streams[12].flush(32, 32);
     wait_streams();
     wait_quiet();
+
+    resync_split_headers("headers 5 bytes into their beats, both digests", 18, 1, 32, 4069, 4096, 300);
+    resync_split_headers("headers 31 bytes into their beats, both digests", 19, 1, 32, 4095, 4096, 301);
+    resync_split_headers("16-byte beats, headers at their start, both digests", 21, 1, 16, 480, 480, 302);
+    resync_split_headers("20-byte beats, headers 10 bytes in, no digests", 26, 0, 20, 226, 216, 303);
+  endtask
+
+  task automatic read_counter(int index, output int unsigned value);
+    ring_read(12'h100 + 4 * index, value);
+  endtask
+
+  // Show every error here, as the register checks do
+  task automatic check_counter_change(string step, int index, int unsigned first, int expected);
+    int unsigned value;
+    bit show;
+    read_counter(index, value);
+    show = show_all;
+    show_all = 1;
+    if (value - first != expected)
+      fail($sformatf("%s: %s rose by %0d, expected %0d", step, counter_name(index), value - first, expected));
+    show_all = show;
+  endtask
+
+  // After the first PDU every header starts at the same byte of a beat and crosses into the next beat. A whole
+  // beat of the fourth PDU is lost, so every candidate after the gap is split across two beats.
+  task automatic resync_split_headers(string step, int queue, bit digests, int beat_size, int first_datal,
+                                      int datal, int flag);
+    int starts[$];
+    int datao;
+    int gap;
+    int hold;
+    int after;
+    int from;
+    int unsigned base;
+    int unsigned seq;
+    int unsigned placed;
+    int unsigned requests;
+    int unsigned gaps;
+    note($sformatf("resync: %s", step));
+    base = $urandom;
+    setup_queue(queue, digests, digests, base);
+    void'(setup_uniform(queue, 12'h0C0 + queue, 65536, 3));
+    drain_commands();
+    read_counter(CNT_PDUS_PLACED, placed);
+    read_counter(CNT_RESYNC_REQUESTS, requests);
+    read_counter(CNT_SEQUENCE_GAPS, gaps);
+
+    // First PDU, then 43 of one size
+    datao = 0;
+    for (int k = 0; k < 44; k++) begin
+      starts.push_back(streams[queue].pending.size());
+      streams[queue].add_c2h(12'h0C0 + queue, datao, k == 0 ? first_datal : datal);
+      datao += k == 0 ? first_datal : datal;
+    end
+
+    // Lose a beat inside the fourth PDU's data, and hold the stream inside the seventh PDU's data
+    gap = (starts[3] + 96) / beat_size * beat_size;
+    hold = (starts[6] + datal / 2) / beat_size * beat_size;
+    after = 0;
+    foreach (starts[k])
+      if (starts[k] >= hold)
+        after++;
+    streams[queue].flush(beat_size, beat_size, 1000, 1000, gap);
+    streams[queue].drop(beat_size);
+    streams[queue].flush(beat_size, beat_size, 1000, 1000, hold - gap - beat_size);
+    streams[queue].barrier(flag);
+    streams[queue].flush(beat_size, beat_size);
+
+    // Confirm the first header after the gap
+    from = requests_seen.size();
+    wait_request(queue, from, seq, 5000);
+    wait_blocked(queue);
+    confirmations.push_back(confirmation(queue, base + starts[4], 0));
+    wait_confirmations();
+    wait_cycles(40);
+    flags[flag] = 1;
+    wait_streams();
+    wait_quiet();
+    check_counter_change(step, CNT_SEQUENCE_GAPS, gaps, 1);
+    check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
+    check_counter_change(step, CNT_PDUS_PLACED, placed, 3 + after);
   endtask
 
   // Hold an access on every input port across the reset, each taken the first cycle its ready rises
