@@ -1688,6 +1688,10 @@ module sikkim_ddp_tb;
     resync_split_headers("headers 31 bytes into their beats, both digests", 19, 1, 32, 4095, 4096, 301);
     resync_split_headers("16-byte beats, headers at their start, both digests", 21, 1, 16, 480, 480, 302);
     resync_split_headers("20-byte beats, headers 10 bytes in, no digests", 26, 0, 20, 226, 216, 303);
+    resync_digest_gap(20, 3, 32'h8BAE_BC00, 310);
+    resync_digest_gap(22, 1, $urandom, 311);
+    resync_digest_gap(23, 2, $urandom, 312);
+    resync_digest_gap(25, 4, $urandom, 313);
   endtask
 
   task automatic read_counter(int index, output int unsigned value);
@@ -1764,6 +1768,71 @@ module sikkim_ddp_tb;
     check_counter_change(step, CNT_SEQUENCE_GAPS, gaps, 1);
     check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
     check_counter_change(step, CNT_PDUS_PLACED, placed, 3 + after);
+  endtask
+
+  // A beat ends inside a PDU's data digest. The gap after it cuts the digest's last bytes and all but the last
+  // byte of a 25-byte PDU of another type, so the next beat holds that byte and then a whole C2HData header.
+  task automatic resync_digest_gap(int queue, int cut, int unsigned base, int flag);
+    string step;
+    int starts[$];
+    int datao;
+    int hold;
+    int after;
+    int from;
+    int unsigned seq;
+    int unsigned placed;
+    int unsigned requests;
+    int unsigned gaps;
+    int unsigned dropped;
+    step = $sformatf("a sequence gap that cuts %0d bytes of a data digest", cut);
+    note($sformatf("resync: %s", step));
+    setup_queue(queue, 0, 1, base);
+    void'(setup_uniform(queue, 12'h0C0 + queue, 4096, 1));
+    drain_commands();
+    read_counter(CNT_PDUS_PLACED, placed);
+    read_counter(CNT_RESYNC_REQUESTS, requests);
+    read_counter(CNT_SEQUENCE_GAPS, gaps);
+    read_counter(CNT_CONFIRMATIONS_DROPPED, dropped);
+
+    // PDU whose digest's last bytes are cut, the PDU of another type, then PDUs of PLEN 112
+    streams[queue].add_c2h(12'h0C0 + queue, 0, 36 + cut);
+    streams[queue].add_other(8'h05, 25);
+    datao = 36 + cut;
+    for (int k = 0; k < 24; k++) begin
+      starts.push_back(streams[queue].pending.size());
+      streams[queue].add_c2h(12'h0C0 + queue, datao, 84);
+      datao += 84;
+    end
+
+    // Beats at base, base + 32 and base + 88 + cut, one idle edge, then full beats up to the hold
+    hold = 120 + cut + 32 * 50;
+    after = 0;
+    foreach (starts[k])
+      if (starts[k] >= hold)
+        after++;
+    streams[queue].flush(32, 32, 1000, 1000, 64);
+    streams[queue].drop(cut + 24);
+    streams[queue].flush(32, 32, 1000, 1000, 32);
+    streams[queue].pause(1);
+    streams[queue].flush(32, 32, 1000, 1000, 32 * 50);
+    streams[queue].barrier(flag);
+    streams[queue].flush(32, 32);
+
+    // Confirm the header after the gap some 40 cycles after its request
+    from = requests_seen.size();
+    wait_request(queue, from, seq, 3000);
+    wait_cycles(40);
+    wait_blocked(queue);
+    confirmations.push_back(confirmation(queue, base + 89 + cut, 0));
+    wait_confirmations();
+    wait_cycles(40);
+    flags[flag] = 1;
+    wait_streams();
+    wait_quiet();
+    check_counter_change(step, CNT_SEQUENCE_GAPS, gaps, 1);
+    check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
+    check_counter_change(step, CNT_CONFIRMATIONS_DROPPED, dropped, 0);
+    check_counter_change(step, CNT_PDUS_PLACED, placed, after);
   endtask
 
   // Hold an access on every input port across the reset, each taken the first cycle its ready rises
