@@ -81,7 +81,8 @@
       "+test=host",
       "+test=resync",
       "+test=core_reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=pdu_sizes"
     ],
     "timescale": "1ns/1ps"
   },

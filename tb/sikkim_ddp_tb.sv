@@ -2076,6 +2076,59 @@ module sikkim_ddp_tb;
     check_registers();
   endtask
 
+  // Stream taken by one queue for each PDU size, from the edge that first offers its first beat to the edge
+  // that accepts its last
+  task automatic test_pdu_sizes();
+    int sizes[7];
+    real worst;
+    note("pdu sizes: back-to-back PDUs of one DATAL for 64,000 data bytes, full beats at every edge");
+    interleave = INTERLEAVE_SEGMENTS;
+    b_delay_min = 1;
+    b_delay_max = 4;
+    sizes = '{1, 4, 8, 16, 40, 72, 1000};
+    setup_queue(0, 0, 0, $urandom);
+    worst = 0.0;
+    foreach (sizes[i]) begin
+      int count;
+      longint total;
+      longint offered;
+      real bytes;
+      real cycles;
+      real gbps;
+      count = (64000 + sizes[i] - 1) / sizes[i];
+      void'(setup_uniform(0, 12'h040 + i, 1 << 20, 1));
+      drain_commands();
+      for (int k = 0; k < count; k++)
+        streams[0].add_c2h(12'h040 + i, sizes[i] * k, sizes[i], DAMAGE_NONE, k == count - 1);
+      total = streams[0].pending.size();
+      rx_mark_bytes[1] = rx_accepted_bytes + total;
+      rx_mark_cycle[1] = -1;
+      streams[0].flush(32, 32);
+      @(posedge clk);
+      while (!rx_valid)
+        @(posedge clk);
+      offered = cycle;
+      wait_streams(1000000);
+      wait_quiet();
+
+      // Judge each size against the port's 200 Gb/s
+      if (rx_mark_cycle[1] < offered) begin
+        fail($sformatf("DATAL %0d: stream not taken", sizes[i]));
+        continue;
+      end
+      bytes = real'(total);
+      cycles = real'(rx_mark_cycle[1] - offered + 1);
+      gbps = 8.0 * bytes / (cycles * period_ns);
+      note($sformatf("pdu sizes: DATAL %0d, %0d PDUs, %0.1f Gb/s, %0.3f beats a cycle", sizes[i], count, gbps,
+                     bytes / 32.0 / cycles));
+      if (gbps < 200.0)
+        fail($sformatf("DATAL %0d: stream taken at %0.1f Gb/s, below the port's 200 Gb/s", sizes[i], gbps));
+      if (i == 0 || gbps < worst)
+        worst = gbps;
+    end
+    $display("FIGURE pdu_sizes_worst_gbps %0.1f", worst);
+  endtask
+
   // End of run
 
   task automatic finish_run();
@@ -2141,6 +2194,8 @@ module sikkim_ddp_tb;
     ddp_stimulus::setup();
     ring_node = 5;
     watchdog_cycles = test == "sustained" ? 200000 : 120000;
+    if (test == "pdu_sizes")
+      watchdog_cycles = 1000000;
     $display("[0] test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test, seed, period_ns, ring_period_ns);
 
     high_ps = int'(period_ns * 1000.0) / 2;
@@ -2184,6 +2239,7 @@ module sikkim_ddp_tb;
       "resync": test_resync();
       "core_reset": test_core_reset();
       "ring": test_ring();
+      "pdu_sizes": test_pdu_sizes();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -6,7 +6,7 @@ set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/tb"
 period_ns=0.853
-runs="sustained peak interleave walks teardown errors host resync core_reset ring"
+runs="sustained peak interleave walks teardown errors host resync core_reset ring pdu_sizes"
 if [ $# -gt 0 ]; then
   runs="$*"
 fi
