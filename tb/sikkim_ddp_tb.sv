@@ -1734,7 +1734,7 @@ module sikkim_ddp_tb;
     read_counter(CNT_RESYNC_REQUESTS, requests);
     read_counter(CNT_SEQUENCE_GAPS, gaps);
 
-    // First PDU, then 43 of one size
+    // Build a first PDU and 43 of one size
     datao = 0;
     for (int k = 0; k < 44; k++) begin
       starts.push_back(streams[queue].pending.size());
@@ -1784,7 +1784,7 @@ module sikkim_ddp_tb;
     int unsigned requests;
     int unsigned gaps;
     int unsigned dropped;
-    step = $sformatf("a sequence gap that cuts %0d bytes of a data digest", cut);
+    step = $sformatf("a sequence gap that cuts %0d byte%s of a data digest", cut, cut == 1 ? "" : "s");
     note($sformatf("resync: %s", step));
     setup_queue(queue, 0, 1, base);
     void'(setup_uniform(queue, 12'h0C0 + queue, 4096, 1));
@@ -1794,7 +1794,7 @@ module sikkim_ddp_tb;
     read_counter(CNT_SEQUENCE_GAPS, gaps);
     read_counter(CNT_CONFIRMATIONS_DROPPED, dropped);
 
-    // PDU whose digest's last bytes are cut, the PDU of another type, then PDUs of PLEN 112
+    // Build the cut PDU, the PDU of another type and PDUs of PLEN 112
     streams[queue].add_c2h(12'h0C0 + queue, 0, 36 + cut);
     streams[queue].add_other(8'h05, 25);
     datao = 36 + cut;
@@ -1804,7 +1804,7 @@ module sikkim_ddp_tb;
       datao += 84;
     end
 
-    // Beats at base, base + 32 and base + 88 + cut, one idle edge, then full beats up to the hold
+    // Offer beats at base, base + 32 and base + 88 + cut, one idle edge, then full beats to the hold
     hold = 120 + cut + 32 * 50;
     after = 0;
     foreach (starts[k])
