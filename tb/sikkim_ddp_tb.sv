@@ -825,6 +825,32 @@ module sikkim_ddp_tb;
     // a beat and a data PDU's bytes fall into more beats of the queue
     note("interleave: two queues beat by beat, with 8- and 12-byte PDUs of another type after the data");
     interleave_with_others(26, 1);
+
+    others_latency();
+  endtask
+
+  // Short C2HData PDUs on one queue, each followed by one to three PDUs of another type of 8 to 12 bytes
+  task automatic others_latency();
+    int offset;
+    note("interleave: PDUs of 1 to 40 bytes on one queue with 8- to 12-byte PDUs of another type between them");
+    interleave = INTERLEAVE_SEGMENTS;
+    b_delay_min = 1;
+    b_delay_max = 20;
+    setup_queue(28, 0, 0, $urandom);
+    void'(setup_uniform(28, 12'h0DC, 8192, 1));
+    drain_commands();
+    offset = 0;
+    for (int k = 0; k < 150; k++) begin
+      int length;
+      length = pick(1, 40);
+      streams[28].add_c2h(12'h0DC, offset, length);
+      offset += length;
+      for (int j = pick(1, 3); j > 0; j--)
+        streams[28].add_other(8'h05, pick(8, 12));
+    end
+    streams[28].flush(32, 32);
+    wait_streams();
+    wait_quiet();
   endtask
 
   task automatic test_walks();
@@ -1038,6 +1064,44 @@ module sikkim_ddp_tb;
     for (int k = 0; k < 14; k++)
       streams[12].add_c2h(k % 2 ? 12'h01E : 12'h01D, 512 * (k / 2 + 1) - k % 7 - 1, 200);
     streams[12].flush(32, 32);
+    wait_streams();
+    wait_quiet();
+
+    walk_latency();
+  endtask
+
+  // Every lookup walks three 16-byte entries inline
+  task automatic walk_latency();
+    int lengths[$];
+    note("walks: PDUs of one byte, each 48 bytes past the last over 16-byte entries, B after 1 to 20 cycles");
+    b_delay_min = 1;
+    b_delay_max = 20;
+    setup_queue(11, 0, 0, $urandom);
+    for (int c = 0; c < 4; c++) begin
+      int count;
+      count = pick(32, 52);
+      void'(setup_uniform(11, 12'h0B0 + c, 16, 3 * count));
+      drain_commands();
+      for (int k = 0; k < count; k++)
+        streams[11].add_c2h(12'h0B0 + c, 48 * k, 1);
+      streams[11].flush(32, 32);
+      wait_streams();
+      wait_quiet();
+    end
+
+    // Each PDU's two bytes cross an entry end, and the next PDU starts three entries on. A 4 KiB PDU goes
+    // first, so that the burst follows a run of full data beats without a pause.
+    note("walks: a 4 KiB PDU, then PDUs of two bytes across an entry end, each 64 bytes past the last");
+    setup_queue(14, 0, 0, $urandom);
+    void'(setup_uniform(14, 12'h0B5, 4096, 1));
+    for (int i = 0; i < 164; i++)
+      lengths.push_back(16);
+    void'(setup_command(14, 12'h0B4, lengths));
+    drain_commands();
+    streams[14].add_c2h(12'h0B5, 0, 4096);
+    for (int k = 0; k < 40; k++)
+      streams[14].add_c2h(12'h0B4, 64 * k + 15, 2);
+    streams[14].flush(32, 32);
     wait_streams();
     wait_quiet();
   endtask
