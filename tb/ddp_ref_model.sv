@@ -511,7 +511,10 @@ package ddp_ref_model;
     s.pdu = null;
   endfunction
 
+  // A PDU lost in its data digest has had every data byte placed, so it may count as placed
   function automatic void lose_position(queue_state s);
+    if (s.phase == PHASE_DIGEST && s.pdu != null && s.pdu.placed && !s.pdu.dropped && !s.pdu.truncated)
+      count_maybe(CNT_PDUS_PLACED);
     abandon_pdu(s);
     s.mode = MODE_HUNT;
     s.confirmed = 0;
@@ -577,7 +580,7 @@ package ddp_ref_model;
     s.skip_beat = 0;
     hunted = s.mode == MODE_HUNT;
 
-    // Candidate that starts in the queue's previous beat and ends in this one
+    // Candidate that starts in the queue's earlier beats and ends in this one
     if (hunted && s.hunt_tail.size() > 0) begin
       start = hunt_split(s, item);
       if (start >= 0) begin
@@ -586,7 +589,6 @@ package ddp_ref_model;
           parse_byte(s, queue, s.hunt_tail[i], accepted);
       end
     end
-    s.hunt_tail.delete();
 
     position = 0;
     while (position < item.count) begin
@@ -602,14 +604,15 @@ package ddp_ref_model;
       position++;
     end
 
-    // Keep the end of a beat hunted from its start for a header that continues in the next beat
+    // Keep the last bytes hunted for a header that continues in the queue's next beats
     if (hunted && s.mode == MODE_HUNT) begin
-      start = item.count - (s.header_digest ? 27 : 23);
-      if (start < 0)
-        start = 0;
-      for (int i = start; i < item.count; i++)
+      for (int i = 0; i < item.count; i++)
         s.hunt_tail.push_back(item.data[i]);
-      s.hunt_tail_seq = item.seq + start;
+      while (s.hunt_tail.size() > (s.header_digest ? 27 : 23))
+        void'(s.hunt_tail.pop_front());
+      s.hunt_tail_seq = item.seq + item.count - s.hunt_tail.size();
+    end else begin
+      s.hunt_tail.delete();
     end
   endfunction
 
@@ -626,7 +629,7 @@ package ddp_ref_model;
     s.header_count = 0;
   endfunction
 
-  // First candidate split across the kept end of the previous beat and this beat, or -1
+  // First candidate that starts in the kept bytes and ends in this beat, or -1
   function automatic int hunt_split(queue_state s, beat_item item);
     int size;
     byte unsigned window[32];

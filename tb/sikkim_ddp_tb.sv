@@ -1763,14 +1763,17 @@ module sikkim_ddp_tb;
   endtask
 
   // Show every error here, as the register checks do
-  task automatic check_counter_change(string step, int index, int unsigned first, int expected);
+  task automatic check_counter_change(string step, int index, int unsigned first, int expected, int spare = 0);
     int unsigned value;
     bit show;
     read_counter(index, value);
     show = show_all;
     show_all = 1;
-    if (value - first != expected)
+    if (spare == 0 && value - first != expected)
       fail($sformatf("%s: %s rose by %0d, expected %0d", step, counter_name(index), value - first, expected));
+    if (spare > 0 && (value - first < expected || value - first > expected + spare))
+      fail($sformatf("%s: %s rose by %0d, expected %0d to %0d", step, counter_name(index), value - first, expected,
+                     expected + spare));
     show_all = show;
   endtask
 
@@ -1848,7 +1851,11 @@ module sikkim_ddp_tb;
     int unsigned requests;
     int unsigned gaps;
     int unsigned dropped;
-    step = $sformatf("a sequence gap that cuts %0d byte%s of a data digest", cut, cut == 1 ? "" : "s");
+    string unit;
+    unit = "bytes";
+    if (cut == 1)
+      unit = "byte";
+    step = $sformatf("a sequence gap that cuts %0d %s of a data digest", cut, unit);
     note($sformatf("resync: %s", step));
     setup_queue(queue, 0, 1, base);
     void'(setup_uniform(queue, 12'h0C0 + queue, 4096, 1));
@@ -1896,7 +1903,9 @@ module sikkim_ddp_tb;
     check_counter_change(step, CNT_SEQUENCE_GAPS, gaps, 1);
     check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
     check_counter_change(step, CNT_CONFIRMATIONS_DROPPED, dropped, 0);
-    check_counter_change(step, CNT_PDUS_PLACED, placed, after);
+
+    // The PDU cut in its digest may count, because all its data bytes were placed
+    check_counter_change(step, CNT_PDUS_PLACED, placed, after, 1);
   endtask
 
   // Hold an access on every input port across the reset, each taken the first cycle its ready rises
