@@ -861,6 +861,32 @@ module sikkim_ddp_tb;
     // a beat and a data PDU's bytes fall into more beats of the queue
     note("interleave: two queues beat by beat, with 8- and 12-byte PDUs of another type after the data");
     interleave_with_others(26, 1);
+
+    others_latency();
+  endtask
+
+  // Short C2HData PDUs on one queue, each followed by one to three PDUs of another type of 8 to 12 bytes
+  task automatic others_latency();
+    int offset;
+    note("interleave: PDUs of 1 to 40 bytes on one queue with 8- to 12-byte PDUs of another type between them");
+    interleave = INTERLEAVE_SEGMENTS;
+    b_delay_min = 1;
+    b_delay_max = 20;
+    setup_queue(28, 0, 0, $urandom);
+    void'(setup_uniform(28, 12'h0DC, 8192, 1));
+    drain_commands();
+    offset = 0;
+    for (int k = 0; k < 150; k++) begin
+      int length;
+      length = pick(1, 40);
+      streams[28].add_c2h(12'h0DC, offset, length);
+      offset += length;
+      for (int j = pick(1, 3); j > 0; j--)
+        streams[28].add_other(8'h05, pick(8, 12));
+    end
+    streams[28].flush(32, 32);
+    wait_streams();
+    wait_quiet();
   endtask
 
   task automatic test_walks();
@@ -1074,6 +1100,44 @@ module sikkim_ddp_tb;
     for (int k = 0; k < 14; k++)
       streams[12].add_c2h(k % 2 ? 12'h01E : 12'h01D, 512 * (k / 2 + 1) - k % 7 - 1, 200);
     streams[12].flush(32, 32);
+    wait_streams();
+    wait_quiet();
+
+    walk_latency();
+  endtask
+
+  // Every lookup walks three 16-byte entries inline
+  task automatic walk_latency();
+    int lengths[$];
+    note("walks: PDUs of one byte, each 48 bytes past the last over 16-byte entries, B after 1 to 20 cycles");
+    b_delay_min = 1;
+    b_delay_max = 20;
+    setup_queue(11, 0, 0, $urandom);
+    for (int c = 0; c < 4; c++) begin
+      int count;
+      count = pick(32, 52);
+      void'(setup_uniform(11, 12'h0B0 + c, 16, 3 * count));
+      drain_commands();
+      for (int k = 0; k < count; k++)
+        streams[11].add_c2h(12'h0B0 + c, 48 * k, 1);
+      streams[11].flush(32, 32);
+      wait_streams();
+      wait_quiet();
+    end
+
+    // Each PDU's two bytes cross an entry end, and the next PDU starts three entries on. A 4 KiB PDU goes
+    // first, so that the burst follows a run of full data beats without a pause.
+    note("walks: a 4 KiB PDU, then PDUs of two bytes across an entry end, each 64 bytes past the last");
+    setup_queue(14, 0, 0, $urandom);
+    void'(setup_uniform(14, 12'h0B5, 4096, 1));
+    for (int i = 0; i < 164; i++)
+      lengths.push_back(16);
+    void'(setup_command(14, 12'h0B4, lengths));
+    drain_commands();
+    streams[14].add_c2h(12'h0B5, 0, 4096);
+    for (int k = 0; k < 40; k++)
+      streams[14].add_c2h(12'h0B4, 64 * k + 15, 2);
+    streams[14].flush(32, 32);
     wait_streams();
     wait_quiet();
   endtask
@@ -1967,6 +2031,164 @@ module sikkim_ddp_tb;
 
     setup_order();
     held_requests();
+    resync_split_headers("headers 5 bytes into their beats, both digests", 18, 1, 32, 4069, 4096, 300);
+    resync_split_headers("headers 31 bytes into their beats, both digests", 19, 1, 32, 4095, 4096, 301);
+    resync_split_headers("16-byte beats, headers at their start, both digests", 21, 1, 16, 480, 480, 302);
+    resync_split_headers("20-byte beats, headers 10 bytes in, no digests", 26, 0, 20, 226, 216, 303);
+    resync_digest_gap(20, 3, 32'h8BAE_BC00, 310);
+    resync_digest_gap(22, 1, $urandom, 311);
+    resync_digest_gap(23, 2, $urandom, 312);
+    resync_digest_gap(25, 4, $urandom, 313);
+  endtask
+
+  task automatic read_counter(int index, output int unsigned value);
+    ring_read(12'h100 + 4 * index, value);
+  endtask
+
+  // Show every error here, as the register checks do
+  task automatic check_counter_change(string step, int index, int unsigned first, int expected, int spare = 0);
+    int unsigned value;
+    bit show;
+    read_counter(index, value);
+    show = show_all;
+    show_all = 1;
+    if (spare == 0 && value - first != expected)
+      fail($sformatf("%s: %s rose by %0d, expected %0d", step, counter_name(index), value - first, expected));
+    if (spare > 0 && (value - first < expected || value - first > expected + spare))
+      fail($sformatf("%s: %s rose by %0d, expected %0d to %0d", step, counter_name(index), value - first, expected,
+                     expected + spare));
+    show_all = show;
+  endtask
+
+  // After the first PDU every header starts at the same byte of a beat and crosses into the next beat. A whole
+  // beat of the fourth PDU is lost, so every candidate after the gap is split across two beats.
+  task automatic resync_split_headers(string step, int queue, bit digests, int beat_size, int first_datal,
+                                      int datal, int flag);
+    int starts[$];
+    int datao;
+    int gap;
+    int hold;
+    int after;
+    int from;
+    int unsigned base;
+    int unsigned seq;
+    int unsigned placed;
+    int unsigned requests;
+    int unsigned gaps;
+    note($sformatf("resync: %s", step));
+    base = $urandom;
+    setup_queue(queue, digests, digests, base);
+    void'(setup_uniform(queue, 12'h0C0 + queue, 65536, 3));
+    drain_commands();
+    read_counter(CNT_PDUS_PLACED, placed);
+    read_counter(CNT_RESYNC_REQUESTS, requests);
+    read_counter(CNT_SEQUENCE_GAPS, gaps);
+
+    // Build a first PDU and 43 of one size
+    datao = 0;
+    for (int k = 0; k < 44; k++) begin
+      starts.push_back(streams[queue].pending.size());
+      streams[queue].add_c2h(12'h0C0 + queue, datao, k == 0 ? first_datal : datal);
+      datao += k == 0 ? first_datal : datal;
+    end
+
+    // Lose a beat inside the fourth PDU's data, and hold the stream inside the seventh PDU's data
+    gap = (starts[3] + 96) / beat_size * beat_size;
+    hold = (starts[6] + datal / 2) / beat_size * beat_size;
+    after = 0;
+    foreach (starts[k])
+      if (starts[k] >= hold)
+        after++;
+    streams[queue].flush(beat_size, beat_size, 1000, 1000, gap);
+    streams[queue].drop(beat_size);
+    streams[queue].flush(beat_size, beat_size, 1000, 1000, hold - gap - beat_size);
+    streams[queue].barrier(flag);
+    streams[queue].flush(beat_size, beat_size);
+
+    // Confirm the first header after the gap
+    from = requests_seen.size();
+    wait_request(queue, from, seq, 5000);
+    wait_blocked(queue);
+    confirmations.push_back(confirmation(queue, base + starts[4], 0));
+    wait_confirmations();
+    wait_cycles(40);
+    flags[flag] = 1;
+    wait_streams();
+    wait_quiet();
+    check_counter_change(step, CNT_SEQUENCE_GAPS, gaps, 1);
+    check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
+    check_counter_change(step, CNT_PDUS_PLACED, placed, 3 + after);
+  endtask
+
+  // A beat ends inside a PDU's data digest. The gap after it cuts the digest's last bytes and all but the last
+  // byte of a 25-byte PDU of another type, so the next beat holds that byte and then a whole C2HData header.
+  task automatic resync_digest_gap(int queue, int cut, int unsigned base, int flag);
+    string step;
+    int starts[$];
+    int datao;
+    int hold;
+    int after;
+    int from;
+    int unsigned seq;
+    int unsigned placed;
+    int unsigned requests;
+    int unsigned gaps;
+    int unsigned dropped;
+    string unit;
+    unit = "bytes";
+    if (cut == 1)
+      unit = "byte";
+    step = $sformatf("a sequence gap that cuts %0d %s of a data digest", cut, unit);
+    note($sformatf("resync: %s", step));
+    setup_queue(queue, 0, 1, base);
+    void'(setup_uniform(queue, 12'h0C0 + queue, 4096, 1));
+    drain_commands();
+    read_counter(CNT_PDUS_PLACED, placed);
+    read_counter(CNT_RESYNC_REQUESTS, requests);
+    read_counter(CNT_SEQUENCE_GAPS, gaps);
+    read_counter(CNT_CONFIRMATIONS_DROPPED, dropped);
+
+    // Build the cut PDU, the PDU of another type and PDUs of PLEN 112
+    streams[queue].add_c2h(12'h0C0 + queue, 0, 36 + cut);
+    streams[queue].add_other(8'h05, 25);
+    datao = 36 + cut;
+    for (int k = 0; k < 24; k++) begin
+      starts.push_back(streams[queue].pending.size());
+      streams[queue].add_c2h(12'h0C0 + queue, datao, 84);
+      datao += 84;
+    end
+
+    // Offer beats at base, base + 32 and base + 88 + cut, one idle edge, then full beats to the hold
+    hold = 120 + cut + 32 * 50;
+    after = 0;
+    foreach (starts[k])
+      if (starts[k] >= hold)
+        after++;
+    streams[queue].flush(32, 32, 1000, 1000, 64);
+    streams[queue].drop(cut + 24);
+    streams[queue].flush(32, 32, 1000, 1000, 32);
+    streams[queue].pause(1);
+    streams[queue].flush(32, 32, 1000, 1000, 32 * 50);
+    streams[queue].barrier(flag);
+    streams[queue].flush(32, 32);
+
+    // Confirm the header after the gap some 40 cycles after its request
+    from = requests_seen.size();
+    wait_request(queue, from, seq, 3000);
+    wait_cycles(40);
+    wait_blocked(queue);
+    confirmations.push_back(confirmation(queue, base + 89 + cut, 0));
+    wait_confirmations();
+    wait_cycles(40);
+    flags[flag] = 1;
+    wait_streams();
+    wait_quiet();
+    check_counter_change(step, CNT_SEQUENCE_GAPS, gaps, 1);
+    check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
+    check_counter_change(step, CNT_CONFIRMATIONS_DROPPED, dropped, 0);
+
+    // The PDU cut in its digest may count, because all its data bytes were placed
+    check_counter_change(step, CNT_PDUS_PLACED, placed, after, 1);
   endtask
 
   // Hold an access on every input port across the reset, each taken the first cycle its ready rises
@@ -2210,6 +2432,59 @@ module sikkim_ddp_tb;
     check_registers();
   endtask
 
+  // Stream taken by one queue for each PDU size, from the edge that first offers its first beat to the edge
+  // that accepts its last
+  task automatic test_pdu_sizes();
+    int sizes[7];
+    real worst;
+    note("pdu sizes: back-to-back PDUs of one DATAL for 64,000 data bytes, full beats at every edge");
+    interleave = INTERLEAVE_SEGMENTS;
+    b_delay_min = 1;
+    b_delay_max = 4;
+    sizes = '{1, 4, 8, 16, 40, 72, 1000};
+    setup_queue(0, 0, 0, $urandom);
+    worst = 0.0;
+    foreach (sizes[i]) begin
+      int count;
+      longint total;
+      longint offered;
+      real bytes;
+      real cycles;
+      real gbps;
+      count = (64000 + sizes[i] - 1) / sizes[i];
+      void'(setup_uniform(0, 12'h040 + i, 1 << 20, 1));
+      drain_commands();
+      for (int k = 0; k < count; k++)
+        streams[0].add_c2h(12'h040 + i, sizes[i] * k, sizes[i], DAMAGE_NONE, k == count - 1);
+      total = streams[0].pending.size();
+      rx_mark_bytes[1] = rx_accepted_bytes + total;
+      rx_mark_cycle[1] = -1;
+      streams[0].flush(32, 32);
+      @(posedge clk);
+      while (!rx_valid)
+        @(posedge clk);
+      offered = cycle;
+      wait_streams(1000000);
+      wait_quiet();
+
+      // Judge each size against the port's 200 Gb/s
+      if (rx_mark_cycle[1] < offered) begin
+        fail($sformatf("DATAL %0d: stream not taken", sizes[i]));
+        continue;
+      end
+      bytes = real'(total);
+      cycles = real'(rx_mark_cycle[1] - offered + 1);
+      gbps = 8.0 * bytes / (cycles * period_ns);
+      note($sformatf("pdu sizes: DATAL %0d, %0d PDUs, %0.1f Gb/s, %0.3f beats a cycle", sizes[i], count, gbps,
+                     bytes / 32.0 / cycles));
+      if (gbps < 200.0)
+        fail($sformatf("DATAL %0d: stream taken at %0.1f Gb/s, below the port's 200 Gb/s", sizes[i], gbps));
+      if (i == 0 || gbps < worst)
+        worst = gbps;
+    end
+    $display("FIGURE pdu_sizes_worst_gbps %0.1f", worst);
+  endtask
+
   // End of run
 
   task automatic finish_run();
@@ -2278,6 +2553,8 @@ module sikkim_ddp_tb;
     ddp_stimulus::setup();
     ring_node = 5;
     watchdog_cycles = test == "sustained" ? 200000 : 120000;
+    if (test == "pdu_sizes")
+      watchdog_cycles = 1000000;
     $display("[0] test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test, seed, period_ns, ring_period_ns);
 
     high_ps = int'(period_ns * 1000.0) / 2;
@@ -2321,6 +2598,7 @@ module sikkim_ddp_tb;
       "resync": test_resync();
       "core_reset": test_core_reset();
       "ring": test_ring();
+      "pdu_sizes": test_pdu_sizes();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
