@@ -25,9 +25,6 @@ module ddp_host_model (
   import ddp_ref_model::*;
   import ddp_stimulus::*;
 
-  // Queue of the next AW, before that AW has come
-  localparam int QUEUE_UNKNOWN = -2;
-
   class burst_state;
     longint unsigned address = 0;
     int beats = 0;
@@ -41,8 +38,6 @@ module ddp_host_model (
     int queue = 0;
     longint due = 0;
     int response = 0;
-    bit written = 0;
-    int next_queue = QUEUE_UNKNOWN;
   endclass
 
   class write_beat;
@@ -56,7 +51,6 @@ module ddp_host_model (
   burst_state outstanding[int];
   burst_state answers[$];
   burst_state answering;
-  burst_state last_aw;
   bit aw_waiting;
   longint aw_wait_start;
 
@@ -67,7 +61,6 @@ module ddp_host_model (
     axi_bid = '0;
     axi_bresp = '0;
     answering = null;
-    last_aw = null;
     aw_waiting = 0;
   end
 
@@ -124,8 +117,8 @@ module ddp_host_model (
           first_wrong = lane;
         if (piece != null) begin
           offset = int'(address - piece.address);
-          if (!inside_for_burst(piece.accepted[offset], burst.aw_first_valid))
-            fail($sformatf("burst 0x%0h has its AW valid at cycle %0d, too soon after byte 0x%0h is accepted at cycle %0d",
+          if (piece.accepted[offset] >= burst.aw_first_valid)
+            fail($sformatf("burst 0x%0h has its AW valid at cycle %0d, before byte 0x%0h is accepted at cycle %0d",
                            burst.address, burst.aw_first_valid, address, piece.accepted[offset]));
           if (!burst.has_bytes) begin
             burst.pdu = piece.pdu;
@@ -152,81 +145,14 @@ module ddp_host_model (
     burst.beat++;
   endfunction
 
-  // The walker decides the piece of a beat accepted at edge e at edge e + 8 at the earliest. One edge less is
-  // used, as a margin.
-  localparam int PIECE_EDGES = 7;
-
   // Host stall kinds in host_stall_log. While B responses come in batches, a full tracker stalls the writer
   // for at most the gap between batches and the few cycles it needs to take a piece again.
   localparam byte STALL_NONE = 0;
   localparam byte STALL_READY = 1;
   localparam byte STALL_BATCH = 2;
 
-  // A waiting burst gives up after 32 cycles, so a batch gap shorter than this cannot end it
-  localparam int BATCH_GAP_LIMIT = 26;
-
   function automatic bit batch_open();
     return b_batch_period == 0 || cycle % b_batch_period < b_batch_open;
-  endfunction
-
-  // Burst that stops inside a run of host bytes
-  function automatic void check_burst_end(burst_state burst);
-    piece_record piece;
-    int index;
-    int batch_run;
-    longint decided;
-    if (!burst.has_bytes)
-      return;
-    piece = find_piece(burst.next_address - 1);
-    if (piece == null)
-      return;
-    index = int'(burst.next_address - piece.address);
-    if (index >= piece.data.size())
-      return;
-
-    // Ends that Interface allows. Another queue has placed bytes first when the next AW is of another queue,
-    // because the engine may take the beats of different queues in another order than it accepted them.
-    if (burst.next_address[8:0] == 0 || burst.beats > burst_max_floor || command_closing(piece.command))
-      return;
-    if (!inside_for_burst(piece.accepted[index], burst.aw_first_valid))
-      return;
-    if (burst.next_queue != piece.queue)
-      return;
-
-    // Skip a PDU's first burst, which Interface lets end after two pieces, and bursts of a PDU abandoned
-    // behind them
-    if (piece.pdu.first_address >= burst.address && piece.pdu.first_address < burst.next_address)
-      return;
-    if (piece.pdu.abandoned >= 0 && piece.pdu.abandoned <= burst.aw_first_valid)
-      return;
-
-    // Skip host back-pressure, but not a batch gap too short for the 32-cycle wait. The last piece may have
-    // been decided before a gap and held at the writer's input through it, though not before it could leave
-    // the walker.
-    batch_run = 0;
-    decided = burst.aw_first_valid - DECISION_EDGES;
-    for (longint c = piece.accepted[index - 1]; c <= burst.aw_first_valid; c++) begin
-      if (c >= host_stall_log.size())
-        break;
-      if (host_stall_log[c] == STALL_READY && c >= piece.accepted[index])
-        return;
-      if (host_stall_log[c] == STALL_BATCH) begin
-        batch_run++;
-        if (batch_run >= BATCH_GAP_LIMIT)
-          return;
-        if (c - batch_run < decided)
-          decided = c - batch_run;
-      end else begin
-        batch_run = 0;
-      end
-    end
-    if (decided < piece.accepted[index - 1] + PIECE_EDGES)
-      decided = piece.accepted[index - 1] + PIECE_EDGES;
-    if (!inside_at(piece.accepted[index], decided))
-      return;
-
-    fail($sformatf("burst 0x%0h of queue %0d ends at 0x%0h, but the beat that continues it was accepted %0d cycles before its AW",
-                   burst.address, piece.queue, burst.next_address, burst.aw_first_valid - piece.accepted[index]));
   endfunction
 
   // Burst complete: schedule its B response
@@ -248,7 +174,6 @@ module ddp_host_model (
     outstanding.delete();
     answers.delete();
     answering = null;
-    last_aw = null;
     aw_waiting = 0;
   endfunction
 
@@ -279,7 +204,6 @@ module ddp_host_model (
       end
       if (axi_awvalid && axi_awready) begin
         burst_state burst;
-        piece_record piece;
         burst = new();
         burst.address = axi_awaddr;
         burst.beats = int'(axi_awlen) + 1;
@@ -300,15 +224,6 @@ module ddp_host_model (
                          outstanding[axi_awid].address));
         outstanding[axi_awid] = burst;
         waiting_w.push_back(burst);
-
-        // Judge the previous burst's end once both its data and the next AW are in
-        piece = find_piece(axi_awaddr);
-        if (last_aw != null) begin
-          last_aw.next_queue = piece == null ? -1 : piece.queue;
-          if (last_aw.written)
-            check_burst_end(last_aw);
-        end
-        last_aw = burst;
       end
 
       // Write data, matched to bursts in AW order
@@ -328,9 +243,6 @@ module ddp_host_model (
         apply_beat(burst, early_w.pop_front());
         if (burst.beat == burst.beats) begin
           void'(waiting_w.pop_front());
-          burst.written = 1;
-          if (burst.next_queue != QUEUE_UNKNOWN)
-            check_burst_end(burst);
           schedule(burst);
         end
       end

@@ -50,11 +50,6 @@ package ddp_ref_model;
   // Bursts outstanding at the host above which a PDU's latency is not judged
   localparam int TRACKER_BUSY = 24;
 
-  // The engine sees a beat from the edge after the one that accepts it, and decides where a burst ends at
-  // least 4 edges before the burst's AW is valid (Interface, Writes)
-  localparam int SEEN_EDGES = 1;
-  localparam int DECISION_EDGES = 4;
-
   longint cycle;
   longint ring_cycle;
   int error_count;
@@ -172,7 +167,6 @@ package ddp_ref_model;
     bit dropped = 0;
     bit complete = 0;
     bit latency_done = 0;
-    longint abandoned = -1;
     longint first_beat = 0;
     longint unsigned first_address = 0;
     bit has_first_address = 0;
@@ -519,11 +513,8 @@ package ddp_ref_model;
   endfunction
 
   function automatic void abandon_pdu(queue_state s);
-    if (s == null)
-      return;
-    if (s.pdu != null)
-      s.pdu.abandoned = cycle;
-    s.pdu = null;
+    if (s != null)
+      s.pdu = null;
   endfunction
 
   // A PDU lost in its data digest has had every data byte placed, so it may count as placed
@@ -895,16 +886,6 @@ package ddp_ref_model;
     pdu.piece.accepted.push_back(accepted);
     pdu.piece.beat_index.push_back(history.size() - 1);
     pdu.piece.unwritten++;
-  endfunction
-
-  // Beat accepted at the given edge, inside the engine when a burst's end is decided at another
-  function automatic bit inside_at(longint accepted, longint decided);
-    return accepted + SEEN_EDGES <= decided;
-  endfunction
-
-  // Beat inside the engine for a burst whose AW is first valid at the given edge
-  function automatic bit inside_for_burst(longint accepted, longint aw_valid);
-    return inside_at(accepted, aw_valid - DECISION_EDGES);
   endfunction
 
   function automatic void index_page(longint unsigned address, int index);

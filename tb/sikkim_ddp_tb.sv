@@ -182,7 +182,6 @@ module sikkim_ddp_tb;
         core_reset();
         clear_streams();
         burst_max_check = 15;
-        burst_max_floor = 15;
         core_reset_handled = 1;
       end
     end else begin
@@ -440,13 +439,10 @@ module sikkim_ddp_tb;
 
   // Bursts may take either BURST_MAX while the write crosses to the core
   task automatic set_control(int unsigned value);
-    if (value[3:0] < burst_max_floor)
-      burst_max_floor = value[3:0];
     ring_write(12'h004, value);
     burst_max_check = 15;
     wait_cycles(40);
     burst_max_check = value[3:0];
-    burst_max_floor = value[3:0];
   endtask
 
   task automatic check_registers();
