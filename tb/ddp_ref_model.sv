@@ -165,6 +165,7 @@ package ddp_ref_model;
     int offset = 0;
     bit truncated = 0;
     bit dropped = 0;
+    bit data_done = 0;
     bit complete = 0;
     bit latency_done = 0;
     longint first_beat = 0;
@@ -256,6 +257,7 @@ package ddp_ref_model;
   bit events_droppable;
   int request_queue[$];
   int unsigned request_seq[$];
+  bit request_replaced[$];
   int slot_checks[$];
 
   longint counter_min[COUNTERS];
@@ -332,6 +334,7 @@ package ddp_ref_model;
     responses.delete();
     request_queue.delete();
     request_seq.delete();
+    request_replaced.delete();
     for (int i = 0; i < COUNTERS; i++) begin
       counter_min[i] = 0;
       counter_max[i] = 0;
@@ -397,6 +400,7 @@ package ddp_ref_model;
                                       int unsigned seq);
     queue_state s;
     s = queues[queue];
+    count_digest_cut(s);
     abandon_pdu(s);
     s.enabled = enabled;
     s.header_digest = header_digest;
@@ -490,20 +494,45 @@ package ddp_ref_model;
           if (unwritten > 0)
             fail($sformatf("TEARDOWN_DONE of queue %0d CID 0x%04h with %0d of the %0d bytes of PDU DATAO %0d unwritten, though it was accepted in full before the teardown",
                            queue, pdu.cid, unwritten, total, pdu.datao));
+
+          // Count a PDU torn down in its digest once every data byte was written
+          if (pdu.dropped && pdu.placed && pdu.data_done && !pdu.truncated && all_written(pdu))
+            count(CNT_PDUS_PLACED);
         end
       end
   endfunction
 
-  // PDU counted when its last byte has passed, once it is known whether it was whole
+  // PDU counted when its last byte has passed. PDUS_PLACED counts every PDU whose data bytes were all written,
+  // whatever its data digest, and none cut short by a loss of position, a teardown or the end of its SGE list.
   function automatic void finish_pdu(queue_state s);
     if (s.pdu != null) begin
       s.pdu.complete = 1;
-      if (s.pdu.placed && !s.pdu.dropped && !s.pdu.truncated && !command_closing(s.pdu.command))
-        count(CNT_PDUS_PLACED);
-      else if (s.pdu.placed && !s.pdu.dropped)
-        count_maybe(CNT_PDUS_PLACED);
+      if (s.pdu.placed && !s.pdu.dropped && !s.pdu.truncated) begin
+        if (command_closing(s.pdu.command))
+          count_maybe(CNT_PDUS_PLACED);
+        else
+          count(CNT_PDUS_PLACED);
+      end
     end
     s.pdu = null;
+  endfunction
+
+  // PDU whose data has all passed, ended in its digest by a loss of position or a queue setup
+  function automatic void count_digest_cut(queue_state s);
+    if (s.phase == PHASE_DIGEST)
+      finish_pdu(s);
+  endfunction
+
+  function automatic bit all_written(pdu_record pdu);
+    int total;
+    total = 0;
+    foreach (pdu.pieces[k]) begin
+      foreach (pdu.pieces[k].written[i])
+        if (!pdu.pieces[k].written[i])
+          return 0;
+      total += pdu.pieces[k].data.size();
+    end
+    return total == pdu.datal;
   endfunction
 
   function automatic bit command_closing(int uid);
@@ -517,10 +546,8 @@ package ddp_ref_model;
       s.pdu = null;
   endfunction
 
-  // A PDU lost in its data digest has had every data byte placed, so it may count as placed
   function automatic void lose_position(queue_state s);
-    if (s.phase == PHASE_DIGEST && s.pdu != null && s.pdu.placed && !s.pdu.dropped && !s.pdu.truncated)
-      count_maybe(CNT_PDUS_PLACED);
+    count_digest_cut(s);
     abandon_pdu(s);
     s.mode = MODE_HUNT;
     s.confirmed = 0;
@@ -568,8 +595,7 @@ package ddp_ref_model;
   function automatic void beat(int queue, beat_item item, longint accepted);
     queue_state s;
     int position;
-    int start;
-    bit hunted;
+    bit gap;
     s = queues[queue];
     history.push_back(item);
     history_queue.push_back(queue);
@@ -578,28 +604,27 @@ package ddp_ref_model;
       count(CNT_BEATS_DROPPED);
       return;
     end
+    gap = 0;
     if (item.seq != s.expect_seq) begin
       count(CNT_SEQUENCE_GAPS);
       lose_position(s);
+      gap = 1;
     end
     s.expect_seq = item.seq + item.count;
     s.skip_beat = 0;
-    hunted = s.mode == MODE_HUNT;
+    position = 0;
 
-    // Candidate that starts in the queue's earlier beats and ends in this one
-    if (hunted && s.hunt_tail.size() > 0) begin
-      start = hunt_split(s, item);
-      if (start >= 0) begin
-        take_candidate(s, queue, s.hunt_tail_seq + start);
-        for (int i = start; i < s.hunt_tail.size(); i++)
-          parse_byte(s, queue, s.hunt_tail[i], accepted);
-      end
+    // Complete a hunted header that started in the queue's earlier beats
+    if (s.mode == MODE_HUNT && s.hunt_tail.size() > 0) begin
+      position = hunt_continue(s, queue, item, accepted);
+      if (position < 0)
+        return;
     end
 
-    position = 0;
+    // Try one start in the beat while hunting
     while (position < item.count) begin
       if (s.mode == MODE_HUNT) begin
-        position = hunt(s, item, position);
+        position = hunt(s, item, position, gap);
         if (position < 0)
           break;
         take_candidate(s, queue, item.seq + position);
@@ -609,59 +634,95 @@ package ddp_ref_model;
         break;
       position++;
     end
-
-    // Keep the last bytes hunted for a header that continues in the queue's next beats
-    if (hunted && s.mode == MODE_HUNT) begin
-      for (int i = 0; i < item.count; i++)
-        s.hunt_tail.push_back(item.data[i]);
-      while (s.hunt_tail.size() > (s.header_digest ? 27 : 23))
-        void'(s.hunt_tail.pop_front());
-      s.hunt_tail_seq = item.seq + item.count - s.hunt_tail.size();
-    end else begin
-      s.hunt_tail.delete();
-    end
   endfunction
 
   // Candidate found: request it and track PDUs from it
   function automatic void take_candidate(queue_state s, int queue, int unsigned seq);
-    request_queue.push_back(queue);
-    request_seq.push_back(seq);
-    count(CNT_RESYNC_REQUESTS);
+    expect_request(queue, seq);
     s.pending = 1;
     s.pending_seq = seq;
     s.mode = MODE_TRACK;
     s.confirmed = 0;
     s.phase = PHASE_HEADER;
     s.header_count = 0;
+    s.hunt_tail.delete();
   endfunction
 
-  // First candidate that starts in the kept bytes and ends in this beat, or -1
-  function automatic int hunt_split(queue_state s, beat_item item);
+  // Header fields of a hunted start that lie within its beat
+  function automatic bit hunt_fields(queue_state s, beat_item item, int start);
+    int unsigned plen;
+    int unsigned datal;
+    int pdo;
+    pdo = s.header_digest ? 28 : 24;
+    if (item.data[start] != 8'h07)
+      return 0;
+    if (start + 1 < item.count && (item.data[start + 1][0] != s.header_digest ||
+                                   item.data[start + 1][1] != s.data_digest))
+      return 0;
+    if (start + 2 < item.count && item.data[start + 2] != 24)
+      return 0;
+    if (start + 3 < item.count && item.data[start + 3] != pdo)
+      return 0;
+    if (start + 7 < item.count) begin
+      plen = le32(item.data, start + 4);
+      if (plen >= 32'h0100_0000)
+        return 0;
+      if (start + 19 < item.count) begin
+        datal = le32(item.data, start + 16);
+        if (datal == 0 || longint'(plen) != longint'(pdo) + longint'(datal) + (s.data_digest ? 4 : 0))
+          return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Start tried in the beat: the first 0x07 whose fields within the beat pass, only a whole header in a gap's
+  // beat. Gives the candidate's position, or -1 when none is found, the header fails or it runs past the beat.
+  function automatic int hunt(queue_state s, beat_item item, int position, bit gap);
     int size;
-    byte unsigned window[32];
     size = s.header_digest ? 28 : 24;
-    for (int offset = 0; offset < s.hunt_tail.size(); offset++) begin
-      if (s.hunt_tail.size() - offset + item.count < size)
-        break;
-      foreach (window[i])
-        window[i] = 0;
-      for (int i = 0; i < size; i++)
-        window[i] = offset + i < s.hunt_tail.size() ? s.hunt_tail[offset + i] :
-                    item.data[offset + i - s.hunt_tail.size()];
-      if (c2h_valid(window, 0, s.header_digest, s.data_digest))
-        return offset;
+    for (int start = position; start < item.count; start++) begin
+      if (gap && start + size > item.count)
+        continue;
+      if (!hunt_fields(s, item, start))
+        continue;
+      if (start + size <= item.count)
+        return c2h_valid(item.data, start, s.header_digest, s.data_digest) ? start : -1;
+      for (int i = start; i < item.count; i++)
+        s.hunt_tail.push_back(item.data[i]);
+      s.hunt_tail_seq = item.seq + start;
+      return -1;
     end
     return -1;
   endfunction
 
-  // First candidate header wholly inside the beat, from position on
-  function automatic int hunt(queue_state s, beat_item item, int position);
+  // Hunted header continued in this beat. Gives the position to parse on from once the header passes, or -1
+  // while it is still open or when it fails, which ends the beat's hunt.
+  function automatic int hunt_continue(queue_state s, int queue, beat_item item, longint accepted);
     int size;
+    int have;
+    byte unsigned window[32];
+    byte unsigned kept[$];
     size = s.header_digest ? 28 : 24;
-    for (int offset = position; offset + size <= item.count; offset++)
-      if (c2h_valid(item.data, offset, s.header_digest, s.data_digest))
-        return offset;
-    return -1;
+    have = s.hunt_tail.size();
+    if (have + item.count < size) begin
+      for (int i = 0; i < item.count; i++)
+        s.hunt_tail.push_back(item.data[i]);
+      return -1;
+    end
+    foreach (window[i])
+      window[i] = 0;
+    for (int i = 0; i < size; i++)
+      window[i] = i < have ? s.hunt_tail[i] : item.data[i - have];
+    if (!c2h_valid(window, 0, s.header_digest, s.data_digest)) begin
+      s.hunt_tail.delete();
+      return -1;
+    end
+    kept = s.hunt_tail;
+    take_candidate(s, queue, s.hunt_tail_seq);
+    foreach (kept[i])
+      parse_byte(s, queue, kept[i], accepted);
+    return 0;
   endfunction
 
   function automatic void header_failed(queue_state s);
@@ -713,6 +774,8 @@ package ddp_ref_model;
         s.digest_state = crc_step(s.digest_state, value);
         s.data_left--;
         if (s.data_left == 0) begin
+          if (s.pdu != null)
+            s.pdu.data_done = 1;
           if (s.data_digest) begin
             s.phase = PHASE_DIGEST;
             s.digest_left = 4;
@@ -731,11 +794,6 @@ package ddp_ref_model;
           if (s.pdu_sync && s.digest_received != (s.digest_state ^ 32'hFFFF_FFFF)) begin
             count(CNT_DATA_DIGEST_ERRORS);
             expect_event(pack_event(KIND_DATA_DIGEST_ERROR, queue, s.pdu_cid, 0, s.pdu_datao));
-            if (s.pdu != null && s.pdu.placed && !s.pdu.dropped && !s.pdu.truncated &&
-                !command_closing(s.pdu.command)) begin
-              count_maybe(CNT_PDUS_PLACED);
-              s.pdu.placed = 0;
-            end
           end
           finish_pdu(s);
           s.phase = PHASE_HEADER;
@@ -1014,22 +1072,49 @@ package ddp_ref_model;
     fail($sformatf("unexpected event %s", event_text(value)));
   endfunction
 
-  // Resync request seen on rsy_req_
+  // Resync request of a new candidate. The queue's request not yet sent is replaced, though it can still leave
+  // while the engine finds the new candidate, a few edges after the model.
+  function automatic void expect_request(int queue, int unsigned seq);
+    foreach (request_queue[i])
+      if (request_queue[i] == queue)
+        request_replaced[i] = 1;
+    request_queue.push_back(queue);
+    request_seq.push_back(seq);
+    request_replaced.push_back(0);
+  endfunction
+
+  // Resync request seen on rsy_req_, which passes the queue's earlier requests that were replaced
   function automatic void request(bit [63:0] value);
     int queue;
+    int found;
+    int expected;
     queue = value[36:32];
+    count(CNT_RESYNC_REQUESTS);
     if (value[63:37] != 0)
       fail($sformatf("resync request 0x%016h has nonzero bits 63:37", value));
+    found = -1;
+    expected = -1;
     foreach (request_queue[i])
+      if (request_queue[i] == queue && found < 0) begin
+        if (request_seq[i] == value[31:0])
+          found = i;
+        else if (!request_replaced[i] && expected < 0)
+          expected = i;
+      end
+    if (found < 0 || (expected >= 0 && expected < found)) begin
+      if (expected >= 0)
+        fail($sformatf("resync request for queue %0d at sequence 0x%08h, expected 0x%08h", queue, value[31:0],
+                       request_seq[expected]));
+      else
+        fail($sformatf("unexpected resync request for queue %0d at sequence 0x%08h", queue, value[31:0]));
+      return;
+    end
+    for (int i = found; i >= 0; i--)
       if (request_queue[i] == queue) begin
-        if (request_seq[i] != value[31:0])
-          fail($sformatf("resync request for queue %0d at sequence 0x%08h, expected 0x%08h", queue,
-                         value[31:0], request_seq[i]));
         request_queue.delete(i);
         request_seq.delete(i);
-        return;
+        request_replaced.delete(i);
       end
-    fail($sformatf("unexpected resync request for queue %0d at sequence 0x%08h", queue, value[31:0]));
   endfunction
 
   // Confirmation accepted on rsy_cfm_
@@ -1131,8 +1216,9 @@ package ddp_ref_model;
     foreach (responses[i])
       fail($sformatf("expected response never seen: %s", event_text(responses[i])));
     foreach (request_queue[i])
-      fail($sformatf("expected resync request never seen: queue %0d sequence 0x%08h", request_queue[i],
-                     request_seq[i]));
+      if (!request_replaced[i])
+        fail($sformatf("expected resync request never seen: queue %0d sequence 0x%08h", request_queue[i],
+                       request_seq[i]));
     if (reset_done_pending)
       fail("RESET_DONE never seen");
   endfunction

@@ -2042,17 +2042,14 @@ module sikkim_ddp_tb;
   endtask
 
   // Show every error here, as the register checks do
-  task automatic check_counter_change(string step, int index, int unsigned first, int expected, int spare = 0);
+  task automatic check_counter_change(string step, int index, int unsigned first, int expected);
     int unsigned value;
     bit show;
     read_counter(index, value);
     show = show_all;
     show_all = 1;
-    if (spare == 0 && value - first != expected)
+    if (value - first != expected)
       fail($sformatf("%s: %s rose by %0d, expected %0d", step, counter_name(index), value - first, expected));
-    if (spare > 0 && (value - first < expected || value - first > expected + spare))
-      fail($sformatf("%s: %s rose by %0d, expected %0d to %0d", step, counter_name(index), value - first, expected,
-                     expected + spare));
     show_all = show;
   endtask
 
@@ -2183,8 +2180,8 @@ module sikkim_ddp_tb;
     check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
     check_counter_change(step, CNT_CONFIRMATIONS_DROPPED, dropped, 0);
 
-    // The PDU cut in its digest may count, because all its data bytes were placed
-    check_counter_change(step, CNT_PDUS_PLACED, placed, after, 1);
+    // Count the PDU cut in its digest, since every data byte of it was written
+    check_counter_change(step, CNT_PDUS_PLACED, placed, after + 1);
   endtask
 
   // Hold an access on every input port across the reset, each taken the first cycle its ready rises
