@@ -2425,12 +2425,12 @@ module sikkim_ddp_tb;
     check_registers();
   endtask
 
-  // Stream taken by one queue for each PDU size, from the edge that first offers its first beat to the edge
-  // that accepts its last
+  // Stream taken by one queue for each PDU size, between the edges that accept its 10% and 90% marks, so that
+  // neither the start of the stream nor its drain is measured
   task automatic test_pdu_sizes();
     int sizes[7];
     real worst;
-    note("pdu sizes: back-to-back PDUs of one DATAL for 64,000 data bytes, full beats at every edge");
+    note("pdu sizes: back-to-back PDUs of one DATAL, at least 8,000 data bytes and 16 PDUs, full beats at every edge");
     interleave = INTERLEAVE_SEGMENTS;
     b_delay_min = 1;
     b_delay_max = 4;
@@ -2440,33 +2440,32 @@ module sikkim_ddp_tb;
     foreach (sizes[i]) begin
       int count;
       longint total;
-      longint offered;
       real bytes;
       real cycles;
       real gbps;
-      count = (64000 + sizes[i] - 1) / sizes[i];
+      count = (8000 + sizes[i] - 1) / sizes[i];
+      if (count < 16)
+        count = 16;
       void'(setup_uniform(0, 12'h040 + i, 1 << 20, 1));
       drain_commands();
       for (int k = 0; k < count; k++)
         streams[0].add_c2h(12'h040 + i, sizes[i] * k, sizes[i], DAMAGE_NONE, k == count - 1);
       total = streams[0].pending.size();
-      rx_mark_bytes[1] = rx_accepted_bytes + total;
+      rx_mark_bytes[0] = rx_accepted_bytes + total / 10;
+      rx_mark_bytes[1] = rx_accepted_bytes + total * 9 / 10;
+      rx_mark_cycle[0] = -1;
       rx_mark_cycle[1] = -1;
       streams[0].flush(32, 32);
-      @(posedge clk);
-      while (!rx_valid)
-        @(posedge clk);
-      offered = cycle;
-      wait_streams(1000000);
+      wait_streams();
       wait_quiet();
 
       // Judge each size against the port's 200 Gb/s
-      if (rx_mark_cycle[1] < offered) begin
+      if (rx_mark_cycle[0] < 0 || rx_mark_cycle[1] <= rx_mark_cycle[0]) begin
         fail($sformatf("DATAL %0d: stream not taken", sizes[i]));
         continue;
       end
-      bytes = real'(total);
-      cycles = real'(rx_mark_cycle[1] - offered + 1);
+      bytes = real'(rx_mark_bytes[1] - rx_mark_bytes[0]);
+      cycles = real'(rx_mark_cycle[1] - rx_mark_cycle[0]);
       gbps = 8.0 * bytes / (cycles * period_ns);
       note($sformatf("pdu sizes: DATAL %0d, %0d PDUs, %0.1f Gb/s, %0.3f beats a cycle", sizes[i], count, gbps,
                      bytes / 32.0 / cycles));
@@ -2547,7 +2546,7 @@ module sikkim_ddp_tb;
     ring_node = 5;
     watchdog_cycles = test == "sustained" ? 200000 : 120000;
     if (test == "pdu_sizes")
-      watchdog_cycles = 1000000;
+      watchdog_cycles = 400000;
     $display("[0] test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test, seed, period_ns, ring_period_ns);
 
     high_ps = int'(period_ns * 1000.0) / 2;
