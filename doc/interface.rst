@@ -507,10 +507,11 @@ that beat is tried.
 The candidate's sequence number is sent on ``rsy_req_`` once its header has
 been checked, and the queue tracks PDUs from it by their PLEN without
 placing. A queue keeps its candidate until ``rsy_req_`` takes it, however
-long ``rsy_req_ready`` stays low. A queue holds one request to send, so a
-newer candidate found before the earlier request has left replaces it, and
-the earlier request is never sent. A tracked header that fails its checks
-starts a new hunt from the next beat.
+long ``rsy_req_ready`` stays low. The engine holds two requests for the
+port, the first of them offered on ``rsy_req_``, and a newer candidate
+found while the queue's earlier request still waits behind them replaces
+that request, which is then never sent. A tracked header that fails its
+checks starts a new hunt from the next beat.
 
 .. list-table:: ``rsy_req_data``
    :header-rows: 1

@@ -1072,8 +1072,9 @@ package ddp_ref_model;
     fail($sformatf("unexpected event %s", event_text(value)));
   endfunction
 
-  // Resync request of a new candidate. The queue's request not yet sent is replaced, though it can still leave
-  // while the engine finds the new candidate, a few edges after the model.
+  // Resync request of a new candidate. It replaces the queue's request not yet sent, unless that request has
+  // reached the two that the engine holds for the port, which the model does not track, so a replaced request
+  // may still be seen.
   function automatic void expect_request(int queue, int unsigned seq);
     foreach (request_queue[i])
       if (request_queue[i] == queue)
