@@ -2106,6 +2106,7 @@ module sikkim_ddp_tb;
     resync_digest_gap(22, 1, $urandom, 311);
     resync_digest_gap(23, 2, $urandom, 312);
     resync_digest_gap(25, 4, $urandom, 313);
+    resync_gap_split_start(320);
   endtask
 
   task automatic read_counter(int index, output int unsigned value);
@@ -2253,6 +2254,62 @@ module sikkim_ddp_tb;
 
     // Count the PDU cut in its digest, since every data byte of it was written
     check_counter_change(step, CNT_PDUS_PLACED, placed, after + 1);
+  endtask
+
+  // The beat after a sequence gap ends with the first 16 bytes of PDU 2's header, which is not tried in a gap's
+  // beat. PDU 3's header starts 16 bytes into a later beat, so it is the first candidate.
+  task automatic resync_gap_split_start(int flag);
+    string step;
+    int starts[$];
+    int hold;
+    int after;
+    int from;
+    int unsigned base;
+    int unsigned seq;
+    int unsigned placed;
+    int unsigned requests;
+    int unsigned gaps;
+    step = "a gap's beat that ends inside a header, which the hunt skips";
+    note($sformatf("resync: %s", step));
+    base = $urandom;
+    setup_queue(24, 0, 0, base);
+    void'(setup_uniform(24, 12'h0D8, 4096, 1));
+    drain_commands();
+    read_counter(CNT_PDUS_PLACED, placed);
+    read_counter(CNT_RESYNC_REQUESTS, requests);
+    read_counter(CNT_SEQUENCE_GAPS, gaps);
+
+    // Build 12 PDUs of PLEN 224, lose the bytes from 64 to 16 before PDU 2, and hold the stream 20 beats on
+    for (int k = 0; k < 12; k++) begin
+      starts.push_back(streams[24].pending.size());
+      streams[24].add_c2h(12'h0D8, 200 * k, 200);
+    end
+    hold = starts[2] - 16 + 32 * 20;
+    after = 0;
+    foreach (starts[k])
+      if (starts[k] >= hold)
+        after++;
+    streams[24].flush(32, 32, 1000, 1000, 64);
+    streams[24].drop(starts[2] - 16 - 64);
+    streams[24].flush(32, 32, 1000, 1000, 32 * 20);
+    streams[24].barrier(flag);
+    streams[24].flush(32, 32);
+
+    // Expect PDU 3's request and confirm it
+    from = requests_seen.size();
+    wait_request(24, from, seq, 3000);
+    if (seq != base + starts[3])
+      fail($sformatf("%s: request at sequence 0x%08h, expected 0x%08h", step, seq, base + starts[3]));
+    wait_blocked(24);
+    confirmations.push_back(confirmation(24, seq, 0));
+    wait_confirmations();
+    wait_cycles(40);
+    flags[flag] = 1;
+    wait_streams();
+    wait_quiet();
+    check_counter_change(step, CNT_SEQUENCE_GAPS, gaps, 1);
+    check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
+    check_counter_change(step, CNT_PDUS_PLACED, placed, after);
   endtask
 
   // Hold an access on every input port across the reset, each taken the first cycle its ready rises
