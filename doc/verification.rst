@@ -18,7 +18,11 @@ confirmations, host responses and ring accesses) it gives the final host
 memory image, every response and event, every resync request and the
 counters. It leaves free what Interface leaves free, such as burst
 boundaries, the order of B responses and the outcome of a ring access that
-meets a core reset.
+meets a core reset. It does not track which resync requests the engine
+holds for the port, so a request that a newer candidate of its queue
+replaces may still be seen, and ``RESYNC_REQUESTS`` is judged by the
+requests seen. A step of ``+test=resync`` checks the replacement where it
+is certain.
 
 Testbench
 ---------
@@ -66,15 +70,20 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
    * - ``+test=peak``
      - the peak workload of Specification, Power grid: 64-byte PDUs on 32
        queues with both digests, SGEs of 2, 28 and 2 bytes so that every beat
-       splits, B responses after 24 cycles. It also gives the activity for
-       power.
+       splits, B responses after 24 cycles. All 64 commands are set up first
+       and the traffic runs as one round, from the first accepted beat to the
+       last AW handshake, which are printed as ``FIGURE
+       peak_traffic_start_ns`` and ``FIGURE peak_traffic_end_ns`` and give
+       the power window.
      - R9, R16
    * - ``+test=interleave``
      - queues interleaved beat by beat with beats of 1 to 32 bytes and in
        runs, three commands on each queue, two commands alternating with PDUs
        of 1 to 8 bytes, back-to-back small PDUs with digests, headers at
        byte 4, sequence wrap, PDU types that are skipped, two queues beat by
-       beat with 8-, 12- and 16-byte PDUs of another type after each data PDU
+       beat with 8-, 12- and 16-byte PDUs of another type after each data PDU,
+       and for header latency PDUs of 1 to 40 bytes with one to three 8- to
+       12-byte PDUs of another type between them
      - R1, R2, R9, R15, R24
    * - ``+test=walks``
      - commands A, B, C and A again on one queue with 8 KiB PDUs over 4 KiB
@@ -83,7 +92,8 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        the end of a short list, including one whose first data beat holds the
        list end, lookups of another queue and setups during an idle-cycle
        walk, a resume after resync that needs a long walk, bursts of
-       ``BURST_MAX``
+       ``BURST_MAX``, and for header latency one-byte PDUs 48 bytes apart over
+       16-byte entries and two-byte PDUs across an entry end after a 4 KiB PDU
      - R4, R15
    * - ``+test=teardown``
      - teardown of an idle slot, teardown mid-PDU with the queue paused,
@@ -92,7 +102,9 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        last beat, teardown during an idle-cycle walk, two setups of one slot,
        setups and teardowns landing 0 to 15 cycles after a PDU whose reason
        (1, 2, 3, 5 or 7) they do not change, CID[15:10] set (reason 5 and
-       REJECTED 2)
+       REJECTED 2), PDUs accepted in full behind a held AW channel and then
+       torn down, a command replaced while two of its PDUs wait behind a held
+       AW channel
      - R5, R13, R14
    * - ``+test=errors``
      - flipped data bytes and data digests, SLVERR and DECERR responses on
@@ -111,9 +123,16 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
    * - ``+test=resync``
      - early, late, duplicate, stale and rejecting confirmations, sequence
        gaps, a gap whose first beat holds a whole candidate, requests of
-       three queues held back by ``rsy_req_ready``, a false candidate with a
-       1 GiB PLEN, a header across two beats, a queue setup that ends a
-       resync
+       three queues held back by ``rsy_req_ready``, a candidate on each of
+       the 32 queues with ``rsy_req_ready`` low for 2,000 cycles, a false
+       candidate with a 1 GiB PLEN, a header across two beats, a hunt past a
+       header of another PDU type, a queue setup that ends a resync, a beat
+       or a confirmation 0 to 3 cycles after a queue setup, candidates split
+       across beats of 16, 20 and 32 bytes after a gap, a gap's beat that
+       ends inside a header, which is not tried, gaps that cut 1 to 4
+       bytes of a data digest, a newer candidate that replaces a request
+       held behind the two requests of other queues, with the counters of
+       each step
      - R17
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-traffic with a teardown pending and a ring read
@@ -128,6 +147,13 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        access in the first ring cycle after release, ``rst_n`` 0 to 3 ring
        cycles after a read reaches the node
      - ring reset
+   * - ``+test=pdu_sizes``
+     - back-to-back PDUs of DATAL 1, 4, 8, 16, 40, 72 and 1,000 on one
+       queue, full beats at every edge, at least 8,000 data bytes and 16 PDUs
+       of each. The rate between the edges that take 10% and 90% of each
+       DATAL's stream must reach 200 Gb/s, and the worst is printed as
+       ``FIGURE pdu_sizes_worst_gbps``.
+     - R3
 
 The R numbers refer to Design review. R11 is covered by the power and drop
 checks of sign-off at the slow corner, and R12 by the cell-count script.
@@ -204,8 +230,9 @@ header's length check. Each was applied by hand to a copy of the RTL and
 failed the run, and both runs pass on the unchanged RTL. At ``344fe9e`` the
 check catches 26 of 30 over all modules, which passes, and 13 of 20 in
 control logic, one short of the bar, and the change of run 19
-(``3252639``) leaves the same survivors. The burst-end check below lifts
-control logic to 18 of 20 at ``b095426``.
+(``3252639``) leaves the same survivors. At ``b095426`` control logic
+reached 18 of 20 with a check of where bursts end that the bench no longer
+makes (see `Burst ends`_).
 
 Survivor 4 lets the carry of the walker's page offset sum pass bit 3 when
 both terms are zero, so the offset reads 16 too high. It matters only for
@@ -231,7 +258,7 @@ piece, so the burst that ends the PDU is left open until the next PDU's
 first piece or the time-out, and only its AW moves. A step with one-piece
 first PDUs of four new commands, each followed by its next PDU, passed with
 the mutant on. Each of these changes only where a burst ends or when its AW
-leaves, and the burst-end check below catches them.
+leaves, which Interface leaves free, so no bench check judges them.
 
 Of the eight mutants that survived at ``3bd43ac``, four are caught by
 bench steps added since: a hunt past a header of another PDU type at byte 4
@@ -359,45 +386,6 @@ idle-cycle walk cannot be reached: its default state, and a cycle in which
 it still waits for read data, because the data always arrives one cycle
 after the read is granted.
 
-Burst ends
-~~~~~~~~~~
-
-The host model checks two rules of Interface, Writes, at the ports. Every
-byte of a burst must be inside the engine when the burst's AW is valid, that
-is, accepted on ``rx_`` at least 5 edges before it. A burst that stops inside
-a run of host bytes must have a reason that Interface allows: a 512-byte
-boundary, its BURST_MAX length, a teardown of its command, host
-back-pressure, a next AW of another queue, or a continuing beat that was not
-inside the engine when the burst's AW became valid. The reference model
-gives both rules, and the host model judges a burst's end once its data and
-the next AW have both arrived. A PDU's first burst and the bursts of a
-PDU abandoned behind them are not judged, since Interface lets both end
-early. A full tracker counts as back-pressure only when B responses stay
-away for 26 cycles or more, because a burst that waits less than 32 cycles
-must continue. On copies of the RTL the check fails six runs when
-``pc_more`` ignores the beats ahead in ingress, and ``+test=host`` when it
-ignores the walker FIFO or when the burst wait gives up after 16 cycles. A
-copy whose ingress hides the beat in its input register from placement, so
-that a beat is seen two edges after acceptance, passes every run, as the
-5-edge rule allows. The check also failed on a bench whose record of
-acceptance was 20 cycles late.
-
-Five steps feed it. Headers that cross the beat end after their DATAL,
-followed by a short beat that ends the PDU (``+test=interleave``, queues 10
-and 11), catch a parse count used before DATAL is merged. First pieces that
-cross a 512-byte boundary with the next beats back to back
-(``+test=walks``, queue 12) catch the inverted stop flag of a walked piece.
-B responses answered in batches two cycles wide, 27 cycles apart, with
-BURST_MAX 3 and the beats of an unplaced PDU between those of the placed
-queue (``+test=host``, queues 20 and 21), catch a burst wait that gives up
-after 16 cycles and FIFO data flags stuck at 0. Two queues beat by beat with
-16-byte PDUs of another type after each C2HData PDU (``+test=interleave``,
-queues 24 and 25) catch an inverted bit in the locate stage's fit compare in
-the copy fed by stage 4. The same step with 8- and 12-byte PDUs of another
-type (queues 26 and 27) makes the parser hold a beat of one queue while it
-takes later beats of the other, so a burst ends on the next AW of another
-queue. All ten runs take 17.2 s together.
-
 At ``b095426`` the survivors are 3 (the writer's word carry into bit 18,
 which cannot act because every piece ends at a 4 KiB page), 4 (a hunt flag
 that ignores DATAL bit 10 and only delays a beat by a cycle), 5 (survivor 4
@@ -406,33 +394,31 @@ makes RESET_DONE one cycle sooner, and Interface bounds that time only from
 below), 91 (survivor 91 above) and 100 (an empty FIFO entry counted as more
 data, which delays an AW at most to the 32-cycle time-out).
 
-Two weaknesses of the burst-end check were found in the bench, and both
-are fixed. With 8- and 12-byte PDUs of another type, queue 27 sent a beat
-whose header started at byte 2, after the last bytes of an 8-byte PDU. The
-parser held that beat for 5 cycles behind the two passes of the queue's
-previous beat and meanwhile took later beats of queue 26. Its piece reached
-the writer between two pieces of queue 26 whose beats were accepted 3 and 4
-edges after it, so the writer closed the burst ``0x1234345ee8`` of queue 26
-at ``0x1234345f48`` with its continuation accepted 11 cycles before the AW.
-The check had taken a beat of another queue as placed first only when it
-was accepted between the burst's last beat and its continuation. Interface
-now states that the engine may take the queues' beats out of order and that
-the next AW shows which queue placed bytes first. Over the ten runs this
-excuses that one burst end and no other that the order of acceptance would
-not.
+Burst ends
+~~~~~~~~~~
 
-The other weakness was the edge from which a beat counts as inside. The
-writer takes a piece that crosses a 512-byte boundary in two cycles, and it
-holds the next piece at its input for that cycle, or while the W store or
-the tracker is short of room. For the bursts that ended on a piece whose
-more flag was low, ``axi_awvalid`` rose 3 edges after the walker loaded that
-piece, or 4 edges after it. In ``+test=interleave`` this was 3 edges for 447
-bursts and 4 for 108, of which 16 held only the second part of a split
-piece, 18 followed a split piece and 74 waited for W store room. Only host
-back-pressure gave more than 4 edges. Interface now counts a beat as inside
-the engine from 5 edges before the AW. This allows the end seen in an
-earlier trial with buffers that were not word-aligned, whose continuation
-came exactly 4 edges before the AW, though that trial was not run again.
+The host model judges each burst against the limits of Interface, Writes.
+No burst may cross a 512-byte boundary, the end of an SGE entry or the end
+of its PDU, hold bytes of two queues or run longer than ``BURST_MAX``. Its
+strobes must be contiguous and mark exactly the bytes that the model
+expects, and WLAST must fall on its last beat. Each byte of a burst must
+have been accepted on ``rx_`` at an edge before the first edge at which the
+burst's AW is valid, because the engine sends an address only for bytes
+already inside it.
+
+Where a burst ends short of these limits is not judged, because Interface
+leaves it free and gives no edge from which a beat counts as inside the
+engine. A burst can therefore end before a beat of its queue that was
+accepted earlier. Mutants that change only where a burst ends or when its
+AW leaves, such as a burst wait that gives up after 16 cycles or an
+inverted PDU-end term in the stop flag of a walked piece, are not caught by
+the host model. They can still move ``FIGURE header_latency_cycles``.
+
+A copy of the bench that records each beat as accepted 20 cycles late fails
+``+test=walks``, ``+test=sustained`` and ``+test=host`` on the unchanged
+RTL, for example with ``burst 0x1234000000 has its AW valid at cycle 2114,
+before byte 0x1234000000 is accepted at cycle 2121``. The bench as it
+stands passes all three.
 
 Project scripts
 ---------------
