@@ -38,6 +38,11 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 [routing]
 top_supply_layer = "M9"
 
+# Stream taken for back-to-back PDUs of every size in +test=pdu_sizes: at least the port's 200 Gb/s
+[[goal]]
+figure = "bench_pdu_sizes_worst_gbps"
+min = 200.0
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
