@@ -47,7 +47,6 @@ module ddp_parser
   output logic         request_push,
   output logic [4:0]   request_queue,
   output logic [31:0]  request_seq,
-  input  logic         request_room,
 
   output logic         ev_ig_valid,
   output logic [63:0]  ev_ig_data,
@@ -76,9 +75,10 @@ module ddp_parser
   // Per-queue parse state
   queue_state_t state_array [32];
   queue_state_t head_state;
-  logic [89:0]  head_partial;
   candidate_t [3:0] head_candidates;
   beat_info_t   head_info;
+  lead_t        head_lead;
+  logic [23:0]  head_datal;
 
   // Waiting pass
   logic         s1_valid;
@@ -90,6 +90,7 @@ module ddp_parser
   logic         s1_from_head;
   logic         locate_from_head;
   candidate_t [3:0] s1_candidates;
+  lead_t        s1_lead;
   logic [31:0]  s1_next_seq;
   logic         s1_gated_clk;
 
@@ -103,6 +104,7 @@ module ddp_parser
   pass_tag_t    locate_tag;
   logic [71:0]  locate_limits;
   beat_info_t   locate_info;
+  lead_t        locate_lead;
   candidate_t [3:0] locate_candidates;
   logic [4:0]   locate_lane;
   logic [6:0]   locate_span;
@@ -132,8 +134,14 @@ module ddp_parser
   logic [3:0]   match_copy [10];
   logic [3:0]   source_split;
   logic [3:0]   source_needs_check;
+  logic [3:0]   source_ahead;
+  logic [3:0]   source_exact;
+  logic [3:0]   source_convertible;
   logic         fast_split;
   logic         fast_needs_check;
+  logic         fast_ahead;
+  logic         fast_exact;
+  logic         fast_convertible;
   queue_state_t source_state [4];
   logic [5:0]   source_count [4];
   logic [5:0]   s2_fit_count;
@@ -171,6 +179,9 @@ module ddp_parser
   logic         s2_split_pending;
   logic         s2_split_served;
   logic         s2_squash;
+  logic         s2_replay_due;
+  logic         s2_convert;
+  logic         s2_convertible;
   logic         squash_now;
   logic         s2_writes_state;
   logic         s2_writes_context;
@@ -196,6 +207,15 @@ module ddp_parser
   logic         s3_writes_state;
   logic         s3_writes_context;
   logic         s3_gap;
+  logic         s3_late_squash;
+  logic         s3_convert;
+  logic         s3_converted;
+  logic         s3_plain;
+  logic         s3_in_place;
+  logic         s3_fails;
+  rotate_t      s3_checked;
+  logic         late_squash_now;
+  logic         s3_speculate_here;
   logic         s3_dropped;
   logic [31:0]  s3_crc_in;
   logic [31:0]  s3_crc_in_next;
@@ -209,6 +229,7 @@ module ddp_parser
   logic         store_digest_match;
   check_t       check_pass;
   check_t       check_fail;
+  check_t       check_decided;
   check_t       check;
   logic         check_pushed_before;
   logic [1:0]   check_extras;
@@ -286,6 +307,11 @@ module ddp_parser
   logic         next_is_beat;
   logic         early_block;
   logic         locate_block;
+  logic         next_clear;
+  logic         next_zero;
+  logic         next_across;
+  logic         locate_dependent;
+  logic         lead_go;
 
   // Read the state of the arriving pass by its one-hot queue
   always_comb begin
@@ -295,17 +321,20 @@ module ddp_parser
     end
   end
 
-  // Search the arriving beat for resync candidates. The byte count is taken
-  // from the beat's capture register, because only a beat uses candidates
-  // and the select of the arriving pass comes late.
+  // Search the arriving beat for the first resync candidate of each digest
+  // setting, as the queue's settings may still change. The byte count is
+  // taken from the beat's capture register, because only a beat uses
+  // candidates and the select of the arriving pass comes late.
   ddp_parser_hunt u_hunt (
-    .data    (head.data[223:0]),
-    .bytes   (head_beat_bytes),
-    .partial (head_partial)
+    .data       (head.data),
+    .bytes      (head_beat_bytes),
+    .candidates (head_candidates),
+    .clear      (head_lead.clear),
+    .zero       (head_lead.zero),
+    .across     (head_lead.across)
   );
 
-  // Work out the beat facts that need no parse state, and the first
-  // candidate for each digest setting, as the queue's settings may still change
+  // Work out the beat facts that need no parse state
   assign head_info.seq_end = head_seq_end;
 
   for (genvar lane = 0; lane < 32; lane++) begin : g_type
@@ -329,8 +358,24 @@ module ddp_parser
     end
   end
 
-  for (genvar setting = 0; setting < 4; setting++) begin : g_candidate
-    assign head_candidates[setting] = candidate_pick(head_partial, 1'(setting >> 1), 1'(setting & 1));
+  // Work out the state after a C2HData header at lane 0 for each header
+  // digest setting, so that the locate stage need not wait for the rotate
+  // stage to read DATAL. A beat with no candidate at any offset, whole or
+  // not, cannot start a hunt replay or a hunt across beats, which a beat
+  // that goes ahead of a header must not need.
+  assign head_datal = head.data[8*16 +: 24];
+
+  for (genvar setting = 0; setting < 2; setting++) begin : g_lead
+    localparam logic [5:0] TOTAL = (setting == 1) ? 6'd28 : 6'd24;
+    logic [5:0] rest;
+
+    assign rest = head_beat_bytes - TOTAL;
+
+    assign head_lead.eligible[setting]   = head_info.type_lane[0] && (head_beat_bytes >= TOTAL)
+                                         && (head_info.long_lane[0] || (head_beat_bytes == TOTAL));
+    assign head_lead.above[setting]      = (head_datal[23:6] != '0) || (head_datal[5:0] > rest);
+    assign head_lead.count[24*setting +: 24] = head_datal - {18'd0, rest};
+    assign head_lead.rest[5*setting +: 5]    = rest[4:0];
   end
 
   // Load the waiting pass when it has left for the locate stage
@@ -347,6 +392,7 @@ module ddp_parser
     s1_pass       <= head;
     s1_info       <= head_info;
     s1_candidates <= head_candidates;
+    s1_lead       <= head_lead;
   end
 
   // A waiting pass picks up the state written at the edge it waits through
@@ -415,6 +461,11 @@ module ddp_parser
       locate_candidates <= s1_candidates;
       locate_limits     <= fit_limits(s1_pass.bytes);
     end
+  end
+
+  // A remainder is never a first pass, so it takes the lead facts unused
+  always_ff @(posedge locate_gated_clk) begin
+    locate_lead <= locate_from_head ? head_lead : s1_lead;
   end
 
   always_ff @(posedge clk) begin
@@ -553,7 +604,7 @@ module ddp_parser
   // Forward the newest context from the stages whose writes the read missed
   always_comb begin
     if (context_match[1]) begin
-      context_capture = s3_rotated.saved_context;
+      context_capture = s3_checked.saved_context;
     end else if (context_match[2]) begin
       context_capture = s4_check.saved_context;
     end else if (context_match[3]) begin
@@ -577,6 +628,7 @@ module ddp_parser
     .fit_count    (locate_state.count[5:0]),
     .candidate    (locate_candidate),
     .info         (locate_info),
+    .lead         (locate_lead),
     .state        (locate_state),
     .high_less    (count_high_less),
     .high_zero    (count_high_zero),
@@ -604,6 +656,7 @@ module ddp_parser
       .fit_count    (source_count[source]),
       .candidate    (candidate),
       .info         (locate_info),
+      .lead         (locate_lead),
       .state        (fast_state[source]),
       .high_less    (source_high_less[source]),
       .high_zero    (fast_state[source].count[23:6] == '0),
@@ -614,10 +667,16 @@ module ddp_parser
 
     assign source_split[source]       = result.split;
     assign source_needs_check[source] = result.needs_check;
+    assign source_ahead[source]       = result.ahead;
+    assign source_exact[source]       = result.exact;
+    assign source_convertible[source] = result.convertible;
   end
 
   assign fast_split       = |(source_split & match_copy[9]);
   assign fast_needs_check = |(source_needs_check & match_copy[9]);
+  assign fast_ahead       = |(source_ahead & match_copy[9]);
+  assign fast_exact       = |(source_exact & match_copy[9]);
+  assign fast_convertible = |(source_convertible & match_copy[9]);
 
   // Pick the next locate input. A remainder of an older beat goes first, once
   // its parent has been checked. A pass waits while an older pass of its
@@ -625,19 +684,52 @@ module ddp_parser
   // resolves at stage 4. A beat goes a cycle early behind a header that
   // cannot leave a remainder, on the state the header has if it passes.
   // Every case that can leave a remainder is covered by registered flags, so
-  // the rotate stage is not waited for.
-  assign select_s4     = s3_valid && s3_rotated.remainder;
+  // the rotate stage is not waited for. A split remainder whose first part
+  // was squashed leaves a replay as well.
+  assign select_s4     = s3_valid && s3_rotated.remainder && !s3_plain;
   assign select_s2     = locate_valid && fast_split && !select_s4;
   assign s1_next_valid = head_take ? head_valid : s1_valid;
   assign s1_next_queue = s1_from_head ? head_queue : s1_pass.queue_id;
   assign next_is_beat  = (s1_from_head ? head.kind : s1_pass.kind) == KIND_BEAT;
-  assign rotate_blocks = s2_valid && ((s2_locate.needs_check && !(rotated.speculate && next_is_beat))
-                                      || s2_split_pending);
+  assign next_clear    = s1_from_head ? head_lead.clear : s1_lead.clear;
+  assign next_zero     = s1_from_head ? head_lead.zero : s1_lead.zero;
+  assign next_across   = s1_from_head ? head_lead.across : s1_lead.across;
+
+  // A beat that goes ahead of a header and is squashed hunts as after a gap,
+  // where a candidate that runs past the beat is not taken. A beat that may
+  // hold such a candidate waits for the check instead, so that its hunt
+  // takes the candidate as the next beat after a failed header must.
+  assign rotate_blocks = s2_valid && ((s2_locate.needs_check && !(rotated.speculate && next_is_beat && !next_across))
+                                      || s2_split_pending || s2_replay_due);
+
+  // Let a beat follow a lane 0 header straight into the locate stage when
+  // the beat cannot need a hunt replay and the header cannot meet a sequence
+  // gap. A beat needs no replay when it holds no candidate, or when its
+  // first candidate is a whole header at lane 0 that the header ahead leads
+  // to.
+  // An older header of the queue that can still fail must leave the header
+  // here a hunt in place, and a beat that went ahead with a candidate holds
+  // the next beat back until its header ahead is checked. Every term but the
+  // header's own comes from registers.
+  assign s3_speculate_here = s3_valid && (s3_rotated.speculate || s3_in_place)
+                           && (s3_pass.queue_id == locate_tag.queue_id);
+  assign lead_go           = fast_ahead && next_is_beat && (next_clear || (next_zero && fast_exact))
+                           && !seq_from_read && !gap_forward && (!s3_speculate_here || fast_convertible)
+                           && !locate_dependent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locate_dependent <= 1'b0;
+    end else begin
+      locate_dependent <= select_s1 && locate_valid && fast_needs_check && lead_go && !next_clear
+                        && (locate_tag.queue_id == s1_next_queue);
+    end
+  end
 
   // The locate results join the take decision last
   assign early_block  = select_s4 || (rotate_blocks && (s2_pass.queue_id == s1_next_queue));
   assign locate_block = locate_valid
-                      && (fast_split || (fast_needs_check && (locate_tag.queue_id == s1_next_queue)));
+                      && (fast_split || (fast_needs_check && !lead_go && (locate_tag.queue_id == s1_next_queue)));
   assign select_s1    = s1_next_valid && !early_block && !locate_block;
   assign take_next    = !s1_next_valid || (!early_block && !locate_block);
 
@@ -746,24 +838,33 @@ module ddp_parser
     s2_length_match  <= s2_valid && s2_writes_context && (s2_pass.queue_id == locate_tag.queue_id);
   end
 
-  // Mark a beat that went ahead of a header of its queue that has just failed
-  assign squash_now = s3_valid && s3_rotated.speculate && check.header_error
+  // Mark a beat that went ahead of a header of its queue that has just
+  // failed, or of a hunt in place that has found no candidate
+  assign squash_now = s3_fails
                     && locate_valid && (locate_tag.kind == KIND_BEAT) && (locate_tag.queue_id == s3_pass.queue_id);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_squash <= 1'b0;
+      s2_squash  <= 1'b0;
+      s2_convert <= 1'b0;
     end else begin
-      s2_squash <= squash_now;
+      s2_squash  <= squash_now;
+      s2_convert <= squash_now && locate.convertible;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_convertible <= locate.convertible;
   end
 
   // A squashed beat hands a hunt on to the pass behind it. Its position
   // fields are left as they are, because a hunting queue does not use them.
+  // A hunt in place hands on the tracking state its header has if it passes.
   always_comb begin
     s2_forward_use = s2_forward_state;
     if (s2_squash) begin
-      s2_forward_use.sync = SYNC_HUNT;
+      s2_forward_use.sync = s2_convert ? SYNC_TRACK : SYNC_HUNT;
+      s2_forward_use.c2h  = 1'b0;
     end
   end
 
@@ -774,6 +875,7 @@ module ddp_parser
     if (locate.gap) begin
       s2_forward_state      <= locate_state;
       s2_forward_state.sync <= SYNC_HUNT;
+      s2_forward_state.c2h  <= 1'b0;
       s2_fit_count          <= locate_state.count[5:0];
     end
   end
@@ -795,11 +897,16 @@ module ddp_parser
   // The stored length field has a copy of the match to itself, because the
   // region decisions wait on it.
   always_comb begin
-    context_use     = s2_context_match ? s3_rotated.saved_context : s2_context;
+    context_use     = s2_context_match ? s3_checked.saved_context : s2_context;
     context_use.aux = s2_length_match ? s3_rotated.saved_context.aux : s2_context.aux;
   end
 
-  assign state_use = s2_state_match ? s3_rotated.state_open : s2_state_in;
+  assign state_use = s2_state_match ? s3_rotated.state_forward : s2_state_in;
+
+  // A split remainder whose parent showed a gap is followed by a replay of
+  // the beat from lane 0. The queue's next pass waits for that replay, which
+  // would otherwise write the older beat's state over its own.
+  assign s2_replay_due = (s2_inherit == 2'd1) && s3_rotated.replay_due;
 
   ddp_parser_rotate u_rotate (
     .pass          (s2_pass),
@@ -813,17 +920,46 @@ module ddp_parser
     .context_in    (context_use),
     .split_pending (s2_split_pending),
     .split_served  (s2_split_served),
-    .replay_due    ((s2_inherit == 2'd1) && s3_rotated.replay_due),
+    .replay_due    (s2_replay_due),
     .squash        (s2_squash),
+    .convert       (s2_convert),
     .result        (rotated)
   );
 
-  // Stage 3
+  // Squash a beat that went ahead of a lane 0 header of its queue one stage
+  // later than a beat behind the rotate stage, when the header fails. A beat
+  // that met a gap of its own is already hunting and is left as it is.
+  assign s3_in_place = s3_convert || s3_converted;
+  assign s3_fails    = s3_valid && ((s3_rotated.speculate && check.header_error) || (s3_in_place && !check.request));
+
+  assign late_squash_now = s3_fails && s2_valid && (s2_pass.kind == KIND_BEAT) && (s2_pass.queue_id == s3_pass.queue_id)
+                         && !s2_locate.gap;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_late_squash <= 1'b0;
+      s3_convert     <= 1'b0;
+      s3_converted   <= 1'b0;
+    end else begin
+      s3_late_squash <= late_squash_now;
+      s3_convert     <= late_squash_now && s2_convertible;
+      s3_converted   <= s2_convert;
+    end
+  end
+
+  assign s3_plain = s3_late_squash && !s3_convert;
+
+  // Stage 3. A late squashed beat forwards a hunt, or the tracking state of
+  // its hunt in place.
   always_ff @(posedge clk) begin
     s3_pass           <= s2_pass;
     s3_candidate      <= s2_candidate;
     s3_info           <= s2_info;
     s3_rotated        <= rotated;
+    if (late_squash_now) begin
+      s3_rotated.state_forward.sync <= s2_convertible ? SYNC_TRACK : SYNC_HUNT;
+      s3_rotated.state_forward.c2h  <= 1'b0;
+    end
     s3_fit_count      <= rotated.state_forward.count[5:0];
     s3_digest_sums    <= rotated.digest_partial;
     s3_state_sums     <= rotated.digest_partial;
@@ -880,17 +1016,47 @@ module ddp_parser
   assign state_digest_match   = header_digest_good(s3_state_sums, s3_rotated.check_first, s3_check_in);
   assign store_digest_match   = header_digest_good(s3_store_sums, s3_rotated.check_first, s3_check_in);
 
+  // Take the header of a late hunt in place as a hunt candidate, which is
+  // tracked and not placed, and whose sequence number goes to the context
+  always_comb begin
+    s3_checked = s3_rotated;
+    if (s3_convert) begin
+      s3_checked.hunt_header        = 1'b1;
+      s3_checked.state_base.sync    = SYNC_TRACK;
+      s3_checked.state_post.sync    = SYNC_TRACK;
+      s3_checked.saved_context.datao = s3_rotated.request_seq;
+      s3_checked.pre_push           = 1'b0;
+      s3_checked.abort_pdu          = 1'b0;
+      s3_checked.digest_pre         = 1'b0;
+      s3_checked.digest_post        = 1'b0;
+    end
+  end
+
   // Check the header digest
   ddp_parser_check u_check (
-    .rotated      (s3_rotated),
+    .rotated      (s3_checked),
     .check_in     (s3_check_in),
-    .request_room (request_room),
     .digest_match (digest_match),
     .result_pass  (check_pass),
     .result_fail  (check_fail)
   );
 
-  assign check = digest_match ? check_pass : check_fail;
+  assign check_decided = digest_match ? check_pass : check_fail;
+
+  // A late squashed beat without a hunt in place places nothing and hands
+  // on a hunt. It has no candidate to replay.
+  always_comb begin
+    check = check_decided;
+    if (s3_plain) begin
+      check.push          = 1'b0;
+      check.header_accept = 1'b0;
+      check.request       = 1'b0;
+      check.header_error  = 1'b0;
+      check.digest_valid  = 1'b0;
+      check.digest_new    = 1'b0;
+      check.digest_final  = 1'b0;
+    end
+  end
 
   // A pass split off in the next cycle takes its parent's descriptor counts
   // here, from the stage just ahead
@@ -904,26 +1070,28 @@ module ddp_parser
   // pushes an abort.
   assign stage3_beat  = s3_pass.kind == KIND_BEAT;
   assign stage3_setup = s3_pass.kind == KIND_SETUP;
-  assign stage3_last  = s3_rotated.last;
+  assign stage3_last  = s3_rotated.last || (s3_plain && s3_rotated.remainder);
 
   for (genvar digest = 0; digest < 2; digest++) begin : g_outcome
     check_t   decided;
     outcome_t result;
+    logic     push;
 
     assign decided = (digest == 1) ? check_pass : check_fail;
+    assign push    = decided.push && !s3_plain;
 
     always_comb begin
-      result.descriptor_valid = s3_valid && (decided.push || (stage3_last && check_pushed_before));
+      result.descriptor_valid = s3_valid && (push || (stage3_last && check_pushed_before));
       result.credit_push      = result.descriptor_valid && (!stage3_beat || stage3_last);
       result.credit_extra     = result.descriptor_valid && stage3_beat && !stage3_last;
       result.credit_return    = s3_valid && !result.descriptor_valid && (stage3_beat ? stage3_last : stage3_setup);
       result.lane             = decided.lane;
-      result.count            = decided.push ? decided.count : 6'd0;
-      result.hdr              = decided.push && decided.header_accept;
-      result.pdu_end          = decided.push && decided.pdu_end;
-      result.abort_pdu        = decided.push && decided.abort_pdu;
-      result.request          = s3_valid && decided.request;
-      result.header_error     = s3_valid && decided.header_error;
+      result.count            = push ? decided.count : 6'd0;
+      result.hdr              = push && decided.header_accept;
+      result.pdu_end          = push && decided.pdu_end;
+      result.abort_pdu        = push && decided.abort_pdu;
+      result.request          = s3_valid && decided.request && !s3_plain;
+      result.header_error     = s3_valid && decided.header_error && !s3_plain;
     end
   end
 
@@ -1008,6 +1176,12 @@ module ddp_parser
     s4_check          <= check;
     s4_check.state    <= state_digest_match ? check_pass.state : check_fail.state;
     s4_store_state    <= store_digest_match ? check_pass.state : check_fail.state;
+    if (s3_plain) begin
+      s4_check.state.sync <= SYNC_HUNT;
+      s4_check.state.c2h  <= 1'b0;
+      s4_store_state.sync <= SYNC_HUNT;
+      s4_store_state.c2h  <= 1'b0;
+    end
     s4_fit_count      <= state_digest_match ? check_pass.state.count[5:0] : check_fail.state.count[5:0];
     s4_current        <= digest_current;
     s4_next           <= digest_next;
