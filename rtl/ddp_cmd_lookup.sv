@@ -21,10 +21,7 @@ module ddp_cmd_lookup (
   output logic        td_check,
   output logic [10:0] td_check_slot,
   input  logic        td_slot_busy,
-  output logic        order_start,
-  output logic        order_teardown,
-  output logic        order_wait,
-  output logic [4:0]  order_queue,
+  output logic        order_retire,
   input  logic        order_clear,
   input  logic        piece_valid,
   input  logic [10:0] piece_slot,
@@ -140,26 +137,8 @@ module ddp_cmd_lookup (
     end
   end
 
-  // Mark the place of a slot message in the walker's stream
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      order_start <= 1'b0;
-    end else begin
-      order_start <= (cs_valid && cs_ready) || teardown_arrive;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cs_valid && cs_ready) begin
-      order_queue <= cs_slot[10:6];
-      order_teardown <= 1'b0;
-    end else if (teardown_arrive) begin
-      order_queue <= td_slot[10:6];
-      order_teardown <= 1'b1;
-    end
-  end
-
-  assign order_wait = setup_pending || teardown_wait;
+  // Release the walker's mark of the message as its table write is issued
+  assign order_retire = (setup_request && !writeback_valid && !teardown_request) || td_ready;
 
   // Order the table writes
   assign teardown_request = teardown_wait && order_clear && !td_ready;

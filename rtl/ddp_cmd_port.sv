@@ -39,6 +39,10 @@ module ddp_cmd_port (
   output logic [10:0]  td_slot,
   input  logic         td_done,
 
+  output logic         slot_mark,
+  output logic         slot_mark_teardown,
+  output logic [4:0]   slot_mark_queue,
+
   input  logic         ev_ig_valid,
   input  logic [63:0]  ev_ig_data,
   input  logic         ev_lookup_valid,
@@ -149,6 +153,21 @@ module ddp_cmd_port (
   assign head_message = slot_data[head_slot];
   assign head_reason = slot_reason[head_slot];
   assign head_kind = slot_kind[head_slot];
+
+  // Mark each accepted setup and teardown for the walker at the edge after its acceptance,
+  // so that its place in the stream does not depend on how long it then waits here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_mark <= 1'b0;
+    end else begin
+      slot_mark <= arrived & (slot_kind[last_slot][2] | slot_kind[last_slot][3]) & (slot_reason[last_slot] == 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_mark_teardown <= slot_kind[last_slot][3];
+    slot_mark_queue <= slot_data[last_slot][8:4];
+  end
 
   // Stage the decoded message
 

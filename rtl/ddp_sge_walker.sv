@@ -39,6 +39,9 @@ module ddp_sge_walker #(
   output logic          td_ready,
   input  logic [10:0]   td_slot,
   output logic          td_done,
+  input  logic          slot_mark,
+  input  logic          slot_mark_teardown,
+  input  logic [4:0]    slot_mark_queue,
   output logic          init_done,
   output logic          ev_lookup_valid,
   output logic [63:0]   ev_lookup_data,
@@ -425,10 +428,7 @@ module ddp_sge_walker #(
   logic        walk_write_taken;
   logic        sge_write_pending;
   logic        lookup_ready;
-  logic        order_start;
-  logic        order_teardown;
-  logic        order_wait;
-  logic [4:0]  order_queue;
+  logic        order_retire;
   logic        order_clear;
   logic        t_hold;
 
@@ -451,10 +451,7 @@ module ddp_sge_walker #(
     .td_check          (td_check),
     .td_check_slot     (td_check_slot),
     .td_slot_busy      (td_slot_busy),
-    .order_start       (order_start),
-    .order_teardown    (order_teardown),
-    .order_wait        (order_wait),
-    .order_queue       (order_queue),
+    .order_retire      (order_retire),
     .order_clear       (order_clear),
     .piece_valid       (pc_valid),
     .piece_slot        (pc_slot),
@@ -1702,116 +1699,158 @@ module ddp_sge_walker #(
     save_data <= p_next.save_data;
   end
 
-  // Apply a slot message behind every descriptor in placement when it
-  // arrives and every one pushed in its first ORDER_WINDOW cycles, because a
-  // beat accepted with the message is pushed that much later. A later
-  // descriptor of its queue waits in T until the table write, so that P
-  // never places it with the old command.
+  // Apply each slot message behind every descriptor in placement when its
+  // mark arrives, one edge after its acceptance on cmd_, and every one pushed
+  // while its window stays open. The window closes when a beat accepted after
+  // the message can be pushed, SETUP_WINDOW cycles for a setup, and once a
+  // beat accepted with it has been pushed, TEARDOWN_WINDOW cycles for a
+  // teardown. A later descriptor of its queue waits in T until the table
+  // write, so that P never places it with the old command. Each message has
+  // its own mark, so that a message that waits in the command port or behind
+  // another one in the lookup keeps its place.
   //
   // A pass that waits in the parser behind a header of its queue is pushed
   // late, and a teardown must not drop any of a PDU that arrived in full
   // before it. So when ingress held a pass of the teardown's queue in the
-  // cycle before the teardown arrived, keep its window open after that while
-  // ingress still holds one, up to EXTEND_WINDOW cycles. A setup is not
-  // extended, because the beats that keep the window open can be the new
-  // command's own. The ingress compares are registered, because their inputs
-  // cross the block.
-  localparam int ORDER_WINDOW = 3;
+  // cycle before the mark, keep its window open while ingress still holds one,
+  // up to EXTEND_WINDOW cycles in all. A setup is not extended, because the
+  // beats that keep the window open can be the new command's own.
+  //
+  // A mark's window never closes before the one ahead of it, so that a later
+  // message never counts as older a descriptor that an earlier one holds in T.
+  localparam int MARKS = 4;
+  localparam int SETUP_WINDOW = 5;
+  localparam int TEARDOWN_WINDOW = 5;
   localparam int EXTEND_WINDOW = 16;
 
-  logic [6:0]  ingress_valid;
-  logic [34:0] ingress_queue;
-  logic        teardown_behind;
-  logic [1:0]  order_window;
-  logic       order_extend;
-  logic [3:0] order_cycles;
-  logic       queue_inside;
-  logic       queue_seen;
-  logic       order_open;
-  logic [5:0] order_queued;
-  logic [5:0] order_placed;
-  logic [5:0] queued_base;
-  logic [5:0] placed_base;
-  logic       older_pop;
-  logic       t_newer;
+  logic [31:0]      ingress_queues;
+  logic [31:0]      ingress_seen;
+  logic [5:0]       in_flight;
+  logic [1:0]       mark_next;
+  logic [1:0]       mark_oldest;
+  logic [MARKS-1:0] mark_valid;
+  logic [MARKS-1:0] mark_start;
+  logic [MARKS-1:0] mark_open;
+  logic [MARKS-1:0] mark_was_open;
+  logic [MARKS-1:0] mark_extend;
+  logic [MARKS-1:0] mark_older_pop;
+  logic [MARKS-1:0] mark_clear;
+  logic [MARKS-1:0] mark_retire;
+  logic [MARKS-1:0] t_newer;
+  logic [4:0]       mark_queue [MARKS];
+  logic [2:0]       mark_window [MARKS];
+  logic [3:0]       mark_cycles [MARKS];
+  logic [5:0]       mark_queued [MARKS];
+  logic [5:0]       mark_placed [MARKS];
+  logic [5:0]       queued_base [MARKS];
+  logic [5:0]       placed_base [MARKS];
 
-  // Find a pass of the waiting message's queue in ingress
+  // Find the queues with a pass in ingress, a cycle late, because the inputs cross the block
   always_comb begin
-    queue_inside = ig_valid && ig_queue == order_queue;
+    ingress_queues = '0;
+    if (ig_valid) begin
+      ingress_queues[ig_queue] = 1'b1;
+    end
     for (int stage = 0; stage < 6; stage++) begin
-      queue_inside = queue_inside || (ig_ahead_valid[stage] && ig_ahead_queue[5*stage +: 5] == order_queue);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    queue_seen <= queue_inside;
-  end
-
-  // Find passes of an arriving teardown's queue in ingress in the cycle before
-  always_ff @(posedge clk) begin
-    ingress_valid <= {ig_valid, ig_ahead_valid};
-    ingress_queue <= {ig_queue, ig_ahead_queue};
-  end
-
-  always_ff @(posedge clk) begin
-    teardown_behind <= 1'b0;
-    for (int stage = 0; stage < 7; stage++) begin
-      if (ingress_valid[stage] && ingress_queue[5*stage +: 5] == td_slot[10:6]) begin
-        teardown_behind <= 1'b1;
+      if (ig_ahead_valid[stage]) begin
+        ingress_queues[ig_ahead_queue[5*stage +: 5]] = 1'b1;
       end
     end
   end
 
-  assign order_open = order_start || order_window != '0 || (order_extend && queue_seen);
-  assign queued_base = order_start ? 6'(fifo_count) : order_queued;
-  assign placed_base = order_start ? 6'(fifo_count) + 6'(t_valid) + 6'(c_valid) + 6'(k_valid) + 6'(p_valid) : order_placed;
-  assign older_pop = head_move && (order_open || queued_base != '0);
+  always_ff @(posedge clk) begin
+    ingress_seen <= ingress_queues;
+  end
 
+  // Count the descriptors in the FIFO and in T, C, K and P
+  assign in_flight = 6'(fifo_count) + 6'(t_valid) + 6'(c_valid) + 6'(k_valid) + 6'(p_valid);
+
+  // Take marks in order and release them in order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      order_window <= '0;
-      order_extend <= 1'b0;
-      order_cycles <= '0;
-      order_queued <= '0;
-      order_placed <= '0;
+      mark_next <= '0;
+      mark_oldest <= '0;
+      mark_valid <= '0;
     end else begin
-      if (order_start) begin
-        order_window <= 2'(ORDER_WINDOW - 1);
-      end else if (order_window != '0) begin
-        order_window <= order_window - 2'd1;
+      if (slot_mark) begin
+        mark_next <= mark_next + 2'd1;
       end
+      if (order_retire) begin
+        mark_oldest <= mark_oldest + 2'd1;
+      end
+      mark_valid <= (mark_valid | mark_start) & ~mark_retire;
+    end
+  end
 
-      // Close the extended window at the first cycle without the queue in ingress
-      if (order_start) begin
-        order_extend <= order_teardown && teardown_behind;
-        order_cycles <= '0;
-      end else if (order_extend) begin
-        order_cycles <= order_cycles + 4'd1;
-        if ((order_window == '0 && !queue_seen) || order_cycles == 4'(EXTEND_WINDOW - 2)) begin
-          order_extend <= 1'b0;
+  assign order_clear = mark_clear[mark_oldest];
+
+  for (genvar mark = 0; mark < MARKS; mark++) begin : g_mark
+    localparam int AHEAD = (mark + MARKS - 1) % MARKS;
+
+    assign mark_start[mark] = slot_mark && mark_next == 2'(mark);
+    assign mark_retire[mark] = order_retire && mark_oldest == 2'(mark);
+    assign mark_open[mark] = mark_start[mark] || mark_window[mark] != '0
+                             || (mark_extend[mark] && ingress_seen[mark_queue[mark]])
+                             || (mark_valid[mark] && mark_oldest != 2'(mark) && mark_was_open[AHEAD]);
+    assign mark_clear[mark] = !mark_open[mark] && mark_placed[mark] == '0;
+    assign queued_base[mark] = mark_start[mark] ? 6'(fifo_count) : mark_queued[mark];
+    assign placed_base[mark] = mark_start[mark] ? in_flight : mark_placed[mark];
+    assign mark_older_pop[mark] = head_move && (mark_open[mark] || queued_base[mark] != '0);
+
+    always_ff @(posedge clk) begin
+      if (mark_start[mark]) begin
+        mark_queue[mark] <= slot_mark_queue;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mark_window[mark] <= '0;
+        mark_extend[mark] <= 1'b0;
+        mark_cycles[mark] <= '0;
+        mark_was_open[mark] <= 1'b0;
+        mark_queued[mark] <= '0;
+        mark_placed[mark] <= '0;
+      end else begin
+        mark_was_open[mark] <= mark_open[mark] && !mark_retire[mark];
+
+        if (mark_start[mark]) begin
+          mark_window[mark] <= slot_mark_teardown ? 3'(TEARDOWN_WINDOW - 2) : 3'(SETUP_WINDOW - 2);
+        end else if (mark_window[mark] != '0) begin
+          mark_window[mark] <= mark_window[mark] - 3'd1;
         end
+
+        // Close the extended window at the first cycle without the queue in ingress
+        if (mark_start[mark]) begin
+          mark_extend[mark] <= slot_mark_teardown && ingress_seen[slot_mark_queue];
+          mark_cycles[mark] <= '0;
+        end else if (mark_extend[mark]) begin
+          mark_cycles[mark] <= mark_cycles[mark] + 4'd1;
+          if ((mark_window[mark] == '0 && !ingress_seen[mark_queue[mark]]) || mark_cycles[mark] == 4'(EXTEND_WINDOW - 2)) begin
+            mark_extend[mark] <= 1'b0;
+          end
+        end
+
+        // Count the descriptors ahead that are still to enter T and to leave P
+        mark_queued[mark] <= queued_base[mark] + 6'(mark_open[mark] && ig_valid) - 6'(mark_older_pop[mark]);
+        mark_placed[mark] <= placed_base[mark] + 6'(mark_open[mark] && ig_valid)
+                             - 6'(!mark_start[mark] && save_valid && mark_placed[mark] != '0);
       end
+    end
 
-      // Count the descriptors ahead that are still to enter T and to leave P
-      order_queued <= queued_base + 6'(order_open && ig_valid) - 6'(older_pop);
-      order_placed <= placed_base + 6'(order_open && ig_valid) - 6'(!order_start && save_valid && order_placed != '0);
+    // Mark a descriptor of the mark's queue that entered T after its place
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        t_newer[mark] <= 1'b0;
+      end else if (mark_retire[mark]) begin
+        t_newer[mark] <= 1'b0;
+      end else if (head_move) begin
+        t_newer[mark] <= mark_valid[mark] && !mark_older_pop[mark] && head_queue == mark_queue[mark];
+      end
     end
   end
 
-  assign order_clear = !order_open && order_placed == '0;
-
-  // Mark a descriptor that entered T after the waiting message's place
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      t_newer <= 1'b0;
-    end else if (head_move) begin
-      t_newer <= order_wait && !older_pop;
-    end else if (!order_wait) begin
-      t_newer <= 1'b0;
-    end
-  end
-
-  assign t_hold = order_wait && t_newer && t_queue == order_queue;
+  assign t_hold = |t_newer;
 
   // Forward the state of the queue in P, or the one being saved
   assign forward = p_valid && p_queue == in_queue;

@@ -129,6 +129,9 @@ module sikkim_ddp #(
   logic         td_ready;
   logic [10:0]  td_slot;
   logic         td_done;
+  logic         slot_mark;
+  logic         slot_mark_teardown;
+  logic [4:0]   slot_mark_queue;
   logic         init_done;
   logic         ev_lookup_valid;
   logic [63:0]  ev_lookup_data;
@@ -240,6 +243,9 @@ module sikkim_ddp #(
     .td_ready           (td_ready),
     .td_slot            (td_slot),
     .td_done            (td_done),
+    .slot_mark          (slot_mark),
+    .slot_mark_teardown (slot_mark_teardown),
+    .slot_mark_queue    (slot_mark_queue),
     .init_done          (init_done),
     .ev_lookup_valid    (ev_lookup_valid),
     .ev_lookup_data     (ev_lookup_data),
@@ -300,6 +306,9 @@ module sikkim_ddp #(
     .td_ready          (td_ready),
     .td_slot           (td_slot),
     .td_done           (td_done),
+    .slot_mark         (slot_mark),
+    .slot_mark_teardown (slot_mark_teardown),
+    .slot_mark_queue   (slot_mark_queue),
     .ev_ig_valid       (ev_ig_valid),
     .ev_ig_data        (ev_ig_data),
     .ev_lookup_valid   (ev_lookup_valid),

@@ -81,6 +81,9 @@ module walker_tb;
   logic          td_ready;
   logic [10:0]   td_slot = '0;
   logic          td_done;
+  logic          slot_mark = 1'b0;
+  logic          slot_mark_teardown = 1'b0;
+  logic [4:0]    slot_mark_queue = '0;
   logic          init_done;
   logic          ev_lookup_valid;
   logic [63:0]   ev_lookup_data;
@@ -140,6 +143,9 @@ module walker_tb;
     .td_ready           (td_ready),
     .td_slot            (td_slot),
     .td_done            (td_done),
+    .slot_mark          (slot_mark),
+    .slot_mark_teardown (slot_mark_teardown),
+    .slot_mark_queue    (slot_mark_queue),
     .init_done          (init_done),
     .ev_lookup_valid    (ev_lookup_valid),
     .ev_lookup_data     (ev_lookup_data),
@@ -437,15 +443,20 @@ module walker_tb;
     end
   endtask
 
-  // Model a slot message at its place among the pushed passes. The unit
-  // counts a pass as ahead of the message when it is pushed in a cycle with
-  // order_open high, so each pass is modelled at the edge after its push,
-  // once that is known.
+  // Model a slot message at its place among the pushed passes. A pass
+  // pushed within SETUP_WINDOW edges of the mark of a setup is ahead of it.
+  // A teardown's window can be extended by ingress, so the bench follows the
+  // unit's own mark_open for it. Each pass is modelled at the edge after its
+  // push, once that is known.
+  localparam int SETUP_WINDOW = 5;
+
   typedef struct {
     bit          teardown;
     logic [10:0] slot;
     logic [38:0] word;
     bit          started;
+    int          mark;
+    int          age;
   } message_t;
 
   message_t messages [$];
@@ -465,7 +476,7 @@ module walker_tb;
   endtask
 
   task automatic defer_message(input bit teardown, input logic [10:0] slot, input logic [38:0] word);
-    messages.push_back('{teardown: teardown, slot: slot, word: word, started: 1'b0});
+    messages.push_back('{teardown: teardown, slot: slot, word: word, started: 1'b0, mark: 0, age: 0});
   endtask
 
   // Feed the stream with credits and five cycles of ingress, and model each
@@ -533,15 +544,22 @@ module walker_tb;
     end
 
     // Model the slot message once its window has closed, then the pass pushed last cycle
-    if (rst_n && dut.order_start) begin
+    foreach (messages[index]) begin
+      if (messages[index].started) begin
+        messages[index].age++;
+      end
+    end
+    if (rst_n && slot_mark) begin
       foreach (messages[index]) begin
         if (!messages[index].started) begin
           messages[index].started = 1'b1;
+          messages[index].mark = int'(dut.mark_next);
           break;
         end
       end
     end
-    if (messages.size() > 0 && messages[0].started && !dut.order_open) begin
+    while (messages.size() > 0 && messages[0].started
+           && (messages[0].teardown ? !dut.mark_open[messages[0].mark] : messages[0].age >= SETUP_WINDOW - 1)) begin
       model_message(messages.pop_front());
     end
     if (pushed_valid) begin
@@ -799,16 +817,61 @@ module walker_tb;
     slot = {5'(queue), cid[5:0]};
     defer_message(1'b0, slot, {11'(head), 24'(length), cid[9:6]});
     cs_valid <= 1'b1;
+    slot_mark <= 1'b1;
+    slot_mark_teardown <= 1'b0;
+    slot_mark_queue <= slot[10:6];
     cs_slot <= slot;
     cs_head <= 11'(head);
     cs_length <= 24'(length);
     cs_generation <= cid[9:6];
     @(posedge clk);
+    slot_mark <= 1'b0;
     while (!cs_ready) begin
       @(posedge clk);
     end
     cs_valid <= 1'b0;
     repeat (4) @(posedge clk);
+  endtask
+
+  // Send two setups of one slot back to back, the second marked a cycle
+  // after the first and taken only when the first has been written
+  task automatic command_setup_pair(input int queue, input logic [15:0] cid, input int head_first, input int length_first,
+                                    input int head_second, input int length_second);
+    logic [10:0] slot;
+    int          taken;
+    int          edges;
+    slot = {5'(queue), cid[5:0]};
+    defer_message(1'b0, slot, {11'(head_first), 24'(length_first), cid[9:6]});
+    defer_message(1'b0, slot, {11'(head_second), 24'(length_second), cid[9:6]});
+    cs_valid <= 1'b1;
+    cs_slot <= slot;
+    cs_head <= 11'(head_first);
+    cs_length <= 24'(length_first);
+    cs_generation <= cid[9:6];
+    slot_mark <= 1'b1;
+    slot_mark_teardown <= 1'b0;
+    slot_mark_queue <= slot[10:6];
+    taken = 0;
+    edges = 0;
+    while (taken < 2) begin
+      @(posedge clk);
+      edges++;
+      if (edges == 2) begin
+        slot_mark <= 1'b0;
+      end
+      if (cs_ready) begin
+        taken++;
+        cs_head <= 11'(head_second);
+        cs_length <= 24'(length_second);
+        if (taken == 2) begin
+          cs_valid <= 1'b0;
+        end
+      end
+    end
+    if (edges < 2) begin
+      @(posedge clk);
+      slot_mark <= 1'b0;
+    end
   endtask
 
   // Tear down a streaming slot, whose earlier pieces may still come
@@ -823,8 +886,12 @@ module walker_tb;
     racing_late = 0;
     start_cycle = cycle;
     td_valid <= 1'b1;
+    slot_mark <= 1'b1;
+    slot_mark_teardown <= 1'b1;
+    slot_mark_queue <= slot[10:6];
     td_slot <= slot;
     @(posedge clk);
+    slot_mark <= 1'b0;
     while (!td_ready) begin
       @(posedge clk);
     end
@@ -866,8 +933,12 @@ module walker_tb;
     defer_message(1'b1, slot, '0);
     start_cycle = cycle;
     td_valid <= 1'b1;
+    slot_mark <= 1'b1;
+    slot_mark_teardown <= 1'b1;
+    slot_mark_queue <= slot[10:6];
     td_slot <= slot;
     @(posedge clk);
+    slot_mark <= 1'b0;
     while (!td_ready) begin
       @(posedge clk);
     end
@@ -1099,6 +1170,33 @@ module walker_tb;
         send_pdu(9, 16'(16'h0100 + 7 * command), offset[command], 150, 24);
         offset[command] = offset[command] + 150;
       end
+    end
+    finish_test();
+  endtask
+
+  // Replace a command twice in a row while PDUs of its slot stream in, the
+  // second setup waiting behind the first at the lookup
+  task automatic test_setups_in_a_row();
+    int          lengths [$];
+    logic [63:0] addresses [$];
+    logic [15:0] cid;
+    start_test("setups_in_a_row");
+    lengths = '{8192};
+    for (int round = 0; round < 8; round++) begin
+      cid = {6'd0, 4'(round), 6'h23};
+      addresses = '{64'(64'h2_1000_0000 + 64'h10_0000 * round)};
+      sge_list(1300 + 2 * round, lengths, addresses);
+      addresses = '{64'(64'h2_2000_0000 + 64'h10_0000 * round)};
+      sge_list(1301 + 2 * round, lengths, addresses);
+      drain();
+      send_pdu(19, cid, 0, 100, 8);
+      send_pdu(19, cid, 2000, 100, 8);
+      send_pdu(19, cid, 2100, 60, 20);
+      send_pdu(19, cid, 2160, 40, 4);
+      repeat (round) @(posedge clk);
+      command_setup_pair(19, cid, 1300 + 2 * round, 1024, 1301 + 2 * round, 8192);
+      send_pdu(19, cid, 3000, 100, 8);
+      drain();
     end
     finish_test();
   endtask
@@ -1761,6 +1859,9 @@ module walker_tb;
     reset_unit();
     placed_expected = 0;
     cs_valid <= 1'b1;
+    slot_mark <= 1'b1;
+    slot_mark_teardown <= 1'b0;
+    slot_mark_queue <= 5'd13;
     cs_slot <= {5'd13, 6'd4};
     cs_head <= 11'd950;
     cs_length <= 24'd20000;
@@ -1769,6 +1870,7 @@ module walker_tb;
       fail("setup not taken in the first cycle after initialization");
     end
     @(posedge clk);
+    slot_mark <= 1'b0;
     cs_valid <= 1'b0;
     sge_write(950, 64'hb0_0000, 20000, 0, 951, 1'b1);
     model_table[{5'd13, 6'd4}] = {11'd950, 24'd20000, 4'd0};
@@ -1850,11 +1952,15 @@ module walker_tb;
       model_table[slot] = {11'(2001 + round), 24'd16384, cid[9:6]};
       model_own[29] = 1'b0;
       cs_valid <= 1'b1;
+      slot_mark <= 1'b1;
+      slot_mark_teardown <= 1'b0;
+      slot_mark_queue <= slot[10:6];
       cs_slot <= slot;
       cs_head <= 11'(2001 + round);
       cs_length <= 24'd16384;
       cs_generation <= cid[9:6];
       @(posedge clk);
+      slot_mark <= 1'b0;
       while (!cs_ready) begin
         @(posedge clk);
       end
@@ -1893,6 +1999,7 @@ module walker_tb;
     if (only == "" || only == "interleave") test_interleave();
     if (only == "" || only == "commands") test_commands_on_queue();
     if (only == "" || only == "turns") test_short_turns();
+    if (only == "" || only == "setups_in_a_row") test_setups_in_a_row();
     if (only == "" || only == "trickle") test_trickle();
     if (only == "" || only == "reasons") test_reasons();
     if (only == "" || only == "walk") test_long_walk();
