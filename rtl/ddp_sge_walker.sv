@@ -1699,15 +1699,14 @@ module ddp_sge_walker #(
     save_data <= p_next.save_data;
   end
 
-  // Apply each slot message behind every descriptor in placement when its
-  // mark arrives, one edge after its acceptance on cmd_, and every one pushed
-  // while its window stays open. The window closes when a beat accepted after
-  // the message can be pushed, SETUP_WINDOW cycles for a setup, and once a
-  // beat accepted with it has been pushed, TEARDOWN_WINDOW cycles for a
-  // teardown. A later descriptor of its queue waits in T until the table
-  // write, so that P never places it with the old command. Each message has
-  // its own mark, so that a message that waits in the command port or behind
-  // another one in the lookup keeps its place.
+  // Apply each slot message behind every descriptor pushed up to ORDER_WINDOW
+  // edges after its acceptance on cmd_. Its mark arrives at the edge after the
+  // acceptance, and a beat is pushed at least ORDER_WINDOW edges after its own
+  // acceptance on rx_, so no beat accepted after the message counts as ahead
+  // of it. A later descriptor of its queue waits in T until the table write,
+  // so that P never places it with the old command. Every message has its
+  // own mark, so that one that waits in the command port or behind another in
+  // the lookup keeps its place.
   //
   // A pass that waits in the parser behind a header of its queue is pushed
   // late, and a teardown must not drop any of a PDU that arrived in full
@@ -1716,11 +1715,11 @@ module ddp_sge_walker #(
   // up to EXTEND_WINDOW cycles in all. A setup is not extended, because the
   // beats that keep the window open can be the new command's own.
   //
-  // A mark's window never closes before the one ahead of it, so that a later
-  // message never counts as older a descriptor that an earlier one holds in T.
+  // A window never closes before the one ahead of it, so that a later
+  // message never holds in T a descriptor that an earlier one waits for.
+  // Four marks cover the port's two slots, its staged message and the lookup.
   localparam int MARKS = 4;
-  localparam int SETUP_WINDOW = 5;
-  localparam int TEARDOWN_WINDOW = 5;
+  localparam int ORDER_WINDOW = 5;
   localparam int EXTEND_WINDOW = 16;
 
   logic [31:0]      ingress_queues;
@@ -1815,7 +1814,7 @@ module ddp_sge_walker #(
         mark_was_open[mark] <= mark_open[mark] && !mark_retire[mark];
 
         if (mark_start[mark]) begin
-          mark_window[mark] <= slot_mark_teardown ? 3'(TEARDOWN_WINDOW - 2) : 3'(SETUP_WINDOW - 2);
+          mark_window[mark] <= 3'(ORDER_WINDOW - 2);
         end else if (mark_window[mark] != '0) begin
           mark_window[mark] <= mark_window[mark] - 3'd1;
         end

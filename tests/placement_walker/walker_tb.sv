@@ -444,11 +444,12 @@ module walker_tb;
   endtask
 
   // Model a slot message at its place among the pushed passes. A pass
-  // pushed within SETUP_WINDOW edges of the mark of a setup is ahead of it.
+  // pushed in the mark cycle of a setup or the ORDER_WINDOW - 2 cycles after
+  // it is ahead of it.
   // A teardown's window can be extended by ingress, so the bench follows the
   // unit's own mark_open for it. Each pass is modelled at the edge after its
   // push, once that is known.
-  localparam int SETUP_WINDOW = 5;
+  localparam int ORDER_WINDOW = 5;
 
   typedef struct {
     bit          teardown;
@@ -559,7 +560,7 @@ module walker_tb;
       end
     end
     while (messages.size() > 0 && messages[0].started
-           && (messages[0].teardown ? !dut.mark_open[messages[0].mark] : messages[0].age >= SETUP_WINDOW - 1)) begin
+           && (messages[0].teardown ? !dut.mark_open[messages[0].mark] : messages[0].age >= ORDER_WINDOW - 1)) begin
       model_message(messages.pop_front());
     end
     if (pushed_valid) begin
