@@ -38,6 +38,9 @@ module ddp_placement #(
   output logic         td_ready,
   input  logic [10:0]  td_slot,
   output logic         td_done,
+  input  logic         slot_mark,
+  input  logic         slot_mark_teardown,
+  input  logic [4:0]   slot_mark_queue,
   output logic         init_done,
 
   output logic         ev_lookup_valid,
