@@ -39,11 +39,12 @@ module ddp_parser_hunt
     end
   end
 
-  // Check every header field except the digest at each offset, where the
-  // field lies wholly in the beat. A header that runs past the beat is
-  // finished in the queue's next beats. The checks that depend on the
-  // queue's digest settings are kept for both settings, because those
-  // settings are only known once the queue state is read.
+  // Check every header field except the digest at each offset of the beat,
+  // where the field lies wholly in the beat. A header that runs past the
+  // beat is finished in the queue's next beats. The lanes past the byte
+  // count hold no stream bytes, so no start is taken there. The checks that
+  // depend on the queue's digest settings are kept for both settings,
+  // because those settings are only known once the queue state is read.
   for (genvar offset = 0; offset < 32; offset++) begin : g_offset
     logic [7:0]  pdu_type;
     logic [1:0]  flags;
@@ -64,7 +65,7 @@ module ddp_parser_hunt
     assign has_pdo     = lane_in[offset+3];
     assign has_lengths = lane_in[offset+19];
 
-    assign common_ok[offset] = (pdu_type == TYPE_C2H_DATA)
+    assign common_ok[offset] = lane_in[offset] && (pdu_type == TYPE_C2H_DATA)
                              && (!lane_in[offset+2] || (hlen == 8'd24))
                              && (!lane_in[offset+7] || (plen[31:24] == 8'd0))
                              && (!has_lengths || ((datal[31:24] == 8'd0) && (datal[23:0] != 24'd0)));
@@ -150,14 +151,14 @@ module ddp_parser_hunt
   // Flag a beat with no start that passes the checks common to every digest
   // setting, and one whose first candidate for every digest setting is
   // absent or a whole header at lane 0
-  assign clear = ~|(common_ok & lane_in[31:0]);
+  assign clear = ~|common_ok;
   assign zero  = &lane_zero;
 
   // Flag a beat that may hold a candidate running past it, from the common
   // checks and the header size its flags allow. It is a superset of the
   // exact flag and is kept off the length checks, because it joins the
   // take decision from the arriving beat.
-  assign runs_past = common_ok & lane_in[31:0] & (~fits_24 | (~fits_28 & (~has_flags | flag_0)));
+  assign runs_past = common_ok & (~fits_24 | (~fits_28 & (~has_flags | flag_0)));
   assign across    = |runs_past;
 
 endmodule
