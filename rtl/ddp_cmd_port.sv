@@ -154,21 +154,6 @@ module ddp_cmd_port (
   assign head_reason = slot_reason[head_slot];
   assign head_kind = slot_kind[head_slot];
 
-  // Mark each accepted setup and teardown for the walker at the edge after its acceptance,
-  // so that its place in the stream does not depend on how long it then waits here
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_mark <= 1'b0;
-    end else begin
-      slot_mark <= arrived & (slot_kind[last_slot][2] | slot_kind[last_slot][3]) & (slot_reason[last_slot] == 2'd0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    slot_mark_teardown <= slot_kind[last_slot][3];
-    slot_mark_queue <= slot_data[last_slot][8:4];
-  end
-
   // Stage the decoded message
 
   logic [127:0] message;
@@ -609,6 +594,40 @@ module ddp_cmd_port (
 
   assign reset_answer_sent = rsp_ready_sampled & reset_at_port;
   assign teardown_answer_sent = rsp_ready_sampled & teardown_at_port;
+
+  // Mark each accepted setup and teardown for the walker at the edge after
+  // its acceptance, so that its place in the stream does not depend on how
+  // long it then waits here. One that arrives behind an unanswered teardown
+  // takes effect at the answer, so its mark is held until it is taken then.
+  logic slot_arrived;
+  logic mark_behind;
+  logic mark_behind_slot;
+  logic mark_release;
+
+  assign slot_arrived = arrived & (slot_kind[last_slot][2] | slot_kind[last_slot][3]) & (slot_reason[last_slot] == 2'd0);
+  assign mark_release = mark_behind & take & (head_slot == mark_behind_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_mark <= 1'b0;
+      mark_behind <= 1'b0;
+    end else begin
+      slot_mark <= (slot_arrived & (teardowns_open == 2'd0)) | mark_release;
+      if (slot_arrived & (teardowns_open != 2'd0)) begin
+        mark_behind <= 1'b1;
+      end else if (mark_release) begin
+        mark_behind <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_arrived) begin
+      mark_behind_slot <= last_slot;
+    end
+    slot_mark_teardown <= mark_release ? head_kind[3] : slot_kind[last_slot][3];
+    slot_mark_queue <= mark_release ? head_message[8:4] : slot_data[last_slot][8:4];
+  end
 
   // Flag a queue setup ahead of the stream
 
