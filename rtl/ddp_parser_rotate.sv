@@ -474,7 +474,10 @@ module ddp_parser_rotate
   // data digest of a PDU that starts here
   assign pre_data   = beat_ok && (state_in.sync == SYNC_IN) && (state_in.phase == PHASE_DATA);
   assign post_range = header_pass && complete && c2h && data_digest && (sync_header == SYNC_IN);
-  assign gap_abort = locate.gap && (state_in.sync == SYNC_IN) && (state_in.phase == PHASE_DATA);
+
+  // A squashed beat holds the state of a header that failed, which has no
+  // PDU in progress, so its own gap aborts nothing
+  assign gap_abort = locate.gap && !squash && (state_in.sync == SYNC_IN) && (state_in.phase == PHASE_DATA);
 
   always_comb begin
     result                   = '0;
