@@ -15,6 +15,7 @@ module ddp_cmd_port (
 
   output logic         qs_valid,
   input  logic         qs_ready,
+  output logic         qs_pending,
   output logic [4:0]   qs_queue,
   output logic [31:0]  qs_seq,
   output logic         qs_hdgst,
@@ -37,6 +38,10 @@ module ddp_cmd_port (
   input  logic         td_ready,
   output logic [10:0]  td_slot,
   input  logic         td_done,
+
+  output logic         slot_mark,
+  output logic         slot_mark_teardown,
+  output logic [4:0]   slot_mark_queue,
 
   input  logic         ev_ig_valid,
   input  logic [63:0]  ev_ig_data,
@@ -161,6 +166,8 @@ module ddp_cmd_port (
   logic         is_teardown;
   logic         is_rejected;
   logic         stage_clk;
+  logic         setup_marked;
+  logic         setup_released;
 
   // Clock the stage while a message is held, and load it as it is taken
   // take waits for the ready signals of three units across the block, too late for a clock gate, whose clock runs
@@ -178,11 +185,21 @@ module ddp_cmd_port (
       entry_length <= head_message[51:28];
       entry_first <= head_message[15];
       reason <= head_reason;
-      is_queue_setup <= head_kind[0];
       is_sge_write <= head_kind[1] & (head_reason == 2'd0);
       is_command_setup <= head_kind[2] & (head_reason == 2'd0);
       is_teardown <= head_kind[3] & (head_reason == 2'd0);
       is_rejected <= (head_reason != 2'd0);
+    end
+  end
+
+  // Stage a marked queue setup as a message of no kind, so that it waits
+  // for the teardown's answer. The flag runs on the free clock, since the
+  // slots are empty by then.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      is_queue_setup <= head_kind[0] & !setup_marked;
+    end else if (setup_released) begin
+      is_queue_setup <= 1'b1;
     end
   end
 
@@ -577,5 +594,75 @@ module ddp_cmd_port (
 
   assign reset_answer_sent = rsp_ready_sampled & reset_at_port;
   assign teardown_answer_sent = rsp_ready_sampled & teardown_at_port;
+
+  // Mark each accepted setup and teardown for the walker at the edge after
+  // its acceptance, so that its place in the stream does not depend on how
+  // long it then waits here. One that arrives behind an unanswered teardown
+  // takes effect at the answer, so its mark is held until it is taken then.
+  logic slot_arrived;
+  logic mark_behind;
+  logic mark_behind_slot;
+  logic mark_release;
+
+  assign slot_arrived = arrived & (slot_kind[last_slot][2] | slot_kind[last_slot][3]) & (slot_reason[last_slot] == 2'd0);
+  assign mark_release = mark_behind & take & (head_slot == mark_behind_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_mark <= 1'b0;
+      mark_behind <= 1'b0;
+    end else begin
+      slot_mark <= (slot_arrived & (teardowns_open == 2'd0)) | mark_release;
+      if (slot_arrived & (teardowns_open != 2'd0)) begin
+        mark_behind <= 1'b1;
+      end else if (mark_release) begin
+        mark_behind <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_arrived) begin
+      mark_behind_slot <= last_slot;
+    end
+    slot_mark_teardown <= mark_release ? head_kind[3] : slot_kind[last_slot][3];
+    slot_mark_queue <= mark_release ? head_message[8:4] : slot_data[last_slot][8:4];
+  end
+
+  // Flag a queue setup ahead of the stream
+
+  logic setup_behind;
+  logic setup_behind_next;
+
+  // Mark a queue setup that arrives while a teardown is unanswered. It can
+  // only be the one message taken behind that teardown, and it stays marked
+  // until the answer has left on cmd_rsp_.
+  assign setup_behind_next = (setup_behind & !teardown_answer_sent)
+                           | (arrived & slot_kind[last_slot][0] & (teardowns_open != 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      setup_behind <= 1'b0;
+    end else begin
+      setup_behind <= setup_behind_next;
+    end
+  end
+
+  // Stage the marked setup with no kind until the answer. Any setup taken
+  // while the mark is up is that one, and it is staged by the answer,
+  // because it is taken a cycle after the answer enters the response queue
+  // and the answer needs two more cycles to reach cmd_rsp_.
+  assign setup_marked = setup_behind & !teardown_answer_sent;
+  assign setup_released = setup_behind & teardown_answer_sent;
+
+  // Raise qs_pending from the cycle after a setup's acceptance, or after the
+  // answer ahead of a marked one, until the setup is offered on qs_. Ingress
+  // holds back the stream and confirmations meanwhile, so that none accepted
+  // after that point overtakes the setup. The flag comes from registers
+  // alone, away from take.
+  assign qs_pending = (!setup_behind & ((arrived & slot_kind[last_slot][0] & (teardowns_open == 2'd0))
+                                      | ((held == 2'd2) & (slot_kind[0][0] | slot_kind[1][0]))
+                                      | ((held == 2'd1) & slot_kind[head_slot][0])))
+                    | (setup_behind & teardown_answer_sent);
 
 endmodule

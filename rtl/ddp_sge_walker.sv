@@ -39,6 +39,9 @@ module ddp_sge_walker #(
   output logic          td_ready,
   input  logic [10:0]   td_slot,
   output logic          td_done,
+  input  logic          slot_mark,
+  input  logic          slot_mark_teardown,
+  input  logic [4:0]    slot_mark_queue,
   output logic          init_done,
   output logic          ev_lookup_valid,
   output logic [63:0]   ev_lookup_data,
@@ -424,6 +427,10 @@ module ddp_sge_walker #(
   logic [38:0] walk_write_word;
   logic        walk_write_taken;
   logic        sge_write_pending;
+  logic        lookup_ready;
+  logic        order_retire;
+  logic        order_clear;
+  logic        t_hold;
 
   ddp_cmd_lookup u_lookup (
     .clk               (clk),
@@ -444,6 +451,8 @@ module ddp_sge_walker #(
     .td_check          (td_check),
     .td_check_slot     (td_check_slot),
     .td_slot_busy      (td_slot_busy),
+    .order_retire      (order_retire),
+    .order_clear       (order_clear),
     .piece_valid       (pc_valid),
     .piece_slot        (pc_slot),
     .writeback_valid   (writeback_valid),
@@ -465,7 +474,7 @@ module ddp_sge_walker #(
     .stage_slot        ({t_queue, t_cid[5:0]}),
     .stage_cid         (t_cid[15:6]),
     .stage_end         (t_end),
-    .stage_ready       (stage_ready),
+    .stage_ready       (lookup_ready),
     .stage_word        (stage_word),
     .stage_reason      (stage_reason)
   );
@@ -577,7 +586,8 @@ module ddp_sge_walker #(
   assign c_move = c_ready && !k_valid;
   assign c_free = !c_valid || c_move;
   assign k_needs = k_hdr && k_reason == 4'd0 && !k_stale && !snoop_k_command;
-  assign t_move = t_valid && (!t_hdr || stage_ready) && c_free;
+  assign stage_ready = lookup_ready && !t_hold;
+  assign t_move = t_valid && (!t_hdr || stage_ready) && c_free && !t_hold;
   assign t_free = !t_valid || t_move;
   assign head_move = head_valid && t_free;
 
@@ -1689,6 +1699,158 @@ module ddp_sge_walker #(
     save_data <= p_next.save_data;
   end
 
+  // Apply each slot message behind every descriptor pushed up to ORDER_WINDOW
+  // edges after its acceptance on cmd_. Its mark arrives at the edge after the
+  // acceptance, and a beat is pushed at least ORDER_WINDOW edges after its own
+  // acceptance on rx_, so no beat accepted after the message counts as ahead
+  // of it. A later descriptor of its queue waits in T until the table write,
+  // so that P never places it with the old command. Every message has its
+  // own mark, so that one that waits in the command port or behind another in
+  // the lookup keeps its place.
+  //
+  // A pass that waits in the parser behind a header of its queue is pushed
+  // late, and a teardown must not drop any of a PDU that arrived in full
+  // before it. So when ingress held a pass of the teardown's queue in the
+  // cycle before the mark, keep its window open while ingress still holds one,
+  // up to EXTEND_WINDOW cycles in all. A setup is not extended, because the
+  // beats that keep the window open can be the new command's own.
+  //
+  // A window never closes before the one ahead of it, so that a later
+  // message never holds in T a descriptor that an earlier one waits for.
+  // Four marks cover the port's two slots, its staged message and the lookup.
+  localparam int MARKS = 4;
+  localparam int ORDER_WINDOW = 5;
+  localparam int EXTEND_WINDOW = 16;
+
+  logic [31:0]      ingress_queues;
+  logic [31:0]      ingress_seen;
+  logic [5:0]       in_flight;
+  logic [1:0]       mark_next;
+  logic [1:0]       mark_oldest;
+  logic [MARKS-1:0] mark_valid;
+  logic [MARKS-1:0] mark_start;
+  logic [MARKS-1:0] mark_open;
+  logic [MARKS-1:0] mark_was_open;
+  logic [MARKS-1:0] mark_extend;
+  logic [MARKS-1:0] mark_older_pop;
+  logic [MARKS-1:0] mark_clear;
+  logic [MARKS-1:0] mark_retire;
+  logic [MARKS-1:0] t_newer;
+  logic [4:0]       mark_queue [MARKS];
+  logic [2:0]       mark_window [MARKS];
+  logic [3:0]       mark_cycles [MARKS];
+  logic [5:0]       mark_queued [MARKS];
+  logic [5:0]       mark_placed [MARKS];
+  logic [5:0]       queued_base [MARKS];
+  logic [5:0]       placed_base [MARKS];
+
+  // Find the queues with a pass in ingress, a cycle late, because the inputs cross the block
+  always_comb begin
+    ingress_queues = '0;
+    if (ig_valid) begin
+      ingress_queues[ig_queue] = 1'b1;
+    end
+    for (int stage = 0; stage < 6; stage++) begin
+      if (ig_ahead_valid[stage]) begin
+        ingress_queues[ig_ahead_queue[5*stage +: 5]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ingress_seen <= ingress_queues;
+  end
+
+  // Count the descriptors in the FIFO and in T, C, K and P
+  assign in_flight = 6'(fifo_count) + 6'(t_valid) + 6'(c_valid) + 6'(k_valid) + 6'(p_valid);
+
+  // Take marks in order and release them in order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_next <= '0;
+      mark_oldest <= '0;
+      mark_valid <= '0;
+    end else begin
+      if (slot_mark) begin
+        mark_next <= mark_next + 2'd1;
+      end
+      if (order_retire) begin
+        mark_oldest <= mark_oldest + 2'd1;
+      end
+      mark_valid <= (mark_valid | mark_start) & ~mark_retire;
+    end
+  end
+
+  assign order_clear = mark_clear[mark_oldest];
+
+  for (genvar mark = 0; mark < MARKS; mark++) begin : g_mark
+    localparam int AHEAD = (mark + MARKS - 1) % MARKS;
+
+    assign mark_start[mark] = slot_mark && mark_next == 2'(mark);
+    assign mark_retire[mark] = order_retire && mark_oldest == 2'(mark);
+    assign mark_open[mark] = mark_start[mark] || mark_window[mark] != '0
+                             || (mark_extend[mark] && ingress_seen[mark_queue[mark]])
+                             || (mark_valid[mark] && mark_oldest != 2'(mark) && mark_was_open[AHEAD]);
+    assign mark_clear[mark] = !mark_open[mark] && mark_placed[mark] == '0;
+    assign queued_base[mark] = mark_start[mark] ? 6'(fifo_count) : mark_queued[mark];
+    assign placed_base[mark] = mark_start[mark] ? in_flight : mark_placed[mark];
+    assign mark_older_pop[mark] = head_move && (mark_open[mark] || queued_base[mark] != '0);
+
+    always_ff @(posedge clk) begin
+      if (mark_start[mark]) begin
+        mark_queue[mark] <= slot_mark_queue;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mark_window[mark] <= '0;
+        mark_extend[mark] <= 1'b0;
+        mark_cycles[mark] <= '0;
+        mark_was_open[mark] <= 1'b0;
+        mark_queued[mark] <= '0;
+        mark_placed[mark] <= '0;
+      end else begin
+        mark_was_open[mark] <= mark_open[mark] && !mark_retire[mark];
+
+        if (mark_start[mark]) begin
+          mark_window[mark] <= 3'(ORDER_WINDOW - 2);
+        end else if (mark_window[mark] != '0) begin
+          mark_window[mark] <= mark_window[mark] - 3'd1;
+        end
+
+        // Close the extended window at the first cycle without the queue in ingress
+        if (mark_start[mark]) begin
+          mark_extend[mark] <= slot_mark_teardown && ingress_seen[slot_mark_queue];
+          mark_cycles[mark] <= '0;
+        end else if (mark_extend[mark]) begin
+          mark_cycles[mark] <= mark_cycles[mark] + 4'd1;
+          if ((mark_window[mark] == '0 && !ingress_seen[mark_queue[mark]]) || mark_cycles[mark] == 4'(EXTEND_WINDOW - 2)) begin
+            mark_extend[mark] <= 1'b0;
+          end
+        end
+
+        // Count the descriptors ahead that are still to enter T and to leave P
+        mark_queued[mark] <= queued_base[mark] + 6'(mark_open[mark] && ig_valid) - 6'(mark_older_pop[mark]);
+        mark_placed[mark] <= placed_base[mark] + 6'(mark_open[mark] && ig_valid)
+                             - 6'(!mark_start[mark] && save_valid && mark_placed[mark] != '0);
+      end
+    end
+
+    // Mark a descriptor of the mark's queue that entered T after its place
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        t_newer[mark] <= 1'b0;
+      end else if (mark_retire[mark]) begin
+        t_newer[mark] <= 1'b0;
+      end else if (head_move) begin
+        t_newer[mark] <= mark_valid[mark] && !mark_older_pop[mark] && head_queue == mark_queue[mark];
+      end
+    end
+  end
+
+  assign t_hold = |t_newer;
+
   // Forward the state of the queue in P, or the one being saved
   assign forward = p_valid && p_queue == in_queue;
   assign forward_save = save_valid && save_queue == in_queue;
@@ -2169,6 +2331,10 @@ module ddp_sge_walker #(
   localparam int OUT_BITS = $clog2(CREDITS + 5);
   localparam int HOLD_MAX = (CREDITS > MIN_CREDITS) ? CREDITS - MIN_CREDITS : 0;
   localparam int IDLE_RELEASE = 64;
+  localparam int START_COST = 15;
+  localparam int START_FIT = (WORK_TARGET / START_COST < 2) ? 1
+                           : (WORK_TARGET / START_COST > CREDITS + 4) ? CREDITS + 4 : WORK_TARGET / START_COST;
+  localparam int WINDOW = HOLD_MAX + 2;
 
   logic [3:0]           busy_cycles;
   logic [3:0]           cost;
@@ -2178,8 +2344,17 @@ module ddp_sge_walker #(
   logic [OUT_BITS-1:0]  credits_out;
   logic                 t_popped;
   logic                 credit_due;
-  logic                 beat_done;
+  logic                 pass_done;
   logic                 p_busy;
+  logic [1:0]           extras_run;
+  logic [2:0]           beat_units;
+  logic [3*WINDOW-1:0]  recent_units;
+  logic [3*WINDOW-1:0]  shifted_units;
+  logic [3:0]           window;
+  logic [2:0]           oldest_units;
+  logic [5:0]           units_held;
+  logic [6:0]           units_out;
+  logic                 credit_now;
   logic                 credit_hold;
   logic                 credit_send;
   logic                 credit_release;
@@ -2212,15 +2387,16 @@ module ddp_sge_walker #(
     ev_lookup_data <= {p_datao, 3'd0, not_placed_reason, p_cid, p_queue, 4'd5};
   end
 
-  // Keep the work of the beats out on credit near WORK_TARGET cycles of P,
-  // and hold credits while two descriptors wait ahead of the pipeline, because
-  // a backlog here breaks the latency budget. The work of a beat is the mean P
-  // cycles of the last eight beats, and the beats that fit are found a cycle
-  // late to keep the products off the credit path. Held credits go back in free
-  // cycles when nothing waits.
+  // Keep the work of the descriptors out on credit near WORK_TARGET cycles of
+  // P, and hold credits while two descriptors wait ahead of the pipeline,
+  // because a backlog here breaks the latency budget. The work of a descriptor
+  // is the mean P cycles of the last eight, and the credits that fit are found
+  // a cycle late to keep the products off the credit path. Held credits go back
+  // in free cycles when nothing waits.
   //
   // Keep the costs through idle cycles, so that a burst after a pause finds only
-  // the credits its predecessors earned. After IDLE_RELEASE quiet cycles release
+  // the credits its predecessors earned. After reset the costs start at the
+  // most that P counts, so that credits are held until real costs are known. After IDLE_RELEASE quiet cycles release
   // one held credit anyway, because ingress may keep a beat on its credit until
   // the queue's next beat and could otherwise wait for ever.
   //
@@ -2233,20 +2409,31 @@ module ddp_sge_walker #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t_popped <= 1'b0;
-      beat_done <= 1'b0;
+      pass_done <= 1'b0;
       p_busy <= 1'b0;
     end else begin
       t_popped <= head_move;
-      beat_done <= p_next.beat_done;
+      pass_done <= p_next.save_valid;
       p_busy <= p_valid;
     end
   end
 
+  // Count held credits in the units that ingress charged for them. Ingress
+  // charges a beat one credit for each descriptor and pops the charges in
+  // order, so the credits held or deferred here stand for the charges of the
+  // beats that went last into T.
+  assign beat_units = 3'd1 + {1'b0, extras_run};
+  assign shifted_units = credit_due ? {recent_units[3*WINDOW-4:0], beat_units} : recent_units;
+  assign window = 4'(credits_held) + 4'(credit_deferred) + 4'(credit_due);
+  assign oldest_units = shifted_units[3*(window - 4'd1) +: 3];
+  assign credit_now = credit_send || deferred_send || credit_release;
+
   assign cost = busy_cycles + 4'd1;
-  assign credits_out = OUT_BITS'(CREDITS) - OUT_BITS'(credits_held) - OUT_BITS'(credit_deferred)
-                     + OUT_BITS'(t_valid && !t_popped && t_descriptor[0])
-                     + OUT_BITS'(c_valid && c_credit) + OUT_BITS'(k_valid && k_credit)
-                     + OUT_BITS'(p_valid && p_credit);
+  assign units_out = 7'(CREDITS) - 7'(units_held)
+                   + 7'(t_valid && !t_popped && t_descriptor[0])
+                   + 7'(c_valid && c_credit) + 7'(k_valid && k_credit)
+                   + 7'(p_valid && p_credit);
+  assign credits_out = units_out[6] ? '0 : OUT_BITS'(units_out);
   assign credit_due = t_popped && t_descriptor[0];
   assign waiting = 7'(fifo_count);
   assign idle = !head_valid && !t_valid && !c_valid && !k_valid && !p_valid;
@@ -2261,7 +2448,7 @@ module ddp_sge_walker #(
   assign quiet = idle && !ig_valid && ig_ahead_valid == '0;
   assign quiet_release = quiet && quiet_cycles == 6'(IDLE_RELEASE - 1);
 
-  // Find how many beats of the mean work fit the target
+  // Find how many credits of the mean work fit the target
   always_comb begin
     fit = OUT_BITS'(1);
     for (int beats = 2; beats <= CREDITS + 4; beats++) begin
@@ -2275,27 +2462,37 @@ module ddp_sge_walker #(
     if (!rst_n) begin
       be_credit <= 1'b0;
       credits_held <= '0;
+      extras_run <= '0;
+      recent_units <= '0;
+      units_held <= '0;
       credit_deferred <= 1'b0;
       busy_cycles <= '0;
-      recent_costs <= {8{4'd1}};
-      cost_sum <= 7'd8;
-      credits_fit <= OUT_BITS'(CREDITS + 4);
+      recent_costs <= {8{4'(START_COST)}};
+      cost_sum <= 7'(8 * START_COST);
+      credits_fit <= OUT_BITS'(START_FIT);
       quiet_cycles <= '0;
     end else begin
-      be_credit <= credit_send || deferred_send || credit_release;
+      be_credit <= credit_now;
       credit_deferred <= credit_deferred ? !deferred_send : credit_defer;
       credits_held <= credits_held + HELD_BITS'(credit_hold) - HELD_BITS'(credit_release);
       credits_fit <= fit;
 
-      // Count the P cycles of the beat
-      if (beat_done) begin
+      // Track the units of the held credits
+      if (t_popped) begin
+        extras_run <= t_descriptor[0] ? 2'd0 : extras_run + 2'(extras_run != 2'd3);
+      end
+      recent_units <= shifted_units;
+      units_held <= units_held + (credit_due ? 6'(beat_units) : 6'd0) - (credit_now ? 6'(oldest_units) : 6'd0);
+
+      // Count the P cycles of each descriptor
+      if (pass_done) begin
         busy_cycles <= '0;
       end else if (p_busy && busy_cycles != 4'd14) begin
         busy_cycles <= busy_cycles + 4'd1;
       end
 
-      // Average over the last eight beats
-      if (beat_done) begin
+      // Average over the last eight descriptors
+      if (pass_done) begin
         recent_costs <= {recent_costs[27:0], cost};
         cost_sum <= cost_sum + 7'(cost) - 7'(recent_costs[31:28]);
       end

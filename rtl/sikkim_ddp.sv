@@ -98,6 +98,7 @@ module sikkim_ddp #(
 
   logic         qs_valid;
   logic         qs_ready;
+  logic         qs_pending;
   logic [4:0]   qs_queue;
   logic [31:0]  qs_seq;
   logic         qs_hdgst;
@@ -128,6 +129,9 @@ module sikkim_ddp #(
   logic         td_ready;
   logic [10:0]  td_slot;
   logic         td_done;
+  logic         slot_mark;
+  logic         slot_mark_teardown;
+  logic [4:0]   slot_mark_queue;
   logic         init_done;
   logic         ev_lookup_valid;
   logic [63:0]  ev_lookup_data;
@@ -187,6 +191,7 @@ module sikkim_ddp #(
     .be_credit                (be_credit),
     .qs_valid                 (qs_valid),
     .qs_ready                 (qs_ready),
+    .qs_pending               (qs_pending),
     .qs_queue                 (qs_queue),
     .qs_seq                   (qs_seq),
     .qs_hdgst                 (qs_hdgst),
@@ -238,6 +243,9 @@ module sikkim_ddp #(
     .td_ready           (td_ready),
     .td_slot            (td_slot),
     .td_done            (td_done),
+    .slot_mark          (slot_mark),
+    .slot_mark_teardown (slot_mark_teardown),
+    .slot_mark_queue    (slot_mark_queue),
     .init_done          (init_done),
     .ev_lookup_valid    (ev_lookup_valid),
     .ev_lookup_data     (ev_lookup_data),
@@ -278,6 +286,7 @@ module sikkim_ddp #(
     .cmd_rsp_data      (cmd_rsp_data),
     .qs_valid          (qs_valid),
     .qs_ready          (qs_ready),
+    .qs_pending        (qs_pending),
     .qs_queue          (qs_queue),
     .qs_seq            (qs_seq),
     .qs_hdgst          (qs_hdgst),
@@ -297,6 +306,9 @@ module sikkim_ddp #(
     .td_ready          (td_ready),
     .td_slot           (td_slot),
     .td_done           (td_done),
+    .slot_mark         (slot_mark),
+    .slot_mark_teardown (slot_mark_teardown),
+    .slot_mark_queue   (slot_mark_queue),
     .ev_ig_valid       (ev_ig_valid),
     .ev_ig_data        (ev_ig_data),
     .ev_lookup_valid   (ev_lookup_valid),

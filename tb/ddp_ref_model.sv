@@ -50,11 +50,6 @@ package ddp_ref_model;
   // Bursts outstanding at the host above which a PDU's latency is not judged
   localparam int TRACKER_BUSY = 24;
 
-  // The engine sees a beat from the edge after the one that accepts it, and decides where a burst ends at
-  // least 4 edges before the burst's AW is valid (Interface, Writes)
-  localparam int SEEN_EDGES = 1;
-  localparam int DECISION_EDGES = 4;
-
   longint cycle;
   longint ring_cycle;
   int error_count;
@@ -170,8 +165,9 @@ package ddp_ref_model;
     int offset = 0;
     bit truncated = 0;
     bit dropped = 0;
+    bit data_done = 0;
+    bit complete = 0;
     bit latency_done = 0;
-    longint abandoned = -1;
     longint first_beat = 0;
     longint unsigned first_address = 0;
     bit has_first_address = 0;
@@ -212,6 +208,8 @@ package ddp_ref_model;
     int pdu_datao = 0;
     pdu_record pdu = null;
     bit skip_beat = 0;
+    byte unsigned hunt_tail[$];
+    int unsigned hunt_tail_seq = 0;
   endclass
 
   class expected_event;
@@ -259,6 +257,7 @@ package ddp_ref_model;
   bit events_droppable;
   int request_queue[$];
   int unsigned request_seq[$];
+  bit request_replaced[$];
   int slot_checks[$];
 
   longint counter_min[COUNTERS];
@@ -320,6 +319,7 @@ package ddp_ref_model;
       queues[q].phase = PHASE_HEADER;
       queues[q].header_count = 0;
       queues[q].skip_beat = 0;
+      queues[q].hunt_tail.delete();
     end
     for (int s = 0; s < SLOTS; s++) begin
       slot_length[s] = 0;
@@ -334,6 +334,7 @@ package ddp_ref_model;
     responses.delete();
     request_queue.delete();
     request_seq.delete();
+    request_replaced.delete();
     for (int i = 0; i < COUNTERS; i++) begin
       counter_min[i] = 0;
       counter_max[i] = 0;
@@ -399,6 +400,7 @@ package ddp_ref_model;
                                       int unsigned seq);
     queue_state s;
     s = queues[queue];
+    count_digest_cut(s);
     abandon_pdu(s);
     s.enabled = enabled;
     s.header_digest = header_digest;
@@ -410,6 +412,7 @@ package ddp_ref_model;
     s.phase = PHASE_HEADER;
     s.header_count = 0;
     s.skip_beat = 0;
+    s.hunt_tail.delete();
   endfunction
 
   function automatic void sge_write(int index, bit first, bit last, int link, int length,
@@ -440,7 +443,8 @@ package ddp_ref_model;
     slot_command[slot] = record.uid;
   endfunction
 
-  // Teardown accepted: the slot is empty and its unwritten bytes may still come
+  // Teardown accepted: the slot is empty. A PDU accepted in full is still written in full, while the unwritten
+  // bytes of one still arriving or abandoned may be dropped.
   function automatic void teardown(int queue, int cid);
     int slot;
     slot = queue * 64 + (cid & 63);
@@ -456,15 +460,16 @@ package ddp_ref_model;
         foreach (command_records[c].pdus[p]) begin
           pdu_record pdu;
           pdu = command_records[c].pdus[p];
-          foreach (pdu.pieces[k])
-            if (pdu.pieces[k].state == BYTE_MUST && pdu.pieces[k].unwritten > 0)
-              pdu.pieces[k].state = BYTE_MAY;
+          if (!pdu.complete)
+            foreach (pdu.pieces[k])
+              if (pdu.pieces[k].state == BYTE_MUST && pdu.pieces[k].unwritten > 0)
+                pdu.pieces[k].state = BYTE_MAY;
         end
       end
     responses.push_back(pack_event(KIND_TEARDOWN_DONE, queue, cid, 0, 0));
   endfunction
 
-  // TEARDOWN_DONE seen: no byte of the slot may be written from now on
+  // TEARDOWN_DONE seen: every byte that must be written has been, and no byte of the slot may be written from now on
   function automatic void teardown_done(int queue, int cid);
     int slot;
     slot = queue * 64 + (cid & 63);
@@ -475,22 +480,59 @@ package ddp_ref_model;
         command_records[c].closed = 1;
         foreach (command_records[c].pdus[p]) begin
           pdu_record pdu;
+          int unwritten;
+          int total;
           pdu = command_records[c].pdus[p];
-          foreach (pdu.pieces[k])
+          unwritten = 0;
+          total = 0;
+          foreach (pdu.pieces[k]) begin
+            if (pdu.pieces[k].state == BYTE_MUST)
+              unwritten += pdu.pieces[k].unwritten;
+            total += pdu.pieces[k].data.size();
             pdu.pieces[k].state = BYTE_CLOSED;
+          end
+          if (unwritten > 0)
+            fail($sformatf("TEARDOWN_DONE of queue %0d CID 0x%04h with %0d of the %0d bytes of PDU DATAO %0d unwritten, though it was accepted in full before the teardown",
+                           queue, pdu.cid, unwritten, total, pdu.datao));
+
+          // Count a PDU torn down in its digest once every data byte was written
+          if (pdu.dropped && pdu.placed && pdu.data_done && !pdu.truncated && all_written(pdu))
+            count(CNT_PDUS_PLACED);
         end
       end
   endfunction
 
-  // PDU counted when its last byte has passed, once it is known whether it was whole
+  // PDU counted when its last byte has passed. PDUS_PLACED counts every PDU whose data bytes were all written,
+  // whatever its data digest, and none cut short by a loss of position, a teardown or the end of its SGE list.
   function automatic void finish_pdu(queue_state s);
     if (s.pdu != null) begin
-      if (s.pdu.placed && !s.pdu.dropped && !s.pdu.truncated && !command_closing(s.pdu.command))
-        count(CNT_PDUS_PLACED);
-      else if (s.pdu.placed && !s.pdu.dropped)
-        count_maybe(CNT_PDUS_PLACED);
+      s.pdu.complete = 1;
+      if (s.pdu.placed && !s.pdu.dropped && !s.pdu.truncated) begin
+        if (command_closing(s.pdu.command))
+          count_maybe(CNT_PDUS_PLACED);
+        else
+          count(CNT_PDUS_PLACED);
+      end
     end
     s.pdu = null;
+  endfunction
+
+  // PDU whose data has all passed, ended in its digest by a loss of position or a queue setup
+  function automatic void count_digest_cut(queue_state s);
+    if (s.phase == PHASE_DIGEST)
+      finish_pdu(s);
+  endfunction
+
+  function automatic bit all_written(pdu_record pdu);
+    int total;
+    total = 0;
+    foreach (pdu.pieces[k]) begin
+      foreach (pdu.pieces[k].written[i])
+        if (!pdu.pieces[k].written[i])
+          return 0;
+      total += pdu.pieces[k].data.size();
+    end
+    return total == pdu.datal;
   endfunction
 
   function automatic bit command_closing(int uid);
@@ -500,20 +542,19 @@ package ddp_ref_model;
   endfunction
 
   function automatic void abandon_pdu(queue_state s);
-    if (s == null)
-      return;
-    if (s.pdu != null)
-      s.pdu.abandoned = cycle;
-    s.pdu = null;
+    if (s != null)
+      s.pdu = null;
   endfunction
 
   function automatic void lose_position(queue_state s);
+    count_digest_cut(s);
     abandon_pdu(s);
     s.mode = MODE_HUNT;
     s.confirmed = 0;
     s.pending = 0;
     s.phase = PHASE_HEADER;
     s.header_count = 0;
+    s.hunt_tail.delete();
   endfunction
 
   // Full C2HData header check on 24 bytes and the digest after them
@@ -554,6 +595,7 @@ package ddp_ref_model;
   function automatic void beat(int queue, beat_item item, longint accepted);
     queue_state s;
     int position;
+    bit gap;
     s = queues[queue];
     history.push_back(item);
     history_queue.push_back(queue);
@@ -562,27 +604,30 @@ package ddp_ref_model;
       count(CNT_BEATS_DROPPED);
       return;
     end
+    gap = 0;
     if (item.seq != s.expect_seq) begin
       count(CNT_SEQUENCE_GAPS);
       lose_position(s);
+      gap = 1;
     end
     s.expect_seq = item.seq + item.count;
     s.skip_beat = 0;
     position = 0;
+
+    // Complete a hunted header that started in the queue's earlier beats
+    if (s.mode == MODE_HUNT && s.hunt_tail.size() > 0) begin
+      position = hunt_continue(s, queue, item, accepted);
+      if (position < 0)
+        return;
+    end
+
+    // Try one start in the beat while hunting
     while (position < item.count) begin
       if (s.mode == MODE_HUNT) begin
-        position = hunt(s, item, position);
+        position = hunt(s, item, position, gap);
         if (position < 0)
           break;
-        request_queue.push_back(queue);
-        request_seq.push_back(item.seq + position);
-        count(CNT_RESYNC_REQUESTS);
-        s.pending = 1;
-        s.pending_seq = item.seq + position;
-        s.mode = MODE_TRACK;
-        s.confirmed = 0;
-        s.phase = PHASE_HEADER;
-        s.header_count = 0;
+        take_candidate(s, queue, item.seq + position);
       end
       parse_byte(s, queue, item.data[position], accepted);
       if (s.skip_beat)
@@ -591,14 +636,93 @@ package ddp_ref_model;
     end
   endfunction
 
-  // First candidate header wholly inside the beat, from position on
-  function automatic int hunt(queue_state s, beat_item item, int position);
+  // Candidate found: request it and track PDUs from it
+  function automatic void take_candidate(queue_state s, int queue, int unsigned seq);
+    expect_request(queue, seq);
+    s.pending = 1;
+    s.pending_seq = seq;
+    s.mode = MODE_TRACK;
+    s.confirmed = 0;
+    s.phase = PHASE_HEADER;
+    s.header_count = 0;
+    s.hunt_tail.delete();
+  endfunction
+
+  // Header fields of a hunted start that lie within its beat
+  function automatic bit hunt_fields(queue_state s, beat_item item, int start);
+    int unsigned plen;
+    int unsigned datal;
+    int pdo;
+    pdo = s.header_digest ? 28 : 24;
+    if (item.data[start] != 8'h07)
+      return 0;
+    if (start + 1 < item.count && (item.data[start + 1][0] != s.header_digest ||
+                                   item.data[start + 1][1] != s.data_digest))
+      return 0;
+    if (start + 2 < item.count && item.data[start + 2] != 24)
+      return 0;
+    if (start + 3 < item.count && item.data[start + 3] != pdo)
+      return 0;
+    if (start + 7 < item.count) begin
+      plen = le32(item.data, start + 4);
+      if (plen >= 32'h0100_0000)
+        return 0;
+      if (start + 19 < item.count) begin
+        datal = le32(item.data, start + 16);
+        if (datal == 0 || longint'(plen) != longint'(pdo) + longint'(datal) + (s.data_digest ? 4 : 0))
+          return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Start tried in the beat: the first 0x07 whose fields within the beat pass, only a whole header in a gap's
+  // beat. Gives the candidate's position, or -1 when none is found, the header fails or it runs past the beat.
+  function automatic int hunt(queue_state s, beat_item item, int position, bit gap);
     int size;
     size = s.header_digest ? 28 : 24;
-    for (int offset = position; offset + size <= item.count; offset++)
-      if (c2h_valid(item.data, offset, s.header_digest, s.data_digest))
-        return offset;
+    for (int start = position; start < item.count; start++) begin
+      if (gap && start + size > item.count)
+        continue;
+      if (!hunt_fields(s, item, start))
+        continue;
+      if (start + size <= item.count)
+        return c2h_valid(item.data, start, s.header_digest, s.data_digest) ? start : -1;
+      for (int i = start; i < item.count; i++)
+        s.hunt_tail.push_back(item.data[i]);
+      s.hunt_tail_seq = item.seq + start;
+      return -1;
+    end
     return -1;
+  endfunction
+
+  // Hunted header continued in this beat. Gives the position to parse on from once the header passes, or -1
+  // while it is still open or when it fails, which ends the beat's hunt.
+  function automatic int hunt_continue(queue_state s, int queue, beat_item item, longint accepted);
+    int size;
+    int have;
+    byte unsigned window[32];
+    byte unsigned kept[$];
+    size = s.header_digest ? 28 : 24;
+    have = s.hunt_tail.size();
+    if (have + item.count < size) begin
+      for (int i = 0; i < item.count; i++)
+        s.hunt_tail.push_back(item.data[i]);
+      return -1;
+    end
+    foreach (window[i])
+      window[i] = 0;
+    for (int i = 0; i < size; i++)
+      window[i] = i < have ? s.hunt_tail[i] : item.data[i - have];
+    if (!c2h_valid(window, 0, s.header_digest, s.data_digest)) begin
+      s.hunt_tail.delete();
+      return -1;
+    end
+    kept = s.hunt_tail;
+    take_candidate(s, queue, s.hunt_tail_seq);
+    foreach (kept[i])
+      parse_byte(s, queue, kept[i], accepted);
+    return 0;
   endfunction
 
   function automatic void header_failed(queue_state s);
@@ -650,6 +774,8 @@ package ddp_ref_model;
         s.digest_state = crc_step(s.digest_state, value);
         s.data_left--;
         if (s.data_left == 0) begin
+          if (s.pdu != null)
+            s.pdu.data_done = 1;
           if (s.data_digest) begin
             s.phase = PHASE_DIGEST;
             s.digest_left = 4;
@@ -668,11 +794,6 @@ package ddp_ref_model;
           if (s.pdu_sync && s.digest_received != (s.digest_state ^ 32'hFFFF_FFFF)) begin
             count(CNT_DATA_DIGEST_ERRORS);
             expect_event(pack_event(KIND_DATA_DIGEST_ERROR, queue, s.pdu_cid, 0, s.pdu_datao));
-            if (s.pdu != null && s.pdu.placed && !s.pdu.dropped && !s.pdu.truncated &&
-                !command_closing(s.pdu.command)) begin
-              count_maybe(CNT_PDUS_PLACED);
-              s.pdu.placed = 0;
-            end
           end
           finish_pdu(s);
           s.phase = PHASE_HEADER;
@@ -825,16 +946,6 @@ package ddp_ref_model;
     pdu.piece.unwritten++;
   endfunction
 
-  // Beat accepted at the given edge, inside the engine when a burst's end is decided at another
-  function automatic bit inside_at(longint accepted, longint decided);
-    return accepted + SEEN_EDGES <= decided;
-  endfunction
-
-  // Beat inside the engine for a burst whose AW is first valid at the given edge
-  function automatic bit inside_for_burst(longint accepted, longint aw_valid);
-    return inside_at(accepted, aw_valid - DECISION_EDGES);
-  endfunction
-
   function automatic void index_page(longint unsigned address, int index);
     longint unsigned page;
     page = address >> 12;
@@ -961,22 +1072,50 @@ package ddp_ref_model;
     fail($sformatf("unexpected event %s", event_text(value)));
   endfunction
 
-  // Resync request seen on rsy_req_
+  // Resync request of a new candidate. It replaces the queue's request not yet sent, unless that request has
+  // reached the two that the engine holds for the port, which the model does not track, so a replaced request
+  // may still be seen.
+  function automatic void expect_request(int queue, int unsigned seq);
+    foreach (request_queue[i])
+      if (request_queue[i] == queue)
+        request_replaced[i] = 1;
+    request_queue.push_back(queue);
+    request_seq.push_back(seq);
+    request_replaced.push_back(0);
+  endfunction
+
+  // Resync request seen on rsy_req_, which passes the queue's earlier requests that were replaced
   function automatic void request(bit [63:0] value);
     int queue;
+    int found;
+    int expected;
     queue = value[36:32];
+    count(CNT_RESYNC_REQUESTS);
     if (value[63:37] != 0)
       fail($sformatf("resync request 0x%016h has nonzero bits 63:37", value));
+    found = -1;
+    expected = -1;
     foreach (request_queue[i])
+      if (request_queue[i] == queue && found < 0) begin
+        if (request_seq[i] == value[31:0])
+          found = i;
+        else if (!request_replaced[i] && expected < 0)
+          expected = i;
+      end
+    if (found < 0 || (expected >= 0 && expected < found)) begin
+      if (expected >= 0)
+        fail($sformatf("resync request for queue %0d at sequence 0x%08h, expected 0x%08h", queue, value[31:0],
+                       request_seq[expected]));
+      else
+        fail($sformatf("unexpected resync request for queue %0d at sequence 0x%08h", queue, value[31:0]));
+      return;
+    end
+    for (int i = found; i >= 0; i--)
       if (request_queue[i] == queue) begin
-        if (request_seq[i] != value[31:0])
-          fail($sformatf("resync request for queue %0d at sequence 0x%08h, expected 0x%08h", queue,
-                         value[31:0], request_seq[i]));
         request_queue.delete(i);
         request_seq.delete(i);
-        return;
+        request_replaced.delete(i);
       end
-    fail($sformatf("unexpected resync request for queue %0d at sequence 0x%08h", queue, value[31:0]));
   endfunction
 
   // Confirmation accepted on rsy_cfm_
@@ -1078,8 +1217,9 @@ package ddp_ref_model;
     foreach (responses[i])
       fail($sformatf("expected response never seen: %s", event_text(responses[i])));
     foreach (request_queue[i])
-      fail($sformatf("expected resync request never seen: queue %0d sequence 0x%08h", request_queue[i],
-                     request_seq[i]));
+      if (!request_replaced[i])
+        fail($sformatf("expected resync request never seen: queue %0d sequence 0x%08h", request_queue[i],
+                       request_seq[i]));
     if (reset_done_pending)
       fail("RESET_DONE never seen");
   endfunction

@@ -182,7 +182,6 @@ module sikkim_ddp_tb;
         core_reset();
         clear_streams();
         burst_max_check = 15;
-        burst_max_floor = 15;
         core_reset_handled = 1;
       end
     end else begin
@@ -269,6 +268,19 @@ module sikkim_ddp_tb;
     held_rst_n = rst_n;
   end
 
+  // Peak traffic window, from the first accepted beat to the last AW handshake
+  bit peak_window;
+  real peak_start_ns;
+  real peak_end_ns;
+
+  always @(posedge clk)
+    if (peak_window) begin
+      if (rx_valid && rx_ready && peak_start_ns < 0.0)
+        peak_start_ns = $realtime;
+      if (axi_awvalid && axi_awready)
+        peak_end_ns = $realtime;
+    end
+
   // IDs answered with an error response
   localparam int TRACKER_ENTRIES = 64;
   bit [127:0] error_ids;
@@ -300,6 +312,14 @@ module sikkim_ddp_tb;
       @(posedge clk);
     if (!streams_empty())
       fail("stream beats left unaccepted");
+  endtask
+
+  // Give the offered beats a bounded time, for steps that hold the host and go on either way
+  task automatic wait_offered(int limit);
+    longint start;
+    start = cycle;
+    while (!(streams_empty() && presented_queue < 0) && cycle - start < limit)
+      @(posedge clk);
   endtask
 
   task automatic wait_blocked(int queue, int limit = 20000, int settle = 4);
@@ -419,13 +439,10 @@ module sikkim_ddp_tb;
 
   // Bursts may take either BURST_MAX while the write crosses to the core
   task automatic set_control(int unsigned value);
-    if (value[3:0] < burst_max_floor)
-      burst_max_floor = value[3:0];
     ring_write(12'h004, value);
     burst_max_check = 15;
     wait_cycles(40);
     burst_max_check = value[3:0];
-    burst_max_floor = value[3:0];
   endtask
 
   task automatic check_registers();
@@ -450,6 +467,17 @@ module sikkim_ddp_tb;
     show_all = show;
     note($sformatf("registers checked: %0d PDUs placed, %0d not placed, %0d bytes written",
                    counter_min[CNT_PDUS_PLACED], counter_min[CNT_PDUS_NOT_PLACED], bytes_written));
+  endtask
+
+  // Read one counter against the model, then clear it
+  task automatic check_counter(int index);
+    int unsigned value;
+    settle_counters();
+    ring_read(12'h100 + 4 * index, value);
+    if (!counter_matches(index, value))
+      fail($sformatf("%s reads %0d, expected %0d to %0d", counter_name(index), value, counter_min[index],
+                     counter_max[index]));
+    ring_write(12'h100 + 4 * index, 32'h0);
   endtask
 
   // Resets
@@ -600,6 +628,8 @@ module sikkim_ddp_tb;
     note("stream accepted");
   endtask
 
+  // Every command is set up before the traffic, which then runs as one round. Each PDU takes three SGE
+  // entries, so 64 commands of 10 PDUs use 1,920 of the pool's 2,048.
   task automatic test_peak();
     note("peak: 64-byte PDUs on 32 queues, both digests, every beat split at an SGE end");
     interleave = INTERLEAVE_ROUND_ROBIN;
@@ -607,28 +637,30 @@ module sikkim_ddp_tb;
     b_delay_max = 24;
     for (int q = 0; q < QUEUES; q++)
       setup_queue(q, 1, 1, $urandom);
-    for (int round = 0; round < 2; round++) begin
-      for (int q = 0; q < QUEUES; q++)
-        for (int c = 0; c < 2; c++) begin
-          int cid;
-          int lengths[$];
-          cid = ((round + 1) << 6) | (c + 1);
-          for (int k = 0; k < 8; k++) begin
-            lengths.push_back(2);
-            lengths.push_back(28);
-            lengths.push_back(2);
-          end
-          void'(setup_command(q, cid, lengths, 100));
-          for (int k = 0; k < 8; k++)
-            streams[q].add_c2h(cid, 32 * k, 32, DAMAGE_NONE, k == 7);
+    for (int q = 0; q < QUEUES; q++)
+      for (int c = 0; c < 2; c++) begin
+        int cid;
+        int lengths[$];
+        cid = (1 << 6) | (c + 1);
+        for (int k = 0; k < 10; k++) begin
+          lengths.push_back(2);
+          lengths.push_back(28);
+          lengths.push_back(2);
         end
-      drain_commands();
-      for (int q = 0; q < QUEUES; q++)
-        streams[q].flush(32, 32);
-      note($sformatf("round %0d offered", round));
-      wait_streams();
-      wait_quiet();
-    end
+        void'(setup_command(q, cid, lengths, 100));
+        for (int k = 0; k < 10; k++)
+          streams[q].add_c2h(cid, 32 * k, 32, DAMAGE_NONE, k == 9);
+      end
+    drain_commands();
+    peak_window = 1;
+    for (int q = 0; q < QUEUES; q++)
+      streams[q].flush(32, 32);
+    note($sformatf("%0d commands set up, traffic offered", 2 * QUEUES));
+    wait_streams();
+    wait_quiet();
+    peak_window = 0;
+    $display("FIGURE peak_traffic_start_ns %0.3f", peak_start_ns);
+    $display("FIGURE peak_traffic_end_ns %0.3f", peak_end_ns);
   endtask
 
   // Two queues from first on, each with 150 C2HData PDUs of 1 to 300 bytes, each followed by up to two PDUs of
@@ -825,6 +857,32 @@ module sikkim_ddp_tb;
     // a beat and a data PDU's bytes fall into more beats of the queue
     note("interleave: two queues beat by beat, with 8- and 12-byte PDUs of another type after the data");
     interleave_with_others(26, 1);
+
+    others_latency();
+  endtask
+
+  // Short C2HData PDUs on one queue, each followed by one to three PDUs of another type of 8 to 12 bytes
+  task automatic others_latency();
+    int offset;
+    note("interleave: PDUs of 1 to 40 bytes on one queue with 8- to 12-byte PDUs of another type between them");
+    interleave = INTERLEAVE_SEGMENTS;
+    b_delay_min = 1;
+    b_delay_max = 20;
+    setup_queue(28, 0, 0, $urandom);
+    void'(setup_uniform(28, 12'h0DC, 8192, 1));
+    drain_commands();
+    offset = 0;
+    for (int k = 0; k < 150; k++) begin
+      int length;
+      length = pick(1, 40);
+      streams[28].add_c2h(12'h0DC, offset, length);
+      offset += length;
+      for (int j = pick(1, 3); j > 0; j--)
+        streams[28].add_other(8'h05, pick(8, 12));
+    end
+    streams[28].flush(32, 32);
+    wait_streams();
+    wait_quiet();
   endtask
 
   task automatic test_walks();
@@ -1040,6 +1098,145 @@ module sikkim_ddp_tb;
     streams[12].flush(32, 32);
     wait_streams();
     wait_quiet();
+
+    walk_latency();
+  endtask
+
+  // Every lookup walks three 16-byte entries inline
+  task automatic walk_latency();
+    int lengths[$];
+    note("walks: PDUs of one byte, each 48 bytes past the last over 16-byte entries, B after 1 to 20 cycles");
+    b_delay_min = 1;
+    b_delay_max = 20;
+    setup_queue(11, 0, 0, $urandom);
+    for (int c = 0; c < 4; c++) begin
+      int count;
+      count = pick(32, 52);
+      void'(setup_uniform(11, 12'h0B0 + c, 16, 3 * count));
+      drain_commands();
+      for (int k = 0; k < count; k++)
+        streams[11].add_c2h(12'h0B0 + c, 48 * k, 1);
+      streams[11].flush(32, 32);
+      wait_streams();
+      wait_quiet();
+    end
+
+    // Each PDU's two bytes cross an entry end, and the next PDU starts three entries on. A 4 KiB PDU goes
+    // first, so that the burst follows a run of full data beats without a pause.
+    note("walks: a 4 KiB PDU, then PDUs of two bytes across an entry end, each 64 bytes past the last");
+    setup_queue(14, 0, 0, $urandom);
+    void'(setup_uniform(14, 12'h0B5, 4096, 1));
+    for (int i = 0; i < 164; i++)
+      lengths.push_back(16);
+    void'(setup_command(14, 12'h0B4, lengths));
+    drain_commands();
+    streams[14].add_c2h(12'h0B5, 0, 4096);
+    for (int k = 0; k < 40; k++)
+      streams[14].add_c2h(12'h0B4, 64 * k + 15, 2);
+    streams[14].flush(32, 32);
+    wait_streams();
+    wait_quiet();
+  endtask
+
+  // Let a command's PDU arrive in full while AWREADY is held low, then tear the command down before the
+  // host takes its bursts
+  task automatic teardown_after_arrival();
+    note("teardown: PDUs accepted in full behind a held AW channel, then their teardown");
+    b_delay_min = 2;
+    b_delay_max = 8;
+    setup_queue(26, 0, 0, $urandom);
+    setup_queue(27, 0, 0, $urandom);
+    drain_commands();
+    for (int variant = 0; variant < 3; variant++) begin
+      int cid;
+      int total;
+      int lengths[$];
+      string hold;
+      string sizes;
+      cid = 12'h01A + variant;
+      case (variant)
+        0: lengths = '{8, 25, 17, 20, 9, 24, 18, 25};
+        1: lengths = '{12, 22, 16, 25, 8, 21, 23, 25};
+        default: lengths = '{156};
+      endcase
+      total = setup_command(26, cid, lengths);
+      if (variant == 2)
+        void'(setup_uniform(27, 12'h01F, 30, 4));
+      drain_commands();
+      wait_cycles(20);
+
+      // Hold AWREADY alone, then with WREADY, then behind the bursts of a command of queue 27
+      case (variant)
+        0: hold = "AWREADY low";
+        1: hold = "AWREADY and WREADY low";
+        default: hold = "AWREADY low, behind the bursts of a PDU of queue 27";
+      endcase
+      sizes = "";
+      foreach (lengths[i]) begin
+        if (i > 0)
+          sizes = {sizes, " "};
+        sizes = {sizes, $sformatf("%0d", lengths[i])};
+      end
+      note($sformatf("teardown: CID 0x%03h, %0d bytes in SGE entries of %s bytes, %s", cid, total, sizes, hold));
+      aw_mode = AW_RANDOM;
+      aw_ready_percent = 0;
+      w_ready_percent = variant == 1 ? 0 : 100;
+      wait_cycles(2);
+      if (variant == 2) begin
+        streams[27].add_c2h(12'h01F, 0, 120, DAMAGE_NONE, 1);
+        streams[27].flush(32, 32);
+        wait_offered(100);
+      end
+      streams[26].add_c2h(cid, 0, total, DAMAGE_NONE, 1);
+      streams[26].flush(32, 32);
+      wait_offered(300);
+
+      // Tear down 200 cycles after the last beat, and open the host 100 cycles later
+      wait_cycles(200);
+      if (!streams_empty())
+        note("teardown: the PDU is still arriving at its teardown");
+      commands.push_back(teardown_message(26, cid));
+      drain_commands();
+      wait_cycles(100);
+      aw_ready_percent = 100;
+      w_ready_percent = 100;
+      wait_response(pack_event(KIND_TEARDOWN_DONE, 26, cid, 0, 0));
+      aw_mode = AW_ALWAYS;
+      wait_streams();
+      wait_quiet(5000);
+    end
+
+    // Both PDUs are accepted before the setup that replaces their command, and the second one still waits
+    // inside the engine behind the bursts of the first
+    note("teardown: command replaced while two of its PDUs wait behind a held AW channel");
+    begin
+      int lengths[$];
+      lengths = '{8, 25, 17, 20, 9, 24, 18, 25, 20};
+      void'(setup_command(26, 12'h01D, lengths));
+      drain_commands();
+      wait_cycles(20);
+      aw_mode = AW_RANDOM;
+      aw_ready_percent = 0;
+      wait_cycles(2);
+      streams[26].add_c2h(12'h01D, 0, 146);
+      streams[26].add_c2h(12'h01D, 146, 20, DAMAGE_NONE, 1);
+      streams[26].flush(32, 32);
+      wait_offered(300);
+      wait_cycles(200);
+      if (!streams_empty())
+        note("teardown: the second PDU is still arriving at the setup");
+      void'(setup_uniform(26, 12'h05D, 64, 4));
+      drain_commands();
+      wait_cycles(100);
+      aw_ready_percent = 100;
+      aw_mode = AW_ALWAYS;
+      wait_streams();
+      wait_quiet(5000);
+      streams[26].add_c2h(12'h05D, 0, 256, DAMAGE_NONE, 1);
+      streams[26].flush(32, 32);
+      wait_streams();
+      wait_quiet();
+    end
   endtask
 
   task automatic test_teardown();
@@ -1199,6 +1396,8 @@ module sikkim_ddp_tb;
     streams[7].flush(1, 32);
     wait_streams();
     wait_quiet();
+
+    teardown_after_arrival();
   endtask
 
   task automatic test_errors();
@@ -1413,6 +1612,218 @@ module sikkim_ddp_tb;
     stray_b_response = 2;
     stray_b = 1;
     wait_cycles(50);
+  endtask
+
+  // Queue setups with a beat at the new sequence, or a confirmation of the old request, a few edges behind
+  task automatic setup_order();
+    int unsigned seq;
+    int from;
+    note("resync: first beat at the new sequence offered 1 to 3 cycles after a queue setup");
+    setup_queue(18, 0, 0, $urandom);
+    void'(setup_uniform(18, 12'h012, 4096, 1));
+    drain_commands();
+    for (int delay = 1; delay <= 3; delay++) begin
+      bit [127:0] message;
+      longint setup_edge;
+      longint beat_edge;
+      wait_cycles(30);
+      @(negedge clk);
+      setup_queue(18, delay % 2, delay / 2 % 2, $urandom);
+      message = commands[$];
+      streams[18].barrier(180 + delay);
+      streams[18].add_c2h(12'h012, 256 * delay, 200);
+      streams[18].flush(32, 32);
+
+      // Release the beat only once the setup is taken, so that it can never come first
+      fork
+        begin
+          do @(posedge clk); while (!(cmd_valid && cmd_ready && cmd_data == message));
+          setup_edge = cycle;
+          repeat (delay - 1) @(posedge clk);
+          @(negedge clk);
+          flags[180 + delay] = 1;
+        end
+        begin
+          do @(posedge clk); while (!(rx_valid && rx_ready && rx_queue == 5'd18));
+          beat_edge = cycle;
+        end
+      join
+      note($sformatf("resync: queue setup taken at %0d, first beat at %0d", setup_edge, beat_edge));
+      wait_streams();
+      wait_quiet(3000);
+      check_counter(CNT_SEQUENCE_GAPS);
+    end
+
+    note("resync: confirmation of the old request offered 0 to 3 cycles after a queue setup");
+    setup_queue(19, 0, 0, $urandom);
+    void'(setup_uniform(19, 12'h013, 4096, 1));
+    drain_commands();
+    for (int delay = 0; delay <= 3; delay++) begin
+      bit [127:0] message;
+      longint setup_edge;
+      longint confirm_edge;
+      longint dropped_min;
+      longint dropped_max;
+
+      // Lose position on a gap whose beat starts with a candidate header, then stop the stream
+      streams[19].next_seq += 64;
+      streams[19].add_c2h(12'h013, 0, 100);
+      streams[19].flush(32, 32);
+      from = requests_seen.size();
+      wait_request(19, from, seq);
+      wait_streams();
+      wait_cycles(30);
+      dropped_min = counter_min[CNT_CONFIRMATIONS_DROPPED];
+      dropped_max = counter_max[CNT_CONFIRMATIONS_DROPPED];
+
+      // Offer the confirmation from the edge that offers the setup or from a later one
+      @(negedge clk);
+      setup_queue(19, 0, 0, $urandom);
+      message = commands[$];
+      fork
+        begin
+          repeat (delay) @(negedge clk);
+          confirmations.push_back(confirmation(19, seq, 0));
+        end
+        begin
+          do @(posedge clk); while (!(cmd_valid && cmd_ready && cmd_data == message));
+          setup_edge = cycle;
+        end
+        begin
+          do @(posedge clk); while (!(rsy_cfm_valid && rsy_cfm_ready));
+          confirm_edge = cycle;
+        end
+      join
+      note($sformatf("resync: queue setup taken at %0d, confirmation at %0d", setup_edge, confirm_edge));
+
+      // Either outcome is allowed for a confirmation taken at the setup's own edge
+      if (confirm_edge == setup_edge) begin
+        counter_min[CNT_CONFIRMATIONS_DROPPED] = dropped_min;
+        counter_max[CNT_CONFIRMATIONS_DROPPED] = dropped_max + 1;
+      end
+      wait_quiet(3000);
+      check_counter(CNT_CONFIRMATIONS_DROPPED);
+    end
+  endtask
+
+  // Hold rsy_req_ready low while every queue finds a candidate, then confirm each request as it comes
+  task automatic held_requests();
+    bit requested[QUEUES];
+    string missing;
+    int from;
+    longint start;
+    note("resync: a candidate on each of the 32 queues while rsy_req_ready is low for 2,000 cycles");
+    request_ready_percent = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      setup_queue(q, 0, 0, $urandom);
+      entry_command(q, 12'h03C, 4);
+    end
+    drain_commands();
+    for (int q = 0; q < QUEUES; q++) begin
+      streams[q].next_seq += 64;
+      streams[q].add_c2h(12'h03C, 0, 200);
+      streams[q].flush(32, 32);
+    end
+    wait_streams();
+    wait_cycles(2000);
+    from = requests_seen.size();
+    request_ready_percent = 100;
+
+    start = cycle;
+    while (cycle - start < 400) begin
+      @(posedge clk);
+      for (; from < requests_seen.size(); from++) begin
+        int queue;
+        queue = requests_seen[from][36:32];
+        requested[queue] = 1;
+        confirmations.push_back(confirmation(queue, requests_seen[from][31:0], 0));
+      end
+    end
+    missing = "";
+    for (int q = 0; q < QUEUES; q++)
+      if (!requested[q])
+        missing = {missing, $sformatf(" %0d", q)};
+    if (missing != "")
+      fail($sformatf("no resync request within 400 cycles of rsy_req_ready rising, from queues%s", missing));
+    wait_confirmations();
+
+    // Send each queue's next PDU, which is placed where the queue was confirmed
+    for (int q = 0; q < QUEUES; q++) begin
+      streams[q].add_c2h(12'h03C, 200, 300, DAMAGE_NONE, 1);
+      streams[q].flush(32, 32);
+    end
+    wait_streams();
+    wait_quiet();
+  endtask
+
+  // Hold rsy_req_ready low while queues 28 and 29 fill the two requests held for the port, then let queue 27 find
+  // a candidate, lose it at a tracked header with a wrong PLEN and find a newer one. Only the newer request of
+  // queue 27 may leave.
+  task automatic replaced_request();
+    string step;
+    int unsigned base;
+    int unsigned requests;
+    int seen[QUEUES];
+    int from;
+    longint start;
+    step = "a newer candidate replaces a request held back by rsy_req_ready";
+    note($sformatf("resync: %s", step));
+    base = $urandom;
+    setup_queue(27, 1, 1, base);
+    entry_command(27, 12'h01B, 16);
+    for (int q = 28; q < 30; q++) begin
+      setup_queue(q, 0, 0, $urandom);
+      entry_command(q, 12'h01C, 4);
+    end
+    drain_commands();
+    read_counter(CNT_RESYNC_REQUESTS, requests);
+    request_ready_percent = 0;
+    from = requests_seen.size();
+
+    // Give queues 28 and 29 a gap whose beat starts with a candidate
+    for (int q = 28; q < 30; q++) begin
+      streams[q].next_seq += 64;
+      streams[q].add_c2h(12'h01C, 0, 200);
+      streams[q].flush(32, 32);
+    end
+    wait_streams();
+    wait_cycles(20);
+
+    // Lose position at PDU 1's header digest and again at PDU 3's PLEN, so that PDU 4 is the last candidate
+    for (int k = 0; k < 6; k++)
+      streams[27].add_c2h(12'h01B, 256 * k, 224, k == 1 ? DAMAGE_HEADER_DIGEST : (k == 3 ? DAMAGE_PLEN : DAMAGE_NONE));
+    streams[27].flush(32, 32);
+    streams[27].barrier(271);
+    streams[27].add_c2h(12'h01B, 256 * 6, 224, DAMAGE_NONE, 1);
+    streams[27].flush(32, 32);
+    wait_blocked(27);
+    wait_cycles(50);
+
+    // Release the request port and expect one request of each queue, the newer one of queue 27
+    request_ready_percent = 100;
+    start = cycle;
+    while (cycle - start < 200)
+      @(posedge clk);
+    for (int i = from; i < requests_seen.size(); i++) begin
+      int queue;
+      queue = requests_seen[i][36:32];
+      seen[queue]++;
+      if (queue == 27 && requests_seen[i][31:0] != base + 1024)
+        fail($sformatf("%s: request of queue 27 at sequence 0x%08h, expected 0x%08h alone", step,
+                       requests_seen[i][31:0], base + 1024));
+      confirmations.push_back(confirmation(queue, requests_seen[i][31:0], 0));
+    end
+    for (int q = 27; q < 30; q++)
+      if (seen[q] != 1)
+        fail($sformatf("%s: %0d requests of queue %0d, expected 1", step, seen[q], q));
+    wait_confirmations();
+    check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 3);
+
+    // Let PDU 6 of queue 27 be placed
+    wait_cycles(40);
+    flags[271] = 1;
+    wait_streams();
+    wait_quiet();
   endtask
 
   task automatic test_resync();
@@ -1683,6 +2094,222 @@ module sikkim_ddp_tb;
     streams[12].flush(32, 32);
     wait_streams();
     wait_quiet();
+
+    setup_order();
+    held_requests();
+    replaced_request();
+    resync_split_headers("headers 5 bytes into their beats, both digests", 18, 1, 32, 4069, 4096, 300);
+    resync_split_headers("headers 31 bytes into their beats, both digests", 19, 1, 32, 4095, 4096, 301);
+    resync_split_headers("16-byte beats, headers at their start, both digests", 21, 1, 16, 480, 480, 302);
+    resync_split_headers("20-byte beats, headers 10 bytes in, no digests", 26, 0, 20, 226, 216, 303);
+    resync_digest_gap(20, 3, 32'h8BAE_BC00, 310);
+    resync_digest_gap(22, 1, $urandom, 311);
+    resync_digest_gap(23, 2, $urandom, 312);
+    resync_digest_gap(25, 4, $urandom, 313);
+    resync_gap_split_start(320);
+  endtask
+
+  task automatic read_counter(int index, output int unsigned value);
+    ring_read(12'h100 + 4 * index, value);
+  endtask
+
+  // Show every error here, as the register checks do
+  task automatic check_counter_change(string step, int index, int unsigned first, int expected);
+    int unsigned value;
+    bit show;
+    read_counter(index, value);
+    show = show_all;
+    show_all = 1;
+    if (value - first != expected)
+      fail($sformatf("%s: %s rose by %0d, expected %0d", step, counter_name(index), value - first, expected));
+    show_all = show;
+  endtask
+
+  // After the first PDU every header starts at the same byte of a beat and crosses into the next beat. A whole
+  // beat of the fourth PDU is lost, so every candidate after the gap is split across two beats.
+  task automatic resync_split_headers(string step, int queue, bit digests, int beat_size, int first_datal,
+                                      int datal, int flag);
+    int starts[$];
+    int datao;
+    int gap;
+    int hold;
+    int after;
+    int from;
+    int unsigned base;
+    int unsigned seq;
+    int unsigned placed;
+    int unsigned requests;
+    int unsigned gaps;
+    note($sformatf("resync: %s", step));
+    base = $urandom;
+    setup_queue(queue, digests, digests, base);
+    void'(setup_uniform(queue, 12'h0C0 + queue, 65536, 3));
+    drain_commands();
+    read_counter(CNT_PDUS_PLACED, placed);
+    read_counter(CNT_RESYNC_REQUESTS, requests);
+    read_counter(CNT_SEQUENCE_GAPS, gaps);
+
+    // Build a first PDU and 43 of one size
+    datao = 0;
+    for (int k = 0; k < 44; k++) begin
+      starts.push_back(streams[queue].pending.size());
+      streams[queue].add_c2h(12'h0C0 + queue, datao, k == 0 ? first_datal : datal);
+      datao += k == 0 ? first_datal : datal;
+    end
+
+    // Lose a beat inside the fourth PDU's data, and hold the stream inside the seventh PDU's data
+    gap = (starts[3] + 96) / beat_size * beat_size;
+    hold = (starts[6] + datal / 2) / beat_size * beat_size;
+    after = 0;
+    foreach (starts[k])
+      if (starts[k] >= hold)
+        after++;
+    streams[queue].flush(beat_size, beat_size, 1000, 1000, gap);
+    streams[queue].drop(beat_size);
+    streams[queue].flush(beat_size, beat_size, 1000, 1000, hold - gap - beat_size);
+    streams[queue].barrier(flag);
+    streams[queue].flush(beat_size, beat_size);
+
+    // Confirm the first header after the gap
+    from = requests_seen.size();
+    wait_request(queue, from, seq, 5000);
+    wait_blocked(queue);
+    confirmations.push_back(confirmation(queue, base + starts[4], 0));
+    wait_confirmations();
+    wait_cycles(40);
+    flags[flag] = 1;
+    wait_streams();
+    wait_quiet();
+    check_counter_change(step, CNT_SEQUENCE_GAPS, gaps, 1);
+    check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
+    check_counter_change(step, CNT_PDUS_PLACED, placed, 3 + after);
+  endtask
+
+  // A beat ends inside a PDU's data digest. The gap after it cuts the digest's last bytes and all but the last
+  // byte of a 25-byte PDU of another type, so the next beat holds that byte and then a whole C2HData header.
+  task automatic resync_digest_gap(int queue, int cut, int unsigned base, int flag);
+    string step;
+    int starts[$];
+    int datao;
+    int hold;
+    int after;
+    int from;
+    int unsigned seq;
+    int unsigned placed;
+    int unsigned requests;
+    int unsigned gaps;
+    int unsigned dropped;
+    string unit;
+    unit = "bytes";
+    if (cut == 1)
+      unit = "byte";
+    step = $sformatf("a sequence gap that cuts %0d %s of a data digest", cut, unit);
+    note($sformatf("resync: %s", step));
+    setup_queue(queue, 0, 1, base);
+    void'(setup_uniform(queue, 12'h0C0 + queue, 4096, 1));
+    drain_commands();
+    read_counter(CNT_PDUS_PLACED, placed);
+    read_counter(CNT_RESYNC_REQUESTS, requests);
+    read_counter(CNT_SEQUENCE_GAPS, gaps);
+    read_counter(CNT_CONFIRMATIONS_DROPPED, dropped);
+
+    // Build the cut PDU, the PDU of another type and PDUs of PLEN 112
+    streams[queue].add_c2h(12'h0C0 + queue, 0, 36 + cut);
+    streams[queue].add_other(8'h05, 25);
+    datao = 36 + cut;
+    for (int k = 0; k < 24; k++) begin
+      starts.push_back(streams[queue].pending.size());
+      streams[queue].add_c2h(12'h0C0 + queue, datao, 84);
+      datao += 84;
+    end
+
+    // Offer beats at base, base + 32 and base + 88 + cut, one idle edge, then full beats to the hold
+    hold = 120 + cut + 32 * 50;
+    after = 0;
+    foreach (starts[k])
+      if (starts[k] >= hold)
+        after++;
+    streams[queue].flush(32, 32, 1000, 1000, 64);
+    streams[queue].drop(cut + 24);
+    streams[queue].flush(32, 32, 1000, 1000, 32);
+    streams[queue].pause(1);
+    streams[queue].flush(32, 32, 1000, 1000, 32 * 50);
+    streams[queue].barrier(flag);
+    streams[queue].flush(32, 32);
+
+    // Confirm the header after the gap some 40 cycles after its request
+    from = requests_seen.size();
+    wait_request(queue, from, seq, 3000);
+    wait_cycles(40);
+    wait_blocked(queue);
+    confirmations.push_back(confirmation(queue, base + 89 + cut, 0));
+    wait_confirmations();
+    wait_cycles(40);
+    flags[flag] = 1;
+    wait_streams();
+    wait_quiet();
+    check_counter_change(step, CNT_SEQUENCE_GAPS, gaps, 1);
+    check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
+    check_counter_change(step, CNT_CONFIRMATIONS_DROPPED, dropped, 0);
+
+    // Count the PDU cut in its digest, since every data byte of it was written
+    check_counter_change(step, CNT_PDUS_PLACED, placed, after + 1);
+  endtask
+
+  // The beat after a sequence gap ends with the first 16 bytes of PDU 2's header, which is not tried in a gap's
+  // beat. PDU 3's header starts 16 bytes into a later beat, so it is the first candidate.
+  task automatic resync_gap_split_start(int flag);
+    string step;
+    int starts[$];
+    int hold;
+    int after;
+    int from;
+    int unsigned base;
+    int unsigned seq;
+    int unsigned placed;
+    int unsigned requests;
+    int unsigned gaps;
+    step = "a gap's beat that ends inside a header, which the hunt skips";
+    note($sformatf("resync: %s", step));
+    base = $urandom;
+    setup_queue(24, 0, 0, base);
+    void'(setup_uniform(24, 12'h0D8, 4096, 1));
+    drain_commands();
+    read_counter(CNT_PDUS_PLACED, placed);
+    read_counter(CNT_RESYNC_REQUESTS, requests);
+    read_counter(CNT_SEQUENCE_GAPS, gaps);
+
+    // Build 12 PDUs of PLEN 224, lose the bytes from 64 to 16 before PDU 2, and hold the stream 20 beats on
+    for (int k = 0; k < 12; k++) begin
+      starts.push_back(streams[24].pending.size());
+      streams[24].add_c2h(12'h0D8, 200 * k, 200);
+    end
+    hold = starts[2] - 16 + 32 * 20;
+    after = 0;
+    foreach (starts[k])
+      if (starts[k] >= hold)
+        after++;
+    streams[24].flush(32, 32, 1000, 1000, 64);
+    streams[24].drop(starts[2] - 16 - 64);
+    streams[24].flush(32, 32, 1000, 1000, 32 * 20);
+    streams[24].barrier(flag);
+    streams[24].flush(32, 32);
+
+    // Expect PDU 3's request and confirm it
+    from = requests_seen.size();
+    wait_request(24, from, seq, 3000);
+    if (seq != base + starts[3])
+      fail($sformatf("%s: request at sequence 0x%08h, expected 0x%08h", step, seq, base + starts[3]));
+    wait_blocked(24);
+    confirmations.push_back(confirmation(24, seq, 0));
+    wait_confirmations();
+    wait_cycles(40);
+    flags[flag] = 1;
+    wait_streams();
+    wait_quiet();
+    check_counter_change(step, CNT_SEQUENCE_GAPS, gaps, 1);
+    check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
+    check_counter_change(step, CNT_PDUS_PLACED, placed, after);
   endtask
 
   // Hold an access on every input port across the reset, each taken the first cycle its ready rises
@@ -1926,6 +2553,60 @@ module sikkim_ddp_tb;
     check_registers();
   endtask
 
+  // Stream taken by one queue for each PDU size, between the edges that accept its 10% and 90% marks, so that
+  // neither the start of the stream nor its drain is measured
+  task automatic test_pdu_sizes();
+    int sizes[7];
+    real worst;
+    note("pdu sizes: back-to-back PDUs of one DATAL, at least 8,000 data bytes and 16 PDUs, full beats at every edge");
+    interleave = INTERLEAVE_SEGMENTS;
+    b_delay_min = 1;
+    b_delay_max = 4;
+    sizes = '{1, 4, 8, 16, 40, 72, 1000};
+    setup_queue(0, 0, 0, $urandom);
+    worst = 0.0;
+    foreach (sizes[i]) begin
+      int count;
+      longint total;
+      real bytes;
+      real cycles;
+      real gbps;
+      count = (8000 + sizes[i] - 1) / sizes[i];
+      if (count < 16)
+        count = 16;
+      void'(setup_uniform(0, 12'h040 + i, 1 << 20, 1));
+      drain_commands();
+      for (int k = 0; k < count; k++)
+        streams[0].add_c2h(12'h040 + i, sizes[i] * k, sizes[i], DAMAGE_NONE, k == count - 1);
+      total = streams[0].pending.size();
+      rx_mark_bytes[0] = rx_accepted_bytes + total / 10;
+      rx_mark_bytes[1] = rx_accepted_bytes + total * 9 / 10;
+      rx_mark_cycle[0] = -1;
+      rx_mark_cycle[1] = -1;
+      streams[0].flush(32, 32);
+      wait_streams();
+      wait_quiet();
+
+      // Report each size against the port's 200 Gb/s
+      // The bar is the sign-off goal on the worst figure, not a failed run, because a run that fails stops the
+      // mutant and coverage checks.
+      if (rx_mark_cycle[0] < 0 || rx_mark_cycle[1] <= rx_mark_cycle[0]) begin
+        fail($sformatf("DATAL %0d: stream not taken", sizes[i]));
+        continue;
+      end
+      bytes = real'(rx_mark_bytes[1] - rx_mark_bytes[0]);
+      cycles = real'(rx_mark_cycle[1] - rx_mark_cycle[0]);
+      gbps = 8.0 * bytes / (cycles * period_ns);
+      note($sformatf("pdu sizes: DATAL %0d, %0d PDUs, %0.1f Gb/s, %0.3f beats a cycle", sizes[i], count, gbps,
+                     bytes / 32.0 / cycles));
+      if (gbps < 200.0)
+        note($sformatf("pdu sizes: DATAL %0d below the port's 200 Gb/s", sizes[i]));
+      if (i == 0 || gbps < worst)
+        worst = gbps;
+    end
+    $display("FIGURE pdu_sizes_worst_gbps %0.1f", worst);
+  endtask
+
   // End of run
 
   task automatic finish_run();
@@ -1977,6 +2658,9 @@ module sikkim_ddp_tb;
     core_reset_handled = 0;
     measure_throughput = 0;
     release_cycle = 0;
+    peak_window = 0;
+    peak_start_ns = -1.0;
+    peak_end_ns = -1.0;
 
     period_ns = 0.853;
     ring_period_ns = 5.0;
@@ -1991,6 +2675,8 @@ module sikkim_ddp_tb;
     ddp_stimulus::setup();
     ring_node = 5;
     watchdog_cycles = test == "sustained" ? 200000 : 120000;
+    if (test == "pdu_sizes")
+      watchdog_cycles = 400000;
     $display("[0] test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test, seed, period_ns, ring_period_ns);
 
     high_ps = int'(period_ns * 1000.0) / 2;
@@ -2034,6 +2720,7 @@ module sikkim_ddp_tb;
       "resync": test_resync();
       "core_reset": test_core_reset();
       "ring": test_ring();
+      "pdu_sizes": test_pdu_sizes();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
