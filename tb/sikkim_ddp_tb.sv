@@ -1756,72 +1756,75 @@ module sikkim_ddp_tb;
     wait_quiet();
   endtask
 
-  // Hold rsy_req_ready low while queues 28 and 29 fill the two requests held for the port, then let queue 27 find
-  // a candidate, lose it at a tracked header with a wrong PLEN and find a newer one. Only the newer request of
-  // queue 27 may leave.
-  task automatic replaced_request();
+  // Hold rsy_req_ready low while the next two queues fill the two requests held for the port, then let the queue
+  // find a candidate, lose it at a tracked header with a wrong PLEN and find a newer one. Only the newer request of
+  // the queue may leave.
+  task automatic replaced_request(int queue, int flag);
     string step;
     int unsigned base;
     int unsigned requests;
     int seen[QUEUES];
     int from;
     longint start;
-    step = "a newer candidate replaces a request held back by rsy_req_ready";
+    int fillers[2];
+    step = $sformatf("a newer candidate of queue %0d replaces a request held back by rsy_req_ready", queue);
+    fillers = '{(queue + 1) % QUEUES, (queue + 2) % QUEUES};
     note($sformatf("resync: %s", step));
     base = $urandom;
-    setup_queue(27, 1, 1, base);
-    entry_command(27, 12'h01B, 16);
-    for (int q = 28; q < 30; q++) begin
-      setup_queue(q, 0, 0, $urandom);
-      entry_command(q, 12'h01C, 4);
+    setup_queue(queue, 1, 1, base);
+    entry_command(queue, 12'h01B, 16);
+    foreach (fillers[f]) begin
+      setup_queue(fillers[f], 0, 0, $urandom);
+      entry_command(fillers[f], 12'h01C, 4);
     end
     drain_commands();
     read_counter(CNT_RESYNC_REQUESTS, requests);
     request_ready_percent = 0;
     from = requests_seen.size();
 
-    // Give queues 28 and 29 a gap whose beat starts with a candidate
-    for (int q = 28; q < 30; q++) begin
-      streams[q].next_seq += 64;
-      streams[q].add_c2h(12'h01C, 0, 200);
-      streams[q].flush(32, 32);
+    // Give the two other queues a gap whose beat starts with a candidate
+    foreach (fillers[f]) begin
+      streams[fillers[f]].next_seq += 64;
+      streams[fillers[f]].add_c2h(12'h01C, 0, 200);
+      streams[fillers[f]].flush(32, 32);
     end
     wait_streams();
     wait_cycles(20);
 
     // Lose position at PDU 1's header digest and again at PDU 3's PLEN, so that PDU 4 is the last candidate
     for (int k = 0; k < 6; k++)
-      streams[27].add_c2h(12'h01B, 256 * k, 224, k == 1 ? DAMAGE_HEADER_DIGEST : (k == 3 ? DAMAGE_PLEN : DAMAGE_NONE));
-    streams[27].flush(32, 32);
-    streams[27].barrier(271);
-    streams[27].add_c2h(12'h01B, 256 * 6, 224, DAMAGE_NONE, 1);
-    streams[27].flush(32, 32);
-    wait_blocked(27);
+      streams[queue].add_c2h(12'h01B, 256 * k, 224, k == 1 ? DAMAGE_HEADER_DIGEST : (k == 3 ? DAMAGE_PLEN : DAMAGE_NONE));
+    streams[queue].flush(32, 32);
+    streams[queue].barrier(flag);
+    streams[queue].add_c2h(12'h01B, 256 * 6, 224, DAMAGE_NONE, 1);
+    streams[queue].flush(32, 32);
+    wait_blocked(queue);
     wait_cycles(50);
 
-    // Release the request port and expect one request of each queue, the newer one of queue 27
+    // Release the request port and expect one request of each queue, the newer one of the queue
     request_ready_percent = 100;
     start = cycle;
     while (cycle - start < 200)
       @(posedge clk);
     for (int i = from; i < requests_seen.size(); i++) begin
-      int queue;
-      queue = requests_seen[i][36:32];
-      seen[queue]++;
-      if (queue == 27 && requests_seen[i][31:0] != base + 1024)
-        fail($sformatf("%s: request of queue 27 at sequence 0x%08h, expected 0x%08h alone", step,
+      int requester;
+      requester = requests_seen[i][36:32];
+      seen[requester]++;
+      // The newer candidate is PDU 4, or a later one where random data holds an earlier start that fails
+      if (requester == queue && requests_seen[i][31:0] - base < 1024)
+        fail($sformatf("%s: request at sequence 0x%08h, expected 0x%08h or later alone", step,
                        requests_seen[i][31:0], base + 1024));
-      confirmations.push_back(confirmation(queue, requests_seen[i][31:0], 0));
+      confirmations.push_back(confirmation(requester, requests_seen[i][31:0], 0));
     end
-    for (int q = 27; q < 30; q++)
-      if (seen[q] != 1)
+    foreach (seen[q])
+      if ((q == queue || q == fillers[0] || q == fillers[1]) && seen[q] != 1)
         fail($sformatf("%s: %0d requests of queue %0d, expected 1", step, seen[q], q));
     wait_confirmations();
     check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 3);
 
-    // Let PDU 6 of queue 27 be placed
+    // Let the queue's PDU 6 be placed
     wait_cycles(40);
-    flags[271] = 1;
+    flags[flag] = 1;
     wait_streams();
     wait_quiet();
   endtask
@@ -2097,7 +2100,8 @@ module sikkim_ddp_tb;
 
     setup_order();
     held_requests();
-    replaced_request();
+    for (int q = 0; q < QUEUES; q++)
+      replaced_request(q, 400 + q);
     resync_split_headers("headers 5 bytes into their beats, both digests", 18, 1, 32, 4069, 4096, 300);
     resync_split_headers("headers 31 bytes into their beats, both digests", 19, 1, 32, 4095, 4096, 301);
     resync_split_headers("16-byte beats, headers at their start, both digests", 21, 1, 16, 480, 480, 302);
