@@ -319,3 +319,13 @@ derated by 10%, so figures through the memories are estimates.
      - 3,184 at the router after the ECO's second iteration; sign-off
        not run
      - 24,452 placed (run 32)
+   * - `34 <034-port-defect-fixes-placed.rst>`_
+     - d4f8e3a, the port-defect fixes, with 26f95ac, 081448b and 08fa2ec
+       for comparison
+     - placement
+     - -87.7 after placement repair (26f95ac: +8.8)
+     - -0.77 after placement repair
+     - not run
+     - not run
+     - not run
+     - 25,540 placed
