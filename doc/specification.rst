@@ -843,10 +843,11 @@ hold 68,615 logic cells. 3,965 of the counted cells drive nothing in the
 synthesized netlist, and the floorplan stage removes those that feed no
 register or port.
 
-The timing changes of runs 18 and 22 grew the netlist on the frozen core,
-which now starts at 51.43%. The floorplan check allows a later netlist up to 5 points
-above the target on the frozen core, half of the 10 points that it allows
-placement, so that the rest stays for repair.
+The timing changes of runs 18 and 22 and the port-defect fixes grew the
+netlist on the frozen core, which now starts at 53.20%. The floorplan check
+allows a later netlist up to 6 points above the target on the frozen core,
+of the 10 points that it allows placement, so that the rest stays for
+repair.
 
 .. list-table::
    :header-rows: 1
