@@ -90,7 +90,7 @@ $(STAMPS)/detail.hash: $(GLOBAL_DB) FORCE
 	@scripts/stage_hash.sh $@ $(STAMPS)/global.hash
 
 $(STAMPS)/place.hash: $(DETAIL_DB) FORCE
-	@scripts/stage_hash.sh $@ $(STAMPS)/detail.hash flow/place_repair.tcl flow/place_report.tcl scripts/slack_by_unit.tcl scripts/cell_report.tcl
+	@scripts/stage_hash.sh $@ $(STAMPS)/detail.hash flow/place_repair.tcl flow/pool_mux_place.tcl flow/place_report.tcl scripts/slack_by_unit.tcl scripts/cell_report.tcl
 
 $(STAMPS)/cts.hash: $(PLACE_DB) FORCE
 	@scripts/stage_hash.sh $@ $(STAMPS)/place.hash flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/port_registers.tcl flow/scan_reorder.tcl flow/scan_trace.tcl scripts/clock_report.tcl

@@ -10,6 +10,11 @@ set unrepaired_wns [sta::worst_slack -max]
 set unrepaired_tns [sta::total_negative_slack -max]
 puts [format "place_repair: before repair, worst setup slack %.1f ps, total %.1f ps" $unrepaired_wns $unrepaired_tns]
 
+# Hold the SGE pool's bank muxes between their banks and their loads
+source $::env(FLOW_DIR)/pool_mux_place.tcl
+estimate_parasitics -placement
+puts [format "place_repair: after the bank muxes' move, worst setup slack %.1f ps" [sta::worst_slack -max]]
+
 # Repair slew, capacitance, fanout and wire length
 # The SGE pool's read data leaves each bank on its far edge, and without a length limit a bank pin drove up to
 # 323 um of unbuffered wire into the bank mux (run 14, -338.7 ps after repair). Wires over 100 um are buffered:
