@@ -104,7 +104,8 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        (1, 2, 3, 5 or 7) they do not change, CID[15:10] set (reason 5 and
        REJECTED 2), PDUs accepted in full behind a held AW channel and then
        torn down, a command replaced while two of its PDUs wait behind a held
-       AW channel
+       AW channel, teardown mid-PDU while the queue's stream still arrives
+       beat by beat beside a second queue
      - R5, R13, R14
    * - ``+test=errors``
      - flipped data bytes and data digests, SLVERR and DECERR responses on

@@ -165,6 +165,7 @@ package ddp_ref_model;
     int offset = 0;
     bit truncated = 0;
     bit dropped = 0;
+    longint dropped_cycle = 0;
     bit data_done = 0;
     bit complete = 0;
     bit latency_done = 0;
@@ -444,15 +445,17 @@ package ddp_ref_model;
   endfunction
 
   // Teardown accepted: the slot is empty. A PDU accepted in full is still written in full, while the unwritten
-  // bytes of one still arriving or abandoned may be dropped.
+  // bytes of one still arriving or abandoned may be dropped. Beats of a PDU in progress accepted up to 12 cycles
+  // after the teardown may still be placed.
   function automatic void teardown(int queue, int cid);
     int slot;
     slot = queue * 64 + (cid & 63);
     slot_length[slot] = 0;
     slot_command[slot] = -1;
     foreach (queues[q])
-      if (queues[q].pdu != null && queues[q].pdu.slot == slot) begin
+      if (queues[q].pdu != null && queues[q].pdu.slot == slot && !queues[q].pdu.dropped) begin
         queues[q].pdu.dropped = 1;
+        queues[q].pdu.dropped_cycle = cycle;
       end
     foreach (command_records[c])
       if (command_records[c].slot == slot && !command_records[c].closed) begin
@@ -767,7 +770,7 @@ package ddp_ref_model;
         end
       end
       PHASE_DATA: begin
-        if (s.pdu != null && s.pdu.placed && !s.pdu.dropped)
+        if (s.pdu != null && s.pdu.placed && (!s.pdu.dropped || accepted <= s.pdu.dropped_cycle + 12))
           place_byte(s.pdu, value, accepted);
         else if (s.pdu != null)
           s.pdu.offset++;
@@ -937,6 +940,8 @@ package ddp_ref_model;
       pdu.pieces.push_back(piece);
       pdu.piece = piece;
     end
+    if (pdu.dropped && pdu.piece.state == BYTE_MUST)
+      pdu.piece.state = BYTE_MAY;
     if (address[11:0] == 0 && pdu.piece.data.size() > 0)
       index_page(address, pdu.piece.index);
     pdu.piece.data.push_back(value);

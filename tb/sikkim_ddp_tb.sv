@@ -1239,6 +1239,39 @@ module sikkim_ddp_tb;
     end
   endtask
 
+  // Tear a command down while its PDU still arrives beat by beat beside a second queue, 32 to 35 beats into the
+  // PDU. Bytes accepted more than 12 cycles after the teardown must not be written.
+  task automatic teardown_while_arriving();
+    note("teardown: mid-PDU with the queue's stream still arriving, beat by beat beside a second queue");
+    interleave = INTERLEAVE_ROUND_ROBIN;
+    setup_queue(18, 0, 0, $urandom);
+    setup_queue(19, 0, 0, $urandom);
+    drain_commands();
+    for (int delay = 0; delay < 4; delay++) begin
+      int taken;
+      void'(setup_uniform(18, 12'h028 + delay, 512, 4));
+      void'(setup_uniform(19, 12'h028 + delay, 512, 4));
+      drain_commands();
+      streams[18].add_c2h(12'h028 + delay, 0, 2048, DAMAGE_NONE, 1);
+      streams[19].add_c2h(12'h028 + delay, 0, 2048, DAMAGE_NONE, 1);
+      streams[18].flush(32, 32);
+      streams[19].flush(32, 32);
+
+      // Count the torn-down queue's beats from its first
+      taken = 0;
+      while (taken < 32 + delay) begin
+        @(posedge clk);
+        if (rx_valid && rx_ready && rx_queue == 5'd18)
+          taken++;
+      end
+      commands.push_back(teardown_message(18, 12'h028 + delay));
+      wait_response(pack_event(KIND_TEARDOWN_DONE, 18, 12'h028 + delay, 0, 0));
+      wait_streams();
+      wait_quiet();
+    end
+    interleave = INTERLEAVE_SEGMENTS;
+  endtask
+
   task automatic test_teardown();
     int head;
     note("teardown: an empty slot, and a set-up slot without traffic");
@@ -1397,6 +1430,7 @@ module sikkim_ddp_tb;
     wait_streams();
     wait_quiet();
 
+    teardown_while_arriving();
     teardown_after_arrival();
   endtask
 
