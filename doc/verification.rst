@@ -132,8 +132,9 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        across beats of 16, 20 and 32 bytes after a gap, a gap's beat that
        ends inside a header, which is not tried, gaps that cut 1 to 4
        bytes of a data digest, a newer candidate that replaces a request
-       held behind the two requests of other queues, with the counters of
-       each step
+       held behind the two requests of other queues, a failed header whose
+       next beat ends inside the candidate, also behind a header at lane 11
+       whose PLEN and DATAL disagree, with the counters of each step
      - R17
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-traffic with a teardown pending and a ring read

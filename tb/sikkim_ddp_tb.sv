@@ -2145,6 +2145,10 @@ module sikkim_ddp_tb;
     resync_digest_gap(23, 2, $urandom, 312);
     resync_digest_gap(25, 4, $urandom, 313);
     resync_gap_split_start(320);
+    resync_failed_header_split_start("a failed header whose next beat ends inside a candidate at lane 16, both digests",
+                                     27, 1, 16, 0, 330);
+    resync_failed_header_split_start("a candidate at lane 31 behind a decoy at lane 11 whose PLEN and DATAL disagree",
+                                     28, 0, 35, 1, 331);
   endtask
 
   task automatic read_counter(int index, output int unsigned value);
@@ -2348,6 +2352,83 @@ module sikkim_ddp_tb;
     check_counter_change(step, CNT_SEQUENCE_GAPS, gaps, 1);
     check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
     check_counter_change(step, CNT_PDUS_PLACED, placed, after);
+  endtask
+
+  // A header at lane 0 fails its digest, and its PDU ends inside the next beat, where the next header starts and
+  // runs on into the beat after. That header is the first candidate. With a decoy, the failed PDU's last 20
+  // bytes hold a C2HData header whose PLEN and DATAL disagree, which ends where the candidate starts.
+  task automatic resync_failed_header_split_start(string step, int queue, bit data_digest, int failed_datal,
+                                                  bit decoy, int flag);
+    int starts[$];
+    int lengths[$];
+    int digest;
+    int start;
+    int datao;
+    int hold;
+    int after;
+    int from;
+    int unsigned base;
+    int unsigned seq;
+    int unsigned placed;
+    int unsigned requests;
+    int unsigned errors;
+    note($sformatf("resync: %s", step));
+    base = $urandom;
+    setup_queue(queue, 1, data_digest, base);
+    void'(setup_uniform(queue, 12'h0C0 + queue, 4096, 1));
+    drain_commands();
+    read_counter(CNT_PDUS_PLACED, placed);
+    read_counter(CNT_RESYNC_REQUESTS, requests);
+    read_counter(CNT_HEADER_ERRORS, errors);
+
+    // Size a PDU of 256 bytes, the failed one, a candidate that ends on a beat end, and six more of 256 bytes
+    digest = data_digest ? 4 : 0;
+    start = 256 + 28 + failed_datal + digest;
+    lengths.push_back(256 - 28 - digest);
+    lengths.push_back(failed_datal);
+    lengths.push_back((start + 28 + digest + 200 + 31) / 32 * 32 - start - 28 - digest);
+    for (int k = 0; k < 6; k++)
+      lengths.push_back(256 - 28 - digest);
+
+    // Build them, with the decoy in the failed PDU's last bytes
+    datao = 0;
+    foreach (lengths[k]) begin
+      starts.push_back(streams[queue].pending.size());
+      streams[queue].add_c2h(12'h0C0 + queue, datao, lengths[k], k == 1 ? DAMAGE_HEADER_DIGEST : DAMAGE_NONE);
+      datao += lengths[k];
+      if (k == 1 && decoy) begin
+        byte unsigned header[32];
+        streams[queue].c2h_header(header, 12'h0C0 + queue, 0, 100, 136, 0, DAMAGE_NONE);
+        for (int i = 0; i < 20; i++)
+          streams[queue].pending[streams[queue].pending.size() - 20 + i] = header[i];
+      end
+    end
+
+    // Hold the stream 20 beats on
+    hold = 32 * 20;
+    after = 0;
+    foreach (starts[k])
+      if (starts[k] >= hold)
+        after++;
+    streams[queue].flush(32, 32, 1000, 1000, hold);
+    streams[queue].barrier(flag);
+    streams[queue].flush(32, 32);
+
+    // Expect PDU 2's request and confirm it
+    from = requests_seen.size();
+    wait_request(queue, from, seq, 3000);
+    if (seq != base + starts[2])
+      fail($sformatf("%s: request at sequence 0x%08h, expected 0x%08h", step, seq, base + starts[2]));
+    wait_blocked(queue);
+    confirmations.push_back(confirmation(queue, seq, 0));
+    wait_confirmations();
+    wait_cycles(40);
+    flags[flag] = 1;
+    wait_streams();
+    wait_quiet();
+    check_counter_change(step, CNT_HEADER_ERRORS, errors, 1);
+    check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
+    check_counter_change(step, CNT_PDUS_PLACED, placed, 1 + after);
   endtask
 
   // Hold an access on every input port across the reset, each taken the first cycle its ready rises
