@@ -104,7 +104,8 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        (1, 2, 3, 5 or 7) they do not change, CID[15:10] set (reason 5 and
        REJECTED 2), PDUs accepted in full behind a held AW channel and then
        torn down, a command replaced while two of its PDUs wait behind a held
-       AW channel
+       AW channel, teardown mid-PDU while the queue's stream still arrives
+       beat by beat beside a second queue
      - R5, R13, R14
    * - ``+test=errors``
      - flipped data bytes and data digests, SLVERR and DECERR responses on
@@ -131,8 +132,9 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        across beats of 16, 20 and 32 bytes after a gap, a gap's beat that
        ends inside a header, which is not tried, gaps that cut 1 to 4
        bytes of a data digest, a newer candidate that replaces a request
-       held behind the two requests of other queues, with the counters of
-       each step
+       held behind the two requests of other queues, a failed header whose
+       next beat ends inside the candidate, also behind a header at lane 11
+       whose PLEN and DATAL disagree, with the counters of each step
      - R17
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-traffic with a teardown pending and a ring read
