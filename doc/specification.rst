@@ -884,6 +884,14 @@ Macros are placed only R0 or MY, because their pins are on M4, which runs
 horizontally. A row left beside a macro is either absent or at least 14 um
 tall, so that it gets taps.
 
+The bank muxes of the SGE pool are held between their banks and the walker.
+Timing-driven global placement lets the one-hot bank selects, which fan out
+to about 126 muxes each, pull a few muxes far from both ends of their path.
+Before timing repair, every first gate after a bank's read data that stands
+more than 10 um outside the box of its bank pins and its loads is moved to
+the nearest point of that box outside the pool, and repair buffers its wires
+again. In run 35 this moved 64 of 784 muxes.
+
 Power grid
 ----------
 

@@ -217,6 +217,49 @@ raised that run's figure from 20 to 24 cycles. With the RTL of run 18 it is
 23 in ``+test=walks``, 21 in ``+test=peak`` and 20 in ``+test=interleave``,
 and coverage is 99.2% of lines and 98.5% of branches (``344fe9e``).
 
+Mutants after the port-defect fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``33d3b36`` the check catches 26 of 30 mutants over all modules and 14
+of 20 in control logic, with one more proved equivalent. Two ``+test=resync``
+steps catch the hunt's survivors. A header that fails its digest ends its
+PDU inside the next beat, where a candidate starts at lane 16 and runs into
+the beat after, which catches the across flag held at 0. A candidate at lane
+31 behind a decoy header at lane 11, whose PLEN and DATAL disagree, catches
+the length prefilter held open. Each was applied by hand to a copy of the
+RTL and failed the run, and the run passes on the unchanged RTL.
+
+These survivors stand, and no bench step judges them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - mutant
+     - why no run sees it
+   * - 3, 29
+     - writer and walker page arithmetic; the walker cuts every piece at a
+       page end, and the wrong page end of 29 (seen in a debug run) only
+       adds a split at a word end, so every host write is unchanged
+   * - 4
+     - a hunt data bit in the header-length select, not analysed
+   * - 25
+     - releases the core reset one edge early, and Interface gives no exact
+       count
+   * - 91
+     - writes a credit side store entry that is not yet in use
+   * - 99, 101, 107
+     - move only where a burst ends or when it leaves, which Interface,
+       Writes leaves free
+   * - 103
+     - the walker's drop of the PDU in its last stage at a teardown; in the
+       240 setup and teardown writes of ``+test=teardown`` that stage never
+       held a descriptor of the slot, which the lookup's stream order may
+       make unreachable, not proven
+   * - 105
+     - the late squash of one fast locate copy; two readings of the mutant
+       applied by hand did not fail a third resync case
+
 Mutants after the timing changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
