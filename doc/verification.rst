@@ -237,20 +237,23 @@ These survivors stand, and no bench step judges them:
 
    * - mutant
      - why no run sees it
-   * - 3, 29
-     - writer and walker page arithmetic; the walker cuts every piece at a
-       page end, and the wrong page end of 29 (seen in a debug run) only
-       adds a split at a word end, so every host write is unchanged
+   * - 3
+     - shows only in a piece that crosses a 4 KiB page, and the walker cuts
+       every piece at a page end (reasoned, not simulated)
+   * - 29
+     - the wrong page end, seen in a debug run, only adds a split at a word
+       end, so every host write is unchanged
    * - 4
      - a hunt data bit in the header-length select, not analysed
    * - 25
      - releases the core reset one edge early, and Interface gives no exact
-       count
+       count (reasoned, not simulated)
    * - 91
-     - writes a credit side store entry that is not yet in use
+     - writes a credit side store entry that is not yet in use (reasoned,
+       not simulated)
    * - 99, 101, 107
      - move only where a burst ends or when it leaves, which Interface,
-       Writes leaves free
+       Writes leaves free (reasoned, not simulated)
    * - 103
      - the walker's drop of the PDU in its last stage at a teardown; in the
        240 setup and teardown writes of ``+test=teardown`` that stage never
