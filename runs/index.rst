@@ -329,3 +329,13 @@ derated by 10%, so figures through the memories are estimates.
      - not run
      - not run
      - 25,540 placed
+   * - `35 <035-port-defect-fixes-layout.rst>`_
+     - a809e1b, the port-defect fixes with the pool's bank muxes held
+     - detailed routing with no violation at the router; ECO not finished
+     - +15.4 after placement repair, -97.8 after the tree, -44.5 at
+       global route, -70.2 routed before the ECO
+     - -2.2 at global route, -6.9 routed
+     - +9.5 after the tree, +7.0 at global route, -7.4 routed
+     - 0
+     - 0 at the router; sign-off not run
+     - 25,487 placed
