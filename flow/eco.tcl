@@ -72,6 +72,100 @@ set pins_before [eco_pin_sets $block]
 set guides_before [eco_guides $block]
 global_route -start_incremental
 
+# Port registers
+# Sign-off holds each port register's clock arrival to within 5% of the period of their mean at every corner.
+source /opt/signoff/sdc.tcl
+source $::env(FLOW_DIR)/port_registers.tcl
+set registers [port_registers]
+set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+
+# The slow-corner clock arrival of each port register's clock pin, in ps, as {clock {pin ps}}
+proc eco_port_arrivals {registers} {
+  set result {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {[dict exists $registers [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+        dict set result $clock $pin [expr {[dict get $corners slow] * 1e12}]
+      }
+    }
+  }
+  return $result
+}
+
+proc eco_mean {arrivals} {
+  return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+}
+
+proc eco_pin_iterm {pin} {
+  return [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+}
+
+# The clock gate above a clock pin through buffers, or NULL
+proc eco_clock_gate {iterm} {
+  while {[$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      break
+    }
+    set iterm [$inst findITerm A]
+  }
+  return NULL
+}
+
+# Clock a late clock gate's port registers from one level higher in the tree
+# The tree builder hangs a clock gate on a leaf net and builds the gated tree below it, so that its registers come
+# one gate and a tree later than their neighbours. In run 35 the command port's two slot gates put their 128
+# registers 55 to 68 ps after the mean at SS. A gate whose port registers come later than 12 ps inside the limit
+# takes its clock from the input of the buffer that drives it, where that keeps each of them 12 ps inside the limit
+# on the early side too. Both clock nets lose their wires below and are routed again.
+set gate_moves 0
+dict for {clock arrivals} [eco_port_arrivals $registers] {
+  set mean [eco_mean $arrivals]
+  set gates {}
+  dict for {pin arrival} $arrivals {
+    set gate [eco_clock_gate [eco_pin_iterm $pin]]
+    if {$gate ne "NULL"} {
+      dict lappend gates [$gate getName] [expr {$arrival - $mean}]
+    }
+  }
+  dict for {name offsets} $gates {
+    set latest [tcl::mathfunc::max {*}$offsets]
+    set earliest [tcl::mathfunc::min {*}$offsets]
+    if {$latest <= $limit - 12.0} {
+      continue
+    }
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set buffer [[$clock_pin getNet] getFirstOutput]
+    if {$buffer eq "NULL" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
+      puts "eco: clock gate $name stays, with no buffer above it"
+      continue
+    }
+    set input [[$buffer getInst] findITerm A]
+    set gain [expr {[get_property [sta::find_pin [$clock_pin getName]] arrival_max_rise]
+      - [get_property [sta::find_pin [$input getName]] arrival_max_rise]}]
+    set line [format "%d port registers %.1f to %.1f ps after the mean of %s, %.1f ps of buffer above" \
+      [llength $offsets] $earliest $latest $clock $gain]
+    if {$earliest - $gain < 12.0 - $limit} {
+      puts "eco: clock gate $name stays: $line"
+      continue
+    }
+    set old [[$clock_pin getNet] getName]
+    $clock_pin disconnect
+    $clock_pin connect [$input getNet]
+    incr gate_moves
+    puts "eco: clock gate $name from $old to [[$input getNet] getName]: $line"
+  }
+}
+puts "eco: $gate_moves clock gates moved up the tree"
+
 # Swap the cells of paths that miss setup to SLVT of the same footprint, the capturing cell too
 # A swapped cell keeps its wires, so the extraction still holds. The resizer's own Vt swap re-estimates the nets of
 # every cell that it touches, which put run 29's worst path at -5.9 ps where its wires gave -33.8 ps. SLVT may take
@@ -174,29 +268,14 @@ puts "eco: $split nets split"
 eco_classes split
 
 # Speed up the port registers that the tree clocks late
-# Sign-off holds each port register to within 5% of the period of their mean arrival. In run 29 five tracker
-# response registers on one leaf came 45.2 ps late at SS. Their clock buffer moves to the fastest Vt of the same
-# footprint, which keeps its wires, when a register is later than 12 ps inside that limit.
-source /opt/signoff/sdc.tcl
-source $::env(FLOW_DIR)/port_registers.tcl
-set registers [port_registers]
-set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  set arrivals {}
-  dict for {pin corners} $pins {
-    if {[dict exists $registers [[sta::sta_to_db_inst [$pin instance]] getName]]} {
-      dict set arrivals $pin [expr {[dict get $corners slow] * 1e12}]
-    }
-  }
-  if {[dict size $arrivals] == 0} {
-    continue
-  }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+# In run 29 five tracker response registers on one leaf came 45.2 ps late at SS. Their clock buffer moves to the
+# fastest Vt of the same footprint, which keeps its wires, when a register is later than 12 ps inside the limit.
+dict for {clock arrivals} [eco_port_arrivals $registers] {
+  set mean [eco_mean $arrivals]
   set drivers {}
   dict for {pin arrival} $arrivals {
     if {$arrival - $mean > $limit - 12.0} {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      set driver [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
+      set driver [[[eco_pin_iterm $pin] getNet] getFirstOutput]
       if {$driver ne "NULL"} {
         dict set drivers [[$driver getInst] getName] [$driver getInst]
       }
