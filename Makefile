@@ -102,7 +102,7 @@ $(STAMPS)/route.hash: $(GRT_DB) FORCE
 	@scripts/stage_hash.sh $@ $(STAMPS)/grt.hash flow/finish.mk flow/route_snapshots.tcl flow/route_resume.tcl flow/route_retry.tcl -- "$(DRAFT_ROUTE)"
 
 $(STAMPS)/eco.hash: $(ROUTE_DB) FORCE
-	@scripts/stage_hash.sh $@ $(STAMPS)/route.hash flow/eco_extract.tcl flow/eco.tcl flow/eco_classes.tcl flow/port_registers.tcl -- "$(DRAFT_ROUTE)"
+	@scripts/stage_hash.sh $@ $(STAMPS)/route.hash flow/eco_extract.tcl flow/eco.tcl flow/eco_classes.tcl flow/eco_clocks.tcl flow/port_registers.tcl -- "$(DRAFT_ROUTE)"
 
 $(STAMPS)/eco_route.hash: $(ECO_PLACED_DB) FORCE
 	@scripts/stage_hash.sh $@ $(STAMPS)/eco.hash flow/eco_route.tcl flow/eco_classes.tcl flow/route_retry.tcl -- "$(DRAFT_ROUTE)" "$(ECO_CORES)"

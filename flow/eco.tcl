@@ -76,98 +76,13 @@ global_route -start_incremental
 # Sign-off holds each port register's clock arrival to within 5% of the period of their mean at every corner.
 source /opt/signoff/sdc.tcl
 source $::env(FLOW_DIR)/port_registers.tcl
+source $::env(FLOW_DIR)/eco_clocks.tcl
 set registers [port_registers]
-set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+set limit [eco_ps [expr {0.05 * [get_property [get_clocks clk] period]}]]
+eco_raise_gates $block $registers $limit
 
-# The slow-corner clock arrival of each port register's clock pin, in ps, as {clock {pin ps}}
-proc eco_port_arrivals {registers} {
-  set result {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    dict for {pin corners} $pins {
-      if {[dict exists $registers [[sta::sta_to_db_inst [$pin instance]] getName]]} {
-        dict set result $clock $pin [expr {[dict get $corners slow] * 1e12}]
-      }
-    }
-  }
-  return $result
-}
-
-proc eco_mean {arrivals} {
-  return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-}
-
-proc eco_pin_iterm {pin} {
-  return [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-}
-
-# The clock gate above a clock pin through buffers, or NULL
-proc eco_clock_gate {iterm} {
-  while {[$iterm getNet] ne "NULL"} {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return $inst
-    }
-    if {![string match BUF* $master]} {
-      break
-    }
-    set iterm [$inst findITerm A]
-  }
-  return NULL
-}
-
-# Clock a late clock gate's port registers from one level higher in the tree
-# The tree builder hangs a clock gate on a leaf net and builds the gated tree below it, so that its registers come
-# one gate and a tree later than their neighbours. In run 35 the command port's two slot gates put their 128
-# registers 55 to 68 ps after the mean at SS. A gate whose port registers come later than 12 ps inside the limit
-# takes its clock from the input of the buffer that drives it, where that keeps each of them 12 ps inside the limit
-# on the early side too. Both clock nets lose their wires below and are routed again.
-set gate_moves 0
-dict for {clock arrivals} [eco_port_arrivals $registers] {
-  set mean [eco_mean $arrivals]
-  set gates {}
-  dict for {pin arrival} $arrivals {
-    set gate [eco_clock_gate [eco_pin_iterm $pin]]
-    if {$gate ne "NULL"} {
-      dict lappend gates [$gate getName] [expr {$arrival - $mean}]
-    }
-  }
-  dict for {name offsets} $gates {
-    set latest [tcl::mathfunc::max {*}$offsets]
-    set earliest [tcl::mathfunc::min {*}$offsets]
-    if {$latest <= $limit - 12.0} {
-      continue
-    }
-    set clock_pin [[$block findInst $name] findITerm CLK]
-    set buffer [[$clock_pin getNet] getFirstOutput]
-    if {$buffer eq "NULL" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
-      puts "eco: clock gate $name stays, with no buffer above it"
-      continue
-    }
-    set input [[$buffer getInst] findITerm A]
-    set gain [expr {[get_property [sta::find_pin [$clock_pin getName]] arrival_max_rise]
-      - [get_property [sta::find_pin [$input getName]] arrival_max_rise]}]
-    set line [format "%d port registers %.1f to %.1f ps after the mean of %s, %.1f ps of buffer above" \
-      [llength $offsets] $earliest $latest $clock $gain]
-    if {$earliest - $gain < 12.0 - $limit} {
-      puts "eco: clock gate $name stays: $line"
-      continue
-    }
-    set old [[$clock_pin getNet] getName]
-    $clock_pin disconnect
-    $clock_pin connect [$input getNet]
-    incr gate_moves
-    puts "eco: clock gate $name from $old to [[$input getNet] getName]: $line"
-  }
-}
-puts "eco: $gate_moves clock gates moved up the tree"
-
-# Swap the cells of paths that miss setup to SLVT of the same footprint, the capturing cell too
-# A swapped cell keeps its wires, so the extraction still holds. The resizer's own Vt swap re-estimates the nets of
+# Swap the cells of paths under 10 ps of setup slack to SLVT of the same footprint, the capturing cell too
+# The margin covers the nets that the ECO routes again. A swapped cell keeps its wires, so the extraction still holds. The resizer's own Vt swap re-estimates the nets of
 # every cell that it touches, which put run 29's worst path at -5.9 ps where its wires gave -33.8 ps. SLVT may take
 # up to 35% of the cells.
 proc eco_swap_paths {margin} {
@@ -197,7 +112,7 @@ proc eco_swap_paths {margin} {
   return $swapped
 }
 for {set round 1} {$round <= 4} {incr round} {
-  set swapped [eco_swap_paths 0.010]
+  set swapped [eco_swap_paths [expr {10.0 * [sta::time_sta_ui 1e-12]}]]
   puts "eco: round $round, $swapped cells swapped to SLVT"
   if {$swapped == 0} {
     break
@@ -260,12 +175,16 @@ proc eco_split_long_wires {block margin wire_ps} {
   }
   return $count
 }
-set split [eco_split_long_wires $block 0.010 25.0]
+set split [eco_split_long_wires $block 0.0 25.0]
 puts "eco: $split nets split"
 
 # Time the split
 # The new nets have no parasitics until they are routed, so this timing is optimistic on them.
 eco_classes split
+
+# Skew the clocks of the paths still under 0 ps (flow/eco_clocks.tcl)
+eco_skew_paths $block $registers $limit
+eco_classes skewed
 
 # Speed up the port registers that the tree clocks late
 # In run 29 five tracker response registers on one leaf came 45.2 ps late at SS. Their clock buffer moves to the
