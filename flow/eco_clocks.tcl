@@ -54,7 +54,7 @@ proc eco_clock_source {iterm} {
 # The clock gate above a clock pin through buffers, or NULL
 proc eco_clock_gate {iterm} {
   set source [eco_clock_source $iterm]
-  if {[string match inst* $source] && [string match ICG* [[$source getMaster] getName]]} {
+  if {[llength $source] == 1 && ![catch {$source getMaster} master] && [string match ICG* [$master getName]]} {
     return $source
   }
   return NULL
@@ -120,8 +120,8 @@ proc eco_raise_gates {block registers limit} {
 # Move a cell's clock pin to the nearest clock net (driver within 30 um) below the same clock gate or root, through
 # buffers only, whose driver's output comes need to need + 25 ps later (direction 1) or earlier (direction -1). The
 # move stays only where the total negative setup slack falls by 5 ps or more, the worst hold slack stays above -10 ps (or above what
-# it was; hold repair follows), and every port register stays within the limit less 2 ps (or within what it was).
-# A port register later than the limit less 12 ps then gets an SLVT clock buffer in flow/eco.tcl.
+# it was; hold repair follows), and every port register stays within the limit (or within what it was). A port
+# register later than the limit less 12 ps then gets an SLVT clock buffer in flow/eco.tcl.
 proc eco_move_clock {inst direction need clock_nets registers limit} {
   set name [$inst getName]
   set clock_pin [$inst findITerm CLK]
@@ -156,7 +156,7 @@ proc eco_move_clock {inst direction need clock_nets registers limit} {
     set line [format "%.1f ps %s, %.1f um away, total %.1f to %.1f ps, hold %.1f to %.1f ps, port registers within %.1f to %.1f ps" \
       $shift [expr {$direction > 0 ? "later" : "earlier"}] [expr {$distance / 1000.0}] $tns $new_tns $hold $new_hold \
       $spread $new_spread]
-    if {$new_tns > $tns + 5.0 && $new_hold >= min($hold, -10.0) && $new_spread <= max($spread, $limit - 2.0)} {
+    if {$new_tns > $tns + 5.0 && $new_hold >= min($hold, -10.0) && $new_spread <= max($spread, $limit)} {
       puts "eco: clock of $name from [$old getName] to [$net getName]: $line"
       return 1
     }
