@@ -117,11 +117,16 @@ proc eco_raise_gates {block registers limit} {
   puts "eco: $moves clock gates moved up the tree"
 }
 
+# Whether a clock edit stays: total negative setup slack falls by 5 ps or more, the worst hold slack stays above
+# -10 ps or above what it was (hold repair follows), and every port register stays within the limit or within what it
+# was. A port register later than the limit less 12 ps then gets an SLVT clock buffer in flow/eco.tcl.
+proc eco_clock_move_holds {tns hold spread new_tns new_hold new_spread limit} {
+  return [expr {$new_tns > $tns + 5.0 && $new_hold >= min($hold, -10.0) && $new_spread <= max($spread, $limit)}]
+}
+
 # Move a cell's clock pin to the nearest clock net (driver within 30 um) below the same clock gate or root, through
-# buffers only, whose driver's output comes need to need + 25 ps later (direction 1) or earlier (direction -1). The
-# move stays only where the total negative setup slack falls by 5 ps or more, the worst hold slack stays above -10 ps (or above what
-# it was; hold repair follows), and every port register stays within the limit (or within what it was). A port
-# register later than the limit less 12 ps then gets an SLVT clock buffer in flow/eco.tcl.
+# buffers only, whose driver's output comes need to need + 25 ps later (direction 1) or earlier (direction -1), where
+# the move holds (eco_clock_move_holds).
 proc eco_move_clock {inst direction need clock_nets registers limit} {
   set name [$inst getName]
   set clock_pin [$inst findITerm CLK]
@@ -156,7 +161,7 @@ proc eco_move_clock {inst direction need clock_nets registers limit} {
     set line [format "%.1f ps %s, %.1f um away, total %.1f to %.1f ps, hold %.1f to %.1f ps, port registers within %.1f to %.1f ps" \
       $shift [expr {$direction > 0 ? "later" : "earlier"}] [expr {$distance / 1000.0}] $tns $new_tns $hold $new_hold \
       $spread $new_spread]
-    if {$new_tns > $tns + 5.0 && $new_hold >= min($hold, -10.0) && $new_spread <= max($spread, $limit)} {
+    if {[eco_clock_move_holds $tns $hold $spread $new_tns $new_hold $new_spread $limit]} {
       puts "eco: clock of $name from [$old getName] to [$net getName]: $line"
       return 1
     }
@@ -170,11 +175,65 @@ proc eco_move_clock {inst direction need clock_nets registers limit} {
   return 0
 }
 
+# Delay a cell's clock pin by up to two BUFx2 clock buffers beside it, until it comes need ps later, where that holds
+# (eco_clock_move_holds). The new nets have no parasitics until they are routed, so the timing is optimistic on them.
+proc eco_delay_clock {block inst need registers limit} {
+  set name [$inst getName]
+  set clock_pin [$inst findITerm CLK]
+  set old [$clock_pin getNet]
+  set now [eco_arrival $clock_pin]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  lassign [$inst getLocation] x y
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set spread [eco_port_spread $registers]
+  set input $old
+  set added {}
+  for {set k 0} {$k < 2} {incr k} {
+    set buffer_name "eco_clock_delay_${::eco_clock_delays}_$k"
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${buffer_name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    lappend added $buffer $net
+    set input $net
+    if {[eco_arrival $clock_pin] - $now >= $need} {
+      break
+    }
+  }
+  set shift [expr {[eco_arrival $clock_pin] - $now}]
+  set new_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  set new_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set new_spread [eco_port_spread $registers]
+  set line [format "%d buffers, %.1f ps later, total %.1f to %.1f ps, hold %.1f to %.1f ps, port registers within %.1f to %.1f ps" \
+    [expr {[llength $added] / 2}] $shift $tns $new_tns $hold $new_hold $spread $new_spread]
+  if {$shift >= $need && [eco_clock_move_holds $tns $hold $spread $new_tns $new_hold $new_spread $limit]} {
+    incr ::eco_clock_delays
+    puts "eco: clock of $name delayed from [$old getName]: $line"
+    return 1
+  }
+  $clock_pin disconnect
+  $clock_pin connect $old
+  foreach {buffer net} $added {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  puts "eco: clock of $name stays undelayed: $line"
+  return 0
+}
+set ::eco_clock_delays 0
+
 # Skew the clocks of each path still under 0 ps
 # In run 35 the tree clocked rx_in's qs_ready and the parser's locate_dependent about 70 ps before the mean of clk,
 # and their paths from rx_in's beat registers, clocked 40 ps after it, missed by 20.2 and 12.5 ps after the Vt swap.
-# The capturing flop or clock gate is clocked later where a nearby net allows, else the launching flop earlier, each
-# by 5 ps more than the slack asks.
+# The capturing flop or clock gate is clocked later where a nearby net allows, else a capturing flop through clock
+# buffers of its own, else the launching flop earlier, each by 5 ps more than the slack asks, or 10 ps through new
+# buffers, whose nets have no parasitics yet. The parser's locate_dependent has no later net within 100 um.
 proc eco_skew_paths {block registers limit} {
   set clock_nets {}
   foreach net [$block getNets] {
@@ -195,6 +254,11 @@ proc eco_skew_paths {block registers limit} {
     set capture [sta::sta_to_db_inst [$endpoint instance]]
     if {$slack < 0.0 && $capture ne "NULL" && [$capture findITerm CLK] ne "NULL"} {
       incr moves [eco_move_clock $capture 1 [expr {5.0 - $slack}] $clock_nets $registers $limit]
+    }
+    set slack [eco_ps [get_property $endpoint slack_max]]
+    if {$slack < 0.0 && $capture ne "NULL" && [$capture findITerm CLK] ne "NULL"
+        && ![string match ICG* [[$capture getMaster] getName]]} {
+      incr moves [eco_delay_clock $block $capture [expr {10.0 - $slack}] $registers $limit]
     }
     set slack [eco_ps [get_property $endpoint slack_max]]
     if {$slack < 0.0 && ![$startpoint is_top_level_port]} {
