@@ -73,7 +73,7 @@ set guides_before [eco_guides $block]
 global_route -start_incremental
 
 # Port registers
-# Sign-off holds each port register's clock arrival to within 5% of the period of their mean at every corner.
+# Sign-off holds each port register's clock arrival to within 5% of the period of its clock's mean at every corner.
 source /opt/signoff/sdc.tcl
 source $::env(FLOW_DIR)/port_registers.tcl
 source $::env(FLOW_DIR)/eco_clocks.tcl
@@ -189,17 +189,15 @@ eco_classes skewed
 # Speed up the port registers that the tree clocks late
 # In run 29 five tracker response registers on one leaf came 45.2 ps late at SS. Their clock buffer moves to the
 # fastest Vt of the same footprint, which keeps its wires, when a register is later than 12 ps inside the limit.
-dict for {clock arrivals} [eco_port_arrivals $registers] {
-  set mean [eco_mean $arrivals]
+dict for {clock offsets} [eco_port_offsets $registers] {
   set drivers {}
-  dict for {pin arrival} $arrivals {
-    if {$arrival - $mean > $limit - 12.0} {
+  dict for {pin offset} $offsets {
+    if {$offset > $limit - 12.0} {
       set driver [[[eco_pin_iterm $pin] getNet] getFirstOutput]
       if {$driver ne "NULL"} {
         dict set drivers [[$driver getInst] getName] [$driver getInst]
       }
-      puts [format "eco: port register %s at %.1f ps, %.1f ps after the mean of %s" [get_full_name [$pin instance]] \
-        $arrival [expr {$arrival - $mean}] $clock]
+      puts [format "eco: port register %s %.1f ps after the mean of %s" [get_full_name [$pin instance]] $offset $clock]
     }
   }
   dict for {name driver} $drivers {

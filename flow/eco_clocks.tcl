@@ -2,30 +2,32 @@
 # Each edit moves a clock pin to another net of the same clock, above the same clock gate, so that the function
 # stays as it is. The nets whose pins change lose their wires in flow/eco.tcl and are routed again.
 
-# The slow-corner clock arrival of each port register's clock pin, in ps, as {clock {pin ps}}
-proc eco_port_arrivals {registers} {
+# The slow-corner clock arrival of each port register's clock pin after the mean of every register pin of its clock,
+# in ps, as {clock {pin ps}}
+# Sign-off measures port skew from that mean, which in run 35 lay 13 ps before the port registers' own mean.
+proc eco_port_offsets {registers} {
   set result {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [dict get $corners slow]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     dict for {pin corners} $pins {
       if {[dict exists $registers [[sta::sta_to_db_inst [$pin instance]] getName]]} {
-        dict set result $clock $pin [expr {[dict get $corners slow] * 1e12}]
+        dict set result $clock $pin [expr {([dict get $corners slow] - $mean) * 1e12}]
       }
     }
   }
   return $result
 }
 
-proc eco_mean {arrivals} {
-  return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-}
-
 # The largest distance of a port register's clock arrival from its clock's mean, in ps
 proc eco_port_spread {registers} {
   set worst 0.0
-  dict for {clock arrivals} [eco_port_arrivals $registers] {
-    set mean [eco_mean $arrivals]
-    foreach arrival [dict values $arrivals] {
-      set worst [expr {max($worst, abs($arrival - $mean))}]
+  dict for {clock offsets} [eco_port_offsets $registers] {
+    foreach offset [dict values $offsets] {
+      set worst [expr {max($worst, abs($offset))}]
     }
   }
   return $worst
@@ -73,18 +75,17 @@ proc eco_arrival {iterm} {
 # Clock a late clock gate's port registers from one level higher in the tree
 # The tree builder hangs a clock gate on a leaf net and builds the gated tree below it, so that its registers come
 # one gate and a tree later than their neighbours. In run 35 the command port's two slot gates put their 128
-# registers 55 to 68 ps after the mean at SS. A gate whose port registers come later than 12 ps inside the limit
+# registers up to 82 ps after the mean at SS. A gate whose port registers come later than 12 ps inside the limit
 # takes its clock from the input of the buffer that drives it, where that keeps each of them 12 ps inside the limit
 # on the early side too.
 proc eco_raise_gates {block registers limit} {
   set moves 0
-  dict for {clock arrivals} [eco_port_arrivals $registers] {
-    set mean [eco_mean $arrivals]
+  dict for {clock port_offsets} [eco_port_offsets $registers] {
     set gates {}
-    dict for {pin arrival} $arrivals {
+    dict for {pin offset} $port_offsets {
       set gate [eco_clock_gate [eco_pin_iterm $pin]]
       if {$gate ne "NULL"} {
-        dict lappend gates [$gate getName] [expr {$arrival - $mean}]
+        dict lappend gates [$gate getName] $offset
       }
     }
     dict for {name offsets} $gates {
