@@ -431,11 +431,14 @@ until it is, and expect these misses in them. Each stands in
      - latest figure
      - what it means for integration
    * - setup at SS
-     - -33.8 ps at 4 endpoints on run 29's final layout, -37.8 ps at 6 on
-       run 30's, mostly at the command port's stage clock gate, which the
-       RTL of run 31 no longer gates by that late enable
+     - -70.2 ps at 423 endpoints on run 35's routed layout before its ECO;
+       the ECO stage estimates +3.0 ps before its changed nets are routed
      - the paths are inside the block, so the Liberty views do not show
        them, and the timing reports do
+   * - hold at FF
+     - -8.3 ps at 43 endpoints on run 35's routed layout before its ECO,
+       whose hold repair adds 489 buffers
+     - none at the ports
    * - routing
      - 4 M4 spacing violations at the SGE pool's ``rd_out[0]`` pins against
        the macro obstruction below (runs 29 and 30); no open, no short, DRC
@@ -458,21 +461,14 @@ until it is, and expect these misses in them. Each stands in
      - keep a few cycles between a command's last PDU and its teardown or
        replacement
    * - static drop
-     - 2.87% on VDD and 2.48% on VSS against 2.4% at sign-off on run 29's
-       final layout, at memory clock buffers, with power taken over the
-       whole peak run, setup and idle time included, so below the
-       workload's own power; the flow of run 31 moves the buffers onto
-       strap columns, and no layout has yet been judged over the peak
-       traffic window
+     - 2.97% on VDD against 2.4% over the peak traffic window on run 35's
+       routed layout before its ECO, at one rail by the west edge where a
+       clock tree buffer and the first buffers of two memory clock chains
+       stand side by side; 2.36% on VSS
      - the block takes all of the chip's 3% and more
-   * - rtl check
-     - 74 registers of run 29's final netlist differ from the RTL, because
-       synthesis tied off 18 flops that load a constant 1; the synthesis
-       of run 31 keeps them
-     - none at the ports, whose outputs are proved equal to the RTL
    * - cell count
-     - 146,348 synthesized in run 31 (132,405 without buffers, ties and
-       macros, the planned size), against the statement's estimate of 50,000
+     - 153,830 synthesized in run 35 (138,889 without buffers and ties),
+       against the statement's estimate of 50,000
      - the power figures include every cell
 
 Estimates

@@ -594,6 +594,37 @@ all on global-route parasitics, because wires that detour only show there.
 In run 23, without that repair, a W store word's gated clock arrived 150 ps
 late behind a net that global routing took over 332 um for a span of 72 um.
 
+The ECO stage on the routed database edits clock pins as well as cells
+(``flow/eco_clocks.tcl``). Each edit moves a pin to another net of the same
+clock below the same clock gate, through buffers only, so the function does
+not change, and the nets whose pins change are routed again.
+
+- A clock gate whose port registers arrive more than 12 ps inside the port
+  limit late takes its clock from the input of the buffer that drives it,
+  where that keeps its registers inside the limit on the early side too.
+  The tree builder hangs a gate on a leaf net and builds the gated tree
+  below it, so its registers come one gate and a tree later than their
+  neighbours; in run 35 the command port's slot registers came up to
+  81.8 ps after the mean ``clk`` arrival at SS.
+- After the Vt swap and the split wires, the capturing flop or clock gate
+  of each path that still misses setup moves to the nearest clock net that
+  comes 5 ps later than the slack asks, else a capturing flop gets one or
+  two BUFx2 clock buffers of its own (10 ps past the slack, since their
+  nets have no parasitics until routed), else the launching flop moves to
+  an earlier net. An edit stays only where the total negative slack falls
+  by 5 ps or more, hold stays above -10 ps or what it was, and every port
+  register stays within the limit; hold repair follows, and port registers
+  later than the limit less 12 ps get an SLVT clock buffer. Port skew is
+  measured from the mean arrival at every register pin of the clock, as
+  sign-off measures it.
+
+The enable of the W output register's clock gate comes from ``axi_wready``
+through the load logic, against the rule above that an enable comes from a
+flop or a few gates after one. Its gate is clocked about 240 ps before the
+mean of ``clk``, and the input's budget counts from that mean, so the path
+misses setup by about 13 ps wherever the gate stays. The only later clock
+nets near the gate would put its registers past the port limit.
+
 The insertion delay and skew of each clock are measured at every register
 clock pin by ``scripts/clock_report.tcl``, which writes ``4_cts_clock.txt``
 in the flow's reports, with placement parasitics before the tree's repair.

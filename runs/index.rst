@@ -339,3 +339,15 @@ derated by 10%, so figures through the memories are estimates.
      - 0
      - 0 at the router; sign-off not run
      - 25,487 placed
+   * - `36 <036-eco-clock-edits.rst>`_
+     - dff2f3e ECO on run 35's route (a809e1b); sign-off on that route
+       before the ECO
+     - ECO placed; its detailed routing stopped twice on DRT-1231 and was
+       not finished
+     - -70.2 at sign-off before the ECO; +3.0 estimated after the ECO's
+       edits, unrouted
+     - -6.8 at sign-off before the ECO
+     - -8.3 at FF at sign-off before the ECO
+     - 0
+     - DRC passes in 156 windows; routing not finished, about 200 markers in its first strips
+     - 25,487 placed (run 35)
