@@ -439,11 +439,6 @@ until it is, and expect these misses in them. Each stands in
      - -8.3 ps at 43 endpoints on run 35's routed layout before its ECO,
        whose hold repair adds 489 buffers
      - none at the ports
-   * - routing
-     - 4 M4 spacing violations at the SGE pool's ``rd_out[0]`` pins against
-       the macro obstruction below (runs 29 and 30); no open, no short, DRC
-       and LVS pass on run 29
-     - the memory's GDS is empty, so a chip-level DRC does not see them
    * - header-to-address latency
      - 58 cycles in ``+test=walks`` against 14, with 2-byte PDUs that each
        walk 3 SGE entries after a 4 KiB PDU (27 in interleave, 20 in peak)

@@ -349,5 +349,5 @@ derated by 10%, so figures through the memories are estimates.
      - -6.8 at sign-off before the ECO
      - -8.3 at FF at sign-off before the ECO
      - 0
-     - DRC passes in 156 windows; routing not finished, about 200 markers in its first strips
+     - DRC passes in 156 windows; routing passes
      - 25,487 placed (run 35)
