@@ -55,7 +55,7 @@ Ports
    * - ``axi_awaddr``
      - out
      - 64
-     - burst start address
+     - address of the burst's first byte, not a multiple of 32 when the first beat is partial
    * - ``axi_awlen``
      - out
      - 8
