@@ -618,12 +618,11 @@ not change, and the nets whose pins change are routed again.
   measured from the mean arrival at every register pin of the clock, as
   sign-off measures it.
 
-The enable of the W output register's clock gate comes from ``axi_wready``
-through the load logic, against the rule above that an enable comes from a
-flop or a few gates after one. Its gate is clocked about 240 ps before the
-mean of ``clk``, and the input's budget counts from that mean, so the path
-misses setup by about 13 ps wherever the gate stays. The only later clock
-nets near the gate would put its registers past the port limit.
+The W output register's clock gate is enabled while a word is ready, and
+``axi_wready`` selects the load at the register's flops. An enable taken
+from ``axi_wready`` would have to arrive about 240 ps before the mean of
+``clk``, where the gate is clocked, and the input's budget counts from that
+mean.
 
 The insertion delay and skew of each clock are measured at every register
 clock pin by ``scripts/clock_report.tcl``, which writes ``4_cts_clock.txt``

@@ -297,17 +297,22 @@ module ddp_writer_wdata #(
     end
   end
 
+  // Clock the W register while a word is ready, and load it as the host takes the last one
+  // axi_wready selects the load at the flops, because a gate enable from it would have to arrive about 240 ps
+  // before the mean clock, ahead of the input's budget.
   ddp_clock_gate u_gate_output (
     .clk       (clk),
-    .enable    (word_taken),
+    .enable    (words_ready),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    axi_wdata <= head_bits[255:0];
-    axi_wstrb <= head_bits[287:256];
-    strobe_count <= head_bits[293:288];
+    if (load) begin
+      axi_wdata <= head_bits[255:0];
+      axi_wstrb <= head_bits[287:256];
+      strobe_count <= head_bits[293:288];
+    end
   end
 
   // Reset the last flag, since it is a control output
