@@ -105,7 +105,7 @@ $(STAMPS)/eco.hash: $(ROUTE_DB) FORCE
 	@scripts/stage_hash.sh $@ $(STAMPS)/route.hash flow/eco_extract.tcl flow/eco.tcl flow/eco_classes.tcl flow/eco_clocks.tcl flow/port_registers.tcl -- "$(DRAFT_ROUTE)"
 
 $(STAMPS)/eco_route.hash: $(ECO_PLACED_DB) FORCE
-	@scripts/stage_hash.sh $@ $(STAMPS)/eco.hash flow/eco_route.tcl flow/eco_classes.tcl flow/route_retry.tcl -- "$(DRAFT_ROUTE)" "$(ECO_CORES)"
+	@scripts/stage_hash.sh $@ $(STAMPS)/eco.hash flow/eco_route.tcl flow/eco_classes.tcl flow/route_retry.tcl flow/route_snapshots.tcl -- "$(DRAFT_ROUTE)" "$(ECO_CORES)"
 
 $(STAMPS)/final.hash: $(ECO_DB) FORCE
 	@scripts/stage_hash.sh $@ $(STAMPS)/eco_route.hash
@@ -178,12 +178,15 @@ else
 	@grep "^eco:" $(LOGS)/5_4_eco.log
 endif
 
+# ECO_ROUTE_RESUME names a snapshot of the ECO's route to go on from, relative to the results folder.
+ECO_ROUTE_RESUME ?=
 $(ECO_DB): $(STAMPS)/eco_route.hash
 ifeq ($(DRAFT_ROUTE),1)
 	cp $(ECO_PLACED_DB) $@
 	cp $(RESULTS)/5_4_eco_placed.sdc $(RESULTS)/5_4_eco.sdc
 else
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route NUM_CORES=$(ECO_CORES)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route NUM_CORES=$(ECO_CORES) \
+	  ECO_ROUTE_RESUME=$(ECO_ROUTE_RESUME)
 	@grep "^eco:" $(LOGS)/5_4_eco_route.log
 endif
 

@@ -108,11 +108,23 @@ proc row_spans {} {
   return $spans
 }
 
-# Centre a buffer beside a memory on the nearest strap column, two rows clear of every other chain buffer
+# Find the clock tree's buffers and dummy loads
+proc tree_buffers {} {
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]]} {
+      lappend points [$inst getLocation]
+    }
+  }
+  return $points
+}
+
+# Centre a chain buffer on the nearest strap column, two rows clear of every other chain buffer and tree buffer
 # In run 29 the last buffers of both clock chains of a context register file stood on one VDD rail at its end by
 # the file's halo, 4.8 um from the rail's first strap, and their 54 uA dropped 8.6 mV along it (2.87% at sign-off).
-# Two pool banks' chains did the same on one VSS rail in the channel between them. A strap column takes the
-# current straight to M5, and rows two apart share no rail.
+# Two pool banks' chains did the same on one VSS rail in the channel between them. In run 35 the first buffers of
+# two chains stood beside the tree buffer that drives them and its dummy load, and dropped 18.7 mV on one VDD rail
+# (2.97%). A strap column takes the current straight to M5, and rows two apart share no rail.
 proc beside_strap {x y width} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -155,6 +167,13 @@ proc beside_strap {x y width} {
         break
       }
     }
+    foreach point $::tree_buffers {
+      lassign $point other_x other_y
+      if {$taken || (abs($other_x - $x) < 4000 && abs($other_y - $y) < $row_pair)} {
+        set taken 1
+        break
+      }
+    }
     if {!$taken} {
       break
     }
@@ -185,9 +204,7 @@ proc memory_chain {name tap iterm} {
     set along_x [expr {int($start_x + ($pin_x - $start_x) * $share)}]
     set along_y [expr {int($start_y + ($pin_y - $start_y) * $share)}]
     lassign [outside_memories $along_x $along_y] x y
-    if {$x != $along_x || $y != $along_y} {
-      lassign [beside_strap $x $y [$master getWidth]] x y
-    }
+    lassign [beside_strap $x $y [$master getWidth]] x y
     set buffer [odb::dbInst_create $block $master "${name}_$k"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -539,6 +556,7 @@ set pending {}
 set ::strap_columns [strap_columns]
 set ::row_spans [row_spans]
 set ::chain_buffers {}
+set ::tree_buffers [tree_buffers]
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin_name net_name
   if {![dict exists $trees $net_name]} {

@@ -1,8 +1,18 @@
 # Hold ECO on the routed database: detailed routing of the changed nets
 
+# Load the ECO's placement, or a snapshot of a stopped ECO route
+# `make eco ECO_ROUTE_RESUME=eco_route_iterations/drt_iterN.odb` goes on from the snapshot, because each DRT-1231
+# stop of run 36's ECO route cost every iteration before it.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_placed.odb 5_4_eco_placed.sdc
+set snapshot_folder eco_route_iterations
+set snapshot_resume [expr {[info exists ::env(ECO_ROUTE_RESUME)] ? $::env(ECO_ROUTE_RESUME) : ""}]
+if {$snapshot_resume eq ""} {
+  load_design 5_4_eco_placed.odb 5_4_eco_placed.sdc
+} else {
+  load_design $snapshot_resume 5_4_eco_placed.sdc
+}
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/route_snapshots.tcl
 
 # Route the changed nets in detail
 # The nets that flow/eco.tcl changed have no wires, and the router passes by those that have.
