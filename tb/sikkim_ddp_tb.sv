@@ -1434,6 +1434,114 @@ module sikkim_ddp_tb;
     teardown_after_arrival();
   endtask
 
+  // A slot message or queue setup taken at the edge after a message whose REJECTED answer waits for room in a
+  // full response queue, with traffic of two queues offered 100 cycles later. Queue 28 is A and 29 is B.
+  task automatic stream_behind_rejected();
+    string names[3];
+    names = '{"TEARDOWN", "COMMAND_SETUP", "QUEUE_SETUP"};
+    setup_queue(28, 0, 0, $urandom);
+    setup_queue(29, 0, 0, $urandom);
+    void'(setup_uniform(28, 12'h050, 4000, 5));
+    void'(setup_uniform(28, 12'h051, 4000, 5));
+    void'(setup_uniform(29, 12'h052, 4000, 5));
+    drain_commands();
+    wait_quiet();
+
+    for (int variant = 0; variant < 3; variant++) begin
+      bit [127:0] held;
+      longint rejected_at;
+      longint held_at;
+      longint offered_at;
+      int offered[2];
+      int taken[2];
+      note($sformatf("errors: %s taken behind a REJECTED answer that waits for room, then traffic on queues 28 and 29",
+                     names[variant]));
+
+      // Fill the response queue with NOT_PLACED events of an empty slot
+      response_ready_percent = 0;
+      events_droppable = 1;
+      for (int k = 0; k < 24; k++)
+        streams[28].add_c2h(12'h03F, 2000 * variant + 64 * k, pick(1, 40));
+      streams[28].flush(32, 32);
+      wait_streams();
+      wait_cycles(200);
+
+      // Send the message that follows the rejected one. A new list is written ahead of the rejected message,
+      // so that its setup is the message taken behind the waiting answer.
+      case (variant)
+        0: held = teardown_message(28, 12'h050);
+        1: begin
+          void'(setup_uniform(28, 12'h090, 4000, 5));
+          held = commands.pop_back();
+        end
+        default: begin
+          held = queue_setup_message(30, 0, 0, 1, 32'h0100_0000 * variant);
+          streams[30].next_seq = 32'h0100_0000 * variant;
+        end
+      endcase
+      commands.push_back({124'h0, 4'h9});
+      commands.push_back(held);
+
+      // Find the edges that take both messages
+      rejected_at = -1;
+      held_at = -1;
+      while (rejected_at < 0 && commands.size() > 0) begin
+        @(posedge clk);
+        if (cmd_valid && cmd_ready && cmd_data[3:0] == 4'h9)
+          rejected_at = cycle;
+      end
+      if (rejected_at < 0) begin
+        fail("errors: rejected message not seen on cmd_");
+        rejected_at = cycle;
+      end
+      while (cycle < rejected_at + 99) begin
+        @(posedge clk);
+        if (cmd_valid && cmd_ready && cmd_data == held && held_at < 0)
+          held_at = cycle;
+      end
+      if (held_at < 0)
+        note($sformatf("errors: rejected message taken at cycle %0d, the %s not taken before the traffic",
+                       rejected_at, names[variant]));
+      else
+        note($sformatf("errors: rejected message taken at cycle %0d, the %s at cycle %0d", rejected_at,
+                       names[variant], held_at));
+
+      // Offer a 4,000-byte PDU of B and an 8-byte PDU of A from 100 cycles after the rejected message
+      streams[29].add_c2h(12'h052, 4000 * variant, 4000);
+      streams[29].flush(32, 32);
+      streams[28].add_c2h(12'h051, 8 * variant, 8);
+      streams[28].flush(32, 32);
+      offered[0] = streams[28].items.size();
+      offered[1] = streams[29].items.size();
+      taken = '{0, 0};
+      offered_at = cycle;
+
+      // Allow 1,000 cycles for the 127 beats, several times what one beat a cycle from the credit counter needs
+      // with the host ready
+      while (cycle < offered_at + 1000 && taken[0] + taken[1] < offered[0] + offered[1]) begin
+        @(posedge clk);
+        if (rx_valid && rx_ready && rx_queue == 5'd28)
+          taken[0]++;
+        if (rx_valid && rx_ready && rx_queue == 5'd29)
+          taken[1]++;
+      end
+      if (taken[0] + taken[1] < offered[0] + offered[1])
+        fail($sformatf("errors: stream stopped behind a %s that waits for a REJECTED answer: %0d of %0d beats of queue 28 and %0d of %0d of queue 29 taken in %0d cycles with cmd_rsp_ready low",
+                       names[variant], taken[0], offered[0], taken[1], offered[1], cycle - offered_at));
+      else
+        note($sformatf("errors: %0d beats of queues 28 and 29 taken in %0d cycles with cmd_rsp_ready low",
+                       offered[0] + offered[1], cycle - offered_at));
+
+      // Take the answers, events and writes
+      events_droppable = 0;
+      response_ready_percent = 100;
+      drain_commands();
+      wait_streams();
+      wait_quiet();
+      check_registers();
+    end
+  endtask
+
   task automatic test_errors();
     int cids[8];
     note("errors: corrupted data and digests, SLVERR and DECERR responses");
@@ -1582,6 +1690,10 @@ module sikkim_ddp_tb;
                      TRACKER_ENTRIES));
     else
       note($sformatf("error responses reached all %0d tracker entries", TRACKER_ENTRIES));
+
+    b_delay_min = 10;
+    b_delay_max = 120;
+    stream_behind_rejected();
   endtask
 
   task automatic test_host();
