@@ -244,9 +244,11 @@ package ddp_ref_model;
   pdu_record pdus[$];
   piece_record pieces[$];
 
-  // Pieces that touch each 4 KiB page of host memory
+  // Pieces that touch each 4 KiB page of host memory, and the span of their bytes in it
   class page_list;
     int items[$];
+    longint unsigned low = '1;
+    longint unsigned high = 0;
   endclass
 
   page_list pages[longint unsigned];
@@ -946,6 +948,7 @@ package ddp_ref_model;
       index_page(address, pdu.piece.index);
     pdu.piece.data.push_back(value);
     pdu.piece.written.push_back(0);
+    extend_page(address);
     pdu.piece.accepted.push_back(accepted);
     pdu.piece.beat_index.push_back(history.size() - 1);
     pdu.piece.unwritten++;
@@ -959,6 +962,17 @@ package ddp_ref_model;
     pages[page].items.push_back(index);
   endfunction
 
+  function automatic void extend_page(longint unsigned address);
+    page_list list;
+    list = pages[address >> 12];
+    if (address < list.low)
+      list.low = address;
+    if (address >= list.high)
+      list.high = address + 1;
+  endfunction
+
+  // Search the newest pieces first, because a write follows its placement closely and a page can hold
+  // thousands of one-byte pieces
   function automatic piece_record find_piece(longint unsigned address);
     longint unsigned page;
     piece_record piece;
@@ -967,7 +981,9 @@ package ddp_ref_model;
     if (!pages.exists(page))
       return null;
     list = pages[page];
-    foreach (list.items[i]) begin
+    if (address < list.low || address >= list.high)
+      return null;
+    for (int i = list.items.size() - 1; i >= 0; i--) begin
       piece = pieces[list.items[i]];
       if (address >= piece.address && address < piece.address + piece.data.size())
         return piece;
