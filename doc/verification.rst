@@ -151,12 +151,12 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
      - ring reset
    * - ``+test=pdu_sizes``
      - back-to-back PDUs of DATAL 1, 4, 8, 16, 40, 72 and 1,000 on one
-       queue, full beats at every edge, at least 8,000 data bytes and 16 PDUs
-       of each. The rate between the edges that take 10% and 90% of each
-       DATAL's stream is printed, and the worst as ``FIGURE
-       pdu_sizes_worst_gbps``, which a sign-off goal holds to 200 Gb/s. The
-       run does not fail on the rate itself, because a failed run stops the
-       mutant and coverage checks.
+       queue without digests, 64,000 data bytes of each in SGE entries of
+       1 MiB, full beats at every edge, B responses 1 to 4 cycles after each
+       burst. The rate between the edges that take 10% and 90% of each
+       DATAL's stream is printed, and the run fails for each DATAL taken
+       below the port's 200 Gb/s. The worst rate is printed as ``FIGURE
+       pdu_sizes_worst_gbps`` for the sign-off goal.
      - R3
 
 The R numbers refer to Design review. R11 is covered by the power and drop

@@ -2789,7 +2789,7 @@ module sikkim_ddp_tb;
   task automatic test_pdu_sizes();
     int sizes[7];
     real worst;
-    note("pdu sizes: back-to-back PDUs of one DATAL, at least 8,000 data bytes and 16 PDUs, full beats at every edge");
+    note("pdu sizes: back-to-back PDUs of one DATAL for 64,000 data bytes, full beats at every edge");
     interleave = INTERLEAVE_SEGMENTS;
     b_delay_min = 1;
     b_delay_max = 4;
@@ -2802,9 +2802,7 @@ module sikkim_ddp_tb;
       real bytes;
       real cycles;
       real gbps;
-      count = (8000 + sizes[i] - 1) / sizes[i];
-      if (count < 16)
-        count = 16;
+      count = (64000 + sizes[i] - 1) / sizes[i];
       void'(setup_uniform(0, 12'h040 + i, 1 << 20, 1));
       drain_commands();
       for (int k = 0; k < count; k++)
@@ -2815,12 +2813,10 @@ module sikkim_ddp_tb;
       rx_mark_cycle[0] = -1;
       rx_mark_cycle[1] = -1;
       streams[0].flush(32, 32);
-      wait_streams();
+      wait_streams(400000);
       wait_quiet();
 
-      // Report each size against the port's 200 Gb/s
-      // The bar is the sign-off goal on the worst figure, not a failed run, because a run that fails stops the
-      // mutant and coverage checks.
+      // Judge each size against the port's 200 Gb/s
       if (rx_mark_cycle[0] < 0 || rx_mark_cycle[1] <= rx_mark_cycle[0]) begin
         fail($sformatf("DATAL %0d: stream not taken", sizes[i]));
         continue;
@@ -2831,7 +2827,7 @@ module sikkim_ddp_tb;
       note($sformatf("pdu sizes: DATAL %0d, %0d PDUs, %0.1f Gb/s, %0.3f beats a cycle", sizes[i], count, gbps,
                      bytes / 32.0 / cycles));
       if (gbps < 200.0)
-        note($sformatf("pdu sizes: DATAL %0d below the port's 200 Gb/s", sizes[i]));
+        fail($sformatf("pdu sizes: DATAL %0d taken at %0.1f Gb/s, below the port's 200 Gb/s", sizes[i], gbps));
       if (i == 0 || gbps < worst)
         worst = gbps;
     end
@@ -2907,7 +2903,7 @@ module sikkim_ddp_tb;
     ring_node = 5;
     watchdog_cycles = test == "sustained" ? 200000 : 120000;
     if (test == "pdu_sizes")
-      watchdog_cycles = 400000;
+      watchdog_cycles = 600000;
     $display("[0] test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test, seed, period_ns, ring_period_ns);
 
     high_ps = int'(period_ns * 1000.0) / 2;
