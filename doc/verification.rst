@@ -93,7 +93,9 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        list end, lookups of another queue and setups during an idle-cycle
        walk, a resume after resync that needs a long walk, bursts of
        ``BURST_MAX``, and for header latency one-byte PDUs 48 bytes apart over
-       16-byte entries and two-byte PDUs across an entry end after a 4 KiB PDU
+       16-byte entries and, in four rounds each after the teardowns of the
+       last, a 4 KiB PDU followed by 40 two-byte PDUs across an entry end
+       that each walk 3 entries
      - R4, R15
    * - ``+test=teardown``
      - teardown of an idle slot, teardown mid-PDU with the queue paused,
@@ -114,7 +116,10 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        1,200 cycles, header digest and HLEN errors, a PDO of the other
        digest setting with a matching PLEN and header digest, REJECTED 1
        and 3 (an SGE_WRITE of length 0 among them), the response queue held
-       full
+       full, and a TEARDOWN, COMMAND_SETUP or QUEUE_SETUP taken behind a
+       REJECTED answer that waits for room, after which the beats of two
+       queues must all be taken within 1,000 cycles while ``cmd_rsp_ready``
+       stays low
      - R6
    * - ``+test=host``
      - ``axi_awready`` held until WLAST and until WVALID, random ready

@@ -1123,18 +1123,40 @@ module sikkim_ddp_tb;
 
     // Each PDU's two bytes cross an entry end, and the next PDU starts three entries on. A 4 KiB PDU goes
     // first, so that the burst follows a run of full data beats without a pause.
-    note("walks: a 4 KiB PDU, then PDUs of two bytes across an entry end, each 64 bytes past the last");
+    note("walks: a 4 KiB PDU, then PDUs of two bytes across an entry end, each 64 bytes past the last, four rounds");
     setup_queue(14, 0, 0, $urandom);
-    void'(setup_uniform(14, 12'h0B5, 4096, 1));
     for (int i = 0; i < 164; i++)
       lengths.push_back(16);
-    void'(setup_command(14, 12'h0B4, lengths));
-    drain_commands();
-    streams[14].add_c2h(12'h0B5, 0, 4096);
-    for (int k = 0; k < 40; k++)
-      streams[14].add_c2h(12'h0B4, 64 * k + 15, 2);
-    streams[14].flush(32, 32);
-    wait_streams();
+    for (int round = 0; round < 4; round++) begin
+      int first;
+      int second;
+      int worst;
+      first = ((2 + round) << 6) | 6'h35;
+      second = ((2 + round) << 6) | 6'h34;
+      void'(setup_uniform(14, first, 4096, 1));
+      void'(setup_command(14, second, lengths));
+      drain_commands();
+      wait_quiet();
+
+      // Measure the round's worst latency on its own
+      worst = latency_worst;
+      latency_worst = 0;
+      streams[14].add_c2h(first, 0, 4096);
+      for (int k = 0; k < 40; k++)
+        streams[14].add_c2h(second, 64 * k + 15, 2);
+      streams[14].flush(32, 32);
+      wait_streams();
+      wait_quiet();
+      note($sformatf("walks: round %0d, worst header latency %0d cycles", round + 1, latency_worst));
+      if (worst > latency_worst)
+        latency_worst = worst;
+
+      // Tear both commands down before the next round
+      commands.push_back(teardown_message(14, first));
+      commands.push_back(teardown_message(14, second));
+      wait_response(pack_event(KIND_TEARDOWN_DONE, 14, first, 0, 0));
+      wait_response(pack_event(KIND_TEARDOWN_DONE, 14, second, 0, 0));
+    end
     wait_quiet();
   endtask
 
