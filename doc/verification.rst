@@ -93,7 +93,9 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        list end, lookups of another queue and setups during an idle-cycle
        walk, a resume after resync that needs a long walk, bursts of
        ``BURST_MAX``, and for header latency one-byte PDUs 48 bytes apart over
-       16-byte entries and two-byte PDUs across an entry end after a 4 KiB PDU
+       16-byte entries and, in four rounds each after the teardowns of the
+       last, a 4 KiB PDU followed by 40 two-byte PDUs across an entry end
+       that each walk 3 entries
      - R4, R15
    * - ``+test=teardown``
      - teardown of an idle slot, teardown mid-PDU with the queue paused,
@@ -114,7 +116,10 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        1,200 cycles, header digest and HLEN errors, a PDO of the other
        digest setting with a matching PLEN and header digest, REJECTED 1
        and 3 (an SGE_WRITE of length 0 among them), the response queue held
-       full
+       full, and a TEARDOWN, COMMAND_SETUP or QUEUE_SETUP taken behind a
+       REJECTED answer that waits for room, after which the beats of two
+       queues must all be taken within 1,000 cycles while ``cmd_rsp_ready``
+       stays low
      - R6
    * - ``+test=host``
      - ``axi_awready`` held until WLAST and until WVALID, random ready
@@ -151,12 +156,12 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
      - ring reset
    * - ``+test=pdu_sizes``
      - back-to-back PDUs of DATAL 1, 4, 8, 16, 40, 72 and 1,000 on one
-       queue, full beats at every edge, at least 8,000 data bytes and 16 PDUs
-       of each. The rate between the edges that take 10% and 90% of each
-       DATAL's stream is printed, and the worst as ``FIGURE
-       pdu_sizes_worst_gbps``, which a sign-off goal holds to 200 Gb/s. The
-       run does not fail on the rate itself, because a failed run stops the
-       mutant and coverage checks.
+       queue without digests, 64,000 data bytes of each in SGE entries of
+       1 MiB, full beats at every edge, B responses 1 to 4 cycles after each
+       burst. The rate between the edges that take 10% and 90% of each
+       DATAL's stream is printed, and the run fails for each DATAL taken
+       below the port's 200 Gb/s. The worst rate is printed as ``FIGURE
+       pdu_sizes_worst_gbps`` for the sign-off goal.
      - R3
 
 The R numbers refer to Design review. R11 is covered by the power and drop

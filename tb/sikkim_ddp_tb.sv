@@ -1123,18 +1123,40 @@ module sikkim_ddp_tb;
 
     // Each PDU's two bytes cross an entry end, and the next PDU starts three entries on. A 4 KiB PDU goes
     // first, so that the burst follows a run of full data beats without a pause.
-    note("walks: a 4 KiB PDU, then PDUs of two bytes across an entry end, each 64 bytes past the last");
+    note("walks: a 4 KiB PDU, then PDUs of two bytes across an entry end, each 64 bytes past the last, four rounds");
     setup_queue(14, 0, 0, $urandom);
-    void'(setup_uniform(14, 12'h0B5, 4096, 1));
     for (int i = 0; i < 164; i++)
       lengths.push_back(16);
-    void'(setup_command(14, 12'h0B4, lengths));
-    drain_commands();
-    streams[14].add_c2h(12'h0B5, 0, 4096);
-    for (int k = 0; k < 40; k++)
-      streams[14].add_c2h(12'h0B4, 64 * k + 15, 2);
-    streams[14].flush(32, 32);
-    wait_streams();
+    for (int round = 0; round < 4; round++) begin
+      int first;
+      int second;
+      int worst;
+      first = ((2 + round) << 6) | 6'h35;
+      second = ((2 + round) << 6) | 6'h34;
+      void'(setup_uniform(14, first, 4096, 1));
+      void'(setup_command(14, second, lengths));
+      drain_commands();
+      wait_quiet();
+
+      // Measure the round's worst latency on its own
+      worst = latency_worst;
+      latency_worst = 0;
+      streams[14].add_c2h(first, 0, 4096);
+      for (int k = 0; k < 40; k++)
+        streams[14].add_c2h(second, 64 * k + 15, 2);
+      streams[14].flush(32, 32);
+      wait_streams();
+      wait_quiet();
+      note($sformatf("walks: round %0d, worst header latency %0d cycles", round + 1, latency_worst));
+      if (worst > latency_worst)
+        latency_worst = worst;
+
+      // Tear both commands down before the next round
+      commands.push_back(teardown_message(14, first));
+      commands.push_back(teardown_message(14, second));
+      wait_response(pack_event(KIND_TEARDOWN_DONE, 14, first, 0, 0));
+      wait_response(pack_event(KIND_TEARDOWN_DONE, 14, second, 0, 0));
+    end
     wait_quiet();
   endtask
 
@@ -1434,6 +1456,114 @@ module sikkim_ddp_tb;
     teardown_after_arrival();
   endtask
 
+  // A slot message or queue setup taken at the edge after a message whose REJECTED answer waits for room in a
+  // full response queue, with traffic of two queues offered 100 cycles later. Queue 28 is A and 29 is B.
+  task automatic stream_behind_rejected();
+    string names[3];
+    names = '{"TEARDOWN", "COMMAND_SETUP", "QUEUE_SETUP"};
+    setup_queue(28, 0, 0, $urandom);
+    setup_queue(29, 0, 0, $urandom);
+    void'(setup_uniform(28, 12'h050, 4000, 5));
+    void'(setup_uniform(28, 12'h051, 4000, 5));
+    void'(setup_uniform(29, 12'h052, 4000, 5));
+    drain_commands();
+    wait_quiet();
+
+    for (int variant = 0; variant < 3; variant++) begin
+      bit [127:0] held;
+      longint rejected_at;
+      longint held_at;
+      longint offered_at;
+      int offered[2];
+      int taken[2];
+      note($sformatf("errors: %s taken behind a REJECTED answer that waits for room, then traffic on queues 28 and 29",
+                     names[variant]));
+
+      // Fill the response queue with NOT_PLACED events of an empty slot
+      response_ready_percent = 0;
+      events_droppable = 1;
+      for (int k = 0; k < 24; k++)
+        streams[28].add_c2h(12'h03F, 2000 * variant + 64 * k, pick(1, 40));
+      streams[28].flush(32, 32);
+      wait_streams();
+      wait_cycles(200);
+
+      // Send the message that follows the rejected one. A new list is written ahead of the rejected message,
+      // so that its setup is the message taken behind the waiting answer.
+      case (variant)
+        0: held = teardown_message(28, 12'h050);
+        1: begin
+          void'(setup_uniform(28, 12'h090, 4000, 5));
+          held = commands.pop_back();
+        end
+        default: begin
+          held = queue_setup_message(30, 0, 0, 1, 32'h0100_0000 * variant);
+          streams[30].next_seq = 32'h0100_0000 * variant;
+        end
+      endcase
+      commands.push_back({124'h0, 4'h9});
+      commands.push_back(held);
+
+      // Find the edges that take both messages
+      rejected_at = -1;
+      held_at = -1;
+      while (rejected_at < 0 && commands.size() > 0) begin
+        @(posedge clk);
+        if (cmd_valid && cmd_ready && cmd_data[3:0] == 4'h9)
+          rejected_at = cycle;
+      end
+      if (rejected_at < 0) begin
+        fail("errors: rejected message not seen on cmd_");
+        rejected_at = cycle;
+      end
+      while (cycle < rejected_at + 99) begin
+        @(posedge clk);
+        if (cmd_valid && cmd_ready && cmd_data == held && held_at < 0)
+          held_at = cycle;
+      end
+      if (held_at < 0)
+        note($sformatf("errors: rejected message taken at cycle %0d, the %s not taken before the traffic",
+                       rejected_at, names[variant]));
+      else
+        note($sformatf("errors: rejected message taken at cycle %0d, the %s at cycle %0d", rejected_at,
+                       names[variant], held_at));
+
+      // Offer a 4,000-byte PDU of B and an 8-byte PDU of A from 100 cycles after the rejected message
+      streams[29].add_c2h(12'h052, 4000 * variant, 4000);
+      streams[29].flush(32, 32);
+      streams[28].add_c2h(12'h051, 8 * variant, 8);
+      streams[28].flush(32, 32);
+      offered[0] = streams[28].items.size();
+      offered[1] = streams[29].items.size();
+      taken = '{0, 0};
+      offered_at = cycle;
+
+      // Allow 1,000 cycles for the 127 beats, several times what one beat a cycle from the credit counter needs
+      // with the host ready
+      while (cycle < offered_at + 1000 && taken[0] + taken[1] < offered[0] + offered[1]) begin
+        @(posedge clk);
+        if (rx_valid && rx_ready && rx_queue == 5'd28)
+          taken[0]++;
+        if (rx_valid && rx_ready && rx_queue == 5'd29)
+          taken[1]++;
+      end
+      if (taken[0] + taken[1] < offered[0] + offered[1])
+        fail($sformatf("errors: stream stopped behind a %s that waits for a REJECTED answer: %0d of %0d beats of queue 28 and %0d of %0d of queue 29 taken in %0d cycles with cmd_rsp_ready low",
+                       names[variant], taken[0], offered[0], taken[1], offered[1], cycle - offered_at));
+      else
+        note($sformatf("errors: %0d beats of queues 28 and 29 taken in %0d cycles with cmd_rsp_ready low",
+                       offered[0] + offered[1], cycle - offered_at));
+
+      // Take the answers, events and writes
+      events_droppable = 0;
+      response_ready_percent = 100;
+      drain_commands();
+      wait_streams();
+      wait_quiet();
+      check_registers();
+    end
+  endtask
+
   task automatic test_errors();
     int cids[8];
     note("errors: corrupted data and digests, SLVERR and DECERR responses");
@@ -1582,6 +1712,10 @@ module sikkim_ddp_tb;
                      TRACKER_ENTRIES));
     else
       note($sformatf("error responses reached all %0d tracker entries", TRACKER_ENTRIES));
+
+    b_delay_min = 10;
+    b_delay_max = 120;
+    stream_behind_rejected();
   endtask
 
   task automatic test_host();
@@ -2677,7 +2811,7 @@ module sikkim_ddp_tb;
   task automatic test_pdu_sizes();
     int sizes[7];
     real worst;
-    note("pdu sizes: back-to-back PDUs of one DATAL, at least 8,000 data bytes and 16 PDUs, full beats at every edge");
+    note("pdu sizes: back-to-back PDUs of one DATAL for 64,000 data bytes, full beats at every edge");
     interleave = INTERLEAVE_SEGMENTS;
     b_delay_min = 1;
     b_delay_max = 4;
@@ -2690,9 +2824,7 @@ module sikkim_ddp_tb;
       real bytes;
       real cycles;
       real gbps;
-      count = (8000 + sizes[i] - 1) / sizes[i];
-      if (count < 16)
-        count = 16;
+      count = (64000 + sizes[i] - 1) / sizes[i];
       void'(setup_uniform(0, 12'h040 + i, 1 << 20, 1));
       drain_commands();
       for (int k = 0; k < count; k++)
@@ -2703,12 +2835,10 @@ module sikkim_ddp_tb;
       rx_mark_cycle[0] = -1;
       rx_mark_cycle[1] = -1;
       streams[0].flush(32, 32);
-      wait_streams();
+      wait_streams(400000);
       wait_quiet();
 
-      // Report each size against the port's 200 Gb/s
-      // The bar is the sign-off goal on the worst figure, not a failed run, because a run that fails stops the
-      // mutant and coverage checks.
+      // Judge each size against the port's 200 Gb/s
       if (rx_mark_cycle[0] < 0 || rx_mark_cycle[1] <= rx_mark_cycle[0]) begin
         fail($sformatf("DATAL %0d: stream not taken", sizes[i]));
         continue;
@@ -2719,7 +2849,7 @@ module sikkim_ddp_tb;
       note($sformatf("pdu sizes: DATAL %0d, %0d PDUs, %0.1f Gb/s, %0.3f beats a cycle", sizes[i], count, gbps,
                      bytes / 32.0 / cycles));
       if (gbps < 200.0)
-        note($sformatf("pdu sizes: DATAL %0d below the port's 200 Gb/s", sizes[i]));
+        fail($sformatf("pdu sizes: DATAL %0d taken at %0.1f Gb/s, below the port's 200 Gb/s", sizes[i], gbps));
       if (i == 0 || gbps < worst)
         worst = gbps;
     end
@@ -2795,7 +2925,7 @@ module sikkim_ddp_tb;
     ring_node = 5;
     watchdog_cycles = test == "sustained" ? 200000 : 120000;
     if (test == "pdu_sizes")
-      watchdog_cycles = 400000;
+      watchdog_cycles = 600000;
     $display("[0] test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test, seed, period_ns, ring_period_ns);
 
     high_ps = int'(period_ns * 1000.0) / 2;
