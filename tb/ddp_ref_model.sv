@@ -50,6 +50,9 @@ package ddp_ref_model;
   // Bursts outstanding at the host above which a PDU's latency is not judged
   localparam int TRACKER_BUSY = 24;
 
+  // Header-to-address bound of Interface, Writes
+  localparam int LATENCY_BOUND = 814;
+
   longint cycle;
   longint ring_cycle;
   int error_count;
@@ -1042,6 +1045,9 @@ package ddp_ref_model;
     latency_samples++;
     if (value > latency_worst)
       latency_worst = value;
+    if (value > LATENCY_BOUND)
+      fail($sformatf("latency %0d cycles for queue %0d CID 0x%04h DATAO %0d, over the bound of %0d",
+                     value, pdu.queue, pdu.cid, pdu.datao, LATENCY_BOUND));
     if (value > 14)
       note($sformatf("latency %0d cycles for queue %0d CID 0x%04h DATAO %0d (beat at %0d, AW valid at %0d)",
                      value, pdu.queue, pdu.cid, pdu.datao, pdu.first_beat, aw_first_valid));

@@ -1100,6 +1100,7 @@ module sikkim_ddp_tb;
     wait_quiet();
 
     walk_latency();
+    walk_latency_bound();
   endtask
 
   // Every lookup walks three 16-byte entries inline
@@ -1136,6 +1137,33 @@ module sikkim_ddp_tb;
     streams[14].flush(32, 32);
     wait_streams();
     wait_quiet();
+  endtask
+
+  // Full data beats over one-byte entries cost the walker 64 cycles each. A 4 KiB entry goes first, so
+  // that the walker's mean work is one cycle and every credit is out when the one-byte entries begin. The
+  // header of the next PDU then follows as many of those beats as the credits let in before it, and its
+  // own lookup walks 3 entries. The rounds move the header by 4 bytes at a time against the credit loop.
+  task automatic walk_latency_bound();
+    note("walks: full beats over one-byte SGE entries after a 4 KiB entry, then a header that walks 3 entries");
+    b_delay_min = 1;
+    b_delay_max = 20;
+    setup_queue(15, 0, 0, $urandom);
+    for (int round = 0; round < 5; round++) begin
+      int lengths[$];
+      int count;
+      count = 316 + 4 * round;
+      lengths.push_back(4096);
+      for (int i = 0; i < count; i++)
+        lengths.push_back(1);
+      void'(setup_command(15, 12'h0C0 + 2 * round, lengths));
+      void'(setup_uniform(15, 12'h0C1 + 2 * round, 16, 8));
+      drain_commands();
+      streams[15].add_c2h(12'h0C0 + 2 * round, 0, 4096 + count, DAMAGE_NONE, 1);
+      streams[15].add_c2h(12'h0C1 + 2 * round, 48, 8, DAMAGE_NONE, 1);
+      streams[15].flush(32, 32);
+      wait_streams();
+      wait_quiet();
+    end
   endtask
 
   // Let a command's PDU arrive in full while AWREADY is held low, then tear the command down before the
