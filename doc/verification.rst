@@ -45,7 +45,8 @@ Every run checks these rules and fails on the first miss:
 * Responses, events, resync requests and counters match the model.
 
 Every run that places data measures the header-to-address latency of each
-PDU and prints the worst as ``FIGURE header_latency_cycles``. Each run prints
+PDU, fails a PDU later than the bound of Interface, Writes, and prints the
+worst as ``FIGURE header_latency_cycles``. Each run prints
 its progress, ends with ``BENCH PASS`` or ``BENCH FAIL`` and stops on a
 watchdog. Test inputs that the project writes are kept in ``tests/cases``.
 
@@ -93,7 +94,9 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        list end, lookups of another queue and setups during an idle-cycle
        walk, a resume after resync that needs a long walk, bursts of
        ``BURST_MAX``, and for header latency one-byte PDUs 48 bytes apart over
-       16-byte entries and two-byte PDUs across an entry end after a 4 KiB PDU
+       16-byte entries, two-byte PDUs across an entry end after a 4 KiB PDU,
+       and a header behind full beats over one-byte entries after a 4 KiB
+       entry
      - R4, R15
    * - ``+test=teardown``
      - teardown of an idle slot, teardown mid-PDU with the queue paused,
