@@ -199,14 +199,14 @@ one at a time are placed correctly, at a lower rate.
 
 Back-to-back PDUs of 16 data bytes or less are taken below the port rate
 (Interface, Stream input), because a header that follows other bytes of its
-beat costs a second pass.
+beat costs another pass over the beat.
 
 ``rx_ready`` comes from a credit counter and can fall in any cycle. The
 offload engine's skid buffer is sized to the latency target of 14 cycles in
-Interface, Writes. The target is not met: the worst latency found is 58
+Interface, Writes. The target is not met: the worst latency found is 66
 cycles, with 2-byte C2HData PDUs that each walk 3 SGE entries, 64 bytes
 apart, straight after a 4 KiB PDU (see `Known misses`_). Size the skid buffer
-for 58 cycles.
+for 66 cycles.
 
 Host write path
 ---------------
@@ -440,11 +440,11 @@ until it is, and expect these misses in them. Each stands in
        whose hold repair adds 489 buffers
      - none at the ports
    * - header-to-address latency
-     - 58 cycles in ``+test=walks`` against 14, with 2-byte PDUs that each
-       walk 3 SGE entries after a 4 KiB PDU (27 in interleave, 20 in peak)
-     - size the offload engine's skid buffer to 58 cycles
+     - 66 cycles in ``+test=walks`` against 14, with 2-byte PDUs that each
+       walk 3 SGE entries after a 4 KiB PDU (29 in interleave, 20 in peak)
+     - size the offload engine's skid buffer to 66 cycles
    * - stream rate for small PDUs
-     - 62.5, 72.4, 198.6 and 107.2 Gb/s for back-to-back PDUs of DATAL 1,
+     - 83.4, 91.3, 199.6 and 115.4 Gb/s for back-to-back PDUs of DATAL 1,
        4, 8 and 16 against the port's 200 Gb/s
      - a queue of such PDUs backs up into the offload engine
    * - slot message order

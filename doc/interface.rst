@@ -180,7 +180,7 @@ which a core reset is first seen (see `Resets`_).
 
 The engine takes one beat a cycle where each C2HData header starts at lane 0
 of a beat and no beat splits at an SGE end or page. A header that follows
-other bytes of its beat costs a second pass over the beat, so back-to-back
+other bytes of its beat costs another pass over the beat, so back-to-back
 small PDUs are taken below the port's 200 Gb/s. With one queue, no digests,
 full beats offered every cycle and SGE entries of 1 MiB, the rates are:
 
@@ -191,26 +191,26 @@ full beats offered every cycle and SGE entries of 1 MiB, the rates are:
      - beats a cycle
      - Gb/s
    * - 1
-     - 0.208
-     - 62.5
+     - 0.278
+     - 83.4
    * - 4
-     - 0.241
-     - 72.4
+     - 0.304
+     - 91.3
    * - 8
-     - 0.662
-     - 198.6
+     - 0.665
+     - 199.6
    * - 16
-     - 0.357
-     - 107.2
+     - 0.385
+     - 115.4
    * - 40
-     - 0.976
-     - 292.8
+     - 0.970
+     - 291.0
    * - 72
      - 0.832
      - 249.7
    * - 1,000
-     - 0.902
-     - 270.8
+     - 0.894
+     - 268.4
 
 The port's 200 Gb/s is missed at DATAL 1, 4, 8 and 16.
 

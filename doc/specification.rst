@@ -232,6 +232,15 @@ passes. If the header fails, that beat is handled as after a sequence gap,
 without counting one and without an abort. In every other case, and always
 for a setup or a confirmation, the wait is two cycles.
 
+A C2HData header whose PDU ends inside its beat can leave a remainder, the
+bytes of the beat after its data. When the locate stage holds no pass while
+the header is in the rotate stage, the rotate stage hands the remainder back
+to it at the next edge, and every waiting pass holds back for that cycle.
+The remainder goes on the state that the header will have if it passes. If
+the header fails, the remainder is squashed one stage later, places nothing
+and leaves the queue hunting from its next beat. Otherwise the check stage
+hands the remainder back one cycle later, as for other headers.
+
 The input stage also reads DATAL for a C2HData header at lane 0, for each
 header digest setting. The queue's next beat then enters the locate stage in
 the next cycle, with no wait, when it cannot need a hunt replay, the header
@@ -239,10 +248,11 @@ cannot meet a sequence gap, no older header of the queue that may still fail
 is ahead of it and the beat holds no candidate that runs past its end. If the
 header then fails, that beat is squashed one stage later, places nothing and
 returns its credit, or, when its own header is its first resync candidate,
-it is checked as the candidate where it is. A header that follows other
-bytes of its beat still costs a second pass, so back-to-back PDUs of fewer
-than about 40 bytes are taken below the port rate (Interface, Stream
-input).
+it is checked as the candidate where it is. A pass holds one header at
+most, so a header that follows other bytes of its beat costs a pass of its
+own, and a header that follows a complete header costs a free cycle as well.
+Back-to-back PDUs of fewer than about 40 bytes are therefore taken below the
+port rate (Interface, Stream input).
 
 With no walk steps and an empty FIFO the latency is 11 cycles, and with 3
 steps it is 14. The walker falls behind ingress when beats split, when a beat
@@ -271,13 +281,13 @@ bench the first round of ``peak_split_every_beat`` has its first piece 12
 cycles after acceptance.
 
 The target is missed. With ``CREDITS`` at 8 and the credit returned from T,
-the worst latency over all bench runs is 58 cycles, in ``+test=walks``: after
+the worst latency over all bench runs is 66 cycles, in ``+test=walks``: after
 a 4 KiB PDU, 2-byte C2HData PDUs whose bytes cross the end of a 16-byte SGE
 entry follow each other 64 bytes apart, so that every lookup walks 3 entries.
 The mean work of the last eight descriptors is then that of the cheap data
 beats before the burst, and the burst's first eight to ten PDUs get more
 credits than their walks allow, so they wait in placement's FIFO. The other
-runs give 27 in ``+test=interleave``, 20 in ``+test=peak`` and 13 in
+runs give 29 in ``+test=interleave``, 20 in ``+test=peak`` and 13 in
 ``+test=sustained``. Ingress misses its own budget as well. Beats that need
 two passes or a two-cycle wait cost more than the spare edge, and the delay
 adds up behind them, so the ingress unit bench still finds passes later than

@@ -97,6 +97,7 @@ module ddp_parser
   // Locate stage
   logic         from_s1;
   logic         from_s2;
+  logic         from_s3;
   logic         from_s4;
   logic         locate_valid;
   logic         data_from_s4;
@@ -211,6 +212,7 @@ module ddp_parser
   logic         s3_convert;
   logic         s3_converted;
   logic         s3_plain;
+  logic         s3_launched;
   logic         s3_in_place;
   logic         s3_fails;
   rotate_t      s3_checked;
@@ -299,6 +301,8 @@ module ddp_parser
 
   // Slot control
   logic         select_s4;
+  logic         select_s3;
+  logic         s2_remain;
   logic         select_s2;
   logic         select_s1;
   logic         s1_next_valid;
@@ -450,6 +454,11 @@ module ddp_parser
       locate_info       <= s3_info;
       locate_candidates <= {4{s3_candidate}};
       locate_limits     <= fit_limits(s3_pass.bytes);
+    end else if (s2_remain) begin
+      locate_tag        <= s2_tag;
+      locate_info       <= s2_info;
+      locate_candidates <= '0;
+      locate_limits     <= fit_limits(s2_tag.bytes);
     end else if (locate_from_head) begin
       locate_tag        <= tag_of(head);
       locate_info       <= head_info;
@@ -474,6 +483,11 @@ module ddp_parser
       locate_span    <= {1'b0, s3_pass.bytes} - {2'b00, s3_rotated.remainder_lane};
       locate_first   <= 1'b0;
       locate_inherit <= 2'd0;
+    end else if (select_s3) begin
+      locate_lane    <= rotated.remainder_lane;
+      locate_span    <= rotated.remain_span;
+      locate_first   <= 1'b0;
+      locate_inherit <= 2'd2;
     end else if (select_s2) begin
       locate_lane    <= locate.pass_end[4:0];
       locate_span    <= locate.split_span;
@@ -686,8 +700,13 @@ module ddp_parser
   // Every case that can leave a remainder is covered by registered flags, so
   // the rotate stage is not waited for. A split remainder whose first part
   // was squashed leaves a replay as well.
-  assign select_s4     = s3_valid && s3_rotated.remainder && !s3_plain;
+  assign select_s4     = s3_valid && s3_rotated.remainder && !s3_plain && !s3_launched;
   assign select_s2     = locate_valid && fast_split && !select_s4;
+
+  // Hand the rest of a beat after a header back from the rotate stage when
+  // the locate stage is free. Every waiting pass holds back for that cycle.
+  assign s2_remain = s2_valid && rotated.remain_ahead && !locate_valid;
+  assign select_s3 = s2_remain && rotated.remain_now && !late_squash_now && !select_s4;
   assign s1_next_valid = head_take ? head_valid : s1_valid;
   assign s1_next_queue = s1_from_head ? head_queue : s1_pass.queue_id;
   assign next_is_beat  = (s1_from_head ? head.kind : s1_pass.kind) == KIND_BEAT;
@@ -727,7 +746,7 @@ module ddp_parser
   end
 
   // The locate results join the take decision last
-  assign early_block  = select_s4 || (rotate_blocks && (s2_pass.queue_id == s1_next_queue));
+  assign early_block  = select_s4 || s2_remain || (rotate_blocks && (s2_pass.queue_id == s1_next_queue));
   assign locate_block = locate_valid
                       && (fast_split || (fast_needs_check && !lead_go && (locate_tag.queue_id == s1_next_queue)));
   assign select_s1    = s1_next_valid && !early_block && !locate_block;
@@ -737,14 +756,16 @@ module ddp_parser
     if (!rst_n) begin
       from_s1      <= 1'b0;
       from_s2      <= 1'b0;
+      from_s3      <= 1'b0;
       from_s4      <= 1'b0;
       locate_valid <= 1'b0;
       data_from_s4 <= 1'b0;
     end else begin
       from_s1      <= select_s1;
       from_s2      <= select_s2;
+      from_s3      <= select_s3;
       from_s4      <= select_s4;
-      locate_valid <= select_s1 || select_s2 || select_s4;
+      locate_valid <= select_s1 || select_s2 || select_s3 || select_s4;
       data_from_s4 <= !select_s1;
     end
   end
@@ -778,6 +799,9 @@ module ddp_parser
     if (select_s4) begin
       state_match_next   = 4'b0100;
       context_match_next = 5'b00010;
+    end else if (select_s3) begin
+      state_match_next   = 4'b0010;
+      context_match_next = 5'b00001;
     end else if (select_s2) begin
       state_match_next   = 4'b0001;
       context_match_next = '0;
@@ -803,11 +827,11 @@ module ddp_parser
   end
 
   // Stage 2. The wide data holds for a split remainder, which is the same
-  // beat, and is steered by a register of its own, so that the locate
-  // selects keep a light load.
+  // beat, and for the rest of a beat handed back from here, and is steered
+  // by a register of its own, so that the locate selects keep a light load.
   ddp_clock_gate u_s2_data_gate (
     .clk       (clk),
-    .enable    (!from_s2),
+    .enable    (!from_s2 && !from_s3 && !s2_remain),
     .scan_en   (scan_en),
     .gated_clk (s2_data_gated_clk)
   );
@@ -930,7 +954,8 @@ module ddp_parser
   // later than a beat behind the rotate stage, when the header fails. A beat
   // that met a gap of its own is already hunting and is left as it is.
   assign s3_in_place = s3_convert || s3_converted;
-  assign s3_fails    = s3_valid && ((s3_rotated.speculate && check.header_error) || (s3_in_place && !check.request));
+  assign s3_fails    = s3_valid && (((s3_rotated.speculate || s3_launched) && check.header_error)
+                                    || (s3_in_place && !check.request));
 
   assign late_squash_now = s3_fails && s2_valid && (s2_pass.kind == KIND_BEAT) && (s2_pass.queue_id == s3_pass.queue_id)
                          && !s2_locate.gap;
@@ -940,10 +965,12 @@ module ddp_parser
       s3_late_squash <= 1'b0;
       s3_convert     <= 1'b0;
       s3_converted   <= 1'b0;
+      s3_launched    <= 1'b0;
     end else begin
       s3_late_squash <= late_squash_now;
       s3_convert     <= late_squash_now && s2_convertible;
       s3_converted   <= s2_convert;
+      s3_launched    <= select_s3;
     end
   end
 
@@ -967,6 +994,10 @@ module ddp_parser
     s3_inherit        <= s2_inherit;
     s3_pushed_before  <= s2_pushed_before;
     s3_extras         <= s2_extras;
+    if (s2_inherit == 2'd2) begin
+      s3_pushed_before <= s4_pushed_before || s4_check.push;
+      s3_extras        <= s4_extras + {1'b0, s4_check.push};
+    end
     s3_writes_state   <= s2_writes_state;
     s3_writes_context <= s2_writes_context;
     s3_gap            <= s2_locate.gap;

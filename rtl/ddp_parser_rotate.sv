@@ -80,6 +80,9 @@ module ddp_parser_rotate
   logic [5:0]   post_count;
   logic         gap;
   logic         speculate;
+  logic         remain_ahead;
+  logic         remain_now;
+  logic [6:0]   remain_span;
   logic [1:0]   sync_header;
 
   logic         beat_ok;
@@ -112,6 +115,12 @@ module ddp_parser_rotate
   // path.
   assign speculate = locate.complete && locate.header_c2h && (locate.sync_header != SYNC_HUNT) && !locate.gap
                    && (locate.reached_exact || locate.long_header) && !squash;
+
+  // A C2HData header that may be followed by more bytes of its beat hands the
+  // rest of the beat straight back to the locate stage, on the same terms.
+  // The flag comes from registers alone, because the take decision uses it.
+  assign remain_ahead = locate.complete && locate.header_c2h && (locate.sync_header != SYNC_HUNT) && !locate.gap
+                      && !locate.reached_exact && !locate.long_header && !squash;
 
   // A pass that went ahead of a header which then failed is handled as after
   // a gap, except that it neither aborts a PDU nor counts as a gap. When its
@@ -453,6 +462,11 @@ module ddp_parser_rotate
     end
   end
 
+  // Remainder handed straight back, with its span taken from the bytes after
+  // the header rather than from its lane, to keep an adder off the path
+  assign remain_now  = remain_ahead && beat_ok && late_split && !replay_due;
+  assign remain_span = 7'(subtract_fast({1'b0, locate.rest_c2h}, {2'b00, tail_low}));
+
   // Header bytes of this pass for the digest check, zero elsewhere
   for (genvar position = 0; position < 24; position++) begin : g_digest_bytes
     assign digest_bytes[8*position +: 8] = present[position] ? header_byte[position] : 8'h00;
@@ -484,8 +498,11 @@ module ddp_parser_rotate
     result.state_open        = state_open;
     result.state_base        = state_base;
     result.state_post        = state_post;
-    result.state_forward     = (speculate || convert) ? state_post : state_open;
+    result.state_forward     = (speculate || convert || remain_ahead) ? state_post : state_open;
     result.speculate         = speculate;
+    result.remain_ahead      = remain_ahead;
+    result.remain_now        = remain_now;
+    result.remain_span       = remain_span;
     result.saved_context     = context_out;
     result.header_pass       = header_pass;
     result.complete          = complete;
