@@ -199,7 +199,7 @@ one at a time are placed correctly, at a lower rate.
 
 Back-to-back PDUs of 16 data bytes or less are taken below the port rate
 (Interface, Stream input), because a header that follows other bytes of its
-beat costs a second pass.
+beat costs another pass over the beat.
 
 ``rx_ready`` comes from a credit counter and can fall in any cycle. Size the
 offload engine's skid buffer for the header-to-address bound of 814 cycles
@@ -444,7 +444,7 @@ until it is, and expect these misses in them. Each stands in
        peak)
      - size the offload engine's skid buffer to 814 cycles
    * - stream rate for small PDUs
-     - 62.5, 72.4, 198.6 and 107.2 Gb/s for back-to-back PDUs of DATAL 1,
+     - 83.4, 91.3, 199.6 and 115.4 Gb/s for back-to-back PDUs of DATAL 1,
        4, 8 and 16 against the port's 200 Gb/s
      - a queue of such PDUs backs up into the offload engine
    * - slot message order

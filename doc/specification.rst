@@ -232,6 +232,15 @@ passes. If the header fails, that beat is handled as after a sequence gap,
 without counting one and without an abort. In every other case, and always
 for a setup or a confirmation, the wait is two cycles.
 
+A C2HData header whose PDU ends inside its beat can leave a remainder, the
+bytes of the beat after its data. When the locate stage holds no pass while
+the header is in the rotate stage, the rotate stage hands the remainder back
+to it at the next edge, and every waiting pass holds back for that cycle.
+The remainder goes on the state that the header will have if it passes. If
+the header fails, the remainder is squashed one stage later, places nothing
+and leaves the queue hunting from its next beat. Otherwise the check stage
+hands the remainder back one cycle later, as for other headers.
+
 The input stage also reads DATAL for a C2HData header at lane 0, for each
 header digest setting. The queue's next beat then enters the locate stage in
 the next cycle, with no wait, when it cannot need a hunt replay, the header
@@ -239,10 +248,11 @@ cannot meet a sequence gap, no older header of the queue that may still fail
 is ahead of it and the beat holds no candidate that runs past its end. If the
 header then fails, that beat is squashed one stage later, places nothing and
 returns its credit, or, when its own header is its first resync candidate,
-it is checked as the candidate where it is. A header that follows other
-bytes of its beat still costs a second pass, so back-to-back PDUs of fewer
-than about 40 bytes are taken below the port rate (Interface, Stream
-input).
+it is checked as the candidate where it is. A pass holds one header at
+most, so a header that follows other bytes of its beat costs a pass of its
+own, and a header that follows a complete header costs a free cycle as well.
+Back-to-back PDUs of fewer than about 40 bytes are therefore taken below the
+port rate (Interface, Stream input).
 
 With no walk steps and an empty FIFO the latency is 11 cycles, and with 3
 steps it is 14. The walker falls behind ingress when beats split, when a beat
