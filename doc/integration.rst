@@ -233,8 +233,12 @@ from the one written before it. Send the COMMAND_SETUP after the entries.
 Set up a queue only while its stream is quiet. A QUEUE_SETUP takes effect
 for the beats accepted after it, and beats accepted just before it may be
 parsed with either setting (see Interface, Command port). The stream stops
-for a few cycles at each setup, and for as long as a setup waits behind a
-REJECTED answer that finds the response queue full.
+for a few cycles at each setup.
+
+A message sent behind a rejected one takes effect only once the REJECTED
+response has entered the response queue, which waits for ``cmd_rsp_ready``
+while the queue is full. Keep ``cmd_rsp_ready`` high, or wait for the REJECTED
+response before you send traffic that depends on the messages behind it.
 
 A COMMAND_SETUP or TEARDOWN applies to the PDUs whose headers are accepted
 after it. A PDU that arrived in full before a teardown is written in full

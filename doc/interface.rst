@@ -371,12 +371,17 @@ Command port
 The queue manager sends 128-bit messages on ``cmd_``. Bits 3 to 0 hold the
 operation. Unused and reserved bits must be zero. Messages are processed in
 order. A COMMAND_SETUP or TEARDOWN takes its place in the stream at the edge
-that accepts it, and a beat accepted at that edge comes before it. A message that follows a teardown waits inside the port until the
-teardown is answered and takes effect only then, so a QUEUE_SETUP taken there
-acts on the beats accepted after the answer. Another message taken there can
-take effect once the answer enters the response queue, before
-``cmd_rsp_ready`` takes it. ``cmd_ready`` stays low after
-the port has taken at most one such message.
+that accepts it, and a beat accepted at that edge comes before it.
+
+A message that follows a teardown, or a rejected message whose REJECTED
+response has not yet entered the response queue, waits inside the port until
+that answer has entered the queue. It takes its place in the stream only when
+the port takes it up after the answer, and beats accepted meanwhile meet the
+state before it. The stream is not held while it waits, however long a full
+response queue keeps the answer out. Behind a teardown, ``cmd_ready`` stays
+low after the port has taken at most one such message, and a QUEUE_SETUP
+taken there acts on the beats accepted after the teardown's answer is
+accepted on ``cmd_rsp_``. Every message behind such a message waits with it.
 
 .. list-table:: QUEUE_SETUP (1)
    :header-rows: 1
@@ -396,17 +401,17 @@ the port has taken at most one such message.
 
 A queue setup ends any PDU in progress on the queue and any resync, and the
 queue is in sync at the given sequence. The setup takes its place in the
-stream at the edge at which it is accepted on ``cmd_``, or, when it follows a
-teardown, at the edge at which the teardown's answer is accepted on
-``cmd_rsp_``. Beats and resync confirmations accepted after that edge meet
-the new state. A confirmation accepted at that edge or earlier is compared
-with the request that was pending before the setup, and beats of the queue
-accepted at that edge or up to 16 cycles before it may be parsed with either
-setting, so the queue manager sets up a queue only while its stream is quiet.
-A setup held behind any other message keeps its place at its acceptance,
-so ``rx_ready`` and ``rsy_cfm_ready`` stay low until that message is done,
-which takes as long as a REJECTED answer waits for room in a full response
-queue.
+stream at the edge at which it is accepted on ``cmd_``. When it follows a
+teardown, it takes its place at the edge at which the teardown's answer is
+accepted on ``cmd_rsp_``, and when it waits behind a REJECTED response, as
+the port takes it up. Beats and resync confirmations accepted after that edge
+meet the new state. A confirmation accepted at that edge or earlier is
+compared with the request that was pending before the setup, and beats of the
+queue accepted at that edge or up to 16 cycles before it may be parsed with
+either setting, so the queue manager sets up a queue only while its stream is
+quiet. A setup held behind any other message keeps its place at its
+acceptance, so ``rx_ready`` and ``rsy_cfm_ready`` stay low until the port has
+passed that message on.
 
 .. list-table:: SGE_WRITE (2)
    :header-rows: 1

@@ -80,8 +80,10 @@ pushed sooner than 5 edges after its acceptance. The lookup holds the oldest
 message until every descriptor that was in placement at its mark, or that was
 pushed in its window, has left P, and for a teardown until its queue has no
 pass left in ingress, for at most 16 cycles. A later descriptor of a marked
-queue waits in T until its message is written. A message taken behind an
-unanswered teardown is marked when the port takes it after the answer. The
+queue waits in T until its message is written. A message that arrives
+behind an answer still to enter the response queue, that of a teardown or a
+REJECTED one, is marked only when the port takes it after the answer, so that
+a full response queue never holds a marked queue in T. The
 lookup then writes the table, and for a teardown it cancels any idle-cycle
 walk of the slot and makes every queue whose PDU in progress uses the slot
 drop the rest of that PDU. A teardown is answered once no burst of the slot

@@ -597,34 +597,45 @@ module ddp_cmd_port (
 
   // Mark each accepted setup and teardown for the walker at the edge after
   // its acceptance, so that its place in the stream does not depend on how
-  // long it then waits here. One that arrives behind an unanswered teardown
-  // takes effect at the answer, so its mark is held until it is taken then.
-  logic slot_arrived;
-  logic mark_behind;
-  logic mark_behind_slot;
-  logic mark_release;
+  // long it then waits here. A message that arrives behind an answer still
+  // to enter the response queue (an unanswered teardown or a rejected
+  // message) waits here for as long as cmd_rsp_ready stays low, and the
+  // walker holds its queue's descriptors until the message's table write.
+  // Such a message, and every one behind it, is marked only as it is taken.
+  logic       slot_arrived;
+  logic       reject_arrived;
+  logic [1:0] rejects_open;
+  logic       arrive_behind;
+  logic [1:0] slot_behind;
+  logic [1:0] slot_waits;
+  logic       mark_release;
 
   assign slot_arrived = arrived & (slot_kind[last_slot][2] | slot_kind[last_slot][3]) & (slot_reason[last_slot] == 2'd0);
-  assign mark_release = mark_behind & take & (head_slot == mark_behind_slot);
+  assign reject_arrived = arrived & (slot_reason[last_slot] != 2'd0);
+  assign arrive_behind = (teardowns_open != 2'd0) | (rejects_open != 2'd0) | (slot_behind != 2'd0);
 
+  for (genvar slot = 0; slot < 2; slot++) begin : g_behind
+    assign slot_waits[slot] = slot_behind[slot] | (arrived & arrive_behind & (last_slot == 1'(slot)));
+  end
+
+  assign mark_release = take & slot_waits[head_slot] & (head_kind[2] | head_kind[3]) & (head_reason == 2'd0);
+
+  // Count the rejected messages whose answers have not entered the response queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      rejects_open <= 2'd0;
+      slot_behind <= 2'd0;
       slot_mark <= 1'b0;
-      mark_behind <= 1'b0;
     end else begin
-      slot_mark <= (slot_arrived & (teardowns_open == 2'd0)) | mark_release;
-      if (slot_arrived & (teardowns_open != 2'd0)) begin
-        mark_behind <= 1'b1;
-      end else if (mark_release) begin
-        mark_behind <= 1'b0;
+      rejects_open <= rejects_open + {1'b0, reject_arrived} - {1'b0, answered & is_rejected};
+      for (int slot = 0; slot < 2; slot++) begin
+        slot_behind[slot] <= slot_waits[slot] & !(take & (head_slot == 1'(slot)));
       end
+      slot_mark <= (slot_arrived & !arrive_behind) | mark_release;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot_arrived) begin
-      mark_behind_slot <= last_slot;
-    end
     slot_mark_teardown <= mark_release ? head_kind[3] : slot_kind[last_slot][3];
     slot_mark_queue <= mark_release ? head_message[8:4] : slot_data[last_slot][8:4];
   end
@@ -659,10 +670,11 @@ module ddp_cmd_port (
   // answer ahead of a marked one, until the setup is offered on qs_. Ingress
   // holds back the stream and confirmations meanwhile, so that none accepted
   // after that point overtakes the setup. The flag comes from registers
-  // alone, away from take.
-  assign qs_pending = (!setup_behind & ((arrived & slot_kind[last_slot][0] & (teardowns_open == 2'd0))
-                                      | ((held == 2'd2) & (slot_kind[0][0] | slot_kind[1][0]))
-                                      | ((held == 2'd1) & slot_kind[head_slot][0])))
+  // alone, away from take. A setup that waits behind an answer raises no
+  // flag, and holds the stream only from its offer on qs_.
+  assign qs_pending = (!setup_behind & ((arrived & slot_kind[last_slot][0] & !arrive_behind)
+                                      | ((held == 2'd2) & ((slot_kind[0][0] & !slot_behind[0]) | (slot_kind[1][0] & !slot_behind[1])))
+                                      | ((held == 2'd1) & slot_kind[head_slot][0] & !slot_behind[head_slot])))
                     | (setup_behind & teardown_answer_sent);
 
 endmodule

@@ -139,10 +139,43 @@ module control_tb;
   int           ring_reset_edges = 0;
   int           ring_reset_cycle = -1;
   bit           ring_reset_active = 1'b0;
-  int           setups_pending = 0;
+  bit           setups_pending [$];
   int           setups_held = 0;
+  int           rejects_unseen = 0;
+  int           loose_last = -1;
+  int           reset_base = 0;
+  int           passed [5];
+  bit           loose = 1'b0;
   bit           qs_held = 1'b0;
   bit           core_rst_previous = 1'b0;
+
+  // Sort a message by the channel it leaves the port on, 4 for a REJECTED answer
+  function automatic int route_of(input logic [127:0] message);
+    case (message[3:0])
+      OP_QUEUE_SETUP: return 0;
+      OP_SGE_WRITE: return (message[51:28] == 24'd0) ? 4 : 1;
+      OP_COMMAND_SETUP: return (message[24:19] != 6'd0 || message[59:36] == 24'd0) ? 4 : 2;
+      OP_TEARDOWN: return (message[24:19] != 6'd0) ? 4 : 3;
+      default: return 4;
+    endcase
+  endfunction
+
+  // Tell whether every message accepted since the reset up to index last has left the port
+  function automatic bit passed_on(input int last);
+    int count [5];
+    for (int route = 0; route < 5; route++) begin
+      count[route] = 0;
+    end
+    for (int i = reset_base; i <= last; i++) begin
+      count[route_of(accepted[i])]++;
+    end
+    for (int route = 0; route < 5; route++) begin
+      if (count[route] > passed[route]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
 
   always @(posedge clk) begin
     // Start checking one cycle after the first reset
@@ -160,19 +193,33 @@ module control_tb;
     end
 
     // Hold qs_pending from each queue setup's acceptance, or from the answer
-    // of the teardown ahead of it, until the setup is offered on qs_
+    // of the teardown ahead of it, until the setup is offered on qs_. A setup
+    // behind a rejected message may wait for its answer to enter the response
+    // queue, which is not seen here, and then holds the stream only from its
+    // offer, so qs_pending is free while it is the oldest.
     if (dut.qs_valid && !qs_held) begin
-      check(setups_pending > 0, "a queue setup behind a teardown was offered on qs_ before the answer");
-      setups_pending--;
+      check(setups_pending.size() > 0, "a queue setup behind a teardown was offered on qs_ before the answer");
+      if (setups_pending.size() > 0) begin
+        void'(setups_pending.pop_front());
+      end
+      passed[0]++;
     end
     qs_held = dut.qs_valid && !dut.qs_ready;
     if (!dut.core_rst_n) begin
-      setups_pending = 0;
+      setups_pending.delete();
       setups_held = 0;
       qs_held = 1'b0;
+      rejects_unseen = 0;
+      loose_last = -1;
+      reset_base = accepted.size();
+      for (int route = 0; route < 5; route++) begin
+        passed[route] = 0;
+      end
     end else if (core_rst_previous) begin
-      check(dut.qs_pending === (setups_pending > 0),
-            $sformatf("qs_pending is %b with %0d queue setups in place and not offered on qs_", dut.qs_pending, setups_pending));
+      if (setups_pending.size() == 0 || !setups_pending[0]) begin
+        check(dut.qs_pending === (setups_pending.size() > 0),
+              $sformatf("qs_pending is %b with %0d queue setups in place and not offered on qs_", dut.qs_pending, setups_pending.size()));
+      end
     end
     core_rst_previous = dut.core_rst_n;
 
@@ -185,6 +232,10 @@ module control_tb;
 
     if (cmd_rsp_valid && cmd_rsp_ready) begin
       responses.push_back(cmd_rsp_data);
+      if (cmd_rsp_data[3:0] == KIND_REJECTED && rejects_unseen > 0) begin
+        rejects_unseen--;
+        passed[4]++;
+      end
       if (cmd_rsp_data[3:0] == KIND_RESET_DONE) begin
         reset_done_seen = 1'b1;
       end
@@ -194,7 +245,7 @@ module control_tb;
           void'(teardown_cycles.pop_front());
         end
         if (teardown_cycles.size() == 0) begin
-          setups_pending += setups_held;
+          repeat (setups_held) setups_pending.push_back(1'b0);
           setups_held = 0;
         end
       end
@@ -207,13 +258,23 @@ module control_tb;
       check(dut.init_done === 1'b1, "a message was accepted before initialization ended");
       accepted.push_back(cmd_data);
       accepted_cycles.push_back(core_cycle);
+
+      // Follow the messages that may wait behind a REJECTED answer
+      loose = rejects_unseen > 0 || (loose_last >= reset_base && !passed_on(loose_last));
+      if (loose) begin
+        loose_last = accepted.size() - 1;
+      end
+      if (route_of(cmd_data) == 4) begin
+        rejects_unseen++;
+      end
+
       if (cmd_data[3:0] == OP_TEARDOWN) begin
         teardown_cycles.push_back(core_cycle);
       end
       if (cmd_data[3:0] == OP_QUEUE_SETUP && teardown_cycles.size() > 0) begin
         setups_held++;
       end else if (cmd_data[3:0] == OP_QUEUE_SETUP) begin
-        setups_pending++;
+        setups_pending.push_back(loose);
       end
     end
 
@@ -222,11 +283,14 @@ module control_tb;
     end
     if (dut.sg_valid && dut.sg_ready) begin
       sg_log.push_back({dut.sg_index, dut.sg_word});
+      passed[1]++;
     end
     if (dut.cs_valid && dut.cs_ready) begin
       cs_log.push_back({dut.cs_slot, dut.cs_head, dut.cs_length, dut.cs_generation});
+      passed[2]++;
     end
     if (dut.td_valid && dut.td_ready) begin
+      passed[3]++;
       td_log.push_back(dut.td_slot);
     end
     core_cycle++;
@@ -890,6 +954,78 @@ module control_tb;
     ring_read(12'h120, 2'd0, 32'd12);
   endtask
 
+  // Log the walker marks and any qs_pending while a test watches for it
+  logic [5:0] mark_log [$];
+  bit         pending_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (dut.slot_mark === 1'b1) begin
+      mark_log.push_back({dut.slot_mark_teardown, dut.slot_mark_queue});
+    end
+    if (dut.qs_pending === 1'b1) begin
+      pending_seen = 1'b1;
+    end
+  end
+
+  // Fill the 18 places of the response queue with REJECTED answers, and send one more that must wait
+  task automatic fill_with_rejects();
+    for (int index = 0; index < 19; index++) begin
+      send({96'd0, 28'(index), 4'h9});
+    end
+  endtask
+
+  task automatic test_reject_wait();
+    int cs_before;
+    int qs_before;
+    int td_before;
+    $display("test reject wait: a setup, a queue setup and a teardown behind a REJECTED answer that waits for room");
+    responses.delete();
+    mark_log.delete();
+    cs_before = cs_log.size();
+    qs_before = qs_log.size();
+    td_before = td_log.size();
+    cmd_rsp_ready = 1'b0;
+    fill_with_rejects();
+    send(command_setup(5'd3, 16'h0011, 11'd40, 24'd4096));
+    pending_seen = 1'b0;
+    send(queue_setup(5'd4, 1'b0, 1'b0, 1'b1, 32'h0404_0404));
+    repeat (100) @(negedge clk);
+    check(mark_log.size() == 0, "a setup behind a waiting REJECTED answer was marked for the walker before it left the port");
+    check(!pending_seen, "qs_pending rose for a queue setup behind a waiting REJECTED answer");
+    check(cs_log.size() == cs_before && qs_log.size() == qs_before, "a message overtook a waiting REJECTED answer");
+    cmd_rsp_ready = 1'b1;
+    wait_responses(19, 200);
+    repeat (20) @(negedge clk);
+    check(mark_log.size() == 1 && mark_log[0] == {1'b0, 5'd3}, $sformatf("%0d marks after the answers, expected the setup's", mark_log.size()));
+    check(cs_log.size() == cs_before + 1 && qs_log.size() == qs_before + 1, "the setups behind the answers were not issued");
+    for (int index = 0; index < responses.size(); index++) begin
+      check(responses[index] == {28'(index), 4'h9, 7'd1, 16'd0, 5'd0, KIND_REJECTED}, $sformatf("answer %0d is %h", index, responses[index]));
+    end
+    responses.delete();
+
+    mark_log.delete();
+    cmd_rsp_ready = 1'b0;
+    fill_with_rejects();
+    send(teardown(5'd5, 16'h0012));
+    repeat (100) @(negedge clk);
+    check(mark_log.size() == 0, "a teardown behind a waiting REJECTED answer was marked for the walker before it left the port");
+    check(td_log.size() == td_before, "a teardown overtook a waiting REJECTED answer");
+    cmd_rsp_ready = 1'b1;
+    wait (dut.td_valid === 1'b1);
+    @(negedge clk);
+    dut.u_placement.drive_td_ready = 1'b1;
+    @(negedge clk);
+    dut.u_placement.drive_td_ready = 1'b0;
+    pulse_td_done();
+    wait_responses(20, 200);
+    repeat (10) @(negedge clk);
+    check(mark_log.size() == 1 && mark_log[0] == {1'b1, 5'd5}, $sformatf("%0d marks after the answers, expected the teardown's", mark_log.size()));
+    if (responses.size() == 20) begin
+      check(responses[19] == {32'd0, 7'd0, 16'h0012, 5'd5, KIND_TEARDOWN_DONE}, "teardown answer lost or wrong behind REJECTED answers");
+    end
+    responses.delete();
+  endtask
+
   task automatic test_registers();
     $display("test registers: identifier, control, status, read-only and unmapped addresses");
     ring_read(12'h000, 2'd0, 32'h0DD7_0001);
@@ -1217,6 +1353,7 @@ module control_tb;
     test_teardown_between_setups();
     test_events();
     test_queue_full();
+    test_reject_wait();
     test_registers();
     test_counters();
     test_traffic();
