@@ -607,29 +607,33 @@ module ddp_cmd_port (
   logic [1:0] rejects_open;
   logic       arrive_behind;
   logic [1:0] slot_behind;
-  logic [1:0] slot_waits;
+  logic [1:0] slot_held;
   logic       mark_release;
 
   assign slot_arrived = arrived & (slot_kind[last_slot][2] | slot_kind[last_slot][3]) & (slot_reason[last_slot] == 2'd0);
   assign reject_arrived = arrived & (slot_reason[last_slot] != 2'd0);
   assign arrive_behind = (teardowns_open != 2'd0) | (rejects_open != 2'd0) | (slot_behind != 2'd0);
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_behind
-    assign slot_waits[slot] = slot_behind[slot] | (arrived & arrive_behind & (last_slot == 1'(slot)));
-  end
+  // Release a held mark from its flag alone, because the slot decode is too
+  // slow for the mark's select. A message that arrives behind an answer is
+  // never taken in its arrival cycle, since the message that waits for the
+  // answer is then still staged or in the other slot.
+  assign mark_release = take & slot_held[head_slot];
 
-  assign mark_release = take & slot_waits[head_slot] & (head_kind[2] | head_kind[3]) & (head_reason == 2'd0);
-
-  // Count the rejected messages whose answers have not entered the response queue
+  // Count the rejected messages still to be answered, and flag the messages behind them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rejects_open <= 2'd0;
       slot_behind <= 2'd0;
+      slot_held <= 2'd0;
       slot_mark <= 1'b0;
     end else begin
       rejects_open <= rejects_open + {1'b0, reject_arrived} - {1'b0, answered & is_rejected};
       for (int slot = 0; slot < 2; slot++) begin
-        slot_behind[slot] <= slot_waits[slot] & !(take & (head_slot == 1'(slot)));
+        slot_behind[slot] <= (slot_behind[slot] | (arrived & arrive_behind & (last_slot == 1'(slot))))
+                             & !(take & (head_slot == 1'(slot)));
+        slot_held[slot] <= (slot_held[slot] | (slot_arrived & arrive_behind & (last_slot == 1'(slot))))
+                           & !(take & (head_slot == 1'(slot)));
       end
       slot_mark <= (slot_arrived & !arrive_behind) | mark_release;
     end
