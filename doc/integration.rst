@@ -443,12 +443,12 @@ until it is, and expect these misses in them. Each stands in
      - none at the ports
    * - header-to-address latency
      - a bound of 814 cycles against 14, and 654 reached in ``+test=walks``
-       behind full beats over one-byte SGE entries (58 with 2-byte PDUs
-       that each walk 3 entries after a 4 KiB PDU, 27 in interleave, 20 in
+       behind full beats over one-byte SGE entries (66 with 2-byte PDUs
+       that each walk 3 entries after a 4 KiB PDU, 29 in interleave, 20 in
        peak)
      - size the offload engine's skid buffer to 814 cycles
    * - stream rate for small PDUs
-     - 83.4, 91.3, 199.6 and 115.4 Gb/s for back-to-back PDUs of DATAL 1,
+     - 83.4, 91.3, 198.9 and 115.4 Gb/s for back-to-back PDUs of DATAL 1,
        4, 8 and 16 against the port's 200 Gb/s
      - a queue of such PDUs backs up into the offload engine
    * - slot message order

@@ -178,11 +178,11 @@ its place in the stream (see `Command port`_). It can fall in any cycle, and
 the engine never accepts a beat that it then loses, except at the edge at
 which a core reset is first seen (see `Resets`_).
 
-The engine takes one beat a cycle where each C2HData header starts at lane 0
-of a beat and no beat splits at an SGE end or page. A header that follows
-other bytes of its beat costs another pass over the beat, so back-to-back
-small PDUs are taken below the port's 200 Gb/s. With one queue, no digests,
-full beats offered every cycle and SGE entries of 1 MiB, the rates are:
+A header that follows other bytes of its beat costs another pass over the
+beat, and a beat can wait for the checks of the headers ahead of it in its
+queue, so back-to-back small PDUs are taken below the port's 200 Gb/s. With one queue, no digests,
+full beats offered every cycle, SGE entries of 1 MiB and 64,000 data bytes
+for each size, the rates are:
 
 .. list-table::
    :header-rows: 1
@@ -197,20 +197,20 @@ full beats offered every cycle and SGE entries of 1 MiB, the rates are:
      - 0.304
      - 91.3
    * - 8
-     - 0.665
-     - 199.6
+     - 0.663
+     - 198.9
    * - 16
      - 0.385
      - 115.4
    * - 40
-     - 0.970
-     - 291.0
+     - 0.964
+     - 289.3
    * - 72
-     - 0.832
-     - 249.7
+     - 0.806
+     - 241.9
    * - 1,000
-     - 0.894
-     - 268.4
+     - 0.908
+     - 272.6
 
 The port's 200 Gb/s is missed at DATAL 1, 4, 8 and 16.
 

@@ -345,7 +345,7 @@ then holds P for 64 cycles. The header of the next PDU, of a command with
 16-byte entries at DATAO 48, completes in the beat after them and walks 3
 entries. B responses come 1 to 20 cycles after each burst. The worst header
 takes 654 cycles. With 2-byte PDUs that each walk 3 entries after a 4 KiB
-PDU, the worst is 58 cycles, and the other runs give 27 in
+PDU, the worst is 66 cycles, and the other runs give 29 in
 ``+test=interleave``, 20 in ``+test=peak`` and 13 in ``+test=sustained``.
 
 The testbench fails any header later than 814 cycles. After a change to
@@ -944,7 +944,7 @@ synthesized netlist, and the floorplan stage removes those that feed no
 register or port.
 
 The timing changes of runs 18 and 22 and the port-defect fixes grew the
-netlist on the frozen core, which now starts at 53.20%. The floorplan check
+netlist on the frozen core, which now starts at 53.33%. The floorplan check
 allows a later netlist up to 6 points above the target on the frozen core,
 of the 10 points that it allows placement, so that the rest stays for
 repair.
