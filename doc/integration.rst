@@ -197,9 +197,10 @@ from the sustained run with runs of 16 to 46 beats, in which bursts average
 9 beats (see Specification, Bursts and tracker entries). Beats interleaved
 one at a time are placed correctly, at a lower rate.
 
-Back-to-back PDUs of 16 data bytes or less are taken below the port rate
-(Interface, Stream input), because a header that follows other bytes of its
-beat costs another pass over the beat.
+Back-to-back PDUs of 16 data bytes or less whose headers do not all start at
+lane 0 of a beat are taken below the port rate (Interface, Stream input),
+because a header that follows other bytes of its beat costs another pass
+over the beat.
 
 ``rx_ready`` comes from a credit counter and can fall in any cycle. Size the
 offload engine's skid buffer for the header-to-address bound of 814 cycles
@@ -448,8 +449,8 @@ until it is, and expect these misses in them. Each stands in
        peak)
      - size the offload engine's skid buffer to 814 cycles
    * - stream rate for small PDUs
-     - 83.4, 91.3, 199.6 and 115.4 Gb/s for back-to-back PDUs of DATAL 1,
-       4, 8 and 16 against the port's 200 Gb/s
+     - 83.4, 91.3 and 115.4 Gb/s for back-to-back PDUs of DATAL 1, 4 and
+       16 against the port's 200 Gb/s
      - a queue of such PDUs backs up into the offload engine
    * - slot message order
      - a header accepted up to 15 cycles before a setup can meet the new

@@ -197,22 +197,22 @@ full beats offered every cycle and SGE entries of 1 MiB, the rates are:
      - 0.304
      - 91.3
    * - 8
-     - 0.665
-     - 199.6
+     - 0.745
+     - 223.5
    * - 16
      - 0.385
      - 115.4
    * - 40
-     - 0.970
-     - 291.0
+     - 0.969
+     - 290.9
    * - 72
-     - 0.832
-     - 249.7
+     - 0.806
+     - 242.0
    * - 1,000
-     - 0.894
-     - 268.4
+     - 0.908
+     - 272.4
 
-The port's 200 Gb/s is missed at DATAL 1, 4, 8 and 16.
+The port's 200 Gb/s is missed at DATAL 1, 4 and 16.
 
 
 PDU format

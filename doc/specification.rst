@@ -246,15 +246,23 @@ hands the remainder back one cycle later, as for other headers.
 The input stage also reads DATAL for a C2HData header at lane 0, for each
 header digest setting. The queue's next beat then enters the locate stage in
 the next cycle, with no wait, when it cannot need a hunt replay, the header
-cannot meet a sequence gap, no older header of the queue that may still fail
-is ahead of it and the beat holds no candidate that runs past its end. If the
-header then fails, that beat is squashed one stage later, places nothing and
-returns its credit, or, when its own header is its first resync candidate,
-it is checked as the candidate where it is. A pass holds one header at
-most, so a header that follows other bytes of its beat costs a pass of its
-own, and a header that follows a complete header costs a free cycle as well.
-Back-to-back PDUs of fewer than about 40 bytes are therefore taken below the
-port rate (Interface, Stream input).
+cannot meet a sequence gap and the beat holds no candidate that runs past
+its end. A beat with no candidate goes in this way only when the header
+ahead did not itself go ahead with a candidate. A beat whose first candidate
+is its own lane 0 header, which the header ahead leads to, may also go when
+the header ahead went ahead with a candidate, but not when the header two
+ahead did as well, so at most two beats are ahead of an unchecked header.
+If the header then fails, that beat is squashed one stage later, places
+nothing and returns its credit, or, when its own header is its first resync
+candidate, it is checked as the candidate where it is. A lane 0 header that
+went ahead of that candidate is then tracked behind it, as it would be after
+the check. If the candidate fails as well, that header is squashed or taken
+as the next candidate in the same way. PDUs that fill one beat each (DATAL 8
+without digests) are therefore taken at 3 beats in 4 cycles. A pass holds one header at most, so a header that follows other
+bytes of its beat costs a pass of its own, and a header that follows a
+complete header costs a free cycle as well. Back-to-back PDUs of 16 data
+bytes or less whose headers do not all start at lane 0 are therefore taken
+below the port rate (Interface, Stream input).
 
 With no walk steps and an empty FIFO the latency is 11 cycles, and with 3
 steps it is 14. The walker falls behind ingress when beats split, when a beat

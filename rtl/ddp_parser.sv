@@ -315,6 +315,9 @@ module ddp_parser
   logic         next_zero;
   logic         next_across;
   logic         locate_dependent;
+  logic         s2_dependent;
+  logic         retrack_now;
+  logic         s2_retrack;
   logic         lead_go;
 
   // Read the state of the arriving pass by its one-hot queue
@@ -727,14 +730,16 @@ module ddp_parser
   // first candidate is a whole header at lane 0 that the header ahead leads
   // to.
   // An older header of the queue that can still fail must leave the header
-  // here a hunt in place, and a beat that went ahead with a candidate holds
-  // the next beat back until its header ahead is checked. Every term but the
-  // header's own comes from registers.
+  // here a hunt in place. A beat that went ahead with a candidate lets one
+  // more lane 0 header follow it, and two such beats hold the next beat back
+  // until the older header is checked. Every term but the header's own comes
+  // from registers.
   assign s3_speculate_here = s3_valid && (s3_rotated.speculate || s3_in_place)
                            && (s3_pass.queue_id == locate_tag.queue_id);
-  assign lead_go           = fast_ahead && next_is_beat && (next_clear || (next_zero && fast_exact))
-                           && !seq_from_read && !gap_forward && (!s3_speculate_here || fast_convertible)
-                           && !locate_dependent;
+  assign lead_go           = fast_ahead && next_is_beat
+                           && ((next_clear && !locate_dependent)
+                               || (next_zero && fast_exact && !(locate_dependent && s2_dependent)))
+                           && !seq_from_read && !gap_forward && (!s3_speculate_here || fast_convertible);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -742,6 +747,14 @@ module ddp_parser
     end else begin
       locate_dependent <= select_s1 && locate_valid && fast_needs_check && lead_go && !next_clear
                         && (locate_tag.queue_id == s1_next_queue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_dependent <= 1'b0;
+    end else begin
+      s2_dependent <= locate_dependent;
     end
   end
 
@@ -867,13 +880,20 @@ module ddp_parser
   assign squash_now = s3_fails
                     && locate_valid && (locate_tag.kind == KIND_BEAT) && (locate_tag.queue_id == s3_pass.queue_id);
 
+  // A lane 0 header that went ahead of the header in the rotate stage is
+  // tracked, not squashed, when that header becomes a hunt in place. The
+  // hunt takes the older header, and this one follows it as after the check.
+  assign retrack_now = squash_now && late_squash_now && s2_convertible && locate_dependent;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_squash  <= 1'b0;
       s2_convert <= 1'b0;
+      s2_retrack <= 1'b0;
     end else begin
-      s2_squash  <= squash_now;
-      s2_convert <= squash_now && locate.convertible;
+      s2_squash  <= squash_now && !retrack_now;
+      s2_convert <= squash_now && !retrack_now && locate.convertible;
+      s2_retrack <= retrack_now;
     end
   end
 
@@ -889,6 +909,9 @@ module ddp_parser
     if (s2_squash) begin
       s2_forward_use.sync = s2_convert ? SYNC_TRACK : SYNC_HUNT;
       s2_forward_use.c2h  = 1'b0;
+    end
+    if (s2_retrack) begin
+      s2_forward_use.sync = SYNC_TRACK;
     end
   end
 
@@ -947,6 +970,7 @@ module ddp_parser
     .replay_due    (s2_replay_due),
     .squash        (s2_squash),
     .convert       (s2_convert),
+    .retrack       (s2_retrack),
     .result        (rotated)
   );
 

@@ -17,6 +17,7 @@ module ddp_parser_rotate
   input  logic         replay_due,
   input  logic         squash,
   input  logic         convert,
+  input  logic         retrack,
   output rotate_t      result
 );
 
@@ -126,9 +127,10 @@ module ddp_parser_rotate
   // a gap, except that it neither aborts a PDU nor counts as a gap. When its
   // first candidate is its own header at lane 0, the hunt would find that
   // header first, so the pass takes it as the hunt's candidate in place and
-  // forwards the tracking state the header has if it passes.
+  // forwards the tracking state the header has if it passes. A retracked
+  // pass went ahead of such a candidate, so its header is tracked behind it.
   assign gap         = locate.gap || (squash && !convert);
-  assign sync_header = convert ? SYNC_HUNT : locate.sync_header;
+  assign sync_header = convert ? SYNC_HUNT : (retrack ? SYNC_TRACK : locate.sync_header);
 
   // Rotate the beat so that header byte p sits at window byte p
   assign beat          = pass.data;
@@ -402,6 +404,9 @@ module ddp_parser_rotate
   // header clears c2h, so that it is clear if the header fails.
   always_comb begin
     state_open = locate.state_next;
+    if (retrack) begin
+      state_open.sync = SYNC_TRACK;
+    end
     if (gap) begin
       state_open      = state_in;
       state_open.sync = SYNC_HUNT;

@@ -761,6 +761,28 @@ def case_failed_then_across(st, rng):
                 st.confirm(*st.model.requests[-1])
 
 
+
+def case_failed_one_beat(st, rng):
+    # PDUs of exactly one beat, so that two lane 0 headers go ahead of an
+    # unchecked one, with headers that fail among them
+    for q, (hd, dd) in zip((16, 17, 18, 19), ((False, False), (True, False), (False, True), (True, True))):
+        stream = Stream(q, rng.getrandbits(32))
+        st.setup(q, stream.seq, True, hd, dd)
+        overhead = 24 + (4 if hd else 0) + (4 if dd else 0)
+        for index in range(96):
+            pdu = bytearray(c2h_pdu(index, index * 32, rng.randbytes(32 - overhead), hd, dd))
+            if index % 7 == 3 or index % 11 == 5:
+                pdu[rng.choice([5, 16, 2] + ([26] if hd else []))] ^= 0x01
+            stream.add(pdu)
+        confirmed = len(st.model.requests)
+        for count, beat in enumerate(stream.lazy_beats()):
+            st.beat(*beat)
+            if count % 12 == 11 and len(st.model.requests) > confirmed:
+                confirmed = len(st.model.requests)
+                st.wait_requests(confirmed)
+                st.confirm(*st.model.requests[-1])
+
+
 CASES = {
     "header_offsets": case_header_offsets,
     "split_interleaved": case_split_interleaved,
@@ -783,6 +805,7 @@ CASES = {
     "gap_in_digest": case_gap_in_digest,
     "failed_lane_zero": case_failed_lane_zero,
     "failed_then_across": case_failed_then_across,
+    "failed_one_beat": case_failed_one_beat,
 }
 
 
