@@ -197,22 +197,22 @@ for each size, the rates are:
      - 0.304
      - 91.3
    * - 8
-     - 0.663
-     - 198.9
+     - 0.745
+     - 223.5
    * - 16
      - 0.385
      - 115.4
    * - 40
-     - 0.964
-     - 289.3
+     - 0.969
+     - 290.9
    * - 72
      - 0.806
-     - 241.9
+     - 242.0
    * - 1,000
      - 0.908
-     - 272.6
+     - 272.4
 
-The port's 200 Gb/s is missed at DATAL 1, 4, 8 and 16.
+The port's 200 Gb/s is missed at DATAL 1, 4 and 16.
 
 
 PDU format
