@@ -952,7 +952,7 @@ synthesized netlist, and the floorplan stage removes those that feed no
 register or port.
 
 The timing changes of runs 18 and 22 and the port-defect fixes grew the
-netlist on the frozen core, which now starts at 53.33%. The floorplan check
+netlist on the frozen core, which now starts at 53.30%. The floorplan check
 allows a later netlist up to 6 points above the target on the frozen core,
 of the 10 points that it allows placement, so that the rest stays for
 repair.
