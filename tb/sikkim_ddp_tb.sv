@@ -2311,6 +2311,33 @@ module sikkim_ddp_tb;
                                      27, 1, 16, 0, 330);
     resync_failed_header_split_start("a candidate at lane 31 behind a decoy at lane 11 whose PLEN and DATAL disagree",
                                      28, 0, 35, 1, 331);
+
+    // Headers with a bad digest whose next beat has gone on, past the locate stage or into it. The pause lets
+    // the locate stage take DATAL from the stored state of a header that started in the beat before.
+    resync_late_squash("a failed lane 0 header whose next beat holds data", 29, 1, DAMAGE_HEADER_DIGEST,
+                       '{228, 100, 228, 228, 228, 228, 228}, '{1}, 2, -1, 340);
+    resync_late_squash("a failed lane 0 header that ends its PDU, the next beat a candidate at lane 0", 30, 1,
+                       DAMAGE_HEADER_DIGEST, '{228, 4, 228, 228, 228, 228}, '{1}, 2, -1, 341);
+    resync_late_squash("a failed header from the beat before, the next beat a candidate at lane 0", 3, 1,
+                       DAMAGE_HEADER_DIGEST, '{44, 28, 228, 228, 228, 228}, '{1}, 2, 96, 342);
+    resync_late_squash("a failed header from the beat before, the next beat data", 4, 1, DAMAGE_HEADER_DIGEST,
+                       '{44, 60, 228, 228, 228, 228}, '{1}, 2, 96, 343);
+
+    // Without header digests a lane 0 header of DATAL 8 fills its beat, and the next beat follows it at once
+    resync_late_squash("a lane 0 header with a bad PLEN that fills its beat, the next beat a candidate at lane 0",
+                       31, 0, DAMAGE_PLEN, '{232, 8, 232, 232, 232, 232}, '{1}, 2, -1, 344);
+    resync_late_squash("two such headers with a bad PLEN, then a candidate at lane 0", 30, 0, DAMAGE_PLEN,
+                       '{232, 8, 8, 232, 232, 232, 232}, '{1, 2}, 3, -1, 345);
+    resync_late_squash("a lane 0 header with a bad HLEN that fills its beat, then three more and a long PDU", 31,
+                       0, DAMAGE_HLEN, '{232, 8, 8, 8, 8, 232, 232, 232}, '{1}, 2, -1, 346);
+    resync_late_squash("three lane 0 headers with a bad PLEN that fill their beats, then a candidate", 3, 0,
+                       DAMAGE_PLEN, '{232, 8, 8, 8, 8, 232, 232, 232}, '{1, 2, 3}, 4, -1, 347);
+
+    // The rest of the failed header's beat holds the start of the next header
+    resync_late_squash("a failed lane 0 header of a 1-byte PDU among 1-byte PDUs", 5, 1, DAMAGE_HEADER_DIGEST,
+                       '{228, 1, 1, 1, 1, 1, 1, 1, 1, 228, 228, 228}, '{1}, -1, -1, 348);
+    resync_late_squash("a failed header at lane 26 of a 1-byte PDU among 1-byte PDUs", 29, 1, DAMAGE_HEADER_DIGEST,
+                       '{228, 1, 1, 1, 1, 1, 1, 1, 1, 228, 228, 228}, '{3}, -1, -1, 349);
   endtask
 
   task automatic read_counter(int index, output int unsigned value);
@@ -2591,6 +2618,79 @@ module sikkim_ddp_tb;
     check_counter_change(step, CNT_HEADER_ERRORS, errors, 1);
     check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
     check_counter_change(step, CNT_PDUS_PLACED, placed, 1 + after);
+  endtask
+
+  // PDUs from byte 0 of a queue without data digests, in full beats, with the given damage to the headers listed
+  // in failed. The stream pauses for 8 cycles before the byte pause_at when that is 0 or more, and it is held a
+  // few beats after the first header that follows the failed ones. That header is confirmed when it is known to be
+  // the candidate (expected at or above 0), and otherwise the request seen is confirmed.
+  task automatic resync_late_squash(string step, int queue, bit header_digest, int damage_kind, int lengths[$],
+                                    int failed[$], int expected, int pause_at, int flag);
+    int starts[$];
+    int datao;
+    int hold;
+    int first_failed;
+    int after;
+    int from;
+    int unsigned base;
+    int unsigned seq;
+    int unsigned placed;
+    int unsigned requests;
+    int unsigned gaps;
+    note($sformatf("resync: %s", step));
+    base = $urandom;
+    setup_queue(queue, header_digest, 0, base);
+    void'(setup_uniform(queue, 12'h0C0 + queue, 4096, 1));
+    drain_commands();
+    read_counter(CNT_PDUS_PLACED, placed);
+    read_counter(CNT_RESYNC_REQUESTS, requests);
+    read_counter(CNT_SEQUENCE_GAPS, gaps);
+
+    // Build the PDUs
+    datao = 0;
+    foreach (lengths[k]) begin
+      int damage;
+      starts.push_back(streams[queue].pending.size());
+      damage = DAMAGE_NONE;
+      foreach (failed[f])
+        if (failed[f] == k)
+          damage = damage_kind;
+      streams[queue].add_c2h(12'h0C0 + queue, datao, lengths[k], damage);
+      datao += lengths[k];
+    end
+
+    // Hold the stream four beats past the header after the last failed one
+    hold = (starts[failed[$] + 1] + 31) / 32 * 32 + 32 * 4;
+    first_failed = failed[0];
+    after = 0;
+    foreach (starts[k])
+      if (starts[k] >= hold)
+        after++;
+    if (pause_at >= 0) begin
+      streams[queue].flush(32, 32, 1000, 1000, pause_at);
+      streams[queue].pause(8);
+      streams[queue].flush(32, 32, 1000, 1000, hold - pause_at);
+    end else begin
+      streams[queue].flush(32, 32, 1000, 1000, hold);
+    end
+    streams[queue].barrier(flag);
+    streams[queue].flush(32, 32);
+
+    // Confirm the candidate
+    from = requests_seen.size();
+    wait_request(queue, from, seq, 3000);
+    if (expected >= 0 && seq != base + starts[expected])
+      fail($sformatf("%s: request at sequence 0x%08h, expected 0x%08h", step, seq, base + starts[expected]));
+    wait_blocked(queue);
+    confirmations.push_back(confirmation(queue, seq, 0));
+    wait_confirmations();
+    wait_cycles(40);
+    flags[flag] = 1;
+    wait_streams();
+    wait_quiet();
+    check_counter_change(step, CNT_SEQUENCE_GAPS, gaps, 0);
+    check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
+    check_counter_change(step, CNT_PDUS_PLACED, placed, first_failed + after);
   endtask
 
   // Hold an access on every input port across the reset, each taken the first cycle its ready rises
