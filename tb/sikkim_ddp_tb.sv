@@ -1099,8 +1099,38 @@ module sikkim_ddp_tb;
     wait_streams();
     wait_quiet();
 
+    walk_sge_writes();
     walk_latency();
     walk_latency_bound();
+  endtask
+
+  // The SGE writes of a new list wait for the pool while every lookup of another queue walks three 16-byte
+  // entries inline. The walked list is used on past each write, so a write that lands in it is placed.
+  task automatic walk_sge_writes();
+    note("walks: SGE writes of one queue while the other's lookups walk three entries inline");
+    setup_queue(13, 0, 0, $urandom);
+    setup_queue(14, 0, 0, $urandom);
+    void'(setup_uniform(13, 12'h01F, 16, 240));
+    drain_commands();
+    for (int k = 0; k < 80; k++)
+      streams[13].add_c2h(12'h01F, 48 * k, 1);
+    streams[13].flush(32, 32);
+
+    // Write the new list once the walks have started
+    while (!(rx_valid && rx_ready && rx_queue == 5'd13))
+      @(posedge clk);
+    wait_cycles(20);
+    void'(setup_uniform(14, 12'h020, 64, 48));
+    drain_commands();
+    wait_streams();
+    wait_quiet();
+
+    // Place the new command over every entry
+    for (int k = 0; k < 6; k++)
+      streams[14].add_c2h(12'h020, 512 * k, 512);
+    streams[14].flush(32, 32);
+    wait_streams();
+    wait_quiet();
   endtask
 
   // Every lookup walks three 16-byte entries inline
