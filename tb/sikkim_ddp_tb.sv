@@ -1105,22 +1105,30 @@ module sikkim_ddp_tb;
   endtask
 
   // The SGE writes of a new list wait for the pool while every lookup of another queue walks three 16-byte
-  // entries inline. The walked list is used on past each write, so a write that lands in it is placed.
+  // entries inline. Both lists take every eighth entry, so that each write waits on a walk read of its own
+  // bank. The walked list is used on past each write, so a write that lands in it is placed.
   task automatic walk_sge_writes();
-    note("walks: SGE writes of one queue while the other's lookups walk three entries inline");
+    int lengths[$];
+    note("walks: SGE writes of one queue while the other's lookups walk three entries inline in the same bank");
     setup_queue(13, 0, 0, $urandom);
     setup_queue(14, 0, 0, $urandom);
-    void'(setup_uniform(13, 12'h01F, 16, 240));
+    next_entry = (next_entry + 7) / 8 * 8 % ENTRIES;
+    for (int k = 0; k < 64; k++)
+      lengths.push_back(16);
+    void'(setup_command(13, 12'h01F, lengths, 0, 8));
     drain_commands();
-    for (int k = 0; k < 80; k++)
+    for (int k = 0; k < 21; k++)
       streams[13].add_c2h(12'h01F, 48 * k, 1);
     streams[13].flush(32, 32);
 
     // Write the new list once the walks have started
     while (!(rx_valid && rx_ready && rx_queue == 5'd13))
       @(posedge clk);
-    wait_cycles(20);
-    void'(setup_uniform(14, 12'h020, 64, 48));
+    wait_cycles(4);
+    lengths.delete();
+    for (int k = 0; k < 24; k++)
+      lengths.push_back(128);
+    void'(setup_command(14, 12'h020, lengths, 0, 8));
     drain_commands();
     wait_streams();
     wait_quiet();
