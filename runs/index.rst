@@ -351,3 +351,13 @@ derated by 10%, so figures through the memories are estimates.
      - 0
      - DRC passes in 156 windows; routing passes
      - 25,487 placed (run 35)
+   * - `37 <037-stream-stop-fix-layout.rst>`_
+     - d0f4055, the stream-stop fix, the lane 0 rule and the W gate from
+       flops; 05cfb14 and 8fa36a3 through the tree
+     - clock tree; global routing stopped with the session
+     - +19.9 after placement repair, -59.7 after the tree
+     - 0 after placement repair
+     - +9.6 after the tree
+     - not run
+     - not run
+     - 25,803 placed
