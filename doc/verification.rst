@@ -97,7 +97,9 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        16-byte entries, in four rounds each after the teardowns of the
        last, a 4 KiB PDU followed by 40 two-byte PDUs across an entry end
        that each walk 3 entries, and a header behind full beats over
-       one-byte entries after a 4 KiB entry
+       one-byte entries after a 4 KiB entry, SGE writes of a new list while
+       the lookups of another queue each walk three entries inline, both
+       lists in one SGE bank
      - R4, R15
    * - ``+test=teardown``
      - teardown of an idle slot, teardown mid-PDU with the queue paused,
@@ -141,7 +143,13 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        bytes of a data digest, a newer candidate that replaces a request
        held behind the two requests of other queues, a failed header whose
        next beat ends inside the candidate, also behind a header at lane 11
-       whose PLEN and DATAL disagree, with the counters of each step
+       whose PLEN and DATAL disagree, headers with a bad digest, PLEN or
+       HLEN whose queue's next beat has gone ahead of the check, holding
+       data or a whole candidate at lane 0, behind a lane 0 header that
+       fills its beat and behind one that started in the beat before, two
+       and three failed headers in a row, a failed header among
+       back-to-back 1-byte PDUs whose beat holds the start of the next
+       header, with the counters of each step
      - R17
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-traffic with a teardown pending and a ring read
@@ -266,9 +274,6 @@ These survivors stand, and no bench step judges them:
        240 setup and teardown writes of ``+test=teardown`` that stage never
        held a descriptor of the slot, which the lookup's stream order may
        make unreachable, not proven
-   * - 105
-     - the late squash of one fast locate copy; two readings of the mutant
-       applied by hand did not fail a third resync case
 
 Mutants after the timing changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,6 +295,16 @@ control logic, one short of the bar, and the change of run 19
 (``3252639``) leaves the same survivors. At ``b095426`` control logic
 reached 18 of 20 with a check of where bursts end that the bench no longer
 makes (see `Burst ends`_).
+
+At ``05cfb14`` the check was run on a copy whose bench leaves out
+``+test=pdu_sizes``, which fails. It catches 26 of 30 over all modules and
+15 of 20 in control logic, with one more proved equivalent, and coverage
+is 98.5% of lines and 97.8% of branches. The ``+test=resync`` steps in
+which a lane 0 header of DATAL 8 fails while the next beat, a whole
+candidate at lane 0, has gone ahead of its check catch mutant 105. The
+``+test=walks`` step of SGE writes during inline walks in one bank catches
+mutant 93. Survivors 91, 99, 101, 103 and 107 stand for the reasons given
+in the table above.
 
 Survivor 4 lets the carry of the walker's page offset sum pass bit 3 when
 both terms are zero, so the offset reads 16 too high. It matters only for
