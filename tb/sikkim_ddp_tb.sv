@@ -1102,6 +1102,7 @@ module sikkim_ddp_tb;
     walk_sge_writes();
     walk_latency();
     walk_latency_bound();
+    walk_table_writes();
   endtask
 
   // The SGE writes of a new list wait for the pool while every lookup of another queue walks three 16-byte
@@ -1224,6 +1225,149 @@ module sikkim_ddp_tb;
       wait_streams();
       wait_quiet();
     end
+  endtask
+
+  // Offer COMMAND_SETUP messages on cmd_ back to back, alternating between a queue and another, until told
+  // to stop. Each one writes the command table.
+  bit setups_on;
+
+  task automatic offer_setups(int queue, int other, int head, int length);
+    setups_on = 1;
+    fork
+      begin
+        int k;
+        k = 0;
+        while (setups_on) begin
+          if (commands.size() < 3) begin
+            commands.push_back(command_message(k % 2 ? other : queue, ((1 + k % 8) << 6) | 6'h30, head, length));
+            k++;
+          end
+          @(posedge clk);
+        end
+      end
+    join_none
+  endtask
+
+  // Stop the setups and report how many cmd_ took
+  task automatic stop_setups(int accepted_before, longint start);
+    setups_on = 0;
+    drain_commands();
+    note($sformatf("walks: %0d setups accepted on cmd_ in %0d cycles", commands_accepted - accepted_before,
+                   cycle - start));
+  endtask
+
+  // Lookups behind table writes. Two commands take turns on one queue with PDUs of two bytes across an entry
+  // end, so that every lookup walks 3 entries from the table cursor that the other command's header has just
+  // written back, and every fourth pair is followed by a PDU of a third command that lies more than 3
+  // entries past its cursor and is walked in idle cycles. The first pass has a quiet cmd_, and the second
+  // offers setups back to back, half of them on the stream's own queue. Then the longest round of
+  // walk_latency_bound runs again with setups offered.
+  task automatic walk_table_writes();
+    int lengths[$];
+    int accepted;
+    int quiet_worst;
+    int busy_worst;
+    int worst;
+    longint start;
+    note("walks: lookups from a written-back cursor and idle-cycle walks, with a quiet cmd_ and with setups back to back");
+    b_delay_min = 1;
+    b_delay_max = 20;
+    setup_queue(16, 0, 0, $urandom);
+    setup_queue(17, 0, 0, $urandom);
+    worst = latency_worst;
+    for (int pass = 0; pass < 2; pass++) begin
+      int first;
+      int x;
+      int y;
+      int z;
+      first = (1 << 6) | (6'h20 + 4 * pass);
+      x = first + 1;
+      y = first + 2;
+      z = first + 3;
+      lengths.delete();
+      for (int i = 0; i < 164; i++)
+        lengths.push_back(16);
+      void'(setup_uniform(16, first, 4096, 1));
+      void'(setup_command(16, x, lengths));
+      void'(setup_command(16, y, lengths));
+      void'(setup_uniform(16, z, 16, 110));
+      drain_commands();
+      wait_quiet();
+
+      // Measure the pass on its own
+      latency_worst = 0;
+      accepted = commands_accepted;
+      start = cycle;
+      if (pass == 1)
+        offer_setups(16, 17, next_entry - 1, 4096);
+      streams[16].add_c2h(first, 0, 4096);
+      for (int k = 0; k < 40; k++) begin
+        streams[16].add_c2h(x, 64 * k + 15, 2);
+        streams[16].add_c2h(y, 64 * k + 15, 2);
+        if (k % 4 == 3)
+          streams[16].add_c2h(z, 160 * (k / 4) + 100, 2);
+      end
+      streams[16].flush(32, 32);
+      wait_streams();
+      wait_cycles(200);
+      if (pass == 1) begin
+        stop_setups(accepted, start);
+        busy_worst = latency_worst;
+      end else begin
+        quiet_worst = latency_worst;
+      end
+      wait_quiet();
+      note($sformatf("walks: pass %0d, worst header latency %0d cycles", pass + 1, latency_worst));
+    end
+    note($sformatf("walks: worst header latency %0d cycles with a quiet cmd_, %0d with setups back to back",
+                   quiet_worst, busy_worst));
+    if (worst < busy_worst)
+      worst = busy_worst;
+    if (worst < quiet_worst)
+      worst = quiet_worst;
+
+    // The longest round of walk_latency_bound, with setups on the header's own queue offered from 1 to 4
+    // beats before the header's beat, so that the ones marked ahead of its descriptor are written only after
+    // the beats ahead have left P, while it waits in T
+    note("walks: full beats over one-byte SGE entries, then a header that walks 3 entries, setups from just before it");
+    setup_queue(18, 0, 0, $urandom);
+    busy_worst = 0;
+    for (int round = 0; round < 4; round++) begin
+      int total;
+      lengths.delete();
+      lengths.push_back(4096);
+      for (int i = 0; i < 332; i++)
+        lengths.push_back(1);
+      void'(setup_command(18, 12'h0D0 + 2 * round, lengths));
+      void'(setup_uniform(18, 12'h0D1 + 2 * round, 16, 8));
+      drain_commands();
+      wait_quiet();
+      latency_worst = 0;
+      streams[18].add_c2h(12'h0D0 + 2 * round, 0, 4096 + 332, DAMAGE_NONE, 1);
+      streams[18].add_c2h(12'h0D1 + 2 * round, 48, 8, DAMAGE_NONE, 1);
+      streams[18].flush(32, 32);
+
+      // Start the setups a few beats before the one that completes the header
+      total = (24 + 4096 + 332 + 23) / 32 + 1;
+      for (int seen = 0; seen < total - 1 - round && !(streams_empty() && presented_queue < 0); ) begin
+        @(posedge clk);
+        if (rx_valid && rx_ready && rx_queue == 5'd18)
+          seen++;
+      end
+      accepted = commands_accepted;
+      start = cycle;
+      offer_setups(18, 18, next_entry - 1, 4096);
+      wait_streams();
+      wait_cycles(1000);
+      stop_setups(accepted, start);
+      wait_quiet();
+      note($sformatf("walks: round %0d, worst header latency %0d cycles", round + 1, latency_worst));
+      if (busy_worst < latency_worst)
+        busy_worst = latency_worst;
+    end
+    latency_worst = busy_worst;
+    if (latency_worst < worst)
+      latency_worst = worst;
   endtask
 
   // Let a command's PDU arrive in full while AWREADY is held low, then tear the command down before the
