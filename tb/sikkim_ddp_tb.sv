@@ -1276,21 +1276,21 @@ module sikkim_ddp_tb;
     setup_queue(17, 0, 0, $urandom);
     worst = latency_worst;
     for (int pass = 0; pass < 2; pass++) begin
-      int first;
-      int x;
-      int y;
-      int z;
-      first = (1 << 6) | (6'h20 + 4 * pass);
-      x = first + 1;
-      y = first + 2;
-      z = first + 3;
+      int opening;
+      int turn_a;
+      int turn_b;
+      int skipped;
+      opening = (1 << 6) | (6'h20 + 4 * pass);
+      turn_a = opening + 1;
+      turn_b = opening + 2;
+      skipped = opening + 3;
       lengths.delete();
       for (int i = 0; i < 164; i++)
         lengths.push_back(16);
-      void'(setup_uniform(16, first, 4096, 1));
-      void'(setup_command(16, x, lengths));
-      void'(setup_command(16, y, lengths));
-      void'(setup_uniform(16, z, 16, 110));
+      void'(setup_uniform(16, opening, 4096, 1));
+      void'(setup_command(16, turn_a, lengths));
+      void'(setup_command(16, turn_b, lengths));
+      void'(setup_uniform(16, skipped, 16, 110));
       drain_commands();
       wait_quiet();
 
@@ -1300,12 +1300,12 @@ module sikkim_ddp_tb;
       start = cycle;
       if (pass == 1)
         offer_setups(16, 17, next_entry - 1, 4096);
-      streams[16].add_c2h(first, 0, 4096);
+      streams[16].add_c2h(opening, 0, 4096);
       for (int k = 0; k < 40; k++) begin
-        streams[16].add_c2h(x, 64 * k + 15, 2);
-        streams[16].add_c2h(y, 64 * k + 15, 2);
+        streams[16].add_c2h(turn_a, 64 * k + 15, 2);
+        streams[16].add_c2h(turn_b, 64 * k + 15, 2);
         if (k % 4 == 3)
-          streams[16].add_c2h(z, 160 * (k / 4) + 100, 2);
+          streams[16].add_c2h(skipped, 160 * (k / 4) + 100, 2);
       end
       streams[16].flush(32, 32);
       wait_streams();
