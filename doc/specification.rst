@@ -308,12 +308,46 @@ when the header's descriptor is pushed at most 7 other beats hold credits (8
 less the header's own), and at most 4 more have passes in T, C, K and P. The
 passes of one beat place at most 32 bytes. P takes 2 cycles for each byte
 placed over SGE entries of one byte (a piece and a link step), so one beat
-holds P for at most 64 cycles. A beat with a header places at most 8 bytes,
-and a lookup with its walk holds P for at most 7 cycles, so no beat with
-headers costs more. A pass holds the locate stage of its queue for at most
-3 cycles, and a beat has at most 3 passes. The terms, in cycles after the
-acceptance of the header's beat, while ``axi_awready`` and ``axi_wready``
-are high and tracker entries are free, are:
+holds P for at most 64 cycles. A pass holds the locate stage of its queue
+for at most 3 cycles, and a beat has at most 3 passes.
+
+The command table has one port, and a write takes it ahead of any read, so
+a header whose table word is not yet read waits in T for each write. The
+clear after a core reset ends before any beat is accepted, and in operation
+the writes come from two sources:
+
+* A lookup that finds its entry while its queue is on another command
+  writes that command's cursor back. A lookup that leaves its walk to idle
+  cycles writes nothing back and starts the walk instead, which writes the
+  cursor once when it ends, and only one walk runs at a time. The 23
+  lookups ahead of the header (2 for each of the 11 beats and 1 for the
+  earlier pass of its own beat) and a walk already running therefore cause
+  at most 24 writes.
+* A COMMAND_SETUP or TEARDOWN writes its slot once. One that is marked
+  after the header's descriptor is pushed, or in the window of its push,
+  waits for the descriptor to leave P, so only the 4 marks that are open at
+  the push (two port slots, the staged message and the lookup's) can go
+  first. Each of them holds any later descriptor of its queue in T, and
+  everything behind it, until the beats counted at its mark have left P
+  and its write is issued. P then stands idle for at most 4 cycles, from the
+  cycle after the last of those beats leaves to the cycle the held
+  descriptor reaches P (mark count, write, T and C), and the write's own
+  cycle at the table can cost 1 more. A setup also waits for an SGE write
+  ahead of it, but that write takes the pool as soon as P is idle.
+
+A write to the slot of a lookup in C, K or P makes the lookup read its
+cursor entry again and walk from the start, which costs up to 6 cycles. The
+slot can be written at most 3 times while the lookup is there, once by the
+write-back of the lookup ahead and twice by idle-cycle walks, because a
+setup or teardown of the slot is ordered either ahead of the lookup, which
+then waits for it in T, or behind it. A lookup with its walk holds P for at
+most 7 cycles, or 25 with 3 restarts. A beat with one header places at most
+8 bytes, and a beat with two places at most 7, so no beat with headers holds
+P for more than 64 cycles.
+
+The terms, in cycles after the acceptance of the header's beat, while
+``axi_awready`` and ``axi_wready`` are high and tracker entries are free,
+are:
 
 .. list-table::
    :header-rows: 1
@@ -334,32 +368,52 @@ are high and tracker entries are free, are:
      - 704
    * - the earlier pass of the header's own beat, at most 7 bytes
      - 14
+   * - cursor write-backs and idle-cycle walk writes that hold lookups in
+       T, one for each of the 23 lookups ahead and one for a walk already
+       running
+     - 24
+   * - slot messages marked before the push, 4 at 5 cycles each
+     - 20
    * - the header's own lookup with 3 walk steps from the table cursor,
        piece, burst length and AW
      - 10
+   * - 3 restarts of that walk by writes to its slot, 6 cycles each
+     - 18
    * - bound
-     - 814
+     - 876
 
-The table leaves out cycles in which a table write (a cursor write-back, an
-idle-cycle walk's write or a slot message) keeps the header's lookup in T.
-The terms are added, although the credits that let beats wait in ingress
-cannot at the same time fill P with beats of 64 cycles, so the bound is
-pessimistic there. ``+test=walks`` comes closest with one queue without digests and a
-command whose SGE list is one entry of 4,096 bytes followed by 316 to 332
-entries of one byte. A single PDU covers the list, with full beats every
-cycle. The 4 KiB entry brings the walker's mean work down to one cycle, so
-every credit is out when the one-byte entries begin, and each of their beats
-then holds P for 64 cycles. The header of the next PDU, of a command with
-16-byte entries at DATAO 48, completes in the beat after them and walks 3
-entries. B responses come 1 to 20 cycles after each burst. The worst header
-takes 654 cycles. With 2-byte PDUs that each walk 3 entries after a 4 KiB
-PDU, the worst is 66 cycles, and the other runs give 29 in
-``+test=interleave``, 20 in ``+test=peak`` and 13 in ``+test=sustained``.
+Delays before the push need no term of their own, because the table counts
+the whole work of the beats ahead from the push. The terms are added,
+although the credits that let beats wait in ingress cannot at the same time
+fill P with beats of 64 cycles, so the bound is pessimistic there.
+``+test=walks`` comes closest with one queue without digests and a command
+whose SGE list is one entry of 4,096 bytes followed by 316 to 332 entries of
+one byte. A single PDU covers the list, with full beats every cycle. The 4
+KiB entry brings the walker's mean work down to one cycle, so every credit
+is out when the one-byte entries begin, and each of their beats then holds
+P for 64 cycles. The header of the next PDU, of a command with 16-byte
+entries at DATAO 48, completes in the beat after them and walks 3 entries.
+B responses come 1 to 20 cycles after each burst. The worst header takes 654
+cycles. With 332 one-byte entries and COMMAND_SETUP messages of the
+header's queue offered on ``cmd_`` back to back from 1 to 4 beats before the
+header's beat, the marks ahead of its descriptor are written only after the
+beats ahead have left P, and the worst header takes 666 cycles.
 
-The testbench fails any header later than 814 cycles. After a change to
+When two commands take turns on one queue with 2-byte PDUs that each walk 3
+entries from a cursor that the other command's header has just written back,
+and a PDU of a third command is walked in idle cycles after every fourth
+pair, the worst header takes 53 cycles with a quiet ``cmd_`` and 48 with
+setups offered back to back. Setups of the stream's own queue hold its
+descriptors in T, so the credits then slow the stream. With 2-byte PDUs that
+each walk 3 entries after a 4 KiB PDU, the worst is 66 cycles, and the other
+runs give 29 in ``+test=interleave``, 20 in ``+test=peak`` and 13 in
+``+test=sustained``.
+
+The testbench fails any header later than 876 cycles. After a change to
 ``CREDITS``, to the passes of a beat, to P's cycles for a piece or a link
-step, to the cycles a pass holds ingress or to the stages between the FIFO
-and P, take each term again from the RTL and run ``+test=walks``.
+step, to the cycles a pass holds ingress, to the stages between the FIFO
+and P, to the writers of the command table or to the marks of slot
+messages, take each term again from the RTL and run ``+test=walks``.
 
 Credits and input FIFO
 ~~~~~~~~~~~~~~~~~~~~~~

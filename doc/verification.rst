@@ -99,7 +99,11 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        that each walk 3 entries, and a header behind full beats over
        one-byte entries after a 4 KiB entry, SGE writes of a new list while
        the lookups of another queue each walk three entries inline, both
-       lists in one SGE bank
+       lists in one SGE bank, and with COMMAND_SETUP messages offered back
+       to back on ``cmd_``, two commands taking turns with 2-byte PDUs that
+       each walk 3 entries from a written-back cursor and a third walked in
+       idle cycles, and the header behind one-byte entries with setups of
+       its queue from 1 to 4 beats before its beat
      - R4, R15
    * - ``+test=teardown``
      - teardown of an idle slot, teardown mid-PDU with the queue paused,
