@@ -1328,12 +1328,14 @@ module sikkim_ddp_tb;
 
     // The longest round of walk_latency_bound, with setups on the header's own queue offered from 1 to 4
     // beats before the header's beat, so that the ones marked ahead of its descriptor are written only after
-    // the beats ahead have left P, while it waits in T
+    // the beats ahead have left P, while it waits in T. In the last two rounds one setup follows each of 4
+    // beats that end 1 or 2 beats before the header's, so that each holds another beat in T.
     note("walks: full beats over one-byte SGE entries, then a header that walks 3 entries, setups from just before it");
     setup_queue(18, 0, 0, $urandom);
     busy_worst = 0;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 6; round++) begin
       int total;
+      int skip;
       lengths.delete();
       lengths.push_back(4096);
       for (int i = 0; i < 332; i++)
@@ -1349,14 +1351,24 @@ module sikkim_ddp_tb;
 
       // Start the setups a few beats before the one that completes the header
       total = (24 + 4096 + 332 + 23) / 32 + 1;
-      for (int seen = 0; seen < total - 1 - round && !(streams_empty() && presented_queue < 0); ) begin
+      skip = round < 4 ? total - 1 - round : total - 4 - (round - 4);
+      for (int seen = 0; seen < skip && !(streams_empty() && presented_queue < 0); ) begin
         @(posedge clk);
         if (rx_valid && rx_ready && rx_queue == 5'd18)
           seen++;
       end
       accepted = commands_accepted;
       start = cycle;
-      offer_setups(18, 18, next_entry - 1, 4096);
+      if (round < 4) begin
+        offer_setups(18, 18, next_entry - 1, 4096);
+      end else begin
+        for (int k = 0; k < 4; k++) begin
+          commands.push_back(command_message(18, ((1 + k) << 6) | 6'h30, next_entry - 1, 4096));
+          do
+            @(posedge clk);
+          while (!(rx_valid && rx_ready && rx_queue == 5'd18) && !(streams_empty() && presented_queue < 0));
+        end
+      end
       wait_streams();
       wait_cycles(1000);
       stop_setups(accepted, start);
