@@ -443,7 +443,7 @@ until it is, and expect these misses in them. Each stands in
        whose hold repair adds 489 buffers
      - none at the ports
    * - header-to-address latency
-     - a bound of 876 cycles against 14, and 666 reached in ``+test=walks``
+     - a bound of 876 cycles against 14, and 670 reached in ``+test=walks``
        behind full beats over one-byte SGE entries with setups of the
        header's queue offered on ``cmd_`` (654 with a quiet ``cmd_``, 66
        with 2-byte PDUs that each walk 3 entries after a 4 KiB PDU, 29 in

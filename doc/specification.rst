@@ -397,7 +397,10 @@ B responses come 1 to 20 cycles after each burst. The worst header takes 654
 cycles. With 332 one-byte entries and COMMAND_SETUP messages of the
 header's queue offered on ``cmd_`` back to back from 1 to 4 beats before the
 header's beat, the marks ahead of its descriptor are written only after the
-beats ahead have left P, and the worst header takes 666 cycles.
+beats ahead have left P, and the worst header takes 666 cycles. When one
+setup follows each of the 4 beats before the header's beat instead, each
+mark holds another beat in T, and the worst header takes 670 cycles, 16 more
+than with a quiet ``cmd_``.
 
 When two commands take turns on one queue with 2-byte PDUs that each walk 3
 entries from a cursor that the other command's header has just written back,

@@ -103,7 +103,8 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        to back on ``cmd_``, two commands taking turns with 2-byte PDUs that
        each walk 3 entries from a written-back cursor and a third walked in
        idle cycles, and the header behind one-byte entries with setups of
-       its queue from 1 to 4 beats before its beat
+       its queue back to back from 1 to 4 beats before its beat or one
+       after each of the 4 beats before it
      - R4, R15
    * - ``+test=teardown``
      - teardown of an idle slot, teardown mid-PDU with the queue paused,
