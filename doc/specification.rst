@@ -324,10 +324,10 @@ the writes come from two sources:
   earlier pass of its own beat) and a walk already running therefore cause
   at most 24 writes.
 * A COMMAND_SETUP or TEARDOWN writes its slot once. One that is marked
-  after the header's descriptor is pushed, or in the window of its push,
-  waits for the descriptor to leave P, so only the 4 marks that are open at
-  the push (two port slots, the staged message and the lookup's) can go
-  first. Each of them holds any later descriptor of its queue in T, and
+  after the header's descriptor is pushed, or whose window of 5 edges takes
+  in the push, waits for the descriptor to leave P, so only the 4 marks
+  still outstanding at the push (two port slots, the staged message and the
+  lookup's) can go first. Each of them holds any later descriptor of its queue in T, and
   everything behind it, until the beats counted at its mark have left P
   and its write is issued. P then stands idle for at most 4 cycles, from the
   cycle after the last of those beats leaves to the cycle the held
