@@ -203,7 +203,7 @@ because a header that follows other bytes of its beat costs another pass
 over the beat.
 
 ``rx_ready`` comes from a credit counter and can fall in any cycle. Size the
-offload engine's skid buffer for the header-to-address bound of 876 cycles
+offload engine's skid buffer for the header-to-address bound of 871 cycles
 in Interface, Writes, and not for the target of 14 cycles, which is missed
 (see `Known misses`_).
 
@@ -443,12 +443,12 @@ until it is, and expect these misses in them. Each stands in
        whose hold repair adds 489 buffers
      - none at the ports
    * - header-to-address latency
-     - a bound of 876 cycles against 14, and 670 reached in ``+test=walks``
+     - a bound of 871 cycles against 14, and 670 reached in ``+test=walks``
        behind full beats over one-byte SGE entries with setups of the
        header's queue offered on ``cmd_`` (654 with a quiet ``cmd_``, 66
        with 2-byte PDUs that each walk 3 entries after a 4 KiB PDU, 29 in
        interleave, 20 in peak)
-     - size the offload engine's skid buffer to 876 cycles
+     - size the offload engine's skid buffer to 871 cycles
    * - stream rate for small PDUs
      - 83.4, 91.3 and 115.4 Gb/s for back-to-back PDUs of DATAL 1, 4 and
        16 against the port's 200 Gb/s

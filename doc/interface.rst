@@ -362,7 +362,7 @@ bursts of different queues is otherwise free.
 The header-to-address latency is counted from the acceptance edge of the beat
 that completes the header, or of the PDU's first data beat if that comes
 later, to the first edge at which ``axi_awvalid`` is high for the PDU's first
-burst. It is at most 876 cycles while ``axi_awready`` and ``axi_wready`` are
+burst. It is at most 871 cycles while ``axi_awready`` and ``axi_wready`` are
 high and tracker entries are free, for any traffic on ``rx_`` and ``cmd_``,
 and it is longest behind full beats placed over SGE entries of one byte. The
 target of 14 cycles is missed. Specification, Pipeline and latency derives

@@ -336,14 +336,21 @@ the writes come from two sources:
   ahead of it, but that write takes the pool as soon as P is idle.
 
 A write to the slot of a lookup in C, K or P makes the lookup read its
-cursor entry again and walk from the start, which costs up to 6 cycles. The
-slot can be written at most 3 times while the lookup is there, once by the
-write-back of the lookup ahead and twice by idle-cycle walks, because a
-setup or teardown of the slot is ordered either ahead of the lookup, which
-then waits for it in T, or behind it. A lookup with its walk holds P for at
-most 7 cycles, or 25 with 3 restarts. A beat with one header places at most
-8 bytes, and a beat with two places at most 7, so no beat with headers holds
-P for more than 64 cycles.
+cursor entry again and walk from the start. This costs up to 3 cycles while
+the lookup is in C or K, or for a write-back in its first cycle in P, and up
+to 7 for the end of an idle-cycle walk while it is in P, because a write
+other than a write-back also takes a cycle to check the new word. A setup or
+teardown of the slot is ordered either ahead of the lookup, which then waits
+for it in T, or behind it. The slot can therefore be written at most 3 times
+while the lookup is there: by a walk already running, and for each of the 2
+lookups ahead of it in K and P by its write-back or by the end of the
+idle-cycle walk that it starts. Only one of these writes can land after the
+lookup's first cycle in P, because only P issues write-backs and once the
+lookup is in P no lookup is left ahead to start another walk. The restarts
+cost at most 13 cycles (3, 3 and 7), and a lookup with its walk holds P for
+at most 20. A beat with one header places at most 8 bytes, and a beat with
+two places at most 7, so no beat with headers holds P for more than 54
+cycles.
 
 The terms, in cycles after the acceptance of the header's beat, while
 ``axi_awready`` and ``axi_wready`` are high and tracker entries are free,
@@ -377,10 +384,10 @@ are:
    * - the header's own lookup with 3 walk steps from the table cursor,
        piece, burst length and AW
      - 10
-   * - 3 restarts of that walk by writes to its slot, 6 cycles each
-     - 18
+   * - restarts of that walk by writes to its slot
+     - 13
    * - bound
-     - 876
+     - 871
 
 Delays before the push need no term of their own, because the table counts
 the whole work of the beats ahead from the push. The terms are added,
@@ -412,7 +419,7 @@ each walk 3 entries after a 4 KiB PDU, the worst is 66 cycles, and the other
 runs give 29 in ``+test=interleave``, 20 in ``+test=peak`` and 13 in
 ``+test=sustained``.
 
-The testbench fails any header later than 876 cycles. After a change to
+The testbench fails any header later than 871 cycles. After a change to
 ``CREDITS``, to the passes of a beat, to P's cycles for a piece or a link
 step, to the cycles a pass holds ingress, to the stages between the FIFO
 and P, to the writers of the command table or to the marks of slot

@@ -51,7 +51,7 @@ package ddp_ref_model;
   localparam int TRACKER_BUSY = 24;
 
   // Header-to-address bound of Interface, Writes
-  localparam int LATENCY_BOUND = 876;
+  localparam int LATENCY_BOUND = 871;
 
   longint cycle;
   longint ring_cycle;
