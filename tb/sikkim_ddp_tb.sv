@@ -2532,6 +2532,10 @@ module sikkim_ddp_tb;
                        '{228, 1, 1, 1, 1, 1, 1, 1, 1, 228, 228, 228}, '{1}, -1, -1, 348);
     resync_late_squash("a failed header at lane 26 of a 1-byte PDU among 1-byte PDUs", 29, 1, DAMAGE_HEADER_DIGEST,
                        '{228, 1, 1, 1, 1, 1, 1, 1, 1, 228, 228, 228}, '{3}, -1, -1, 349);
+
+    // The failed header's DATAL runs on past the candidate, which only a hunt from the beat after the data finds
+    for (int idle = 0; idle < 4; idle++)
+      resync_long_datal(29, idle, 350 + idle);
   endtask
 
   task automatic read_counter(int index, output int unsigned value);
@@ -2885,6 +2889,77 @@ module sikkim_ddp_tb;
     check_counter_change(step, CNT_SEQUENCE_GAPS, gaps, 0);
     check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
     check_counter_change(step, CNT_PDUS_PLACED, placed, first_failed + after);
+  endtask
+
+  // A lane 0 header whose DATAL is 1,024 more than its PLEN gives fails its checks, with its header digest good.
+  // Its next beat holds data only and goes ahead of the check, and the candidate at lane 0 of the beat after it
+  // is offered the given number of idle cycles later.
+  task automatic resync_long_datal(int queue, int idle, int flag);
+    string step;
+    byte unsigned header[32];
+    int starts[$];
+    int hold;
+    int after;
+    int from;
+    int unsigned base;
+    int unsigned seq;
+    int unsigned placed;
+    int unsigned requests;
+    int unsigned errors;
+    step = $sformatf("a lane 0 header whose DATAL disagrees with its PLEN, the candidate %0d cycles behind its data",
+                     idle);
+    note($sformatf("resync: %s", step));
+    base = $urandom;
+    setup_queue(queue, 1, 0, base);
+    void'(setup_uniform(queue, 12'h0C0 + queue, 4096, 1));
+    drain_commands();
+    read_counter(CNT_PDUS_PLACED, placed);
+    read_counter(CNT_RESYNC_REQUESTS, requests);
+    read_counter(CNT_HEADER_ERRORS, errors);
+
+    // Build a PDU of 8 beats, the failed one over the next 2, and five more of 8 beats
+    starts.push_back(0);
+    streams[queue].add_c2h(12'h0C0 + queue, 0, 228);
+    starts.push_back(streams[queue].pending.size());
+    streams[queue].c2h_header(header, 12'h0C0 + queue, 228, 36 + 1024, 28 + 36, 0, DAMAGE_NONE);
+    for (int i = 0; i < 28; i++)
+      streams[queue].pending.push_back(header[i]);
+
+    // Fill its data without the C2HData type byte, so that neither of its beats holds a candidate
+    for (int i = 0; i < 36; i++)
+      streams[queue].pending.push_back(8'h80 + 8'(i));
+    for (int k = 0; k < 5; k++) begin
+      starts.push_back(streams[queue].pending.size());
+      streams[queue].add_c2h(12'h0C0 + queue, 264 + 228 * k, 228);
+    end
+
+    // Pause before the candidate's beat, and hold the stream four beats past it
+    hold = starts[2] + 32 * 4;
+    after = 0;
+    foreach (starts[k])
+      if (starts[k] >= hold)
+        after++;
+    streams[queue].flush(32, 32, 1000, 1000, starts[2]);
+    streams[queue].pause(idle);
+    streams[queue].flush(32, 32, 1000, 1000, hold - starts[2]);
+    streams[queue].barrier(flag);
+    streams[queue].flush(32, 32);
+
+    // Expect the request at the candidate and confirm it
+    from = requests_seen.size();
+    wait_request(queue, from, seq, 3000);
+    if (seq != base + starts[2])
+      fail($sformatf("%s: request at sequence 0x%08h, expected 0x%08h", step, seq, base + starts[2]));
+    wait_blocked(queue);
+    confirmations.push_back(confirmation(queue, seq, 0));
+    wait_confirmations();
+    wait_cycles(40);
+    flags[flag] = 1;
+    wait_streams();
+    wait_quiet();
+    check_counter_change(step, CNT_HEADER_ERRORS, errors, 1);
+    check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
+    check_counter_change(step, CNT_PDUS_PLACED, placed, 1 + after);
   endtask
 
   // Hold an access on every input port across the reset, each taken the first cycle its ready rises
