@@ -154,7 +154,9 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        fills its beat and behind one that started in the beat before, two
        and three failed headers in a row, a failed header among
        back-to-back 1-byte PDUs whose beat holds the start of the next
-       header, with the counters of each step
+       header, a lane 0 header whose DATAL runs 1,024 bytes past its PLEN
+       with the candidate 0 to 3 idle cycles behind the data beat that went
+       ahead of it, with the counters of each step
      - R17
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-traffic with a teardown pending and a ring read
@@ -301,15 +303,29 @@ control logic, one short of the bar, and the change of run 19
 reached 18 of 20 with a check of where bursts end that the bench no longer
 makes (see `Burst ends`_).
 
-At ``05cfb14`` the check was run on a copy whose bench leaves out
-``+test=pdu_sizes``, which fails. It catches 26 of 30 over all modules and
-15 of 20 in control logic, with one more proved equivalent, and coverage
-is 98.5% of lines and 97.8% of branches. The ``+test=resync`` steps in
-which a lane 0 header of DATAL 8 fails while the next beat, a whole
-candidate at lane 0, has gone ahead of its check catch mutant 105. The
-``+test=walks`` step of SGE writes during inline walks in one bank catches
-mutant 93. Survivors 91, 99, 101, 103 and 107 stand for the reasons given
-in the table above.
+The check is run on a copy whose bench leaves out ``+test=pdu_sizes``,
+which fails. At ``102f7e0`` it catches 26 of 30 mutants over all modules and
+15 of 20 in control logic, with one more proved equivalent. At ``bb5b3cb``
+the same configuration gives coverage of 99.0% of lines and 98.3% of
+branches. The ``+test=walks`` step of SGE writes during inline walks in one
+bank catches mutant 93. Survivors 91, 99, 101, 103 and 107 stand for the
+reasons given in the table above.
+
+Mutant 105 sets ``c2h`` instead of clearing it in the state that a late
+squashed beat forwards to the locate stage. A hunting queue with ``c2h`` set
+is taken to be finishing a candidate header, so a beat of the queue that
+reads this state in the next cycle does not hunt. It walks on by the DATAL
+of the failed header instead, which the squashed beat still carries. When
+that DATAL is right, the walk reaches the same candidate as the hunt (found
+by reading the RTL, not simulated), so the ``+test=resync`` steps that catch
+the mutant use a lane 0 header whose DATAL is 1,024 bytes more than its PLEN
+gives. Its next beat holds data only and goes ahead of the check, and the
+candidate at lane 0 of the beat after is offered 0 to 3 idle cycles later,
+because the cycle in which the locate stage takes that beat depends on the
+parser's timing. With the mutant applied by hand to a copy of the RTL, the step with
+one idle cycle fails with ``resync request for queue 29 at sequence
+0xff19bd11, expected 0xff19b911``, 1,024 bytes late, and the run passes on
+the unchanged RTL.
 
 Survivor 4 lets the carry of the walker's page offset sum pass bit 3 when
 both terms are zero, so the offset reads 16 too high. It matters only for
