@@ -2741,6 +2741,24 @@ module sikkim_ddp_tb;
     check_counter_change(step, CNT_PDUS_PLACED, placed, after);
   endtask
 
+  // Confirm the queue's next resync request, which must be at the expected sequence when one is given, and let
+  // the held stream run out
+  task automatic confirm_next_request(string step, int queue, bit check, int unsigned expected, int flag);
+    int from;
+    int unsigned seq;
+    from = requests_seen.size();
+    wait_request(queue, from, seq, 3000);
+    if (check && seq != expected)
+      fail($sformatf("%s: request at sequence 0x%08h, expected 0x%08h", step, seq, expected));
+    wait_blocked(queue);
+    confirmations.push_back(confirmation(queue, seq, 0));
+    wait_confirmations();
+    wait_cycles(40);
+    flags[flag] = 1;
+    wait_streams();
+    wait_quiet();
+  endtask
+
   // A header at lane 0 fails its digest, and its PDU ends inside the next beat, where the next header starts and
   // runs on into the beat after. That header is the first candidate. With a decoy, the failed PDU's last 20
   // bytes hold a C2HData header whose PLEN and DATAL disagree, which ends where the candidate starts.
@@ -2753,9 +2771,7 @@ module sikkim_ddp_tb;
     int datao;
     int hold;
     int after;
-    int from;
     int unsigned base;
-    int unsigned seq;
     int unsigned placed;
     int unsigned requests;
     int unsigned errors;
@@ -2802,17 +2818,7 @@ module sikkim_ddp_tb;
     streams[queue].flush(32, 32);
 
     // Expect PDU 2's request and confirm it
-    from = requests_seen.size();
-    wait_request(queue, from, seq, 3000);
-    if (seq != base + starts[2])
-      fail($sformatf("%s: request at sequence 0x%08h, expected 0x%08h", step, seq, base + starts[2]));
-    wait_blocked(queue);
-    confirmations.push_back(confirmation(queue, seq, 0));
-    wait_confirmations();
-    wait_cycles(40);
-    flags[flag] = 1;
-    wait_streams();
-    wait_quiet();
+    confirm_next_request(step, queue, 1, base + starts[2], flag);
     check_counter_change(step, CNT_HEADER_ERRORS, errors, 1);
     check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
     check_counter_change(step, CNT_PDUS_PLACED, placed, 1 + after);
@@ -2829,9 +2835,7 @@ module sikkim_ddp_tb;
     int hold;
     int first_failed;
     int after;
-    int from;
     int unsigned base;
-    int unsigned seq;
     int unsigned placed;
     int unsigned requests;
     int unsigned gaps;
@@ -2875,17 +2879,7 @@ module sikkim_ddp_tb;
     streams[queue].flush(32, 32);
 
     // Confirm the candidate
-    from = requests_seen.size();
-    wait_request(queue, from, seq, 3000);
-    if (expected >= 0 && seq != base + starts[expected])
-      fail($sformatf("%s: request at sequence 0x%08h, expected 0x%08h", step, seq, base + starts[expected]));
-    wait_blocked(queue);
-    confirmations.push_back(confirmation(queue, seq, 0));
-    wait_confirmations();
-    wait_cycles(40);
-    flags[flag] = 1;
-    wait_streams();
-    wait_quiet();
+    confirm_next_request(step, queue, expected >= 0, expected >= 0 ? base + starts[expected] : 0, flag);
     check_counter_change(step, CNT_SEQUENCE_GAPS, gaps, 0);
     check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
     check_counter_change(step, CNT_PDUS_PLACED, placed, first_failed + after);
@@ -2900,9 +2894,7 @@ module sikkim_ddp_tb;
     int starts[$];
     int hold;
     int after;
-    int from;
     int unsigned base;
-    int unsigned seq;
     int unsigned placed;
     int unsigned requests;
     int unsigned errors;
@@ -2946,17 +2938,7 @@ module sikkim_ddp_tb;
     streams[queue].flush(32, 32);
 
     // Expect the request at the candidate and confirm it
-    from = requests_seen.size();
-    wait_request(queue, from, seq, 3000);
-    if (seq != base + starts[2])
-      fail($sformatf("%s: request at sequence 0x%08h, expected 0x%08h", step, seq, base + starts[2]));
-    wait_blocked(queue);
-    confirmations.push_back(confirmation(queue, seq, 0));
-    wait_confirmations();
-    wait_cycles(40);
-    flags[flag] = 1;
-    wait_streams();
-    wait_quiet();
+    confirm_next_request(step, queue, 1, base + starts[2], flag);
     check_counter_change(step, CNT_HEADER_ERRORS, errors, 1);
     check_counter_change(step, CNT_RESYNC_REQUESTS, requests, 1);
     check_counter_change(step, CNT_PDUS_PLACED, placed, 1 + after);
