@@ -361,3 +361,14 @@ derated by 10%, so figures through the memories are estimates.
      - not run
      - not run
      - 25,803 placed
+   * - `38 <038-routed-layout-signoff.rst>`_
+     - d0f4055 route and ECO; sign-off on the route before the ECO
+     - detailed routing with no violation; ECO route stopped twice on
+       DRT-1231 and not finished
+     - -49.7 at global route, -53.3 at sign-off before the ECO, -29.5
+       estimated after the ECO's edits, unrouted
+     - -2.2 at sign-off before the ECO
+     - -15.1 at FF at sign-off before the ECO
+     - 0
+     - passes in 156 windows
+     - 27,474 routed
