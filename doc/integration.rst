@@ -434,13 +434,13 @@ until it is, and expect these misses in them. Each stands in
      - latest figure
      - what it means for integration
    * - setup at SS
-     - -70.2 ps at 423 endpoints on run 35's routed layout before its ECO;
-       the ECO stage estimates +3.0 ps before its changed nets are routed
+     - -53.3 ps at 237 endpoints on run 38's routed layout before its ECO;
+       the ECO stage estimates -29.5 ps before its changed nets are routed
      - the paths are inside the block, so the Liberty views do not show
        them, and the timing reports do
    * - hold at FF
-     - -8.3 ps at 43 endpoints on run 35's routed layout before its ECO,
-       whose hold repair adds 489 buffers
+     - -15.1 ps at 24 endpoints on run 38's routed layout before its ECO,
+       whose hold repair adds 166 buffers
      - none at the ports
    * - header-to-address latency
      - a bound of 871 cycles against 14, and 670 reached in ``+test=walks``
@@ -461,12 +461,6 @@ until it is, and expect these misses in them. Each stands in
        though no bench run showed one
      - keep a few cycles between a command's last PDU and its teardown or
        replacement
-   * - static drop
-     - 2.97% on VDD against 2.4% over the peak traffic window on run 35's
-       routed layout before its ECO, at one rail by the west edge where a
-       clock tree buffer and the first buffers of two memory clock chains
-       stand side by side; 2.36% on VSS
-     - the block takes all of the chip's 3% and more
    * - cell count
      - 153,830 synthesized in run 35 (138,889 without buffers and ties),
        against the statement's estimate of 50,000
