@@ -117,9 +117,13 @@ of them, 9.0% SLVT, at 56.1% of the core.
    * - routing
      - passes
      - passes, no open, no short and no rule violation
-   * - clocks, sdc, constrained, exceptions
-     - port skew 81.8 ps at SS, clock slew 60.9 ps at TT; the others pass
-     - had not finished when the session's work was landed
+   * - clocks
+     - port skew 81.8 ps at SS, clock slew 60.9 ps at TT
+     - pass: every port register of ``clk`` within 36.3 ps of the mean at
+       SS (27.0 at TT, 21.6 at FF), clock slew 43.4 ps at TT
+   * - sdc, constrained, exceptions
+     - pass
+     - pass
 
 The worst setup paths run from rx_in's ``setup_ready_previous`` into the
 parser's ``locate_tag`` (-53.3 ps) and from rx_in's beat register into its
@@ -127,16 +131,14 @@ parser's ``locate_tag`` (-53.3 ps) and from rx_in's beat register into its
 work on. The hold misses are at scan links and the walker's queue state,
 which the ECO's 166 hold buffers repair on its own timing. The static drop
 on VDD falls from 2.97% to 2.14% with the chain buffers kept off the tree's
-buffers, and the ``ir`` pending row goes.
+buffers, and the ``ir`` and ``clocks`` pending rows go.
 
 Not run
 -------
 
 The ECO's route did not finish, so this RTL has no sign-off after its ECO.
-The clocks, sdc, constrained and exceptions checks were still
-running when the session's work was landed, and the function and project
-groups were stopped after their bench, coverage and mutants checks, whose
-results on the RTL are the ones that CI gives. The port skew of the routed
-layout is therefore not known.
+The function and project groups were stopped after their bench, coverage
+and mutants checks, whose results on the RTL are the ones that CI gives, so
+goals, faults and record did not run on this layout.
 The project's own checks (scan shift, four-state reset) did not run on this
 layout. The layout picture shows the route before the ECO.
