@@ -434,13 +434,16 @@ until it is, and expect these misses in them. Each stands in
      - latest figure
      - what it means for integration
    * - setup at SS
-     - -53.3 ps at 237 endpoints on run 38's routed layout before its ECO;
-       the ECO stage estimates -29.5 ps before its changed nets are routed
-     - the paths are inside the block, so the Liberty views do not show
-       them, and the timing reports do
+     - -27.7 ps at 16 endpoints on run 39's routed layout after its ECO,
+       four of the five worst from ``axi_wready`` into the W output
+       register
+     - the ``axi_wready`` paths start at a port, so until they close the
+       block needs ``axi_wready`` up to 27.7 ps earlier than its input
+       budget; the rest are inside the block, so the Liberty views do not
+       show them, and the timing reports do
    * - hold at FF
-     - -15.1 ps at 24 endpoints on run 38's routed layout before its ECO,
-       whose hold repair adds 166 buffers
+     - -4.9 ps at one endpoint in the tracker on run 39's routed layout
+       after its ECO
      - none at the ports
    * - header-to-address latency
      - a bound of 871 cycles against 14, and 670 reached in ``+test=walks``

@@ -372,3 +372,13 @@ derated by 10%, so figures through the memories are estimates.
      - 0
      - passes in 156 windows
      - 27,474 routed
+   * - `39 <039-eco-route-signoff.rst>`_
+     - d0f4055 route after the ECO (flow of 71fe2e9)
+     - ECO route resumed from its snapshot and finished with no violation;
+       GDS and sign-off
+     - -27.7 at sign-off (16 endpoints)
+     - -0.16 at sign-off
+     - -4.9 at FF at sign-off (one endpoint)
+     - 0
+     - passes in 156 windows
+     - 27,492 routed
