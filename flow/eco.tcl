@@ -81,6 +81,86 @@ set registers [port_registers]
 set limit [eco_ps [expr {0.05 * [get_property [get_clocks clk] period]}]]
 eco_raise_gates $block $registers $limit
 
+# Move loads of a net to a new buffer
+# net_loads maps a net's name to {load_pin_name {driver load}}. The buffer stands the given fraction of the way
+# from the driver to the loads' centre.
+proc eco_split {block net_loads master_name prefix fraction} {
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  dict for {net_name entries} $net_loads {
+    set net [$block findNet $net_name]
+    set buffer [odb::dbInst_create $block $master "${prefix}_$count"]
+    set output [odb::dbNet_create $block "${prefix}_${count}_net"]
+    set xs {}
+    set ys {}
+    dict for {name entry} $entries {
+      lassign $entry driver load
+      lassign [$load getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set x [expr {round($driver_x + $fraction * ($centre_x - $driver_x))}]
+    set y [expr {round($driver_y + $fraction * ($centre_y - $driver_y))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: split %s at %.1f,%.1f for %d of its loads into %s" $net_name [expr {$x / 1000.0}] \
+      [expr {$y / 1000.0}] [dict size $entries] [$buffer getName]]
+    incr count
+  }
+  return $count
+}
+
+# Loads to move off nets over the slew limit, by net
+# The resizer's slew repair stops on a routed database as its setup buffering does. The loads that the report lists,
+# and at least the half of the net's loads farthest from the driver, move to a buffer at their centre. In run 39 a
+# placement buffer with 86 loads reached 326 ps at 17 of them at SS and 344 ps at 27 at FF on detailed wires.
+proc eco_slew_loads {block} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set load [$block findITerm $name]
+    if {$load eq "NULL" || [$load getNet] eq "NULL" || [[$load getNet] getSigType] ne "SIGNAL"
+        || [$load isOutputSignal] || [[$load getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    dict lappend nets [[$load getNet] getName] $load
+  }
+  set loads [dict create]
+  dict for {net_name violators} $nets {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distances {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend distances [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+      }
+    }
+    set far [lrange [lsort -integer -decreasing -index 0 $distances] 0 [expr {([llength $distances] + 1) / 2 - 1}]]
+    foreach load [concat $violators [lmap entry $far {lindex $entry 1}]] {
+      dict set loads $net_name [$load getName] [list $driver $load]
+    }
+  }
+  return $loads
+}
+set slew_loads [eco_slew_loads $block]
+set split [eco_split $block $slew_loads BUFx12f_ASAP7_75t_SL eco_slew 1.0]
+puts "eco: $split nets split for slew"
+eco_classes slew
+
 # Swap the cells of paths under 10 ps of setup slack to SLVT of the same footprint, the capturing cell too
 # The margin covers the nets that the ECO routes again. A swapped cell keeps its wires, so the extraction still holds. The resizer's own Vt swap re-estimates the nets of
 # every cell that it touches, which put run 29's worst path at -5.9 ps where its wires gave -33.8 ps. SLVT may take
@@ -126,7 +206,6 @@ eco_classes swapped
 # of a net that a path under the margin reaches over more than 25 ps of wire move to a new buffer, half way from the
 # driver to their centre.
 proc eco_split_long_wires {block margin wire_ps} {
-  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
   set loads [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
     set previous ""
@@ -138,43 +217,16 @@ proc eco_split_long_wires {block margin wire_ps} {
         set driver [sta::sta_to_db_pin $previous]
         set load [sta::sta_to_db_pin $pin]
         if {$driver ne "NULL" && $load ne "NULL" && [[$load getNet] getSigType] eq "SIGNAL"} {
-          dict set loads [[$load getNet] getName] [$load getName] [list $driver $load [expr {$arrival - $previous_arrival}]]
+          dict set loads [[$load getNet] getName] [$load getName] [list $driver $load]
         }
       }
       set previous $pin
       set previous_arrival $arrival
     }
   }
-  set count 0
-  dict for {net_name entries} $loads {
-    set net [$block findNet $net_name]
-    set buffer [odb::dbInst_create $block $master "eco_split_$count"]
-    set output [odb::dbNet_create $block "eco_split_${count}_net"]
-    set xs {}
-    set ys {}
-    set delays {}
-    dict for {name entry} $entries {
-      lassign $entry driver load delay
-      lassign [$load getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-      lappend delays $delay
-      $load disconnect
-      $load connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
-    set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "eco: split %s at %.1f,%.1f for %d loads, up to %.1f ps of wire" $net_name [expr {$x / 1000.0}] \
-      [expr {$y / 1000.0}] [dict size $entries] [tcl::mathfunc::max {*}$delays]]
-    incr count
-  }
-  return $count
+  return [eco_split $block $loads BUFx6f_ASAP7_75t_SL eco_split 0.5]
 }
+
 set split [eco_split_long_wires $block 0.0 25.0]
 puts "eco: $split nets split"
 

@@ -36,9 +36,12 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 
 # Violations after the ECO, on wires extracted from the saved layout
 # Extraction rewrites the wires in a form that detailed routing reads as broken (flow/eco_extract.tcl), so it comes
-# after the save, and the final stage extracts again from the saved database.
+# after the save, and the final stage extracts again from the saved database. The SPEF is read back, because
+# extraction alone annotates nothing for timing.
 source $::env(FLOW_DIR)/eco_classes.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 file delete $::env(DESIGN_NAME).totCap
+read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 eco_classes after

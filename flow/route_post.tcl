@@ -46,8 +46,9 @@ puts "route_post: $bent clock nets routed over more than twice their span and 40
 route_summary "before repair"
 
 # Repair slew and capacitance on routed wire
-# Keep a tenth of each limit in hand, half the margin after the tree, since these wires already follow their routes.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Keep a fifth of the slew limit in hand, as after the tree, because in run 39 a placement buffer with 86 loads passed
+# here with a tenth in hand and reached 326 ps on detailed wires. A tenth of the capacitance limit is enough.
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 route_incremental congestion_post_repair_design.rpt
 route_summary "after slew repair"
 
