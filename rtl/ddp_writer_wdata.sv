@@ -86,7 +86,11 @@ module ddp_writer_wdata #(
   logic         load;
   logic         output_clk;
   logic [STORE_WORDS-1:0] head_select;
-  logic [293:0] head_bits;
+
+  // Keep the head word as a net, so that axi_wready's load select stays the last gate before the W register.
+  // Synthesis otherwise folds the select into the head read, four gates from the flops.
+  (* keep *) logic [293:0] head_bits;
+
   logic         head_last;
   logic [5:0]   strobe_count;
 
