@@ -3188,13 +3188,13 @@ module sikkim_ddp_tb;
   // Stream taken by one queue for each PDU size, between the edges that accept its 10% and 90% marks, so that
   // neither the start of the stream nor its drain is measured
   task automatic test_pdu_sizes();
-    int sizes[7];
+    int sizes[8];
     real worst;
-    note("pdu sizes: back-to-back PDUs of one DATAL for 64,000 data bytes, full beats at every edge");
+    note("pdu sizes: back-to-back PDUs of one DATAL for 64,000 bytes of stream, full beats at every edge");
     interleave = INTERLEAVE_SEGMENTS;
     b_delay_min = 1;
     b_delay_max = 4;
-    sizes = '{1, 4, 8, 16, 40, 72, 1000};
+    sizes = '{1, 4, 8, 16, 40, 72, 1000, 4000};
     setup_queue(0, 0, 0, $urandom);
     worst = 0.0;
     foreach (sizes[i]) begin
@@ -3203,7 +3203,7 @@ module sikkim_ddp_tb;
       real bytes;
       real cycles;
       real gbps;
-      count = (64000 + sizes[i] - 1) / sizes[i];
+      count = (64000 + 24 + sizes[i] - 1) / (24 + sizes[i]);
       void'(setup_uniform(0, 12'h040 + i, 1 << 20, 1));
       drain_commands();
       for (int k = 0; k < count; k++)
