@@ -53,6 +53,9 @@ package ddp_ref_model;
   // Header-to-address bound of Interface, Writes
   localparam int LATENCY_BOUND = 871;
 
+  // Worst header latency of a round of 2-byte PDUs that each walk 3 entries
+  localparam int WALK_LATENCY_BOUND = 61;
+
   longint cycle;
   longint ring_cycle;
   int error_count;

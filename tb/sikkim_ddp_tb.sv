@@ -1145,6 +1145,7 @@ module sikkim_ddp_tb;
   // Every lookup walks three 16-byte entries inline
   task automatic walk_latency();
     int lengths[$];
+    int round_worst;
     note("walks: PDUs of one byte, each 48 bytes past the last over 16-byte entries, B after 1 to 20 cycles");
     b_delay_min = 1;
     b_delay_max = 20;
@@ -1164,6 +1165,7 @@ module sikkim_ddp_tb;
     // Each PDU's two bytes cross an entry end, and the next PDU starts three entries on. A 4 KiB PDU goes
     // first, so that the burst follows a run of full data beats without a pause.
     note("walks: a 4 KiB PDU, then PDUs of two bytes across an entry end, each 64 bytes past the last, four rounds");
+    round_worst = 0;
     setup_queue(14, 0, 0, $urandom);
     for (int i = 0; i < 164; i++)
       lengths.push_back(16);
@@ -1171,6 +1173,8 @@ module sikkim_ddp_tb;
       int first;
       int second;
       int worst;
+      int samples;
+      int skipped;
       first = ((2 + round) << 6) | 6'h35;
       second = ((2 + round) << 6) | 6'h34;
       void'(setup_uniform(14, first, 4096, 1));
@@ -1181,13 +1185,23 @@ module sikkim_ddp_tb;
       // Measure the round's worst latency on its own
       worst = latency_worst;
       latency_worst = 0;
+      samples = latency_samples;
+      skipped = latency_skipped;
       streams[14].add_c2h(first, 0, 4096);
       for (int k = 0; k < 40; k++)
         streams[14].add_c2h(second, 64 * k + 15, 2);
       streams[14].flush(32, 32);
       wait_streams();
       wait_quiet();
-      note($sformatf("walks: round %0d, worst header latency %0d cycles", round + 1, latency_worst));
+      note($sformatf("walks: round %0d, worst header latency %0d cycles over %0d PDUs, %0d left out", round + 1,
+                     latency_worst, latency_samples - samples, latency_skipped - skipped));
+      if (latency_samples == samples)
+        fail($sformatf("walks: round %0d, no header latency measured", round + 1));
+      if (latency_worst > WALK_LATENCY_BOUND)
+        fail($sformatf("walks: round %0d, worst header latency %0d cycles, over the bound of %0d", round + 1,
+                       latency_worst, WALK_LATENCY_BOUND));
+      if (latency_worst > round_worst)
+        round_worst = latency_worst;
       if (worst > latency_worst)
         latency_worst = worst;
 
@@ -1198,6 +1212,7 @@ module sikkim_ddp_tb;
       wait_response(pack_event(KIND_TEARDOWN_DONE, 14, second, 0, 0));
     end
     wait_quiet();
+    $display("FIGURE walk_latency_cycles %0d", round_worst);
   endtask
 
   // Full data beats over one-byte entries cost the walker 64 cycles each. A 4 KiB entry goes first, so
