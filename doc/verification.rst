@@ -104,7 +104,9 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        each walk 3 entries from a written-back cursor and a third walked in
        idle cycles, and the header behind one-byte entries with setups of
        its queue back to back from 1 to 4 beats before its beat or one
-       after each of the 4 beats before it
+       after each of the 4 beats before it. Each round of 2-byte PDUs after
+       a 4 KiB PDU fails when its worst header latency is above 61 cycles,
+       and the worst round is printed as ``FIGURE walk_latency_cycles``.
      - R4, R15
    * - ``+test=teardown``
      - teardown of an idle slot, teardown mid-PDU with the queue paused,
@@ -172,13 +174,13 @@ The runs are selected with ``+test=`` and listed in ``design.json``.
        cycles after a read reaches the node
      - ring reset
    * - ``+test=pdu_sizes``
-     - back-to-back PDUs of DATAL 1, 4, 8, 16, 40, 72 and 1,000 on one
-       queue without digests, 64,000 data bytes of each in SGE entries of
-       1 MiB, full beats at every edge, B responses 1 to 4 cycles after each
-       burst. The rate between the edges that take 10% and 90% of each
-       DATAL's stream is printed, and the run fails for each DATAL taken
-       below the port's 200 Gb/s. The worst rate is printed as ``FIGURE
-       pdu_sizes_worst_gbps`` for the sign-off goal.
+     - back-to-back PDUs of DATAL 1, 4, 8, 16, 40, 72, 1,000 and 4,000 on
+       one queue without digests, 64,000 bytes of stream (headers included)
+       for each DATAL in SGE entries of 1 MiB, full beats at every edge, B
+       responses 1 to 4 cycles after each burst. The rate between the edges
+       that take 10% and 90% of each DATAL's stream is printed, and the run
+       fails for each DATAL taken below the port's 200 Gb/s. The worst rate
+       is printed as ``FIGURE pdu_sizes_worst_gbps`` for the sign-off goal.
      - R3
 
 The R numbers refer to Design review. R11 is covered by the power and drop
