@@ -2340,6 +2340,8 @@ module ddp_sge_walker #(
   logic [3:0]           cost;
   logic [31:0]          recent_costs;
   logic [6:0]           cost_sum;
+  logic [7:0]           cost_live;
+  logic [4:0]           excess;
   logic [HELD_BITS-1:0] credits_held;
   logic [OUT_BITS-1:0]  credits_out;
   logic                 t_popped;
@@ -2361,10 +2363,13 @@ module ddp_sge_walker #(
   logic                 credit_defer;
   logic                 credit_deferred;
   logic                 deferred_send;
+  logic                 deferred_hold;
   logic [6:0]           waiting;
   logic                 idle;
   logic [OUT_BITS-1:0]  fit;
   logic [OUT_BITS-1:0]  credits_fit;
+  logic [OUT_BITS-1:0]  fit_live;
+  logic [OUT_BITS-1:0]  credits_fit_live;
   logic                 quiet;
   logic                 quiet_release;
   logic [5:0]           quiet_cycles;
@@ -2442,9 +2447,14 @@ module ddp_sge_walker #(
   assign credit_release = !credit_send && !deferred_send && credits_held != '0 && waiting == '0 && (credits_out < credits_fit || quiet_release);
 
   // Defer a credit due while K holds a beat until K is empty, so that no
-  // more beats wait past the FIFO on returned credits than without K
+  // more beats wait past the FIFO on returned credits than without K. Hold
+  // it back instead if by then the credits out exceed the fit, with P's
+  // descriptor counted at the cycles it has run past the mean, because the
+  // mean alone learns of a long lookup only once it ends.
   assign credit_defer = credit_due && !credit_hold && k_valid && !credit_deferred;
-  assign deferred_send = credit_deferred && !k_valid && !credit_send;
+  assign deferred_hold = credit_deferred && !k_valid && !credit_due && credits_out > credits_fit_live
+                       && credits_held < HELD_BITS'(HOLD_MAX);
+  assign deferred_send = credit_deferred && !k_valid && !credit_send && !credit_hold && !deferred_hold;
   assign quiet = idle && !ig_valid && ig_ahead_valid == '0;
   assign quiet_release = quiet && quiet_cycles == 6'(IDLE_RELEASE - 1);
 
@@ -2454,6 +2464,19 @@ module ddp_sge_walker #(
     for (int beats = 2; beats <= CREDITS + 4; beats++) begin
       if (12'(beats) * 12'(cost_sum) <= 12'(8 * WORK_TARGET)) begin
         fit = OUT_BITS'(beats);
+      end
+    end
+  end
+
+  // Count the cycles by which P's descriptor has already outrun the mean
+  assign excess = {1'b0, busy_cycles} + 5'd1 - {1'b0, cost_sum[6:3]};
+  assign cost_live = {1'b0, cost_sum} + (excess[4] ? 8'd0 : 8'(excess[3:0]));
+
+  always_comb begin
+    fit_live = OUT_BITS'(1);
+    for (int beats = 2; beats <= CREDITS + 4; beats++) begin
+      if (12'(beats) * 12'(cost_live) <= 12'(8 * WORK_TARGET)) begin
+        fit_live = OUT_BITS'(beats);
       end
     end
   end
@@ -2470,12 +2493,14 @@ module ddp_sge_walker #(
       recent_costs <= {8{4'(START_COST)}};
       cost_sum <= 7'(8 * START_COST);
       credits_fit <= OUT_BITS'(START_FIT);
+      credits_fit_live <= OUT_BITS'(START_FIT);
       quiet_cycles <= '0;
     end else begin
       be_credit <= credit_now;
-      credit_deferred <= credit_deferred ? !deferred_send : credit_defer;
-      credits_held <= credits_held + HELD_BITS'(credit_hold) - HELD_BITS'(credit_release);
+      credit_deferred <= credit_deferred ? !(deferred_send || deferred_hold) : credit_defer;
+      credits_held <= credits_held + HELD_BITS'(credit_hold) + HELD_BITS'(deferred_hold) - HELD_BITS'(credit_release);
       credits_fit <= fit;
+      credits_fit_live <= fit_live;
 
       // Track the units of the held credits
       if (t_popped) begin
