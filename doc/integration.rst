@@ -446,11 +446,11 @@ until it is, and expect these misses in them. Each stands in
        after its ECO
      - none at the ports
    * - header-to-address latency
-     - a bound of 871 cycles against 14, and 670 reached in ``+test=walks``
-       behind full beats over one-byte SGE entries with setups of the
-       header's queue offered on ``cmd_`` (654 with a quiet ``cmd_``, 66
-       with 2-byte PDUs that each walk 3 entries after a 4 KiB PDU, 29 in
-       interleave, 20 in peak)
+     - a bound of 871 cycles against 14, and 284 reached in ``+test=walks``
+       at ``469de2f`` behind full beats over one-byte SGE entries with
+       setups of the header's queue offered on ``cmd_`` (270 with a quiet
+       ``cmd_``, 61 with 2-byte PDUs that each walk 3 entries after a 4 KiB
+       PDU, 29 in interleave, 20 in peak)
      - size the offload engine's skid buffer to 871 cycles
    * - stream rate for small PDUs
      - 83.4, 91.3 and 115.4 Gb/s for back-to-back PDUs of DATAL 1, 4 and

@@ -397,25 +397,26 @@ fill P with beats of 64 cycles, so the bound is pessimistic there.
 whose SGE list is one entry of 4,096 bytes followed by 316 to 332 entries of
 one byte. A single PDU covers the list, with full beats every cycle. The 4
 KiB entry brings the walker's mean work down to one cycle, so every credit
-is out when the one-byte entries begin, and each of their beats then holds
-P for 64 cycles. The header of the next PDU, of a command with 16-byte
-entries at DATAO 48, completes in the beat after them and walks 3 entries.
-B responses come 1 to 20 cycles after each burst. The worst header takes 654
-cycles. With 332 one-byte entries and COMMAND_SETUP messages of the
-header's queue offered on ``cmd_`` back to back from 1 to 4 beats before the
-header's beat, the marks ahead of its descriptor are written only after the
-beats ahead have left P, and the worst header takes 666 cycles. When one
-setup follows each of the 4 beats before the header's beat instead, each
-mark holds another beat in T, and the worst header takes 670 cycles, 16 more
-than with a quiet ``cmd_``.
+is out when the one-byte entries begin, and each of their beats then holds P
+for 64 cycles. The header of the next PDU, of a command with 16-byte entries
+at DATAO 48, completes in the beat after them and walks 3 entries. B
+responses come 1 to 20 cycles after each burst. The worst header takes 270
+cycles, because the credits deferred while P is on those beats are held.
+With 332 one-byte entries and COMMAND_SETUP messages of the header's queue
+offered on ``cmd_`` back to back from 1 to 4 beats before the header's beat,
+the marks ahead of its descriptor are written only after the beats ahead
+have left P, and the worst header takes 282 cycles. When one setup follows
+each of the 4 beats before the header's beat instead, each mark holds
+another beat in T, and the worst header takes 284 cycles, 14 more than with
+a quiet ``cmd_``.
 
 When two commands take turns on one queue with 2-byte PDUs that each walk 3
 entries from a cursor that the other command's header has just written back,
 and a PDU of a third command is walked in idle cycles after every fourth
-pair, the worst header takes 53 cycles with a quiet ``cmd_`` and 48 with
+pair, the worst header takes 53 cycles with a quiet ``cmd_`` and 46 with
 setups offered back to back. Setups of the stream's own queue hold its
 descriptors in T, so the credits then slow the stream. With 2-byte PDUs that
-each walk 3 entries after a 4 KiB PDU, the worst is 66 cycles, and the other
+each walk 3 entries after a 4 KiB PDU, the worst is 61 cycles, and the other
 runs give 29 in ``+test=interleave``, 20 in ``+test=peak`` and 13 in
 ``+test=sustained``.
 
@@ -460,15 +461,20 @@ in the FIFO keeps its credit for longer, and the stream then loses the same
 number of cycles.
 
 The credit goes back before the walker has finished with the beat, because C
-and P still read it. Returning it when P finishes would add two cycles to the
-loop and put P's done decision on the credit path. The walker also has a skid
-register K between C and P (see Timing margins), and P releases a finished
-beat's slot one cycle late. The beat store therefore has 5 slots more than
-``CREDITS``, 13 in all, for the beats in T, C, K and P and the slot being
-released. A credit that falls due while K holds a beat is deferred until K
-is empty, so that the skid register does not lengthen the backlog that
-returned credits allow. When placement decides whether to hold a credit
-back, it still counts the beats in T, C, K and P as out on credit.
+and P still read it. Returning it when P finishes would add two cycles to
+the loop and put P's done decision on the credit path. The walker also has a
+skid register K between C and P (see Timing margins), and P releases a
+finished beat's slot one cycle late. The beat store therefore has 5 slots
+more than ``CREDITS``, 13 in all, for the beats in T, C, K and P and the
+slot being released. A credit that falls due while K holds a beat is
+deferred until K is empty, so that the skid register does not lengthen the
+backlog that returned credits allow. When K empties, the deferred credit is
+held back instead if the credits out exceed a second fit, found from the sum
+of the last eight costs plus the cycles by which P's descriptor has already
+run past their mean. K is full while P works on a long lookup, and the mean
+alone learns of that lookup only when it ends. When placement decides
+whether to hold a credit back, it still counts the beats in T, C, K and P as
+out on credit.
 
 After reset ``ddp_rx_in`` hands out only the 8 credits that the loop needs
 and holds any further credits of ``CREDITS`` back. It releases one held-back
