@@ -694,6 +694,7 @@ module walker_tb;
   int seen_walk_steps = 0;
   int seen_stall = 0;
   int seen_claim_spare = 0;
+  int seen_deferred_hold = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -706,6 +707,7 @@ module walker_tb;
       seen_walk_steps += int'(dut.p_loop);
       seen_stall += int'(pc_valid && !pc_ready);
       seen_claim_spare += int'(dut.p_claim && !dut.p_read);
+      seen_deferred_hold += int'(dut.deferred_hold);
       if (dut.p_read && !dut.p_claim) begin
         fail("P reads an SGE entry without a port claim");
       end
@@ -1502,6 +1504,39 @@ module walker_tb;
     finish_test();
   endtask
 
+  // A 4 KiB PDU brings the mean work down to one cycle, then PDUs of two bytes
+  // each walk three 16-byte entries. The credit deferred behind the first walk
+  // must be held rather than returned when K empties.
+  task automatic test_deferred_hold();
+    int          lengths [$];
+    logic [63:0] addresses [$];
+    int          held_before;
+    start_test("deferred_credit_held");
+    lengths.push_back(4096);
+    addresses.push_back(64'h00A0_0000);
+    sge_list(1200, lengths, addresses);
+    lengths.delete();
+    addresses.delete();
+    for (int entry = 0; entry < 52; entry++) begin
+      lengths.push_back(16);
+      addresses.push_back(64'(64'h00B0_0000 + 64'h100 * entry));
+    end
+    sge_list(1210, lengths, addresses);
+    command_setup(12, 16'h0021, 1200, 4096);
+    command_setup(12, 16'h0022, 1210, 832);
+    held_before = seen_deferred_hold;
+    send_pdu(12, 16'h0021, 0, 4096, 8);
+    for (int k = 0; k < 12; k++) begin
+      send_pdu(12, 16'h0022, 64 * k + 15, 2, 8);
+    end
+    drain();
+    $display("  %0d deferred credits held", seen_deferred_hold - held_before);
+    if (seen_deferred_hold == held_before) begin
+      fail("no deferred credit held behind the walks");
+    end
+    finish_test();
+  endtask
+
   // Start streams with beats that ingress keeps, while credits are held
   task automatic test_kept_beats();
     int          lengths [$];
@@ -2009,6 +2044,7 @@ module walker_tb;
     if (only == "" || only == "teardown_lookup") test_teardown_lookup();
     if (only == "" || only == "teardown_walk") test_teardown_walk();
     if (only == "" || only == "latency") test_latency();
+    if (only == "" || only == "deferred_hold") test_deferred_hold();
     if (only == "" || only == "peak") test_peak();
     if (only == "" || only == "kept") test_kept_beats();
     if (only == "" || only == "setup_full") test_setups_while_full("setup_while_slots_full", 1);
@@ -2021,8 +2057,8 @@ module walker_tb;
     if (only == "" || only == "reset") test_reset();
     if (only == "" || only == "reuse") test_slot_reuse();
     if (only == "" || only == "reuse_racing") test_slot_reuse_racing();
-    $display("paths seen: snoop in C %0d, snoop in P %0d, recheck %0d, write-back %0d, link fast %0d, norm %0d, loop reads %0d, writer stalls %0d, spare reads %0d",
-             seen_snoop_c, seen_snoop_p, seen_recheck, seen_writeback, seen_link_fast, seen_norm, seen_walk_steps, seen_stall, seen_claim_spare);
+    $display("paths seen: snoop in C %0d, snoop in P %0d, recheck %0d, write-back %0d, link fast %0d, norm %0d, loop reads %0d, writer stalls %0d, spare reads %0d, deferred credits held %0d",
+             seen_snoop_c, seen_snoop_p, seen_recheck, seen_writeback, seen_link_fast, seen_norm, seen_walk_steps, seen_stall, seen_claim_spare, seen_deferred_hold);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
