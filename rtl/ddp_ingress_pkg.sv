@@ -59,6 +59,13 @@ package ddp_ingress_pkg;
     logic [31:0] long_lane;
   } beat_info_t;
 
+  // Facts of a C2HData header of which h bytes, 1 to 16, came in the
+  // previous beat, bit 16 * s + h mod 16 for header digest setting s: its
+  // PDU, without a data digest, ends exactly at the end of this beat
+  typedef struct packed {
+    logic [31:0] ends_beat;
+  } continued_t;
+
   // Facts of a C2HData header at lane 0 of a beat, one set for each header
   // digest setting, whether the beat holds no candidate at all, whether
   // its first candidate for every digest setting is a whole header at lane 0,

@@ -91,6 +91,7 @@ module ddp_parser
   logic         locate_from_head;
   candidate_t [3:0] s1_candidates;
   lead_t        s1_lead;
+  continued_t   s1_continued;
   logic [31:0]  s1_next_seq;
   logic         s1_gated_clk;
 
@@ -106,6 +107,7 @@ module ddp_parser
   logic [71:0]  locate_limits;
   beat_info_t   locate_info;
   lead_t        locate_lead;
+  continued_t   locate_continued;
   candidate_t [3:0] locate_candidates;
   logic [4:0]   locate_lane;
   logic [6:0]   locate_span;
@@ -442,6 +444,26 @@ module ddp_parser
     end
   end
 
+  // Flag the continued headers of the waiting pass whose PDU ends exactly at
+  // the end of the beat. A header that started at position p of the previous
+  // beat has its DATAL at lane p - 16 and ends at lane p - 8, or p - 4 with a
+  // header digest. The flags are indexed by the header bytes already seen, so
+  // that the locate stage picks them straight from its state. They are found
+  // from the waiting pass's own registers, to keep their compares off the
+  // input stage and its take decision, so a beat that goes straight from the
+  // input stage to the locate stage has none.
+  for (genvar setting = 0; setting < 2; setting++) begin : g_ends
+    for (genvar lane = 16; lane < 32; lane++) begin : g_lane
+      localparam int HEADER_END = lane - 8 + 4 * setting;
+      localparam int SEEN       = (32 - lane) % 16;
+      logic [23:0] datal;
+
+      assign datal = s1_pass.data[8*(lane-16) +: 24];
+      assign s1_continued.ends_beat[16*setting + SEEN] = (datal[23:6] == '0) && (datal[5:0] != 6'd0)
+                                                  && ({1'b0, datal[5:0]} + 7'(HEADER_END) == {1'b0, s1_pass.bytes});
+    end
+  end
+
   // Load the locate input a cycle ahead: a remainder of an earlier beat goes
   // first, and a split remainder keeps the beat it has
   ddp_clock_gate u_locate_gate (
@@ -477,7 +499,8 @@ module ddp_parser
 
   // A remainder is never a first pass, so it takes the lead facts unused
   always_ff @(posedge locate_gated_clk) begin
-    locate_lead <= locate_from_head ? head_lead : s1_lead;
+    locate_lead      <= locate_from_head ? head_lead : s1_lead;
+    locate_continued <= locate_from_head ? '0 : s1_continued;
   end
 
   always_ff @(posedge clk) begin
@@ -646,6 +669,7 @@ module ddp_parser
     .candidate    (locate_candidate),
     .info         (locate_info),
     .lead         (locate_lead),
+    .continued    (locate_continued),
     .state        (locate_state),
     .high_less    (count_high_less),
     .high_zero    (count_high_zero),
@@ -674,6 +698,7 @@ module ddp_parser
       .candidate    (candidate),
       .info         (locate_info),
       .lead         (locate_lead),
+      .continued    (locate_continued),
       .state        (fast_state[source]),
       .high_less    (source_high_less[source]),
       .high_zero    (fast_state[source].count[23:6] == '0),

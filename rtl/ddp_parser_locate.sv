@@ -13,6 +13,7 @@ module ddp_parser_locate
   input  candidate_t   candidate,
   input  beat_info_t   info,
   input  lead_t        lead,
+  input  continued_t   continued,
   input  queue_state_t state,
   input  logic [17:0]  high_less,
   input  logic         high_zero,
@@ -76,6 +77,9 @@ module ddp_parser_locate
   logic [6:0]   end_c2h;
   logic         complete;
   logic         ahead;
+  logic         ahead_continued;
+  logic         continued_short;
+  logic         ends_beat;
   logic         exact;
   logic         convertible;
 
@@ -248,12 +252,20 @@ module ddp_parser_locate
   assign long_after_digest = {info.long_lane[3:0], info.long_lane[31:4]};
   assign datal_tail        = {1'b0, state.count[5:0]} + (state.data_digest ? 7'd4 : 7'd0);
 
+  // A header continued from the previous beat into a first pass may also
+  // end its PDU exactly at the end of the beat. The facts were worked out
+  // with the beat for each number of header bytes seen before it, 1 to 16.
+  assign continued_short = state.header_bytes[4] ? (state.header_bytes[3:0] == 4'd0)
+                                                : (state.header_bytes[3:0] != 4'd0);
+  assign ends_beat       = first_pass && continued_short
+                         && continued.ends_beat[{state.header_digest, state.header_bytes[3:0]}];
+
   always_comb begin
     if (state.phase == PHASE_HEADER) begin
       if (state.header_bytes == 5'd0) begin
         long_header = info.long_lane[start_lane];
       end else if (state.header_bytes < 5'd19) begin
-        long_header = info.long_lane[5'd0 - state.header_bytes];
+        long_header = info.long_lane[5'd0 - state.header_bytes] || ends_beat;
       end else begin
         long_header = count_merged
                     && ((state.count[23:6] != '0) || (datal_tail >= (reached_continuing - total_c2h)));
@@ -331,9 +343,14 @@ module ddp_parser_locate
                && (state.phase == PHASE_HEADER) && (state.header_bytes == 5'd0)
                && lead.eligible[state.header_digest];
 
+  // A C2HData header continued from the previous beat goes the same way
+  // when its PDU ends exactly at the end of the beat, without a data digest
+  assign ahead_continued = live && first_pass && (start_lane == 5'd0) && (state.sync != SYNC_HUNT) && state.c2h
+                         && (state.phase == PHASE_HEADER) && ends_beat && !state.data_digest;
+
   // Flag such a header that ends its PDU at the end of the beat, so that
   // the next beat starts with a header at lane 0
-  assign exact = ahead && !lead.above[state.header_digest] && !state.data_digest;
+  assign exact = (ahead && !lead.above[state.header_digest] && !state.data_digest) || ahead_continued;
 
   // Flag a first pass whose header at lane 0 is also its first candidate,
   // which a hunt from this beat would take
@@ -347,7 +364,10 @@ module ddp_parser_locate
     state_ahead.header_bytes = 5'd0;
     state_ahead.c2h          = 1'b0;
     state_ahead.window       = state.data_digest ? lead.rest[5*state.header_digest +: 5] : 5'd0;
-    if (lead.above[state.header_digest]) begin
+    if (ahead_continued) begin
+      state_ahead.phase = PHASE_HEADER;
+      state_ahead.count = '0;
+    end else if (lead.above[state.header_digest]) begin
       state_ahead.phase = PHASE_DATA;
       state_ahead.count = lead.count[24*state.header_digest +: 24];
     end else if (state.data_digest) begin
@@ -365,7 +385,7 @@ module ddp_parser_locate
       state_next = state_setup;
     end else if (!live || (hunting && !header_in)) begin
       state_next = state;
-    end else if (ahead) begin
+    end else if (ahead || ahead_continued) begin
       state_next = state_ahead;
     end else if (header_in) begin
       state_next = state_header;
@@ -391,7 +411,7 @@ module ddp_parser_locate
                            || (live && ((header_in && may_complete) || (first_pass && candidate.whole)));
     result.reached_exact   = header_reached == total_c2h;
     result.long_header     = long_header;
-    result.ahead           = ahead;
+    result.ahead           = ahead || ahead_continued;
     result.exact           = exact;
     result.convertible     = convertible;
     result.sync_header     = sync_header;

@@ -783,6 +783,44 @@ def case_failed_one_beat(st, rng):
                 st.confirm(*st.model.requests[-1])
 
 
+def case_failed_continued(st, rng):
+    # Headers that start in the last 16 bytes of a beat and whose PDU ends at
+    # the end of the next beat, so that the beat after goes ahead of the
+    # check, with headers that fail among them and PDUs that end a byte short
+    # of the beat end or a byte past it. Most of them follow a PDU of another
+    # type that ends in the same beat, so that their next beat waits for that
+    # PDU's check ahead of the locate stage.
+    for q, (hd, dd) in zip((12, 13, 14, 15), ((False, False), (True, False), (False, True), (True, True))):
+        stream = Stream(q, rng.getrandbits(32))
+        st.setup(q, stream.seq, True, hd, dd)
+        overhead = 24 + (4 if hd else 0) + (4 if dd else 0)
+        index = 0
+        for _ in range(40):
+            position = rng.randint(16, 31)
+            other = rng.randint(8, position) if rng.random() < 0.75 else 0
+            lead = 32 * rng.choice([1, 1, 2]) + (position - other - len(stream.data)) % 32
+            if lead <= overhead:
+                lead += 32
+            stream.add(c2h_pdu(index, index * 200, rng.randbytes(lead - overhead), hd, dd))
+            index += 1
+            if other:
+                stream.add(other_pdu(0x05, 8, other, rng))
+            size = 64 - position - overhead + rng.choice([0, 0, 0, 0, -1, 1])
+            pdu = bytearray(c2h_pdu(index, index * 200, rng.randbytes(max(1, size)), hd, dd))
+            if index % 5 == 3:
+                pdu[rng.choice([5, 16, 17, 2] + ([26] if hd else []))] ^= 0x01
+            stream.add(pdu)
+            index += 1
+            if rng.random() < 0.2:
+                stream.add(other_pdu(0x05, 8, 32 * rng.randint(1, 2), rng))
+        confirmed = len(st.model.requests)
+        for count, beat in enumerate(stream.lazy_beats()):
+            st.beat(*beat)
+            if count % 12 == 11 and len(st.model.requests) > confirmed:
+                confirmed = len(st.model.requests)
+                st.wait_requests(confirmed)
+                st.confirm(*st.model.requests[-1])
+
 CASES = {
     "header_offsets": case_header_offsets,
     "split_interleaved": case_split_interleaved,
@@ -806,6 +844,7 @@ CASES = {
     "failed_lane_zero": case_failed_lane_zero,
     "failed_then_across": case_failed_then_across,
     "failed_one_beat": case_failed_one_beat,
+    "failed_continued": case_failed_continued,
 }
 
 
