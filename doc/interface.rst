@@ -200,17 +200,17 @@ for each size, the rates are:
      - 0.745
      - 223.5
    * - 16
-     - 0.385
-     - 115.4
+     - 0.454
+     - 136.3
    * - 40
-     - 0.969
-     - 290.9
+     - 0.967
+     - 290.3
    * - 72
      - 0.806
-     - 242.0
+     - 241.9
    * - 1,000
      - 0.908
-     - 272.4
+     - 272.6
 
 The port's 200 Gb/s is missed at DATAL 1, 4 and 16.
 

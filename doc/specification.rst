@@ -228,11 +228,16 @@ in its beat, which is the case when it ends at the end of its pass or when
 its DATAL carries the PDU past the beat. At most 8 bytes follow a header that
 starts in the beat, so a DATAL of 8 or more is enough there. A header that
 started in an earlier beat can leave up to 31 bytes, and needs a DATAL of 32
-or more, or a DATAL that is already known and covers the bytes left. The
-younger beat then goes ahead on the state that the header will have if it
-passes. If the header fails, that beat is handled as after a sequence gap,
-without counting one and without an abort. In every other case, and always
-for a setup or a confirmation, the wait is two cycles.
+or more, a DATAL that is already known and covers the bytes left, or, when it
+started in the last 16 bytes of the previous beat, a DATAL that ends the
+PDU's data exactly at the end of the beat. That last case is worked out for
+each of these 16 start positions and each header digest setting while the
+beat waits ahead of the locate stage, so a beat that goes from the stream
+input register straight into the locate stage is not given it. The younger
+beat then goes ahead on the state that the header will have if it passes. If
+the header fails, that beat is handled as after a sequence gap, without
+counting one and without an abort. In every other case, and always for a
+setup or a confirmation, the wait is two cycles.
 
 A C2HData header whose PDU ends inside its beat can leave a remainder, the
 bytes of the beat after its data. When the locate stage holds no pass while
@@ -247,22 +252,28 @@ The input stage also reads DATAL for a C2HData header at lane 0, for each
 header digest setting. The queue's next beat then enters the locate stage in
 the next cycle, with no wait, when it cannot need a hunt replay, the header
 cannot meet a sequence gap and the beat holds no candidate that runs past
-its end. A beat with no candidate goes in this way only when the header
-ahead did not itself go ahead with a candidate. A beat whose first candidate
-is its own lane 0 header, which the header ahead leads to, may also go when
-the header ahead went ahead with a candidate, but not when the header two
-ahead did as well, so at most two beats are ahead of an unchecked header.
+its end. A header that started in the last 16 bytes of the previous beat and
+whose PDU ends exactly at the end of the beat, without a data digest, leads
+the next beat in the same way. A beat with no candidate goes in this way
+only when the header ahead did not itself go ahead with a candidate. A beat
+whose first candidate is its own lane 0 header, which the header ahead leads
+to, may also go when the header ahead went ahead with a candidate, but not
+when the header two ahead did as well, so at most two beats are ahead of an
+unchecked header.
 If the header then fails, that beat is squashed one stage later, places
 nothing and returns its credit, or, when its own header is its first resync
 candidate, it is checked as the candidate where it is. A lane 0 header that
 went ahead of that candidate is then tracked behind it, as it would be after
 the check. If the candidate fails as well, that header is squashed or taken
 as the next candidate in the same way. PDUs that fill one beat each (DATAL 8
-without digests) are therefore taken at 3 beats in 4 cycles. A pass holds one header at most, so a header that follows other
-bytes of its beat costs a pass of its own, and a header that follows a
-complete header costs a free cycle as well. Back-to-back PDUs of 16 data
-bytes or less whose headers do not all start at lane 0 are therefore taken
-below the port rate (Interface, Stream input).
+without digests) are therefore taken at 3 beats in 4 cycles. A pass holds
+one header at most, so a header that follows other bytes of its beat costs a
+pass of its own, and a header that follows a complete header costs a free
+cycle as well. A beat that holds a candidate other than a whole header at
+lane 0 cannot follow a header at once, and one whose candidate may run past
+its end waits for the header's check. Back-to-back PDUs of 16 data bytes or
+less whose headers do not all start at lane 0 are therefore taken below the
+port rate (Interface, Stream input).
 
 With no walk steps and an empty FIFO the latency is 11 cycles, and with 3
 steps it is 14. The walker falls behind ingress when beats split, when a beat
