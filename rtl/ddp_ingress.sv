@@ -39,6 +39,7 @@ module ddp_ingress
   output logic [5:0]   ig_ahead_valid,
   output logic [29:0]  ig_ahead_queue,
   input  logic         be_credit,
+  input  logic         be_backlog,
 
   input  logic         qs_valid,
   output logic         qs_ready,
@@ -168,6 +169,7 @@ module ddp_ingress
     .clk                      (clk),
     .rst_n                    (rst_n),
     .scan_en                  (scan_en),
+    .backlog                  (be_backlog),
     .head_valid               (head_valid),
     .head                     (head),
     .head_seq_end             (head_seq_end),

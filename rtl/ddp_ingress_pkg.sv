@@ -61,9 +61,14 @@ package ddp_ingress_pkg;
 
   // Facts of a C2HData header of which h bytes, 1 to 16, came in the
   // previous beat, bit 16 * s + h mod 16 for header digest setting s: its
-  // PDU, without a data digest, ends exactly at the end of this beat
+  // PDU, without a data digest, ends exactly at the end of this beat, or
+  // more bytes of the beat follow it, from the lane in field 16 * s + h mod
+  // 16. The flags hold only when valid is set.
   typedef struct packed {
-    logic [31:0] ends_beat;
+    logic         valid;
+    logic [31:0]  ends_beat;
+    logic [31:0]  rest;
+    logic [159:0] rest_lane;
   } continued_t;
 
   // Facts of a C2HData header at lane 0 of a beat, one set for each header
@@ -126,6 +131,9 @@ package ddp_ingress_pkg;
     logic         needs_check;
     logic         reached_exact;
     logic         long_header;
+    logic         remain_early;
+    logic [4:0]   remain_lane;
+    logic [6:0]   remain_span;
     logic         ahead;
     logic         exact;
     logic         convertible;

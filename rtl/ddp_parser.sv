@@ -6,6 +6,7 @@ module ddp_parser
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         backlog,
 
   input  logic         head_valid,
   input  pass_t        head,
@@ -78,6 +79,7 @@ module ddp_parser
   candidate_t [3:0] head_candidates;
   beat_info_t   head_info;
   lead_t        head_lead;
+  continued_t   head_continued;
   logic [23:0]  head_datal;
 
   // Waiting pass
@@ -140,11 +142,13 @@ module ddp_parser
   logic [3:0]   source_ahead;
   logic [3:0]   source_exact;
   logic [3:0]   source_convertible;
+  logic [3:0]   source_remain;
   logic         fast_split;
   logic         fast_needs_check;
   logic         fast_ahead;
   logic         fast_exact;
   logic         fast_convertible;
+  logic         fast_remain;
   queue_state_t source_state [4];
   logic [5:0]   source_count [4];
   logic [5:0]   s2_fit_count;
@@ -321,6 +325,15 @@ module ddp_parser
   logic         retrack_now;
   logic         s2_retrack;
   logic         lead_go;
+  logic         backlog_seen;
+  logic         remain_hold;
+  logic         remain_take;
+  logic         remain_block;
+  logic         select_early;
+  logic         from_early;
+  logic         s2_early;
+  logic         s3_launched_here;
+  queue_state_t remain_state;
 
   // Read the state of the arriving pass by its one-hot queue
   always_comb begin
@@ -444,31 +457,53 @@ module ddp_parser
     end
   end
 
-  // Flag the continued headers of the waiting pass whose PDU ends exactly at
-  // the end of the beat. A header that started at position p of the previous
-  // beat has its DATAL at lane p - 16 and ends at lane p - 8, or p - 4 with a
-  // header digest. The flags are indexed by the header bytes already seen, so
-  // that the locate stage picks them straight from its state. They are found
-  // from the waiting pass's own registers, to keep their compares off the
-  // input stage and its take decision, so a beat that goes straight from the
-  // input stage to the locate stage has none.
-  for (genvar setting = 0; setting < 2; setting++) begin : g_ends
-    for (genvar lane = 16; lane < 32; lane++) begin : g_lane
-      localparam int HEADER_END = lane - 8 + 4 * setting;
-      localparam int SEEN       = (32 - lane) % 16;
-      logic [23:0] datal;
+  // Flag the continued headers whose PDU ends exactly at the end of the beat
+  // or inside it, and keep the lane after the PDU. A header that started at position p of the previous beat
+  // has its DATAL at lane p - 16 and ends at lane p - 8, or p - 4 with a
+  // header digest. The flags are indexed by the header bytes already seen,
+  // so that the locate stage picks them straight from its state. The waiting
+  // pass compares with its own byte count. The arriving beat compares with a
+  // full beat only, from its data alone, to keep its byte count off these
+  // compares and the take decision, so its flags hold only for a full beat.
+  for (genvar lane = 16; lane < 32; lane++) begin : g_continued
+    localparam int SEEN = (32 - lane) % 16;
+    logic [23:0] datal;
+    logic        short_datal;
+    logic [23:0] head_datal_here;
+    logic        head_short;
 
-      assign datal = s1_pass.data[8*(lane-16) +: 24];
-      assign s1_continued.ends_beat[16*setting + SEEN] = (datal[23:6] == '0) && (datal[5:0] != 6'd0)
-                                                  && ({1'b0, datal[5:0]} + 7'(HEADER_END) == {1'b0, s1_pass.bytes});
+    assign datal       = s1_pass.data[8*(lane-16) +: 24];
+    assign short_datal = (datal[23:6] == '0) && (datal[5:0] != 6'd0);
+
+    assign head_datal_here = head.data[8*(lane-16) +: 24];
+    assign head_short      = (head_datal_here[23:6] == '0) && (head_datal_here[5:0] != 6'd0);
+
+    for (genvar setting = 0; setting < 2; setting++) begin : g_setting
+      localparam int HEADER_END = lane - 8 + 4 * setting;
+      logic [6:0] pdu_end;
+      logic [6:0] head_pdu_end;
+
+      assign pdu_end      = {1'b0, datal[5:0]} + 7'(HEADER_END);
+      assign head_pdu_end = {1'b0, head_datal_here[5:0]} + 7'(HEADER_END);
+
+      assign s1_continued.rest_lane[5*(16*setting + SEEN) +: 5]   = pdu_end[4:0];
+      assign head_continued.rest_lane[5*(16*setting + SEEN) +: 5] = head_pdu_end[4:0];
+
+      assign s1_continued.ends_beat[16*setting + SEEN]   = short_datal && (pdu_end == {1'b0, s1_pass.bytes});
+      assign s1_continued.rest[16*setting + SEEN]        = short_datal && (pdu_end < {1'b0, s1_pass.bytes});
+      assign head_continued.ends_beat[16*setting + SEEN] = head_short && (head_pdu_end == 7'd32);
+      assign head_continued.rest[16*setting + SEEN]      = head_short && (head_pdu_end < 7'd32);
     end
   end
+
+  assign s1_continued.valid   = 1'b1;
+  assign head_continued.valid = head_beat_bytes[5];
 
   // Load the locate input a cycle ahead: a remainder of an earlier beat goes
   // first, and a split remainder keeps the beat it has
   ddp_clock_gate u_locate_gate (
     .clk       (clk),
-    .enable    (!select_s2),
+    .enable    (!select_s2 && !remain_take),
     .scan_en   (scan_en),
     .gated_clk (locate_gated_clk)
   );
@@ -500,7 +535,7 @@ module ddp_parser
   // A remainder is never a first pass, so it takes the lead facts unused
   always_ff @(posedge locate_gated_clk) begin
     locate_lead      <= locate_from_head ? head_lead : s1_lead;
-    locate_continued <= locate_from_head ? '0 : s1_continued;
+    locate_continued <= locate_from_head ? head_continued : s1_continued;
   end
 
   always_ff @(posedge clk) begin
@@ -517,6 +552,11 @@ module ddp_parser
     end else if (select_s2) begin
       locate_lane    <= locate.pass_end[4:0];
       locate_span    <= locate.split_span;
+      locate_first   <= 1'b0;
+      locate_inherit <= 2'd1;
+    end else if (remain_take) begin
+      locate_lane    <= locate.remain_lane;
+      locate_span    <= locate.remain_span;
       locate_first   <= 1'b0;
       locate_inherit <= 2'd1;
     end else begin
@@ -712,6 +752,7 @@ module ddp_parser
     assign source_ahead[source]       = result.ahead;
     assign source_exact[source]       = result.exact;
     assign source_convertible[source] = result.convertible;
+    assign source_remain[source]      = result.remain_early;
   end
 
   assign fast_split       = |(source_split & match_copy[9]);
@@ -719,6 +760,7 @@ module ddp_parser
   assign fast_ahead       = |(source_ahead & match_copy[9]);
   assign fast_exact       = |(source_exact & match_copy[9]);
   assign fast_convertible = |(source_convertible & match_copy[9]);
+  assign fast_remain      = |(source_remain & match_copy[9]);
 
   // Pick the next locate input. A remainder of an older beat goes first, once
   // its parent has been checked. A pass waits while an older pass of its
@@ -735,6 +777,32 @@ module ddp_parser
   // the locate stage is free. Every waiting pass holds back for that cycle.
   assign s2_remain = s2_valid && rotated.remain_ahead && !locate_valid;
   assign select_s3 = s2_remain && rotated.remain_now && !late_squash_now && !select_s4;
+
+  // Hand the rest of a beat straight back from the locate stage after a
+  // header continued from the previous beat whose PDU ends inside the beat,
+  // when no pass of another queue waits. The locate inputs hold the beat on
+  // these terms alone, as no other pass can enter then. The rest does not go
+  // while an older pass of its queue in the rotate stage can still fail or
+  // showed a gap, or while the header's own beat may show a gap, so that
+  // only the header can squash it.
+  //
+  // The rest also waits while placement flags a backlog. Ingress then sets
+  // no pace, and a beat taken sooner would only wait longer in placement,
+  // which lengthens the header latency.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      backlog_seen <= 1'b1;
+    end else begin
+      backlog_seen <= backlog;
+    end
+  end
+
+  assign remain_hold  = locate_valid && fast_remain && !backlog_seen
+                      && (!s1_next_valid || (s1_next_queue == locate_tag.queue_id));
+  assign remain_take  = remain_hold && !select_s4;
+  assign remain_block = (s2_valid && (s2_pass.queue_id == locate_tag.queue_id) && (s2_locate.needs_check || s2_locate.gap))
+                      || seq_from_read || gap_forward;
+  assign select_early = remain_take && !remain_block && !squash_now;
   assign s1_next_valid = head_take ? head_valid : s1_valid;
   assign s1_next_queue = s1_from_head ? head_queue : s1_pass.queue_id;
   assign next_is_beat  = (s1_from_head ? head.kind : s1_pass.kind) == KIND_BEAT;
@@ -746,7 +814,7 @@ module ddp_parser
   // where a candidate that runs past the beat is not taken. A beat that may
   // hold such a candidate waits for the check instead, so that its hunt
   // takes the candidate as the next beat after a failed header must.
-  assign rotate_blocks = s2_valid && ((s2_locate.needs_check && !(rotated.speculate && next_is_beat && !next_across))
+  assign rotate_blocks = s2_valid && ((s2_locate.needs_check && !((rotated.speculate || s2_early) && next_is_beat && !next_across))
                                       || s2_split_pending || s2_replay_due);
 
   // Let a beat follow a lane 0 header straight into the locate stage when
@@ -758,13 +826,17 @@ module ddp_parser
   // here a hunt in place. A beat that went ahead with a candidate lets one
   // more lane 0 header follow it, and two such beats hold the next beat back
   // until the older header is checked. Every term but the header's own comes
-  // from registers.
+  // from registers. A header whose rest of the beat went ahead may also fail
+  // and squash the beat here as a gap would, and that beat may then need a
+  // hunt replay unless it holds no candidate or is a hunt in place.
   assign s3_speculate_here = s3_valid && (s3_rotated.speculate || s3_in_place)
                            && (s3_pass.queue_id == locate_tag.queue_id);
+  assign s3_launched_here  = s3_valid && s3_launched && (s3_pass.queue_id == locate_tag.queue_id);
   assign lead_go           = fast_ahead && next_is_beat
                            && ((next_clear && !locate_dependent)
                                || (next_zero && fast_exact && !(locate_dependent && s2_dependent)))
-                           && !seq_from_read && !gap_forward && (!s3_speculate_here || fast_convertible);
+                           && !seq_from_read && !gap_forward && (!s3_speculate_here || fast_convertible)
+                           && (!s3_launched_here || fast_convertible || locate_lead.clear);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -796,6 +868,8 @@ module ddp_parser
       from_s2      <= 1'b0;
       from_s3      <= 1'b0;
       from_s4      <= 1'b0;
+      from_early   <= 1'b0;
+      s2_early     <= 1'b0;
       locate_valid <= 1'b0;
       data_from_s4 <= 1'b0;
     end else begin
@@ -803,7 +877,9 @@ module ddp_parser
       from_s2      <= select_s2;
       from_s3      <= select_s3;
       from_s4      <= select_s4;
-      locate_valid <= select_s1 || select_s2 || select_s3 || select_s4;
+      from_early   <= select_early;
+      s2_early     <= select_early;
+      locate_valid <= select_s1 || select_s2 || select_s3 || select_s4 || select_early;
       data_from_s4 <= !select_s1;
     end
   end
@@ -840,7 +916,7 @@ module ddp_parser
     end else if (select_s3) begin
       state_match_next   = 4'b0010;
       context_match_next = 5'b00001;
-    end else if (select_s2) begin
+    end else if (select_s2 || remain_take) begin
       state_match_next   = 4'b0001;
       context_match_next = '0;
     end else begin
@@ -869,7 +945,7 @@ module ddp_parser
   // by a register of its own, so that the locate selects keep a light load.
   ddp_clock_gate u_s2_data_gate (
     .clk       (clk),
-    .enable    (!from_s2 && !from_s3 && !s2_remain),
+    .enable    (!from_s2 && !from_s3 && !from_early && !s2_remain),
     .scan_en   (scan_en),
     .gated_clk (s2_data_gated_clk)
   );
@@ -883,7 +959,7 @@ module ddp_parser
   always_ff @(posedge clk) begin
     s2_tag           <= locate_tag;
     s2_lane          <= locate_lane;
-    s2_candidate     <= locate_candidate;
+    s2_candidate     <= from_early ? '0 : locate_candidate;
     s2_info          <= locate_info;
     s2_state_in      <= locate_state;
     s2_locate        <= locate;
@@ -940,10 +1016,26 @@ module ddp_parser
     end
   end
 
-  // The state a younger pass takes from here; a gap leaves the position as it was
+  // The state a younger pass takes from here; a gap leaves the position as it
+  // was. Only the rest of its beat follows a header continued into the beat
+  // whose PDU ends inside it, and it takes the state the header has if it
+  // passes.
+  always_comb begin
+    remain_state              = locate_state;
+    remain_state.phase        = PHASE_HEADER;
+    remain_state.count        = '0;
+    remain_state.header_bytes = 5'd0;
+    remain_state.c2h          = 1'b0;
+    remain_state.window       = 5'd0;
+  end
+
   always_ff @(posedge clk) begin
     s2_forward_state <= locate.state_next;
     s2_fit_count     <= locate.state_next.count[5:0];
+    if (locate.remain_early) begin
+      s2_forward_state <= remain_state;
+      s2_fit_count     <= 6'd0;
+    end
     if (locate.gap) begin
       s2_forward_state      <= locate_state;
       s2_forward_state.sync <= SYNC_HUNT;
@@ -1019,7 +1111,7 @@ module ddp_parser
       s3_late_squash <= late_squash_now;
       s3_convert     <= late_squash_now && s2_convertible;
       s3_converted   <= s2_convert;
-      s3_launched    <= select_s3;
+      s3_launched    <= select_s3 || s2_early;
     end
   end
 
@@ -1150,7 +1242,7 @@ module ddp_parser
   // pushes an abort.
   assign stage3_beat  = s3_pass.kind == KIND_BEAT;
   assign stage3_setup = s3_pass.kind == KIND_SETUP;
-  assign stage3_last  = s3_rotated.last || (s3_plain && s3_rotated.remainder);
+  assign stage3_last  = s3_rotated.last || (s3_plain && s3_rotated.remainder && !s3_launched);
 
   for (genvar digest = 0; digest < 2; digest++) begin : g_outcome
     check_t   decided;

@@ -80,6 +80,8 @@ module ddp_parser_locate
   logic         ahead_continued;
   logic         continued_short;
   logic         ends_beat;
+  logic         remain_early;
+  logic [4:0]   remain_lane;
   logic         exact;
   logic         convertible;
 
@@ -257,7 +259,7 @@ module ddp_parser_locate
   // with the beat for each number of header bytes seen before it, 1 to 16.
   assign continued_short = state.header_bytes[4] ? (state.header_bytes[3:0] == 4'd0)
                                                 : (state.header_bytes[3:0] != 4'd0);
-  assign ends_beat       = first_pass && continued_short
+  assign ends_beat       = first_pass && continued_short && continued.valid
                          && continued.ends_beat[{state.header_digest, state.header_bytes[3:0]}];
 
   always_comb begin
@@ -348,6 +350,14 @@ module ddp_parser_locate
   assign ahead_continued = live && first_pass && (start_lane == 5'd0) && (state.sync != SYNC_HUNT) && state.c2h
                          && (state.phase == PHASE_HEADER) && ends_beat && !state.data_digest;
 
+  // Flag a header continued in the same way whose PDU ends inside the beat.
+  // The rest of the beat can then start at once, from the lane after the
+  // PDU, on the state the header has if it passes.
+  assign remain_early    = live && first_pass && (start_lane == 5'd0) && (state.sync != SYNC_HUNT) && state.c2h
+                         && (state.phase == PHASE_HEADER) && continued_short && !state.data_digest && continued.valid
+                         && continued.rest[{state.header_digest, state.header_bytes[3:0]}];
+  assign remain_lane     = continued.rest_lane[5*{state.header_digest, state.header_bytes[3:0]} +: 5];
+
   // Flag such a header that ends its PDU at the end of the beat, so that
   // the next beat starts with a header at lane 0
   assign exact = (ahead && !lead.above[state.header_digest] && !state.data_digest) || ahead_continued;
@@ -411,6 +421,9 @@ module ddp_parser_locate
                            || (live && ((header_in && may_complete) || (first_pass && candidate.whole)));
     result.reached_exact   = header_reached == total_c2h;
     result.long_header     = long_header;
+    result.remain_early    = remain_early;
+    result.remain_lane     = remain_lane;
+    result.remain_span     = 7'(subtract_fast({1'b0, bytes_total}, {3'b000, remain_lane}));
     result.ahead           = ahead || ahead_continued;
     result.exact           = exact;
     result.convertible     = convertible;

@@ -23,6 +23,7 @@ module ddp_placement #(
   input  logic [5:0]    ig_ahead_valid,
   input  logic [29:0]   ig_ahead_queue,
   output logic          be_credit,
+  output logic          be_backlog,
 
   input  logic          sg_valid,
   output logic          sg_ready,
@@ -106,6 +107,7 @@ module ddp_placement #(
     .ig_ahead_valid     (ig_ahead_valid),
     .ig_ahead_queue     (ig_ahead_queue),
     .be_credit          (be_credit),
+    .be_backlog         (be_backlog),
     .sg_valid           (sg_valid),
     .sg_ready           (sg_ready),
     .sg_index           (sg_index),

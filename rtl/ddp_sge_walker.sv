@@ -24,6 +24,7 @@ module ddp_sge_walker #(
   input  logic [5:0]    ig_ahead_valid,
   input  logic [29:0]   ig_ahead_queue,
   output logic          be_credit,
+  output logic          be_backlog,
 
   input  logic          sg_valid,
   output logic          sg_ready,
@@ -2461,6 +2462,7 @@ module ddp_sge_walker #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       be_credit <= 1'b0;
+      be_backlog <= 1'b0;
       credits_held <= '0;
       extras_run <= '0;
       recent_units <= '0;
@@ -2473,6 +2475,10 @@ module ddp_sge_walker #(
       quiet_cycles <= '0;
     end else begin
       be_credit <= credit_now;
+
+      // Flag a backlog to ingress while the work out on credit reaches the
+      // target, a descriptor waits or a credit is held
+      be_backlog <= (credits_out >= credits_fit) || (waiting != '0) || (credits_held != '0);
       credit_deferred <= credit_deferred ? !deferred_send : credit_defer;
       credits_held <= credits_held + HELD_BITS'(credit_hold) - HELD_BITS'(credit_release);
       credits_fit <= fit;

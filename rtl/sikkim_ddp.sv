@@ -93,6 +93,7 @@ module sikkim_ddp #(
   logic [5:0]   ig_ahead_valid;
   logic [29:0]  ig_ahead_queue;
   logic         be_credit;
+  logic         be_backlog;
 
   // Ingress to control
 
@@ -189,6 +190,7 @@ module sikkim_ddp #(
     .ig_ahead_valid           (ig_ahead_valid),
     .ig_ahead_queue           (ig_ahead_queue),
     .be_credit                (be_credit),
+    .be_backlog               (be_backlog),
     .qs_valid                 (qs_valid),
     .qs_ready                 (qs_ready),
     .qs_pending               (qs_pending),
@@ -229,6 +231,7 @@ module sikkim_ddp #(
     .ig_ahead_valid     (ig_ahead_valid),
     .ig_ahead_queue     (ig_ahead_queue),
     .be_credit          (be_credit),
+    .be_backlog         (be_backlog),
     .sg_valid           (sg_valid),
     .sg_ready           (sg_ready),
     .sg_index           (sg_index),

@@ -821,6 +821,52 @@ def case_failed_continued(st, rng):
                 st.wait_requests(confirmed)
                 st.confirm(*st.model.requests[-1])
 
+
+def case_rest_continued(st, rng):
+    # Headers that start in the last 16 bytes of a beat and whose PDU ends
+    # inside the next beat, so that the rest of that beat goes ahead of the
+    # check. The rest holds a short C2HData PDU, the start of a longer one or
+    # a PDU of another type. Every fifth continued header is damaged, and
+    # every seventh rest holds a whole header with one data byte.
+    for q, (hd, dd) in zip((16, 17, 18, 19), ((False, False), (True, False), (False, True), (True, True))):
+        stream = Stream(q, rng.getrandbits(32))
+        st.setup(q, stream.seq, True, hd, dd)
+        overhead = 24 + (4 if hd else 0) + (4 if dd else 0)
+        index = 0
+        for round_index in range(48):
+            position = rng.randint(16, 31)
+            lead = 32 * rng.choice([1, 1, 2]) + (position - len(stream.data)) % 32
+            if lead <= overhead:
+                lead += 32
+            stream.add(c2h_pdu(index, index * 200, rng.randbytes(lead - overhead), hd, dd))
+            index += 1
+            size = 64 - position - overhead - rng.randint(1, 12)
+            pdu = bytearray(c2h_pdu(index, index * 200, rng.randbytes(max(1, size)), hd, dd))
+            if index % 5 == 3:
+                pdu[rng.choice([5, 16, 17, 2] + ([26] if hd else []))] ^= 0x01
+            stream.add(pdu)
+            index += 1
+            kind = rng.random()
+            if round_index % 7 == 6:
+                stream.add(c2h_pdu(index, index * 200, rng.randbytes(1), hd, dd))
+                index += 1
+            elif kind < 0.5:
+                stream.add(c2h_pdu(index, index * 200, rng.randbytes(rng.randint(1, 8)), hd, dd))
+                index += 1
+            elif kind < 0.8:
+                stream.add(c2h_pdu(index, index * 200, rng.randbytes(rng.randint(9, 60)), hd, dd))
+                index += 1
+            else:
+                stream.add(other_pdu(0x05, 8, rng.randint(8, 40), rng))
+        confirmed = len(st.model.requests)
+        for count, beat in enumerate(stream.lazy_beats()):
+            st.beat(*beat)
+            if count % 12 == 11 and len(st.model.requests) > confirmed:
+                confirmed = len(st.model.requests)
+                st.wait_requests(confirmed)
+                st.confirm(*st.model.requests[-1])
+
+
 CASES = {
     "header_offsets": case_header_offsets,
     "split_interleaved": case_split_interleaved,
@@ -845,6 +891,7 @@ CASES = {
     "failed_then_across": case_failed_then_across,
     "failed_one_beat": case_failed_one_beat,
     "failed_continued": case_failed_continued,
+    "rest_continued": case_rest_continued,
 }
 
 

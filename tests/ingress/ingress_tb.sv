@@ -100,6 +100,7 @@ module ingress_tb;
     .ig_ahead_valid           (ig_ahead_valid),
     .ig_ahead_queue           (ig_ahead_queue),
     .be_credit                (be_credit),
+    .be_backlog               (1'b0),
     .qs_valid                 (qs_valid),
     .qs_ready                 (qs_ready),
     .qs_pending               (1'b0),
