@@ -191,26 +191,26 @@ for each size, the rates are:
      - beats a cycle
      - Gb/s
    * - 1
-     - 0.278
-     - 83.4
+     - 0.284
+     - 85.3
    * - 4
-     - 0.304
-     - 91.3
+     - 0.318
+     - 95.5
    * - 8
-     - 0.745
-     - 223.5
+     - 0.746
+     - 223.8
    * - 16
-     - 0.454
-     - 136.3
+     - 0.500
+     - 149.9
    * - 40
-     - 0.967
-     - 290.3
+     - 0.970
+     - 291.0
    * - 72
-     - 0.806
-     - 241.9
+     - 0.807
+     - 242.1
    * - 1,000
-     - 0.908
-     - 272.6
+     - 0.907
+     - 272.3
 
 The port's 200 Gb/s is missed at DATAL 1, 4 and 16.
 

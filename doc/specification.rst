@@ -232,8 +232,9 @@ or more, a DATAL that is already known and covers the bytes left, or, when it
 started in the last 16 bytes of the previous beat, a DATAL that ends the
 PDU's data exactly at the end of the beat. That last case is worked out for
 each of these 16 start positions and each header digest setting while the
-beat waits ahead of the locate stage, so a beat that goes from the stream
-input register straight into the locate stage is not given it. The younger
+beat waits ahead of the locate stage. A beat that goes from the stream input
+register straight into the locate stage is given it only when the beat is
+full, because its byte count comes too late for the compares. The younger
 beat then goes ahead on the state that the header will have if it passes. If
 the header fails, that beat is handled as after a sequence gap, without
 counting one and without an abort. In every other case, and always for a
@@ -247,6 +248,22 @@ The remainder goes on the state that the header will have if it passes. If
 the header fails, the remainder is squashed one stage later, places nothing
 and leaves the queue hunting from its next beat. Otherwise the check stage
 hands the remainder back one cycle later, as for other headers.
+
+A C2HData header that started in the last 16 bytes of the previous beat has
+its DATAL within the beat, and without a data digest the locate stage hands
+its remainder back to itself at the edge after the header. The lane after
+the PDU is worked out ahead of the locate stage for each of the 16 start
+positions and each header digest setting, on the same terms as the exact
+end above. The remainder goes this way only when no pass of another queue
+waits, the header's beat cannot show a sequence gap, no older pass of the
+queue in the rotate stage may still fail and placement flags no backlog.
+Placement flags a backlog while the work of the descriptors out on credit
+reaches its target, a descriptor waits in its FIFO or a credit is held.
+Ingress then sets no pace, and a beat taken sooner would only wait longer in
+placement. The queue's next beat may follow the remainder in the next cycle,
+as behind a header that cannot leave a remainder. If the header fails, the
+remainder is squashed one stage later, and a beat that followed it is
+squashed as a beat that went ahead of the header.
 
 The input stage also reads DATAL for a C2HData header at lane 0, for each
 header digest setting. The queue's next beat then enters the locate stage in
@@ -268,12 +285,14 @@ the check. If the candidate fails as well, that header is squashed or taken
 as the next candidate in the same way. PDUs that fill one beat each (DATAL 8
 without digests) are therefore taken at 3 beats in 4 cycles. A pass holds
 one header at most, so a header that follows other bytes of its beat costs a
-pass of its own, and a header that follows a complete header costs a free
-cycle as well. A beat that holds a candidate other than a whole header at
-lane 0 cannot follow a header at once, and one whose candidate may run past
-its end waits for the header's check. Back-to-back PDUs of 16 data bytes or
-less whose headers do not all start at lane 0 are therefore taken below the
-port rate (Interface, Stream input).
+pass of its own. A header that follows a complete header costs a free cycle
+as well, unless the complete header started in the last 16 bytes of the
+previous beat and its remainder goes from the locate stage. A beat that
+holds a candidate other than a whole header at lane 0 cannot follow a header
+at once, and one whose candidate may run past its end waits for the header's
+check. Back-to-back PDUs of 16 data bytes or less whose headers do not all
+start at lane 0 are therefore taken below the port rate (Interface, Stream
+input).
 
 With no walk steps and an empty FIFO the latency is 11 cycles, and with 3
 steps it is 14. The walker falls behind ingress when beats split, when a beat

@@ -89,6 +89,10 @@ digests, queues out of sync or disabled) push no descriptor.
    * - ``be_credit``
      - 1
      - from placement: one credit returned
+   * - ``be_backlog``
+     - 1
+     - from placement: the work out on credit has reached its target, a
+       descriptor waits in the FIFO or a credit is held
 
 After reset ``ddp_rx_in`` hands out 8 of its ``CREDITS`` credits and holds
 the rest back. It takes one for each accepted beat and each accepted queue
