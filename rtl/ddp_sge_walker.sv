@@ -24,6 +24,7 @@ module ddp_sge_walker #(
   input  logic [5:0]    ig_ahead_valid,
   input  logic [29:0]   ig_ahead_queue,
   output logic          be_credit,
+  output logic          be_backlog,
 
   input  logic          sg_valid,
   output logic          sg_ready,
@@ -2484,6 +2485,7 @@ module ddp_sge_walker #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       be_credit <= 1'b0;
+      be_backlog <= 1'b0;
       credits_held <= '0;
       extras_run <= '0;
       recent_units <= '0;
@@ -2499,6 +2501,10 @@ module ddp_sge_walker #(
       be_credit <= credit_now;
       credit_deferred <= credit_deferred ? !(deferred_send || deferred_hold) : credit_defer;
       credits_held <= credits_held + HELD_BITS'(credit_hold) + HELD_BITS'(deferred_hold) - HELD_BITS'(credit_release);
+
+      // Flag a backlog to ingress while the work out on credit reaches the
+      // target, a descriptor waits or a credit is held
+      be_backlog <= (credits_out >= credits_fit) || (waiting != '0) || (credits_held != '0);
       credits_fit <= fit;
       credits_fit_live <= fit_live;
 
