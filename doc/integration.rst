@@ -453,7 +453,7 @@ until it is, and expect these misses in them. Each stands in
        PDU, 29 in interleave, 20 in peak)
      - size the offload engine's skid buffer to 871 cycles
    * - stream rate for small PDUs
-     - 85.3, 95.5 and 149.9 Gb/s for back-to-back PDUs of DATAL 1, 4 and
+     - 85.2, 95.4 and 149.9 Gb/s for back-to-back PDUs of DATAL 1, 4 and
        16 against the port's 200 Gb/s
      - a queue of such PDUs backs up into the offload engine
    * - slot message order

@@ -180,9 +180,10 @@ which a core reset is first seen (see `Resets`_).
 
 A header that follows other bytes of its beat costs another pass over the
 beat, and a beat can wait for the checks of the headers ahead of it in its
-queue, so back-to-back small PDUs are taken below the port's 200 Gb/s. With one queue, no digests,
-full beats offered every cycle, SGE entries of 1 MiB and 64,000 data bytes
-for each size, the rates are:
+queue, so back-to-back small PDUs are taken below the port's 200 Gb/s. With
+one queue, no digests, full beats offered every cycle, SGE entries of 1 MiB,
+B responses 1 to 4 cycles after each burst and 64,000 bytes of stream for
+each size, the rates are:
 
 .. list-table::
    :header-rows: 1
@@ -192,25 +193,28 @@ for each size, the rates are:
      - Gb/s
    * - 1
      - 0.284
-     - 85.3
+     - 85.2
    * - 4
      - 0.318
-     - 95.5
+     - 95.4
    * - 8
      - 0.746
-     - 223.8
+     - 223.9
    * - 16
-     - 0.500
+     - 0.499
      - 149.9
    * - 40
-     - 0.970
-     - 291.0
+     - 0.967
+     - 290.1
    * - 72
-     - 0.807
-     - 242.1
+     - 0.808
+     - 242.4
    * - 1,000
-     - 0.907
-     - 272.3
+     - 0.910
+     - 273.0
+   * - 4,000
+     - 0.945
+     - 283.7
 
 The port's 200 Gb/s is missed at DATAL 1, 4 and 16.
 
