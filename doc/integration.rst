@@ -434,9 +434,10 @@ until it is, and expect these misses in them. Each stands in
      - latest figure
      - what it means for integration
    * - setup at SS
-     - -27.7 ps at 16 endpoints on run 39's routed layout after its ECO,
-       four of the five worst from ``axi_wready`` into the W output
-       register
+     - -27.7 ps at 16 endpoints on run 39's routed layout of ``d0f4055``
+       after its ECO, four of the five worst from ``axi_wready`` into the W
+       output register; the current RTL is routed globally (run 40) at
+       -32.2 ps on global-route parasitics and not yet signed off
      - the ``axi_wready`` paths start at a port, so until they close the
        block needs ``axi_wready`` up to 27.7 ps earlier than its input
        budget; the rest are inside the block, so the Liberty views do not
@@ -450,7 +451,8 @@ until it is, and expect these misses in them. Each stands in
        at ``469de2f`` behind full beats over one-byte SGE entries with
        setups of the header's queue offered on ``cmd_`` (270 with a quiet
        ``cmd_``, 61 with 2-byte PDUs that each walk 3 entries after a 4 KiB
-       PDU, 29 in interleave, 20 in peak)
+       PDU and 61 to 64 with their host buffers at random offsets, 29 in
+       interleave, 20 in peak)
      - size the offload engine's skid buffer to 871 cycles
    * - stream rate for small PDUs
      - 85.2, 95.4 and 149.9 Gb/s for back-to-back PDUs of DATAL 1, 4 and
@@ -465,8 +467,8 @@ until it is, and expect these misses in them. Each stands in
      - keep a few cycles between a command's last PDU and its teardown or
        replacement
    * - cell count
-     - 153,830 synthesized in run 35 (138,889 without buffers and ties),
-       against the statement's estimate of 50,000
+     - 159,980 synthesized in run 40, against the statement's estimate of
+       50,000
      - the power figures include every cell
 
 Estimates
