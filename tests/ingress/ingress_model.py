@@ -491,6 +491,17 @@ def send_rest(st, stream):
         st.beat(*beat)
 
 
+def send_confirming(st, beats, every):
+    # Confirm the newest candidate every so many beats
+    confirmed = len(st.model.requests)
+    for count, beat in enumerate(beats):
+        st.beat(*beat)
+        if count % every == every - 1 and len(st.model.requests) > confirmed:
+            confirmed = len(st.model.requests)
+            st.wait_requests(confirmed)
+            st.confirm(*st.model.requests[-1])
+
+
 def case_resync_confirm(st, rng):
     stream, starts = resync_stream(st, rng, 14, True, True, 3)
     send_until(st, stream, starts[8])
@@ -662,13 +673,7 @@ def case_failed_lookahead(st, rng):
                 pdu[26 if hd else 5] ^= 0x01
             stream.add(pdu)
         # Confirm each candidate a little later, so that the queue places again
-        confirmed = len(st.model.requests)
-        for count, beat in enumerate(stream.lazy_beats(lambda s, r: r.choice([32, 32, 32, 28, 20]), rng)):
-            st.beat(*beat)
-            if count % 24 == 23 and len(st.model.requests) > confirmed:
-                confirmed = len(st.model.requests)
-                st.wait_requests(confirmed)
-                st.confirm(*st.model.requests[-1])
+        send_confirming(st, stream.lazy_beats(lambda s, r: r.choice([32, 32, 32, 28, 20]), rng), 24)
 
 
 def case_hunt_across_beats(st, rng):
@@ -730,13 +735,7 @@ def case_failed_lane_zero(st, rng):
             if index % 6 == 3:
                 pdu[rng.choice([26 if hd else 5, 16, 2])] ^= 0x01
             stream.add(pdu)
-        confirmed = len(st.model.requests)
-        for count, beat in enumerate(stream.lazy_beats()):
-            st.beat(*beat)
-            if count % 20 == 19 and len(st.model.requests) > confirmed:
-                confirmed = len(st.model.requests)
-                st.wait_requests(confirmed)
-                st.confirm(*st.model.requests[-1])
+        send_confirming(st, stream.lazy_beats(), 20)
 
 
 def case_failed_then_across(st, rng):
@@ -774,13 +773,7 @@ def case_failed_one_beat(st, rng):
             if index % 7 == 3 or index % 11 == 5:
                 pdu[rng.choice([5, 16, 2] + ([26] if hd else []))] ^= 0x01
             stream.add(pdu)
-        confirmed = len(st.model.requests)
-        for count, beat in enumerate(stream.lazy_beats()):
-            st.beat(*beat)
-            if count % 12 == 11 and len(st.model.requests) > confirmed:
-                confirmed = len(st.model.requests)
-                st.wait_requests(confirmed)
-                st.confirm(*st.model.requests[-1])
+        send_confirming(st, stream.lazy_beats(), 12)
 
 
 def case_failed_continued(st, rng):
@@ -813,13 +806,7 @@ def case_failed_continued(st, rng):
             index += 1
             if rng.random() < 0.2:
                 stream.add(other_pdu(0x05, 8, 32 * rng.randint(1, 2), rng))
-        confirmed = len(st.model.requests)
-        for count, beat in enumerate(stream.lazy_beats()):
-            st.beat(*beat)
-            if count % 12 == 11 and len(st.model.requests) > confirmed:
-                confirmed = len(st.model.requests)
-                st.wait_requests(confirmed)
-                st.confirm(*st.model.requests[-1])
+        send_confirming(st, stream.lazy_beats(), 12)
 
 
 def case_rest_continued(st, rng):
@@ -858,13 +845,7 @@ def case_rest_continued(st, rng):
                 index += 1
             else:
                 stream.add(other_pdu(0x05, 8, rng.randint(8, 40), rng))
-        confirmed = len(st.model.requests)
-        for count, beat in enumerate(stream.lazy_beats()):
-            st.beat(*beat)
-            if count % 12 == 11 and len(st.model.requests) > confirmed:
-                confirmed = len(st.model.requests)
-                st.wait_requests(confirmed)
-                st.confirm(*st.model.requests[-1])
+        send_confirming(st, stream.lazy_beats(), 12)
 
 
 CASES = {
