@@ -436,8 +436,8 @@ until it is, and expect these misses in them. Each stands in
    * - setup at SS
      - -27.7 ps at 16 endpoints on run 39's routed layout of ``d0f4055``
        after its ECO, four of the five worst from ``axi_wready`` into the W
-       output register; the current RTL is routed globally (run 40) at
-       -32.2 ps on global-route parasitics and not yet signed off
+       output register; the current RTL is routed (run 40), at -32.2 ps
+       on global-route parasitics, and not yet signed off
      - the ``axi_wready`` paths start at a port, so until they close the
        block needs ``axi_wready`` up to 27.7 ps earlier than its input
        budget; the rest are inside the block, so the Liberty views do not

@@ -1,12 +1,13 @@
-Run 40: the RTL of the small-PDU and walk latency steps laid out through global routing
-=======================================================================================
+Run 40: the RTL of the small-PDU and walk latency steps routed with no violation
+================================================================================
 
 Run 40 is ``make grt NUM_CORES=12`` in a new clone of ``4bebd1e``, then
-``make route NUM_CORES=12`` from its global route, on the machine of run 39.
-It lays out the RTL that answers the small-PDU rate and the 2-byte walk
-latency steps of the testbench, with the W register's head word kept as a
-net, and the flow with the ECO's slew split. Testbench builds shared the
-machine up to the clock tree.
+``make route NUM_CORES=12`` and ``make eco NUM_CORES=12``, on the machine of
+run 39. It lays out the RTL that answers the small-PDU rate and the 2-byte
+walk latency steps of the testbench, with the W register's head word kept
+as a net, and the flow with the ECO's slew split. Detailed routing ended
+with no violation. Testbench builds shared the machine up to the clock
+tree.
 
 RTL laid out
 ------------
@@ -116,6 +117,11 @@ Stages
      - no overflow, 2,100,982 um, M3 at 64.1%; setup -78.8 ps before
        repair, -32.2 ps (TNS -2.6 ns, 310 endpoints) after; hold +9.9 ps
        after 436 hold buffers
+   * - detailed routing at 12 threads
+     - 0 violations after 8 iterations (48,585, 5,298, 2,829, 62, 10, 9,
+       9, 0) in 1 h 57 min, 1,709,447 um, peak 48.9 GB
+     - 0 violations after 8 iterations (49,251, 5,131, 3,072, 75, 9, 7, 7,
+       0) in 1 h 29 min, 1,747,189 um, peak 48.8 GB
 
 ::
 
@@ -160,9 +166,9 @@ the floorplan check leaves.
 Not run
 -------
 
-Detailed routing of ``4bebd1e`` was running when the session's work was
-landed, and it stops with the session; the router's snapshots stay in the
-clone's ``route_iterations/``. The ECO, the final stage and the sign-off
-command have not run on this RTL, so it has no figure for routed timing,
-hold at every corner, port skew, DRC, LVS, the peak workload's power or the
-static drop. The ECO's slew split has not been routed or signed off.
+The ECO stage was running on the routed database when the session's work
+was landed, and it stops with the session. The final stage and the
+sign-off command have not run on this RTL, so it has no figure for routed
+timing, hold at every corner, port skew, DRC, LVS, the peak workload's
+power or the static drop. The ECO's slew split has not been routed or
+signed off.

@@ -384,8 +384,7 @@ derated by 10%, so figures through the memories are estimates.
      - 27,492 routed
    * - `40 <040-small-pdu-rtl-layout.rst>`_
      - 4bebd1e
-     - global routing with its repair; detailed routing stopped with the
-       session
+     - detailed routing with no violation; ECO stopped with the session
      - -32.2 at global route
      - -2.6 at global route
      - +9.9 at global route
