@@ -37,6 +37,7 @@ module ddp_ingress #(
   output logic [5:0]   ig_ahead_valid,
   output logic [29:0]  ig_ahead_queue,
   input  logic         be_credit,
+  input  logic         be_backlog,
 
   input  logic         qs_valid,
   output logic         qs_ready,

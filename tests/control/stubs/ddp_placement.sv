@@ -23,6 +23,7 @@ module ddp_placement #(
   input  logic [5:0]   ig_ahead_valid,
   input  logic [29:0]  ig_ahead_queue,
   output logic         be_credit,
+  output logic         be_backlog,
 
   input  logic         sg_valid,
   output logic         sg_ready,
@@ -98,6 +99,7 @@ module ddp_placement #(
   end
 
   assign be_credit = 1'b0;
+  assign be_backlog = 1'b0;
   assign sg_ready = drive_sg_ready;
   assign cs_ready = drive_cs_ready;
   assign td_ready = drive_td_ready;
