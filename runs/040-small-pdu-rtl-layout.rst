@@ -130,6 +130,34 @@ Stages
 The clock tree's spread at SS is 116.9 ps after the port registers were
 delayed, over the budget of 100 ps. Its latest pins were not traced.
 
+The ECO on the routed wires
+---------------------------
+
+The ECO stage times the extracted routed layout before it changes
+anything, so its first lines are the route's own figures. It moved 49 loads
+off the one net over the slew limit, again a placement buffer, swapped
+2,078 cells to SLVT and moved 3 clock pins:
+
+::
+
+  eco: before setup      467 endpoints, worst   -32.3 ps, total   -4047.4 ps
+  eco: before hold       502 endpoints, worst   -15.2 ps, total   -2117.4 ps
+  eco: before slew        30 pins
+  eco: split net31830 at 83.4,252.5 for 49 of its loads into eco_slew_0
+  eco: slew   slew         0 pins
+  eco: swapped setup        6 endpoints, worst   -17.1 ps, total     -45.2 ps
+  eco: skewed setup        3 endpoints, worst    -5.1 ps, total     -10.2 ps
+  eco: skewed hold       612 endpoints, worst   -18.9 ps, total   -3021.3 ps
+  eco: 2079 cells swapped in place, 427 cells new, resized or moved, on 840 nets
+  eco: 842 nets to route again, 0 of them still wired
+
+Hold misses at 502 endpoints on the routed wires, against 56 in run 38,
+after global routing's repair had left +9.9 ps on its estimates; the
+cause was not traced. The stage's hold repair and placement saved
+``5_4_eco_placed.odb``, and its route of the 842 nets had begun when the
+session's work was landed. The split and skewed figures time the changed
+nets without wires.
+
 Trials that were not merged
 ---------------------------
 
@@ -166,8 +194,9 @@ the floorplan check leaves.
 Not run
 -------
 
-The ECO stage was running on the routed database when the session's work
-was landed, and it stops with the session. The final stage and the
+The ECO's route was running when the session's work was landed, and it
+stops with the session; ``make eco NUM_CORES=12`` goes on from the saved
+placement. The final stage and the
 sign-off command have not run on this RTL, so it has no figure for routed
 timing, hold at every corner, port skew, DRC, LVS, the peak workload's
 power or the static drop. The ECO's slew split has not been routed or
